@@ -1,0 +1,690 @@
+Logical-readout decoder specification
+=====================================
+
+The logical-readout decoder closes the Z-check history of eight distance-9
+surface-code patches at the end of an experiment and returns one corrected
+logical Z outcome per patch. It is one hardened block, ``ldec_top``, in ASAP7
+at 875 MHz. The top holds eight copies of the hardened tile ``ldec_tile`` (one
+per patch, ``u_tile_0`` to ``u_tile_7``), the receive PHY ``u_phy`` and about
+13,000 cells of its own logic. Each tile is a union-find decoder with its own
+syndrome store, growth engine, root table and peeling unit.
+
+The PHY delivers framed beats from the syndrome-extraction controller. The top
+aligns and checks the frames and sends each beat to its tile. A tile turns
+rounds of Z-check outcomes into detection events, derives a final layer from
+the 81 data-qubit measurements, grows clusters for eight rounds, peels the
+merge log and returns a 16-bit result on its ``res_`` port. The top collects
+the results in round-robin order onto its own ``res_`` port for the
+feed-forward controller.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - levels
+     - ``ldec_tile`` (hardened partition, eight instances), ``ldec_top``
+   * - core clock
+     - ``clk``, 875 MHz (1.142 ns), rising edge
+   * - register clock
+     - ``axi_clk``, 437.5 MHz (2.284 ns), generated outside from the same
+       source as ``clk`` with rising edges aligned
+   * - resets
+     - ``rst_n`` (``clk`` domain), ``axi_rst_n`` (``axi_clk`` domain), both
+       active low, asserted asynchronously and released through a reset
+       synchronizer of each domain
+   * - modes
+     - ``func``, and ``shift`` (scan shift, 10 ns on both clocks,
+       ``scan_en`` = 1)
+   * - scan
+     - 4 chains in a tile, 16 at the top; each top chain passes through two
+       tile chains
+
+Paths between ``clk`` and ``axi_clk`` are timed as synchronous paths. No
+synchronizer stands between them. A value that ``clk`` flops launch toward
+``axi_clk`` flops is held for at least two ``clk`` cycles, so either phase of
+``clk`` can launch it. A transfer from ``axi_clk`` to ``clk`` uses request and
+acknowledge levels, never a one-cycle strobe, because two ``clk`` edges see
+each ``axi_clk`` cycle.
+
+The decoding graph
+------------------
+
+Patch layout
+~~~~~~~~~~~~
+
+Data qubits sit on a 9 x 9 grid, row r and column c from 0 to 8. Data qubit
+index q = 9 r + c. A plaquette (i, k) lies between rows i and i+1 and columns
+k and k+1, for i from -1 to 8. It is a Z check when i + k is even, for k from
+0 to 7. Rows -1 and 8 hold weight-2 checks. Every column k of checks holds
+exactly five checks, so the 40 Z checks form 8 columns of 5.
+
+* Check index: ch = 5 k + s, with column k in 0..7 and slot s in 0..4.
+* Row of slot s: i = 2 s when k is even, i = 2 s - 1 when k is odd.
+* Qubits of check (k, i): (i, k), (i+1, k), (i, k+1) and (i+1, k+1), keeping
+  those with rows in 0..8.
+
+Space edges
+~~~~~~~~~~~
+
+Every data qubit is one edge. A qubit in two Z checks joins them, and a qubit
+in one Z check is a boundary edge of that check. Space edges only join
+adjacent columns. Two boundary edges of one check are parallel and equivalent,
+so they are held as one.
+
+Each node owns up to four edges and keeps their growth in its own record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - name
+     - joins (k, s) to
+     - present when
+   * - 0
+     - down
+     - the same check in the layer below
+     - the layer is not the window's oldest, or the shot is longer than the
+       window (then it is the time-boundary edge)
+   * - 1
+     - east-up (EU)
+     - k even: (k+1, s); k odd: (k+1, s-1); k = 7: east boundary
+     - k even: always; k odd and k < 7: s >= 1; k = 7: always
+   * - 2
+     - east-down (ED)
+     - k even: (k+1, s+1); k odd: (k+1, s)
+     - k even: s <= 3; k odd and k < 7: always; k = 7: never
+   * - 3
+     - west boundary (WB)
+     - the west boundary
+     - k = 0
+
+For k = 7 the two east qubits of a check are both boundary edges and are held
+as the one edge in slot 1. For k = 0 the west qubits are held in slot 3.
+Each check therefore has at most one west and one east boundary edge.
+
+Logical support and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The logical Z support is data column 4 (qubits (r, 4), r = 0..8). The raw
+outcome is the XOR of the nine measured bits on it. An edge crosses the
+logical operator when its qubit lies on that column. Exactly the EU and ED
+edges of column 3 cross (nine qubits). Time edges, boundary edges and all other
+space edges do not cross.
+
+Layers and the window
+~~~~~~~~~~~~~~~~~~~~~
+
+A shot has n measured rounds, numbered t = 0 .. n-1, and at readout the derived
+layer t = n. Layer t is stored in slot t mod 128. The decoding window is the
+W = min(n, 127) + 1 layers t0 .. n, with t0 = n - min(n, 127). When n > 127 the
+down edge of every node in layer t0 is a time-boundary edge, because the
+streaming decoder has already committed the rounds before it. When n <= 127
+layer t0 = 0 is the first round, and its nodes have no down edge. The
+previous-round register is zero at the start of each shot, since the patch is
+prepared in a known state. Layers outside the window are never read.
+
+Detection events
+~~~~~~~~~~~~~~~~
+
+* Round t: event(ch) = outcome_t(ch) XOR outcome_(t-1)(ch), with outcome_(-1) = 0.
+* Derived layer: value(ch) = XOR of the data bits of the qubits of check ch,
+  and event(ch) = value(ch) XOR outcome_(n-1)(ch) (XOR 0 when n = 0).
+
+Node store
+----------
+
+Word layout
+~~~~~~~~~~~
+
+Layer slot L lives in bank L mod 4. Word w of the layer (w = 0..7 is column w)
+is at address (L div 4) x 8 + w. A 128-bit word holds the five node records of
+the column, slot s at bits [22 s + 21 : 22 s]. Bits [127:110] are written as
+zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of the record
+     - field
+     - meaning
+   * - [6:0]
+     - seed
+     - root-table entry of the node's seed
+   * - [9:7]
+     - parent
+     - edge to the parent: 0 none (a seed), 1 down, 2 EU, 3 ED, 4 west (the
+       ED or EU edge of column k-1), 5 up
+   * - [17:10]
+     - growth
+     - two bits for each owned edge, slot e at [11+2e : 10+2e], values 0..2
+   * - [18]
+     - event
+     - detection event
+   * - [19]
+     - member
+     - the node belongs to a cluster
+   * - [20]
+     - fresh
+     - joined in the current round (the plan's joined-this-round bit)
+   * - [21]
+     - path
+     - crossing parity of the tree path from the node to its seed
+
+Ingest writes each layer as eight words with event set from the detection
+events and every other field zero. The SRAMs have no bit mask, so every node
+update is a read-modify-write of the whole word. The fresh bit is always zero
+in the SRAM: it lives only while a word is held in a lane or in the carry
+buffer, as described below.
+
+Decoding
+--------
+
+Decoding of a shot starts when its readout is complete and the derived layer
+is written. It has eight growth rounds, then peeling, then the result.
+
+Root table
+~~~~~~~~~~
+
+The table has ROOT_ENTRIES entries (64; see Sizing). At the start of decoding
+every entry e is set to: root = e, rp = 0 (crossing parity from the seed to the
+root), par = 1 (cluster parity), contact = 0, term = 0. Entries are allocated in
+order 0, 1, 2, ... . A cluster is active when its root has par = 1 and
+contact = 0.
+
+Union of a merge request (seed a, seed b, crossing c), in one cycle:
+
+1. ra = root[a], rb = root[b]. If ra = rb the request is dropped.
+2. The winner W is the smaller of ra and rb, the loser L the other.
+   X = rp[a] XOR c XOR rp[b] is the crossing of the root-to-root path.
+3. For every entry e with root[e] = L: root[e] = W, rp[e] = rp[e] XOR X.
+4. par[W] = par[W] XOR par[L].
+5. If contact[L] = 1 and contact[W] = 0: contact[W] = 1, term[W] = term[L]
+   XOR X.
+6. A log record is appended: loser L, winner W, crossing X, and the loser's
+   parity par[L] before the merge.
+
+A contact request (seed a, term t) sets, for r = root[a], contact[r] = 1 and
+term[r] = rp[a] XOR t, unless contact[r] is already 1, in which case it is
+dropped.
+
+Requests are applied in the order that the lanes emit them (below). The table
+reads only registered requests, never bank read data.
+
+Round structure
+~~~~~~~~~~~~~~~
+
+At the start of every round r (1..8) the table samples one active bit for each
+entry, taken from the state of the entry's root: act[e] = par[root[e]] AND NOT
+contact[root[e]]. Lanes index this copy by the node's own seed field, never
+through the current root, so a merge later in the round does not stop a seed
+that began the round active. In round 1 every entry samples as active.
+
+A node is a grower in round r when member = 1, fresh = 0 and act[seed] = 1. In
+round 1 an event node is a grower from the moment its seed is allocated.
+
+A round sweeps groups g = 0 .. G-1, G = ceil(W / 4), oldest first. Group g
+covers layers t0 + 4g + j for lanes j = 0..3. A lane whose layer is past n is
+idle. Within a group, the lanes take steps p = 0..7 together. At step p lane j
+owns word p of its layer (the own word) and also holds word p+1 (the east
+word) of the same layer. A round ends when the last group's steps are done,
+the carry buffer is flushed and the request queue is empty.
+
+Seeding (round 1 only). At step 0 the events of words 0 and 1 are allocated,
+and at step p >= 1 those of word p+1: every event node with member = 0 gets
+member = 1, seed = the next free entry, parent = none, path = 0. Allocation
+order is step, then lane 0..3, then word, then slot 0..4. When an event finds
+no free entry the tile sets overflow, stops decoding at once and returns the
+result described under Overflow.
+
+Step rule. All decisions of a step are made from the state at the start of
+the step, after that step's seeding. For every owned edge e of every node x of
+lane j's own word, with far node y (none for a boundary edge):
+
+1. grow = number of growers among x and y (a boundary counts as none).
+   growth(e) = min(2, growth(e) + grow). The edge is new-full when it was
+   below 2 and is now 2.
+2. For a new-full edge where exactly one end is a member, the other end is a
+   join candidate with that member as parent.
+3. A new-full boundary edge makes a contact request for x's seed with term =
+   path(x) XOR crossing(e).
+
+The far node of a down edge is lane j-1's own node in the same slot, or, for
+lane 0, the node in the carry buffer (below). The far node of an EU or ED edge
+is in lane j's east word.
+
+Join resolution. A node that is a join candidate more than once in a step takes
+the first candidate in this order, and the others then become merge requests
+if their seeds differ:
+
+* own word of lane j: its own down edge, its own EU edge, its own ED edge,
+  then the down edge of lane j+1 (the up edge);
+* east word of lane j: the ED edge of slot m-1, then the EU edge of slot m+1
+  (k even) or the ED edge of slot m, then the EU edge of slot m+1 (k odd),
+  that is, lower near slot first.
+
+A joining node sets member = 1, fresh = 1, seed = seed of the parent, parent =
+the edge, path = path(parent) XOR crossing(edge).
+
+Merge requests. After join resolution, every edge that became new-full in the
+step and whose two ends are members with different seeds makes a merge
+request (seed of x, seed of y, c = path(x) XOR crossing(e) XOR path(y)). A
+lane drops a request whose two seeds are equal or already share a root in the
+table, because the table would drop it too.
+
+Request order. The requests of a step are emitted lane 0..3, then slot 0..4,
+then edge slot in the order down, EU, ED, west boundary, with the contact
+request of a boundary edge at its edge slot. A lane stalls while the queue is
+full. The order of requests is what the result depends on, never their
+timing.
+
+Fresh bits. A node's fresh bit is cleared when its word is finally written
+back in the round: for lanes 0..2 after its own step, for lane 3 when the carry
+buffer writes it back. Lane 3's own words are held in the carry buffer for one
+group, and lane 0 of the next group applies its down edges to them at the
+same step p. The buffer is flushed at the end of the round.
+
+Time-edge growth between groups therefore always happens in the later group's
+step, and the fresh bit of a lane-3 node still counts there.
+
+End of growth
+~~~~~~~~~~~~~
+
+After round 8 every cluster whose root has par = 1 must have contact = 1. A
+root with par = 1 and contact = 0 sets the error flag of the result
+(unresolved). The argument that this never happens: an odd cluster always
+holds a seed whose cluster has been odd, and so active, in every round; that
+seed's region reaches radius 4 after eight rounds, and every check is at most
+4 edges from a spatial boundary, boundary edge included.
+
+Merge log and peeling
+~~~~~~~~~~~~~~~~~~~~~
+
+Each merge appends one 64-bit record to the 256x64 log SRAM: [6:0] loser,
+[13:7] winner, [14] crossing X, [15] loser parity, [63:16] zero. A tile makes
+at most ROOT_ENTRIES - 1 merges, so the log never overflows.
+
+Peeling replays the log from the newest record back. A merge is in the
+correction when its loser parity was 1, and only its crossing X is kept. Then
+every allocated root (root[e] = e) with par = 1 and contact = 1 adds its term.
+The correction parity is the XOR of all kept terms, and the logical outcome is
+raw XOR correction.
+
+Why this is right: each cluster's partial correction pairs all its events but,
+when the cluster is odd, leaves one at its root. A merge whose loser is odd adds
+the path between the two roots, which moves that leftover onto the winner's
+root, where it cancels the winner's leftover or becomes the new one. The
+contact term joins the final leftover to a boundary. Every kept path is a tree
+path inside one cluster, so the correction lies inside the clusters, as
+union-find requires, and only its crossing parity is needed.
+
+Overflow
+~~~~~~~~
+
+More than ROOT_ENTRIES events in the window set overflow. Decoding stops at
+the first allocation that finds no free entry. The result then carries
+overflow = 1, logical = raw, and a count of ROOT_ENTRIES + 1; growth and
+peeling are skipped. ROOT_ENTRIES events decode normally.
+
+Cycle budget
+~~~~~~~~~~~~
+
+Counted from the cycle in which the last readout beat is in the tile's ingest
+register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - derived layer written
+     - 20
+   * - growth: 8 rounds x (32 groups x 16 bank cycles + 10 pipeline + 8 flush)
+     - 4,240
+   * - merge-request stalls
+     - under 1,000 (below)
+   * - peeling: at most ROOT_ENTRIES - 1 records + 10
+     - 105
+   * - result
+     - 5
+   * - total
+     - under 5,370, against 6,000
+
+Merge-request bound. Each accepted merge removes one root, so a tile makes at
+most ROOT_ENTRIES - 1 = 63 merges and at most ROOT_ENTRIES contacts. Requests
+that the lanes drop never reach the queue. A request whose roots became equal
+while it waited is taken and dropped by the table in one cycle. The worst
+pattern is a chain of events on the centre column, where one new-full edge can
+meet a cluster that is already joined through a parallel path, before the
+lane's root check sees the merge. We bound the queue traffic by 8 requests per
+step and lane while any lane stalls, and the sustained workload measures it.
+
+Tile
+----
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``tile_ingest``
+     - beat decode, detection events, derived layer, raw outcome, layer writes
+   * - ``node_bank`` x4
+     - wrapper of ``fakeram_256x128``
+   * - ``bank_xbar``
+     - 4x4 crossbar from lanes to banks, plus the ingest port
+   * - ``growth_lane`` x4
+     - the step rule for one layer
+   * - ``root_table``
+     - ROOT_ENTRIES entries in flops, request queue, union in one cycle
+   * - ``edge_log``
+     - wrapper of ``fakeram_256x64`` and its write pointer
+   * - ``peel_unit``
+     - log replay and the correction parity
+   * - ``tile_seq``
+     - shot state, round counter, group and step sequencing, overflow,
+       time-out, cycle counters
+   * - ``tile_regs``
+     - register request/acknowledge interface
+
+Memories
+~~~~~~~~
+
+The wrappers ``node_bank`` and ``edge_log`` hold the SRAM and a corrected
+simulation model for the project's own simulations: a write replaces the word,
+and read data is valid in the cycle after the read and holds until the next
+access. The kit's model ORs each write into the old word and reads X while
+``ce_in`` is low, which breaks every read-modify-write. Read data is always
+registered in the cycle after the read before it reaches logic.
+
+Beats
+~~~~~
+
+A beat is 48 bits on ``in_data``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - round beat (kind 0)
+     - readout beat (kind 1)
+   * - [47:46]
+     - kind = 0
+     - kind = 1
+   * - [45:43]
+     - shot tag
+     - shot tag
+   * - [42:40]
+     - round tag: t mod 8
+     - [42:41] index 0..2, [40] zero
+   * - [39:0]
+     - outcome of check ch at bit ch
+     - [26:0] data bits q = 27 index + bit, [39:27] zero
+
+Kinds 2 and 3 are malformed: the beat is discarded and counted, and sets the
+error flag of an open shot.
+
+Shots
+~~~~~
+
+The controller sends a shot's rounds in order, then its three readout beats in
+order, and increments the shot tag (mod 8) for each new shot. The tile keeps
+one shot open at a time.
+
+* Idle, or open with the same tag: a round beat is taken as round t = rounds
+  so far. Its round tag must equal t mod 8, else the shot's error flag is set
+  (a round was lost). The first round beat with a new tag starts a shot,
+  clears the previous-round register, and sets the error flag when its round
+  tag is not 0.
+* A beat of a different tag while a shot is open closes that shot with an
+  error result (error = 1, no decoding), then starts the new shot.
+* Readout beats: index 2 ends the readout. If index 0 or 1 is missing then, the
+  shot is closed with an error result and no decoding.
+* Time-out: while a shot is open, a counter restarts at every accepted beat.
+  When it reaches the CTRL time-out value the shot is closed with an error
+  result. The value is in units of 64 cycles; 0 disables it.
+* While the tile decodes, ``in_ready`` stays high and beats are discarded and
+  counted. A discarded beat of the decoding shot's tag sets the discard flag
+  of its result. A discarded beat of another tag is a lost beat of the next
+  shot: the tag is kept as pending, and when decoding ends the tile opens that
+  shot with its error flag set, so later beats of it are accepted, and a beat
+  of any other tag or a time-out closes it with an error result. One pending
+  tag is kept; a second one replaces it and counts a lost shot.
+
+Result
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``res_data``
+     - field
+   * - [0]
+     - logical: corrected outcome (raw XOR correction parity)
+   * - [1]
+     - raw outcome
+   * - [2]
+     - overflow
+   * - [3]
+     - error: lost round, malformed beat, incomplete readout, time-out,
+       closed by a new tag, or an unresolved cluster
+   * - [6:4]
+     - shot tag
+   * - [7]
+     - discard: a beat of this shot reached the tile while it decoded
+   * - [15:8]
+     - seeds allocated: the detection events in the window, or
+       ROOT_ENTRIES + 1 on overflow
+
+An error result without decoding carries logical = raw of the bits received
+(zero when no readout beat came), overflow = 0 and a zero count.
+
+Registers
+~~~~~~~~~
+
+The ``reg_`` port is a four-phase handshake in the ``clk`` domain. The
+requester sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and then raises
+``reg_req``, holding all of them until ``reg_ack`` rises. The tile does the
+access once per rising ``reg_req``, then raises ``reg_ack`` with ``reg_rdata``
+valid and holds both until ``reg_req`` falls, then drops ``reg_ack``. Reads of
+an unused address return 0 and writes there are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - addr
+     - name
+     - access
+     - contents
+   * - 0
+     - CTRL
+     - rw
+     - [0] enable (reset 1; when 0 every beat is discarded and counted),
+       [31:16] time-out in units of 64 cycles (reset 0x0100)
+   * - 1
+     - STATUS
+     - ro
+     - [0] decoding, [1] shot open, [2] pending tag held, [6:4] open shot
+       tag, [15:8] rounds of the open shot (saturating at 255)
+   * - 2
+     - FLAGS
+     - rw1c
+     - sticky [0] error, [1] overflow, [2] discard, [3] lost shot. A flag that
+       is set in the same cycle as a write of 1 clears stays set.
+   * - 3
+     - SHOTS
+     - ro
+     - results returned
+   * - 4
+     - DISCARDS
+     - ro
+     - beats discarded
+   * - 5
+     - LAST_CYCLES
+     - ro
+     - cycles from the last readout beat to the last result
+   * - 6
+     - MAX_CYCLES
+     - rw
+     - largest LAST_CYCLES seen; any write clears it
+   * - 7
+     - LAST_RESULT
+     - ro
+     - [15:0] the last result word
+   * - 8
+     - PARAMS
+     - ro
+     - [7:0] ROOT_ENTRIES, [15:8] window layers (128)
+
+Counters are 32 bits and wrap. A register write while the tile decodes takes
+effect at once; a new time-out value applies from the next accepted beat.
+
+Top
+---
+
+Receive path
+~~~~~~~~~~~~
+
+``u_phy`` gives 32 bits a cycle on ``rx_data``: lane 0 on [15:0] and lane 1
+on [31:16], each a 16-bit symbol with an unknown bit offset. Symbols are sent
+most significant bit first.
+
+* Idle symbol K = 16'hBC35 on both lanes. A transmitter sends at least one
+  idle on each lane every 32 symbols.
+* Start symbol S = 16'hFB46 on both lanes opens a frame.
+* A frame is four words: W0 = {S, S}, W1 = {13'b0, tile[2:0], beat[47:32]},
+  W2 = beat[31:0], W3 = CRC-32 over W1 then W2, most significant bit first,
+  polynomial 0x04C11DB7, initial value 0xFFFFFFFF, no final inversion.
+
+Word alignment, per lane: out of lock, the lane searches the 32-bit window of
+the last two symbols for K at each offset 0..15. Four idles in a row at one
+offset lock it there. In lock, 64 cycles without K at the locked offset, or a
+``lock`` or ``lane_ok`` bit of the PHY low, drop lock and count an alignment
+loss.
+
+Deskew: with both lanes locked, a start symbol on one lane must be matched by
+a start on the other within three symbols. The later lane sets the skew, and
+the earlier lane is delayed by it. A start seen on one lane alone counts a
+frame error and restarts deskew.
+
+A frame with a bad CRC, or with W1[31:19] not zero, is dropped and counted.
+A good frame's beat goes to tile W1[18:16].
+
+PHY to ingest latency
+~~~~~~~~~~~~~~~~~~~~~
+
+From the cycle in which W3 is on ``rx_data`` to the cycle in which the beat is
+in the tile's ingest register: capture (1), alignment and deskew (2), CRC and
+header (3), tile select (4), spine west (5), spine east (6), tile ingest
+register (7). The latency is exactly 7 cycles.
+
+Result collection
+~~~~~~~~~~~~~~~~~
+
+``result_collect`` takes the tiles' results in round-robin order, starting
+after the tile it served last, and presents one on ``res_`` with valid/ready:
+``res_data`` [15:0] the tile's result, [18:16] the tile index. Each tile's
+result waits in its tile until taken.
+
+Registers (AXI4-Lite)
+~~~~~~~~~~~~~~~~~~~~~
+
+32-bit registers, word addresses, on ``axi_clk``. Unused addresses read 0 and
+answer OKAY; writes there are ignored. A write and a read may arrive in the
+same cycle; the write is done first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - addr
+     - name
+     - access
+     - contents
+   * - 0x000
+     - ID
+     - ro
+     - 0x4C44_0100
+   * - 0x004
+     - CTRL
+     - rw
+     - [7:0] tile enable mask (reset 0xFF), gates beats at tile select
+   * - 0x008
+     - STATUS
+     - ro
+     - [7:0] tile decoding, [8] sticky error (OR of the tiles' sticky
+       flags), [10:9] lane locked, [11] deskewed, [13:12] PHY lock,
+       [15:14] PHY lane_ok, [16] ``clk`` domain in reset
+   * - 0x00C
+     - PHY_CTRL
+     - rw
+     - [1:0] rx_enable (reset 2'b11), [3:2] rx_reset (reset 0),
+       [5:4] rx_invert (reset 0)
+   * - 0x010
+     - FRAMES
+     - ro
+     - good frames
+   * - 0x014
+     - CRC_ERRORS
+     - ro
+     - frames dropped for CRC or header
+   * - 0x018
+     - ALIGN_LOSSES
+     - ro
+     - alignment losses, both lanes
+   * - 0x01C
+     - RESULTS
+     - ro
+     - results taken on ``res_``
+   * - 0x020
+     - COUNT_CLEAR
+     - wo
+     - writing bit 0 clears the four link counters
+   * - 0x100 + 0x40 t + 4 a
+     - tile t register a
+     - as the tile's
+     - carried by ``tile_reg_bridge`` to tile t's ``reg_`` port
+
+A tile register access answers SLVERR while the ``clk`` domain is in reset.
+The link counters and STATUS bits live in the ``clk`` domain and are read
+directly by ``axi_clk`` flops; those paths are timed as synchronous paths.
+
+Resets
+~~~~~~
+
+* ``rst_n`` alone resets the ``clk`` domain: tiles, receive path, result
+  collection. The AXI side keeps its registers. A tile register access during
+  the reset answers SLVERR. Minimum length: 8 ``clk`` cycles.
+* ``axi_rst_n`` alone resets the AXI slave and its registers. PHY_CTRL
+  returns to its reset value, which keeps the link running, and a tile
+  register access in flight is abandoned: its request level falls on an
+  ``axi_clk`` edge and the tile completes the handshake. The ``clk`` domain
+  keeps decoding. Minimum length: 4 ``axi_clk`` cycles.
+* Both together: both minimums.
+* No port accepts a transfer while the logic behind it is in reset. Flops that
+  launch into the other domain, or into the PHY's control pins, take a
+  synchronous reset from their own domain's synchronizer, or none, so a reset
+  of one domain alone changes them only on a clock edge. The PHY's controls
+  are registered again on ``clk`` beside ``u_phy``.
+
+PHY
+---
+
+``rx_phy`` is a black box: 100 x 40 um, obstruction on M1 to M7, signal pins
+on its east edge on M4, supply on M7 stripes, 110 ps internal clock
+insertion, ``rx_data`` valid 260 ps after ``clk`` at SS and 120 ps at FF,
+control inputs with 80 ps setup and 40 ps hold, 60 mW from the core supply.
+``lock`` and ``lane_ok`` are asynchronous and each passes a 2-flop
+synchronizer.
+
+Sizing
+------
+
+ROOT_ENTRIES is 64 at the first synthesis and may move within 64 to 96 to
+bring the tile nearest 26,000 cells. The overflow threshold is ROOT_ENTRIES
+events.
