@@ -1,0 +1,190 @@
+Tile floorplan and budgets
+==========================
+
+``ldec_tile`` is a hardened block of about 29,000 cells with four ``fakeram_256x128`` node banks and one
+``fakeram_256x64`` merge log. Eight copies stand side by side along the top's spine, so every signal
+pin is on the spine edge, which is north in R0. These notes derive the outline, the macro row, the pin
+edge, the power grid and the tile's share of the clock and port budgets.
+
+Outline
+-------
+
+The outline follows from the synthesized area after scan insertion at 54% utilization, counting
+standard cells and macros over the core. Taps are left out of that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells after scan (the tile's RTL at 28,848 cells)
+     - 4,390 um2
+   * - macros: 4 x 16.72 x 84 + 16.72 x 42
+     - 6,320 um2
+   * - core at 54%
+     - 19,833 um2
+   * - core width
+     - 118.80 um
+   * - core height, rounded up to 2.16 um
+     - 168.48 um
+   * - die, with a core margin of 1.08 um
+     - 120.96 x 170.64 um
+
+The width is fixed by the macro row (below). The height is derived again from the netlist at every
+floorplan run until the RTL is frozen, when it is written into the settings. The first estimate of
+120 x 155 um assumed 26,000 cells, and the RTL has so far synthesized to 28,000 to 33,000.
+
+Macro row
+---------
+
+The five SRAMs stand in one row along the south core edge, 1.08 um above it. Their pins are all on
+M4 along one long side, on the west edge in R0. We mirror every other macro so that the two banks of
+a pair face each other across one pin channel, and their backs stand a keep-out apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - west to east
+     - orientation
+     - pins face
+   * - bank 0
+     - MY
+     - channel A
+   * - bank 1
+     - R0
+     - channel A
+   * - bank 2
+     - MY
+     - channel B
+   * - bank 3
+     - R0
+     - channel B
+   * - log
+     - MY
+     - the east channel
+
+Between bank 1 and bank 2, between bank 3 and the log, and from bank 0 to the west core edge there
+are only 1.5 um, which hold no cells. The rest of the core width is shared by the three channels that
+carry pins::
+
+    channel = (118.80 - 5 x 16.72 - 3 x 1.5) / 3 = 10.23 um
+
+Macro origins are snapped to 0.432 um in x, where the M3 to M5 tracks and the sites meet, and to
+2.16 um in y, where rows and the M4 tracks meet, so the widest channel is 10.71 um. Every channel
+stays under the 12 um limit. A core wider than 124 um would break it, so a larger tile grows north.
+
+Each macro has a hard placement keep-out of 1 um on every side, and rows are cut within the same
+distance. The lanes and the crossbar fill the band north of the banks and the pin channels, the root
+table takes the middle of the band, and ingest, registers and result logic stay near the pin edge. We
+set no fences or guides: timing-driven placement has put them there without help so far.
+
+Pins
+----
+
+The 150 signal pins are spread evenly over the middle 60% of the north edge (x from 24.4 to 96.5 um),
+at a pitch of 0.48 um, alternating M5 and M3, each 0.4 um deep. The order, west to east, is:
+
+1. ``scan_en``, ``scan_in``, ``scan_out``
+2. ``in_valid``, ``in_ready``, ``in_data[0..47]``
+3. ``reg_req``, ``reg_write``, ``reg_addr``
+4. ``clk``, ``rst_n``
+5. ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+6. ``res_valid``, ``res_ready``, ``res_data``
+
+``clk`` lands about 56 um from the west die edge, near the middle of the tile, which shortens the
+tile's own clock trunk.
+
+Power grid
+----------
+
+* M1 rails with M2 rails over them, 0.018 um wide, at the row pitch.
+* M5 stripes of 0.12 um at a pitch of 5.4 um, VDD and VSS 0.072 um apart.
+* M6 stripes of 0.288 um at a pitch of 5.4 um. These are the tile's supply pins, 32 per net across
+  the full core width, and the top's M7 lands on them.
+* Over each SRAM, M5 straps at a pitch of 4.32 um cross the macro's M4 rails and reach the M6
+  stripes. The straps' grid ends 0.5 um outside the macro, half the placement keep-out, so the core
+  stripes still reach the first rail row beyond it.
+
+No signal or supply shape is above M6. The static drop limit inside the tile is 1.0%. The grid has
+not been analysed yet.
+
+Clock budget
+------------
+
+The top allows at most 595 ps from its clock pin to every flop and macro clock pin, and 100 ps of
+skew. Of that, 200 ps at SS is the tile's, from its ``clk`` pin to its registers, which leaves the top
+395 ps to bring the clock to the eight tile pins.
+
+For the tree we follow three points:
+
+* Clock wires are estimated with M5's resistance (``set_wire_rc -clock -layer M5``), since the
+  platform's default of 51 ohm/um would double the estimated insertion.
+* The SRAM clock pins stay on the register tree. The tree builder gives each SRAM a leaf buffer of
+  its own there and balances it with the flops, so no separate macro tree runs ahead of them.
+* The fakeram inputs need about 50 ps of hold at every corner, and their pins lie in the 10 um
+  channels, so room for about five hold buffers per input is left there.
+
+The first tree, built from the placed tile with SLVT buffers (``BUFx4`` to ``BUFx16f``) and a skew
+limit of 50 ps, has 197 to 212 ps of insertion at SS by the builder's own estimate, up to 12 ps over
+the budget. With the 5% derates the timer reads 178 to 233 ps, the latest pin being an SRAM's.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the tile's registers (``at_mean_arrival``), so they
+hold whatever insertion the tree ends up with. The spine's stage 6 flop in the top launches each beat
+and register request into a tile flop at the north edge, and the tile's result and register outputs
+leave from flops. The top's share covers its flop's clock-to-output, up to 100 ps of skew against our
+mean arrival and its wire. The tile's share is the rest of the cycle, less 35 ps of uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - top's share
+     - tile's share
+     - reason
+   * - ``in_valid``, ``in_data``, ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``scan_in``
+     - 600 ps
+     - 507 ps
+     - registered inside the tile, after the register decode at most
+   * - ``res_ready``
+     - 400 ps
+     - 707 ps
+     - pops the result queue and counts the result in the same cycle
+   * - ``in_ready``, ``res_valid``, ``res_data``, ``reg_ack``, ``reg_rdata``, ``scan_out``
+     - 700 ps
+     - 407 ps
+     - from flops; the collector sits at the top's centre, up to half the spine away
+
+The top therefore has to drive ``res_ready`` from a flop beside the tile. The minimum delays are 0 on
+every port. All inputs are driven by ``BUFx4_ASAP7_75t_R`` and every output carries 4 fF. ``rst_n`` has
+only a 500 ps bound, since it is released through the tile's own reset synchronizer. In shift mode
+the clock is 10 ns and the same budgets apply.
+
+Scan
+----
+
+Flops are swapped for scan flops after the floorplan, and the two flops with an asynchronous reset
+(the reset synchronizer's) get a multiplexer in front of D, since no scan flop has an asynchronous
+reset. After the first global placement the scan cells are cut into four strips of equal count from
+west to east. Each chain runs south through the west half of its strip and back north through the
+east half, so both ends lie near the pin edge. No chain ends on the first stage of a synchronizer.
+The scan flops have only QN, so the chains invert at every stage.
+
+Views
+-----
+
+``make tile-views`` writes an abstract LEF and SS and FF timing models of the tile from the clock tree
+stage, so the top can start before the tile is routed. The models are written one corner per
+session, from the functional constraints without port drivers (``SDC_MODE=views``). Their clock
+latency will move once the tile is routed.
+
+Checks
+------
+
+``make tile-check`` runs ``scripts/check_floorplan.tcl`` on the placed DEF. It checks utilization
+(54% within 4 points), the macro channels, the macro orientations, the keep-outs, the pin edge and
+layers, the M6 layer limit and four balanced scan chains, and fails on any miss.
+``make tile-check-bad`` runs it on ``tests/cases/check_floorplan_bad.def``, which breaks every one of
+those rules, and fails unless each check reports a failure.

@@ -1,0 +1,37 @@
+proc read_platform {platform vts corner macros} {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt $vts {
+        set tag [string map {LVT L RVT R SLVT SL} $vt]
+        read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    }
+    foreach macro $macros { read_lef $platform/lef/$macro.lef }
+
+    set nldm $platform/lib/NLDM
+    foreach vt $vts {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            foreach file [lsort [glob $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]] {
+                # The newer SIMPLE FF file is an update of the same cells: read only the first per group.
+                read_liberty $file
+                break
+            }
+        }
+    }
+    foreach macro $macros { read_liberty $nldm/$macro.lib }
+}
+
+proc save_stage {results name} {
+    write_db $results/$name.odb
+    write_def $results/$name.def
+    write_verilog $results/$name.v
+}
+
+# Area of every instance in um2, macros included.
+proc design_area {} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    return $area
+}
