@@ -1,0 +1,75 @@
+# OUTLINE
+# Both sizes are multiples of 0.432 um (site and M3 to M5 tracks) and
+# 2.16 um (row height and M4 pitch).
+set die_width   520.128
+set die_height  390.960
+set core_margin 1.08
+
+# TILES
+set tile_master     ldec_tile
+set tile_columns    4
+set tile_west       8.208
+set tile_gap        7.776
+set tile_south_y    10.152
+set spine_height    60.480
+set tile_halo       1.0
+
+# PHY
+# The PHY's origin sits on the M7 grid (0.064 um) and the M4 grid (0.048 um),
+# so its stripes and pins land on tracks.
+set phy_master      rx_phy
+set phy_x           1.152
+set phy_halo        1.0
+set phy_bump_cut    40.0
+set capture_pattern {^u_rx_capture\.}
+set capture_width   20.0
+
+# SPINE STAGES
+set stage_pattern   {u_spine_(west|east)_([0-9]+)\.}
+set stage_width     30.0
+set stage_depth     9.0
+set router_x        160.0
+
+# PINS
+# West pins sit in the spine band beside the PHY, whose body blocks the
+# edge between them. Scan ports follow the tiles of their chains.
+set west_north_pins {clk axi_clk rst_n axi_rst_n scan_en}
+set west_south_pins {
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
+}
+set east_pins {
+    res_* s_axi_*
+    scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[12] scan_in[13] scan_in[14] scan_in[15]
+    scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[12] scan_out[13] scan_out[14] scan_out[15]
+}
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+
+# TAPS
+set tap_master   TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# POWER GRID
+set rail_width    0.018
+set m5_width      0.12
+set m5_spacing    0.072
+set m5_pitch      5.4
+set m6_width      0.288
+set m6_spacing    0.096
+set m6_pitch      5.4
+set m7_width      0.544
+set m7_pitch      8.192
+# Straps of 1.0 um and wider need 1.0 um of space on M8 and M9.
+set m8_width      1.6
+set m8_pitch      5.4
+set m9_width      1.6
+set m9_pitch      5.4
+set bump_pitch    40.0
+set bump_size     16.0
+
+# PLACEMENT
+set min_layer       M2
+set max_layer       M7
+set place_density   0.35
+set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
