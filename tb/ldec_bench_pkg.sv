@@ -1,0 +1,254 @@
+package ldec_bench_pkg;
+  import ldec_model_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // ERROR PATTERNS
+  // ---------------------------------------------------------------------------
+
+  // An X error on a data qubit before the measurement of round t (t = n means
+  // after the last round), or a measurement error on a check in round t.
+  typedef struct {
+    bit is_measure;
+    int where;
+    int round;
+  } fault_t;
+
+  class shot;
+    logic [2:0] tag;
+    int         n;
+    fault_t     faults [$];
+    bit         flip;               // logical X along row 0
+    outcome_t   rounds [$];
+    data_t      data;
+    string      name;
+
+    function new(int rounds_in = 1, string label = "");
+      n = rounds_in;
+      flip = 0;
+      name = label;
+      tag = '0;
+    endfunction
+
+    function automatic void add_x(int r, int c, int t);
+      fault_t f;
+      f.is_measure = 0; f.where = 9 * r + c; f.round = t;
+      faults.push_back(f);
+    endfunction
+
+    function automatic void add_m(int k, int s, int t);
+      fault_t f;
+      f.is_measure = 1; f.where = 5 * k + s; f.round = t;
+      faults.push_back(f);
+    endfunction
+
+    // detection event directly: a measurement error flips two adjacent
+    // layers, so events are made by toggling the outcome of one round only
+    // from then on
+    function automatic void add_event_step(int k, int s, int t);
+      fault_t f;
+      f.is_measure = 1; f.where = 1000 + 5 * k + s; f.round = t;
+      faults.push_back(f);
+    endfunction
+
+    function automatic void build();
+      outcome_t flips = '0;
+      data_t x = '0;
+      rounds.delete();
+      for (int t = 0; t <= n; t++) begin
+        outcome_t m = '0;
+        foreach (faults[i]) begin
+          if (faults[i].round != t) continue;
+          if (faults[i].is_measure && faults[i].where >= 1000) flips[faults[i].where - 1000] ^= 1'b1;
+          else if (faults[i].is_measure) m[faults[i].where] ^= 1'b1;
+          else begin
+            x[faults[i].where] ^= 1'b1;
+            for (int ch = 0; ch < 40; ch++)
+              if (check_has_qubit(ch, faults[i].where)) flips[ch] ^= 1'b1;
+          end
+        end
+        if (t < n) rounds.push_back(flips ^ m);
+      end
+      data = x;
+      if (flip)
+        for (int c = 0; c < 9; c++) data[c] ^= 1'b1;
+    endfunction
+
+    function automatic string describe();
+      string text = $sformatf("%s: tag %0d, %0d rounds, flip %0d, faults", name, tag, n, flip);
+      foreach (faults[i]) begin
+        if (faults[i].where >= 1000)
+          text = {text, $sformatf(" event(k%0d,s%0d,t%0d)", (faults[i].where - 1000) / 5, (faults[i].where - 1000) % 5, faults[i].round)};
+        else if (faults[i].is_measure)
+          text = {text, $sformatf(" M(k%0d,s%0d,t%0d)", faults[i].where / 5, faults[i].where % 5, faults[i].round)};
+        else
+          text = {text, $sformatf(" X(r%0d,c%0d,t%0d)", faults[i].where / 9, faults[i].where % 9, faults[i].round)};
+      end
+      return text;
+    endfunction
+
+    function automatic int weight();
+      return faults.size();
+    endfunction
+
+    function automatic logic [47:0] beat(int i);
+      if (i < n) return round_beat(tag, i, rounds[i]);
+      return readout_beat(tag, i - n, data);
+    endfunction
+
+    function automatic int beats();
+      return n + 3;
+    endfunction
+  endclass
+
+  // random fault of either kind
+  function automatic fault_t random_fault(int n);
+    fault_t f;
+    if (n > 0 && $urandom_range(0, 2) == 0) begin
+      f.is_measure = 1; f.where = $urandom_range(0, 39); f.round = $urandom_range(0, n - 1);
+    end else begin
+      f.is_measure = 0; f.where = $urandom_range(0, 80); f.round = $urandom_range(0, n);
+    end
+    return f;
+  endfunction
+
+  function automatic shot random_shot(int n, int w, bit flip, string label);
+    shot sh = new(n, label);
+    for (int i = 0; i < w; i++) sh.faults.push_back(random_fault(n));
+    sh.flip = flip;
+    sh.build();
+    return sh;
+  endfunction
+
+  // faults packed into a few neighbouring qubits, the hard case for growth
+  function automatic shot local_shot(int n, int w, bit flip, string label);
+    shot sh = new(n, label);
+    int r0 = $urandom_range(0, 8);
+    int c0 = $urandom_range(0, 8);
+    int t0 = $urandom_range(0, n);
+    for (int i = 0; i < w; i++) begin
+      fault_t f;
+      int r = r0 + $urandom_range(0, 2) - 1;
+      int c = c0 + $urandom_range(0, 2) - 1;
+      int t = t0 + $urandom_range(0, 2) - 1;
+      r = (r < 0) ? 0 : (r > 8) ? 8 : r;
+      c = (c < 0) ? 0 : (c > 8) ? 8 : c;
+      t = (t < 0) ? 0 : (t > n) ? n : t;
+      if (n > 0 && $urandom_range(0, 3) == 0) begin
+        f.is_measure = 1;
+        f.where = 5 * ((c > 7) ? 7 : c) + $urandom_range(0, 4);
+        f.round = (t >= n) ? n - 1 : t;
+      end else begin
+        f.is_measure = 0; f.where = 9 * r + c; f.round = t;
+      end
+      sh.faults.push_back(f);
+    end
+    sh.flip = flip;
+    sh.build();
+    return sh;
+  endfunction
+
+  // X errors along one data row from column c0 for len qubits
+  function automatic shot row_chain(int n, int row, int c0, int len, int t, string label);
+    shot sh = new(n, label);
+    for (int c = c0; c < c0 + len; c++) sh.add_x(row, c, t);
+    sh.build();
+    return sh;
+  endfunction
+
+  // events on one check in every layer 0 .. n-1; the derived layer takes
+  // their parity, so n = 63 gives 64 events
+  function automatic shot time_chain(int n, int k, int s, string label);
+    shot sh = new(n, label);
+    for (int t = 0; t < n; t++) sh.add_event_step(k, s, t);
+    sh.build();
+    return sh;
+  endfunction
+
+  // every check of columns 3 and 4 toggled in alternate layers: clusters
+  // chain through the logical column and meet along parallel paths
+  function automatic shot centre_block(int n, int events, string label);
+    shot sh = new(n, label);
+    int made = 0;
+    for (int t = 0; t < n; t++)
+      for (int s = 0; s < 5; s++)
+        for (int k = 3; k <= 4; k++)
+          if (made < events && ((t + s + k) % 2 == 0)) begin
+            sh.add_event_step(k, s, t);
+            made++;
+          end
+    sh.build();
+    return sh;
+  endfunction
+
+  // `events` events toggled in layer 0 of a one-round shot, checks spread
+  // over the patch; plus one boundary X after the round when odd
+  function automatic shot many_events(int events, string label);
+    shot sh = new(1, label);
+    int pairs = events / 2;
+    for (int i = 0; i < pairs; i++) sh.add_event_step(i / 5, i % 5, 0);
+    if (events % 2) sh.add_x(8, 8, 1);      // only in check (7, 4), k odd slot 4
+    sh.build();
+    return sh;
+  endfunction
+
+  function automatic int count_events(shot sh);
+    int count = 0;
+    int n = sh.n;
+    int span = (n < 127) ? n : 127;
+    int t0 = n - span;
+    outcome_t last = (n == 0) ? '0 : sh.rounds[n - 1];
+    outcome_t derived = check_values(sh.data) ^ last;
+    for (int t = t0; t <= n; t++) begin
+      outcome_t ev = (t == n) ? derived : sh.rounds[t] ^ ((t == 0) ? outcome_t'('0) : sh.rounds[t - 1]);
+      count += $countones(ev);
+    end
+    return count;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // PHY FEED
+  // ---------------------------------------------------------------------------
+
+  localparam logic [31:0] IDLE_WORD = {SYM_K, SYM_K};
+
+  logic [31:0] phy_words [$];        // words to send, idles fill the gaps
+  int          phy_marks [$];        // mark per word, -1 for none
+  int          phy_offset [2] = '{0, 0};   // bit offset of each lane
+  int          phy_skew   [2] = '{0, 0};   // symbols of delay of each lane
+  bit          phy_lock   [2] = '{1, 1};
+  bit          phy_lane_ok [2] = '{1, 1};
+  bit          phy_line_invert [2] = '{0, 0};
+  bit          phy_stuck = 0;        // send zeros instead of symbols
+  longint      phy_cycle = 0;
+  real         phy_period_ns = 1.142;
+  real         mark_time [int];      // edge after which a marked word is wholly on rx_data
+  int          frames_since_idle = 0;
+
+  function automatic void push_word(logic [31:0] word, int mark = -1);
+    phy_words.push_back(word);
+    phy_marks.push_back(mark);
+  endfunction
+
+  // corrupt: 0 none, 1..3 flip a bit of W1..W3, 4 header bits set
+  function automatic void push_frame(logic [2:0] tile, logic [47:0] beat, int mark = -1, int corrupt = 0);
+    logic [31:0] words [4];
+    frame_words(tile, beat, words);
+    if (corrupt >= 1 && corrupt <= 3) words[corrupt] ^= 32'h1 << $urandom_range(0, 31);
+    if (corrupt == 4) begin
+      words[1][31:19] = 13'h1 << $urandom_range(0, 12);
+      words[3] = crc32(words[1], words[2]);
+    end
+    for (int i = 0; i < 4; i++) push_word(words[i], (i == 3) ? mark : -1);
+    frames_since_idle++;
+    if (frames_since_idle == 4) begin
+      push_word(IDLE_WORD);
+      frames_since_idle = 0;
+    end
+  endfunction
+
+  function automatic void push_idles(int count);
+    for (int i = 0; i < count; i++) push_word(IDLE_WORD);
+    frames_since_idle = 0;
+  endfunction
+
+endpackage
