@@ -136,9 +136,11 @@ module ldec_top_tb;
 
   always @(posedge clk) begin
     if (res_valid && res_ready) begin
-      int t = res_data[18:16];
+      int t;
       logic [15:0] expected;
-      bit decoded = 0;
+      bit decoded;
+      t = res_data[18:16];
+      decoded = 0;
       results_taken++;
       // a result under the wrong tile index is reported once and then
       // matched to the tile that expects it, so the run can go on
