@@ -174,8 +174,12 @@ zero.
      - path
      - crossing parity of the tree path from the node to its seed
 
-Ingest writes each layer as eight words with event set from the detection
-events and every other field zero. The SRAMs have no bit mask, so every node
+Ingest stages each layer's 40 detection events as one word in the lower half
+of the log SRAM (word = layer slot) as the beat arrives, so a beat can be
+taken in every cycle. When decoding starts, the sequencer writes every layer
+of the window into the node banks as eight words, with event set from the
+staged events and every other field zero. The four banks are written in
+parallel, so this takes about 2W + 15 cycles. The SRAMs have no bit mask, so every node
 update is a read-modify-write of the whole word. The fresh bit is always zero
 in the SRAM: it lives only while a word is held in a lane or in the carry
 buffer, as described below.
@@ -262,9 +266,9 @@ if their seeds differ:
 
 * own word of lane j: its own down edge, its own EU edge, its own ED edge,
   then the down edge of lane j+1 (the up edge);
-* east word of lane j: the ED edge of slot m-1, then the EU edge of slot m+1
-  (k even) or the ED edge of slot m, then the EU edge of slot m+1 (k odd),
-  that is, lower near slot first.
+* east word of lane j: lower near slot first, that is, for an own column k
+  that is even, the ED edge of slot m-1 and then the EU edge of slot m, and
+  for k odd, the ED edge of slot m and then the EU edge of slot m+1.
 
 A joining node sets member = 1, fresh = 1, seed = seed of the parent, parent =
 the edge, path = path(parent) XOR crossing(edge).
@@ -272,8 +276,11 @@ the edge, path = path(parent) XOR crossing(edge).
 Merge requests. After join resolution, every edge that became new-full in the
 step and whose two ends are members with different seeds makes a merge
 request (seed of x, seed of y, c = path(x) XOR crossing(e) XOR path(y)). A
-lane drops a request whose two seeds are equal or already share a root in the
-table, because the table would drop it too.
+lane drops a request whose two seeds are equal. A request whose seeds already
+share a root goes to the queue and is dropped by the table in one cycle. A
+root lookup in each lane would need a 64-way read of the table for every
+request slot of four lanes, and the dropped requests cost only queue cycles,
+which the cycle budget covers.
 
 Request order. The requests of a step are emitted lane 0..3, then slot 0..4,
 then edge slot in the order down, EU, ED, west boundary, with the contact
@@ -303,9 +310,10 @@ seed's region reaches radius 4 after eight rounds, and every check is at most
 Merge log and peeling
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each merge appends one 64-bit record to the 256x64 log SRAM: [6:0] loser,
-[13:7] winner, [14] crossing X, [15] loser parity, [63:16] zero. A tile makes
-at most ROOT_ENTRIES - 1 merges, so the log never overflows.
+Each merge appends one 64-bit record to the upper half of the 256x64 log
+SRAM (addresses 128 and up): [6:0] loser, [13:7] winner, [14] crossing X,
+[15] loser parity, [63:16] zero. A tile makes at most ROOT_ENTRIES - 1 merges,
+so the log never overflows its 128 words.
 
 Peeling replays the log from the newest record back. A merge is in the
 correction when its loser parity was 1, and only its crossing X is kept. Then
@@ -340,8 +348,8 @@ register:
 
    * - step
      - cycles
-   * - derived layer written
-     - 20
+   * - derived layer computed, window written into the banks (2W + 15)
+     - 271
    * - growth: 8 rounds x (32 groups x 16 bank cycles + 10 pipeline + 8 flush)
      - 4,240
    * - merge-request stalls
@@ -351,7 +359,7 @@ register:
    * - result
      - 5
    * - total
-     - under 5,370, against 6,000
+     - under 5,621, against 6,000
 
 Merge-request bound. Each accepted merge removes one root, so a tile makes at
 most ROOT_ENTRIES - 1 = 63 merges and at most ROOT_ENTRIES contacts. Requests
@@ -428,7 +436,9 @@ A beat is 48 bits on ``in_data``:
      - [26:0] data bits q = 27 index + bit, [39:27] zero
 
 Kinds 2 and 3 are malformed: the beat is discarded and counted, and sets the
-error flag of an open shot.
+error flag of an open shot. A readout beat with index 3 is taken but its data
+is ignored. A round beat that follows readout beats of the same shot is taken
+as the shot's next round.
 
 Shots
 ~~~~~
@@ -444,6 +454,11 @@ one shot open at a time.
   tag is not 0.
 * A beat of a different tag while a shot is open closes that shot with an
   error result (error = 1, no decoding), then starts the new shot.
+* An idle tile opens a shot with any beat, so a readout beat alone opens a
+  shot of zero rounds.
+* A lost round, a malformed beat or a shot opened from the pending tag sets
+  the error flag, and the shot is still decoded. Only a new tag, a missing
+  readout index or a time-out closes a shot without decoding.
 * Readout beats: index 2 ends the readout. If index 0 or 1 is missing then, the
   shot is closed with an error result and no decoding.
 * Time-out: while a shot is open, a counter restarts at every accepted beat.
@@ -455,7 +470,13 @@ one shot open at a time.
   shot: the tag is kept as pending, and when decoding ends the tile opens that
   shot with its error flag set, so later beats of it are accepted, and a beat
   of any other tag or a time-out closes it with an error result. One pending
-  tag is kept; a second one replaces it and counts a lost shot.
+  tag is kept; a second one replaces it and counts a lost shot. Malformed
+  beats that arrive while the tile decodes are only counted.
+* With CTRL enable = 0 every beat is counted as discarded and sets no flag.
+
+Results wait in a four-deep queue inside the tile until ``res_ready`` takes
+them. A result that finds the queue full is dropped and sets the lost-shot
+flag.
 
 Result
 ~~~~~~
@@ -483,7 +504,8 @@ Result
        ROOT_ENTRIES + 1 on overflow
 
 An error result without decoding carries logical = raw of the bits received
-(zero when no readout beat came), overflow = 0 and a zero count.
+(zero when no readout beat came), overflow = 0, discard = 0 and a zero count.
+A shot opened from the pending tag carries discard = 0.
 
 Registers
 ~~~~~~~~~
@@ -543,7 +565,14 @@ an unused address return 0 and writes there are ignored.
      - [7:0] ROOT_ENTRIES, [15:8] window layers (128)
 
 Counters are 32 bits and wrap. A register write while the tile decodes takes
-effect at once; a new time-out value applies from the next accepted beat.
+effect at once; a new time-out value applies from the next accepted beat. A
+write returns zero on ``reg_rdata``. FLAGS are set as each result is made,
+and LAST_RESULT is the last result made, taken or not. LAST_CYCLES counts from
+the cycle in which readout beat 2 is in the ingest register to the cycle in
+which ``res_valid`` rises, and only decoded shots (overflow included) update
+it and MAX_CYCLES. The time-out counts whole units of 64 cycles from a
+counter that restarts at each accepted beat and when a pending shot opens,
+and does not fire in a cycle that has a beat.
 
 Top
 ---

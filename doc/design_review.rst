@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below has its failing case, its
+severity, the fix now in the specification and the test or run that covers
+it. Findings from our own later work are added at the end of the table.
+
+Test names are those of the two benches: ``ldec_tile_tb`` and ``ldec_top_tb``
+with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Events at one check in layers 3 and 4 (two groups). Lane 0 of the
+       later group must grow into a word of the earlier group that is
+       already written back, so the join is lost and the cluster grows to
+       the wrong boundary. A group that was not swept could not receive
+       growth either.
+     - serious
+     - Every round sweeps every group of the window. Lane 3's words are
+       held in a carry buffer and written a group later, so lane 0 of the
+       next group applies its down edges to the held copy (Decoding, Round
+       structure).
+     - TILE_GROUPS
+   * - R2
+     - (a) Two events with boundary edges and one between them: both
+       contacts count and the parity is wrong. (b) A cluster that touched
+       the boundary and then lost a merge kept its term relative to the old
+       root.
+     - serious
+     - Contacts stay in the root table, one per root. A losing root's term
+       is re-based onto the winner unless the winner has one. Peeling adds
+       the term of every odd root, and the log holds merges only.
+     - TILE_CONTACTS
+   * - R3
+     - Seeding in round 1 met an empty active vector and a seeding client
+       that wrote words held by a lane.
+     - serious
+     - Event nodes are seeded by the lanes when their word enters the
+       window in round 1, and every entry samples active in round 1.
+     - TILE_SEEDING
+   * - R4
+     - A short shot after a long one, or after reset, read old layers and
+       XORed its first round with the previous shot's last.
+     - serious
+     - The window is min(n, 127) layers before the derived layer, and the
+       previous-round register clears at shot start.
+     - TILE_WINDOW
+   * - R5
+     - A beat that passed tile select before the tile turned busy either
+       became round 0 of the next shot or broke valid/ready.
+     - serious
+     - ``in_ready`` is high out of reset. A decoding tile discards, counts
+       and flags such beats.
+     - TILE_DISCARD, TOP_DISCARD
+   * - R6
+     - A readout beat lost to a CRC error left its tile waiting forever.
+     - serious
+     - Failed frames are dropped and counted. Readout beats carry an index,
+       and an incomplete readout or a time-out returns an error result.
+     - TOP_CRC
+   * - R7
+     - A reset of one domain alone disturbed flops of the other domain and
+       the PHY's control pins inside their timing windows.
+     - serious
+     - Every flop takes a synchronous reset from its own domain, or none.
+       PHY controls are registered again on ``clk`` beside the PHY.
+     - TOP_RESETS
+   * - R8
+     - The top's 2% IR share failed at the PHY's pins with the mesh cut over
+       its west 40 um.
+     - serious
+     - The PHY has its own feed: bumps along the cut, M8 beside it, and its
+       M7 stripes extended to M8.
+     - top ir run (open until the first full pass)
+   * - R9
+     - The budget had 10 rounds where 8 suffice, and no term for merge
+       requests (a centre-column chain makes hundreds).
+     - minor
+     - Eight rounds, lanes drop requests whose seeds share a root, a request
+       queue with a lane stall, and a stated bound.
+     - TILE_WORKLOAD, TOP_WORKLOAD
+   * - R10
+     - A one-cycle ``axi_clk`` strobe is seen by two ``clk`` edges, so a
+       tile register request could be issued twice.
+     - minor
+     - Transfers from ``axi_clk`` to ``clk`` use request and acknowledge
+       levels.
+     - TOP_REGS
+   * - R11
+     - The clock trunk was planned on M7, a vertical layer, along a
+       horizontal spine.
+     - minor
+     - Trunk on M6 with M7 drops; the insertion budget is derived again.
+     - top clock run (open until the first full pass)
+   * - R12
+     - The node record fields add to 22 bits, not 25.
+     - minor
+     - 22-bit records, 18 spare bits per word written as zero.
+     - specification, Node store
+   * - R13
+     - The kit's SRAM model ORs writes into the old word and reads X while
+       ``ce_in`` is low, which breaks every read-modify-write.
+     - minor
+     - The wrappers' corrected models are used in every simulation, and
+       read data is registered in the cycle after the read.
+     - every bench run
+   * - R14
+     - The overflow threshold follows ROOT_ENTRIES, which may move.
+     - minor
+     - The specification states it, and the bench tests ROOT_ENTRIES events
+       and one more.
+     - TILE_OVERFLOW
+   * - S1
+     - A merge in mid-round stops an odd cluster's growth: a and b merge in
+       round 1, s reaches them in round 7 while layers 4 to 7 are swept, and
+       if a wins, layer 8 no longer grows, so s never touches the boundary.
+     - serious
+     - One active bit per entry is sampled at round start from its root's
+       state, and lanes index it by the node's own seed.
+     - TILE_MIDROUND
+   * - S2
+     - Rounds lost while a tile decodes were flagged in the previous shot's
+       result, so the next shot's wrong result looked clean.
+     - serious
+     - Beats carry shot and round tags. A missing round, discarded or lost
+       to CRC, sets the error flag of the shot that lost it.
+     - TILE_LOST_ROUNDS, TOP_CRC
+   * - S3
+     - A shot whose readout beats were all lost never returned a result, and
+       every later result was one shot off.
+     - serious
+     - The time-out runs from every accepted beat, and a beat of a new shot
+       tag, even a discarded one, closes the open shot with an error result.
+     - TILE_LOST_READOUT

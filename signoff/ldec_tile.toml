@@ -1,0 +1,50 @@
+include = "signoff/ldec_tile.limits.toml"
+design = "designs/ldec_tile.json"
+
+[files]
+synth = "build/ldec_tile/synth/ldec_tile.v"
+def = "build/ldec_tile/final/ldec_tile.def"
+gds = "build/ldec_tile/final/ldec_tile.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Tile port budgets: the top's spine flop drives every input from beside the
+# tile, and res_ready pops the result queue in the same cycle inside the tile.
+[[timing.port]]
+name = "res_ready"
+input_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ldec_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ldec_tile_shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the tile's reset passes its own reset synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after a first global placement"

@@ -1,0 +1,84 @@
+include = "signoff/ldec_top.limits.toml"
+design = "designs/ldec_top.json"
+patience = 4
+
+[files]
+synth = "build/ldec_top/synth/ldec_top.v"
+def = "build/ldec_top/final/ldec_top.def"
+gds = "build/ldec_top/final/ldec_top.gds"
+
+[[macro]]
+name = "ldec_tile"
+lef = "build/ldec_tile/views/ldec_tile.lef"
+gds = "build/ldec_tile/final/ldec_tile.gds"
+lib = { slow = "build/ldec_tile/views/ldec_tile_SS.lib", typical = "build/ldec_tile/views/ldec_tile_TT.lib", fast = "build/ldec_tile/views/ldec_tile_FF.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "rx_phy"
+lef = "views/rx_phy/rx_phy.lef"
+lib = { slow = "views/rx_phy/rx_phy_ss.lib", typical = "views/rx_phy/rx_phy_tt.lib", fast = "views/rx_phy/rx_phy_ff.lib" }
+model = ["tb/rx_phy_model.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ldec_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ldec_top.sdc"]
+
+# Port budgets in shift mode are the functional ones, and scan ports get a
+# fifth of a functional cycle in func and half the shift period in shift.
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 1.030]
+output_ns = [0.0, 1.030]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "each domain's reset passes its own reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_phy/lock*", "u_phy/lane_ok*"]
+reason = "the PHY's lock and lane status are asynchronous and each passes a two-flop synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after a first global placement"
