@@ -13,6 +13,8 @@ SYNTH_RUN    = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
 # PLACE AND ROUTE
 PNR_RUN = $(PNR_TOOL) -exit -no_splash -no_init -threads $(TOOL_THREADS)
+# Procedures that the layout scripts call for the router's own check and for repair on extracted wires.
+PNR_HOOKS = tools/pnr_hooks.tcl
 
 # SIMULATION AND EQUIVALENCE
 SIM_RUN   = $(SIM_TOOL) sim
