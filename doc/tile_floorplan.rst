@@ -172,17 +172,146 @@ west to east. Each chain runs south through the west half of its strip and back 
 east half, so both ends lie near the pin edge. No chain ends on the first stage of a synchronizer.
 The scan flops have only QN, so the chains invert at every stage.
 
+Hold
+----
+
+Hold is repaired straight after the clock tree, with the SS and FF libraries loaded together, so
+each end is padded for the worse of the two corners. We repair to 10 ps rather than to zero, because
+hold inside a block has read 4 to 6 ps worse in flat timing of the top than in the block alone. The
+repair runs again on global routes and, after detailed routing, on extracted wires, each time to the
+same margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - worst hold at FF
+     - worst hold at SS
+     - hold buffers added
+   * - after the tree
+     - -14.2 ps (59 ends)
+     - -7.3 ps
+     -
+   * - hold repair
+     - +10.2 ps
+     - +32.4 ps
+     - 186
+   * - global route, after repair
+     - +11.5 ps
+     - +36.5 ps
+     - 182
+   * - extracted, after repair
+     - +14.8 ps
+     - +40.3 ps
+     - 169
+
+Most of the buffers sit in the pin channels, in front of the SRAM inputs, where the room for them
+was kept.
+
+Routing
+-------
+
+Signals route on M2 to M6 and clocks on M4 to M6. M1 carries only the rails and the wires into
+cell pins, and nothing is routed above M6. The global router's capacity is derated by 25% on every
+layer. After global routing, timing and slew are repaired on the estimated wires and the changed
+nets are routed again. The kit's technology LEF has no antenna rules, so the antenna check finds
+nothing, but the stage repairs any that a later LEF brings.
+
+The tightest spot is channel B, between bank 2 and bank 3, where both banks' pins and their hold
+buffers meet. One gcell edge there (68 um, 56 um) ends one track over the derated capacity, with real
+tracks still free, and no edge of the die is short of tracks. The detailed router closes it without a
+violation. Should the channel grow busier, a soft placement blockage over it is the first thing to try.
+
+Fill and final database
+-----------------------
+
+Fillers go in after detailed routing: ``FILLER`` and ``FILLERxp5`` in each of the three threshold
+voltages, since a filler must carry the implant of its neighbours. Decap cells are left out, because
+their M1 shapes could break spacing to wires that are already routed. The taps stay where the
+floorplan put them. The final stage counts the empty sites of every row, runs the router's own check
+and the antenna check again, and refuses the database if any of them finds something. It writes
+``final/ldec_tile.odb``, ``ldec_tile.def`` and ``ldec_tile.v``.
+
+GDS
+---
+
+``make tile-gds`` streams the final DEF with KLayout (``flow/ldec_tile/gds.py``), using the platform's
+layer map, and takes the standard cells from the kit's GDS of each threshold voltage. The kit has no
+layout for the fakeram macros, so they stay empty cells and sign-off treats them as black boxes.
+The DEF's pin shapes come out on datatype 251 only. We copy them to the drawn metal (datatype 0),
+since the top's wires meet them there.
+
 Views
 -----
 
-``make tile-views`` writes an abstract LEF and SS and FF timing models of the tile from the clock tree
-stage, so the top can start before the tile is routed. The models are written one corner per
-session, from the functional constraints without port drivers (``SDC_MODE=views``). Their clock
-latency will move once the tile is routed.
+``make tile-views`` writes the top's views of the tile from the final database into ``views/``:
+
+* ``ldec_tile.lef``, the abstract;
+* ``ldec_tile_SS.lib``, ``ldec_tile_TT.lib`` and ``ldec_tile_FF.lib``, the timing models;
+* ``ldec_tile_SS.spef``, ``_TT.spef`` and ``_FF.spef``, the extracted parasitics;
+* ``ldec_tile.v``, the netlist without fillers and taps.
+
+Each corner is written in a session of its own with only that corner's libraries loaded. With
+several corners loaded, the fast model takes the slow clock-to-output and hides hold misses at the
+top. The constraints are the functional ones without port drivers (``SDC_MODE=views``), since a model
+would count the clock port's driver into every arc. The kit has one set of extraction rules, so the
+three SPEF files hold the same parasitics.
+
+The abstract's writer blocks every layer in use over the whole die, pins included. We cut each pin,
+with one spacing around it, out of the blockage of its layer, so the top can reach the signal pins on
+M3 and M5 and drop its M7 vias onto the 32 VDD and 32 VSS stripes on M6. M1 to M6 stay blocked
+everywhere else.
+
+Results
+-------
+
+``make tile-report`` times both modes at SS and FF on the extracted parasitics of the views stage.
+The figures below come from that report, with 31,605 standard cells in the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup, func, SS
+     - +59.8 ps, TNS 0
+   * - setup, shift, SS
+     - +260.0 ps, TNS 0
+   * - hold, both modes, SS
+     - +40.3 ps, TNS 0
+   * - hold, both modes, FF
+     - +14.8 ps, TNS 0
+   * - slew, capacitance and fanout
+     - no violations
+   * - clock insertion at SS, with derates
+     - 165 to 216 ps
+   * - clock insertion and skew by the tree builder
+     - 193.7 to 209.4 ps, 15.7 ps
+   * - router violations
+     - 0
+   * - routed wire
+     - 288,108 um, 374,225 vias
+   * - standard cells
+     - 31,605 (LVT 1,204, RVT 30,022, SLVT 379, which is 1.2%)
+   * - taps, fillers, macros
+     - 3,854, 280,430, 5
+   * - utilization (cells, taps and macros over the core)
+     - 55.5%
+
+Sign-off's own extraction reads +75.7 ps of setup and +14.6 ps of hold on the same layout. Its
+placement, macros, grid, routing, slack, clocks, electrical, drc and lvs checks pass on it, the drc
+deck on 47 of the die's 234 windows.
+
+The skew of 51 ps that the timer reports between registers holds the 5% derates on either side and
+no pessimism removal. The latest register pin is reached up to 16 ps after the 200 ps that the clock
+budget gives the tile, so the top must take the insertion from the timing model
+(``max_clock_tree_path``, 182 to 204 ps at SS over the table's input slews) rather than from the
+budget.
 
 Checks
 ------
 
+The final stage refuses a layout with empty row sites, router violations or antenna faults.
 ``make tile-check`` runs ``scripts/check_floorplan.tcl`` on the placed DEF. It checks utilization
 (54% within 4 points), the macro channels, the macro orientations, the keep-outs, the pin edge and
 layers, the M6 layer limit and four balanced scan chains, and fails on any miss.

@@ -60,3 +60,17 @@ set place_density   0.62
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root    BUFx16f_ASAP7_75t_SL
 set clock_skew    50
+
+# HOLD
+# Hold inside the tile reads 4 to 6 ps worse in flat timing of the top, so it is repaired to 10 ps.
+set hold_margin 10
+
+# ROUTING
+set route_adjustment 0.25
+set route_setup_margin 10
+# Each threshold voltage needs fillers of its own implant.
+set fill_cells {
+    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

@@ -6,10 +6,14 @@ source $flow_dir/ldec_tile/settings.tcl
 source $flow_dir/common/stage.tcl
 source $flow_dir/common/pins.tcl
 source $flow_dir/common/scan.tcl
+source $::env(PNR_HOOKS)
 
 # LIBRARIES
-set corner [expr {[info exists ::env(TILE_CORNER)] ? $::env(TILE_CORNER) : "SS"}]
-read_platform $platform $::env(TILE_VTS) $corner [list $bank_master $log_master]
+# Stages after the clock tree load SS and FF together (TILE_CORNERS), the views one corner at a time.
+set corners [expr {[info exists ::env(TILE_CORNERS)] ? $::env(TILE_CORNERS) : "SS"}]
+if {[info exists ::env(TILE_CORNER)]} { set corners $::env(TILE_CORNER) }
+set corner [lindex $corners 0]
+read_platform $platform $::env(TILE_VTS) $corners [list $bank_master $log_master]
 
 # DESIGN
 if {[info exists ::env(TILE_DB_IN)]} {

@@ -10,7 +10,7 @@ TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
 
 TILE_FLOW    = flow/ldec_tile
 TILE_SCRIPTS = flow/common/stage.tcl flow/common/pins.tcl flow/common/scan.tcl \
-               $(TILE_FLOW)/settings.tcl $(TILE_FLOW)/setup.tcl tools/tools.mk
+               $(TILE_FLOW)/settings.tcl $(TILE_FLOW)/setup.tcl tools/tools.mk $(PNR_HOOKS)
 T = $(TILE_BUILD)
 
 NLDM = $(PLATFORM_DIR)/lib/NLDM
@@ -19,7 +19,7 @@ tile_libs = $(foreach vt,$(TILE_VTS), \
     $(foreach group,AO INVBUF OA SIMPLE,$(firstword $(sort $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))))) \
     $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram_256x64.lib
 
-export PLATFORM_DIR TOOL_THREADS
+export PLATFORM_DIR TOOL_THREADS PNR_HOOKS
 pnr_env = SDC_MODE=flow TILE_SDC=$(TILE_SDC) TILE_VTS="$(TILE_VTS)" TILE_DONT_USE='$(TILE_DONT_USE)'
 
 # A stage reruns when the content of its inputs or its settings changes. The stamp is rewritten only
@@ -33,7 +33,7 @@ pnr_stage = mkdir -p $(T)/logs $(@D); \
     $(pnr_env) TILE_RESULTS=$(@D) $(1) $(PNR_RUN) $(TILE_FLOW)/$(2).tcl > $(T)/logs/$(notdir $(basename $@)).log 2>&1 \
     || { tail -20 $(T)/logs/$(notdir $(basename $@)).log; exit 1; }
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-views tile-check tile-check-bad tile-early FORCE
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-hold tile-grt tile-route tile-final tile-gds tile-report tile-views tile-check tile-check-bad tile-early FORCE
 FORCE:
 .DELETE_ON_ERROR:
 
@@ -41,7 +41,13 @@ tile-synth: $(T)/synth/ldec_tile.v
 tile-floorplan: $(T)/floorplan/2_2_pdn.odb
 tile-place: $(T)/place/3_2_place.odb
 tile-cts: $(T)/cts/4_cts.odb
-tile-views: $(T)/views/ldec_tile_SS.lib $(T)/views/ldec_tile_FF.lib
+tile-hold: $(T)/cts/4_2_hold.odb
+tile-grt: $(T)/route/5_1_grt.odb
+tile-route: $(T)/route/5_2_route.odb
+tile-final: $(T)/final/ldec_tile.odb
+tile-gds: $(T)/final/ldec_tile.gds
+tile-report: $(T)/reports/timing.txt
+tile-views: $(T)/views/ldec_tile.lef $(T)/views/ldec_tile_SS.lib $(T)/views/ldec_tile_TT.lib $(T)/views/ldec_tile_FF.lib
 
 # SYNTHESIS
 $(T)/stamps/synth: FORCE
@@ -92,16 +98,83 @@ $(T)/cts/4_cts.odb: $(T)/stamps/4_cts
 	@$(call pnr_stage,TILE_DB_IN=$(T)/place/3_2_place.odb,cts)
 	grep -E '^(worst slack|tns)' $(T)/logs/4_cts.log
 
+# HOLD
+post_cts_env = TILE_CORNERS="SS FF"
+
+$(T)/stamps/4_2_hold: $(T)/cts/4_cts.odb FORCE
+	@$(call content_stamp,$(T)/cts/4_cts.def $(TILE_SCRIPTS) $(TILE_SDC) $(TILE_FLOW)/hold.tcl,$(PNR_RUN) $(TILE_VTS) $(TILE_DONT_USE))
+
+$(T)/cts/4_2_hold.odb: $(T)/stamps/4_2_hold
+	@$(call pnr_stage,$(post_cts_env) TILE_DB_IN=$(T)/cts/4_cts.odb,hold)
+	grep '^slack' $(T)/logs/4_2_hold.log
+
+# ROUTING
+$(T)/stamps/5_1_grt: $(T)/cts/4_2_hold.odb FORCE
+	@$(call content_stamp,$(T)/cts/4_2_hold.def $(TILE_SCRIPTS) $(TILE_SDC) $(TILE_FLOW)/route_global.tcl,$(PNR_RUN) $(TILE_VTS) $(TILE_DONT_USE))
+
+$(T)/route/5_1_grt.odb: $(T)/stamps/5_1_grt
+	@$(call pnr_stage,$(post_cts_env) TILE_DB_IN=$(T)/cts/4_2_hold.odb,route_global)
+	grep -E '^(slack|antennas)' $(T)/logs/5_1_grt.log
+	@echo "gcell edges over capacity after repair: $$(grep -c '^violation type' $(T)/route/5_1_congestion_repair.rpt)"
+
+$(T)/stamps/5_2_route: $(T)/route/5_1_grt.odb FORCE
+	@$(call content_stamp,$(T)/route/5_1_grt.def $(TILE_SCRIPTS) $(TILE_SDC) $(TILE_FLOW)/route_detail.tcl,$(PNR_RUN) $(TILE_VTS) $(TILE_DONT_USE))
+
+$(T)/route/5_2_route.odb: $(T)/stamps/5_2_route
+	@$(call pnr_stage,$(post_cts_env) TILE_DB_IN=$(T)/route/5_1_grt.odb,route_detail)
+	grep -E '^(slack|route violations)' $(T)/logs/5_2_route.log
+
+# FILL AND FINAL DATABASE
+$(T)/stamps/6_final: $(T)/route/5_2_route.odb FORCE
+	@$(call content_stamp,$(T)/route/5_2_route.def $(TILE_SCRIPTS) $(TILE_SDC) $(TILE_FLOW)/final.tcl,$(PNR_RUN) $(TILE_VTS) $(TILE_DONT_USE))
+
+# A final database with empty sites, router violations or antenna faults is refused.
+$(T)/final/ldec_tile.odb: $(T)/stamps/6_final
+	@$(call pnr_stage,$(post_cts_env) TILE_DB_IN=$(T)/route/5_2_route.odb,final)
+	grep -E '^(fill|route violations|antennas):' $(T)/logs/ldec_tile.log
+	! grep -qE '^(fill|route violations|antennas): [1-9]' $(T)/logs/ldec_tile.log
+
+$(T)/final/ldec_tile.def $(T)/final/ldec_tile.v: $(T)/final/ldec_tile.odb ;
+
+# GDS
+# The fakeram macros have no layout in the kit and stay empty cells, as sign-off's black boxes.
+tile_vt_tags = $(subst LVT,L,$(subst RVT,R,$(subst SLVT,SL,$(TILE_VTS))))
+tile_gds = $(foreach tag,$(tile_vt_tags),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(T)/final/ldec_tile.gds: $(T)/final/ldec_tile.def $(TILE_FLOW)/gds.py
+	$(PYTHON_EXE) $(TILE_FLOW)/gds.py --def $< --platform $(PLATFORM_DIR) --out $@ \
+	    --lef $(foreach tag,$(tile_vt_tags),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	        $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	    --gds $(tile_gds) --allow-empty fakeram_256x128 fakeram_256x64 > $(T)/logs/6_gds.log 2>&1 \
+	    || { tail -20 $(T)/logs/6_gds.log; exit 1; }
+	cat $(T)/logs/6_gds.log
+
 # VIEWS
-# Early views of the tile from the clock tree stage, for the top.
-$(T)/stamps/views: $(T)/cts/4_cts.odb FORCE
-	@$(call content_stamp,$(T)/cts/4_cts.def $(TILE_SCRIPTS) $(TILE_SDC) $(TILE_FLOW)/views.tcl,$(PNR_RUN) $(TILE_VTS) $(TILE_DONT_USE))
+# The top's views of the tile, from the final database, one corner per session.
+$(T)/stamps/views: $(T)/final/ldec_tile.odb FORCE
+	@$(call content_stamp,$(T)/final/ldec_tile.def $(TILE_SCRIPTS) $(TILE_SDC) $(TILE_FLOW)/views.tcl $(TILE_FLOW)/abstract.tcl,$(PNR_RUN) $(TILE_VTS) $(TILE_DONT_USE))
 
-$(T)/views/ldec_tile_SS.lib: $(T)/stamps/views
-	@$(call pnr_stage,SDC_MODE=views TILE_CORNER=SS TILE_DB_IN=$(T)/cts/4_cts.odb,views)
+$(T)/views/ldec_tile_%.lib: $(T)/stamps/views
+	@$(call pnr_stage,SDC_MODE=views TILE_CORNER=$* TILE_DB_IN=$(T)/final/ldec_tile.odb,views)
 
-$(T)/views/ldec_tile_FF.lib: $(T)/stamps/views
-	@$(call pnr_stage,SDC_MODE=views TILE_CORNER=FF TILE_DB_IN=$(T)/cts/4_cts.odb,views)
+$(T)/views/ldec_tile.lef $(T)/views/ldec_tile.v $(T)/views/ldec_tile_SS.spef: $(T)/views/ldec_tile_SS.lib ;
+$(T)/views/ldec_tile_TT.spef: $(T)/views/ldec_tile_TT.lib ;
+$(T)/views/ldec_tile_FF.spef: $(T)/views/ldec_tile_FF.lib ;
+
+# TIMING REPORT
+# Both modes at SS and FF, on the extracted wires of the views stage.
+$(T)/reports/timing.txt: $(T)/views/ldec_tile_SS.spef $(T)/views/ldec_tile_FF.spef $(TILE_FLOW)/report.tcl \
+        constraints/ldec_tile_func.sdc constraints/ldec_tile_shift.sdc
+	@mkdir -p $(@D)
+	for mode in func shift; do for corner in SS FF; do \
+	    $(pnr_env) SDC_MODE=$$mode TILE_SDC=constraints/ldec_tile_$$mode.sdc TILE_CORNER=$$corner \
+	        TILE_SPEF=$(T)/views/ldec_tile_$$corner.spef TILE_DB_IN=$(T)/final/ldec_tile.odb TILE_RESULTS=$(@D) \
+	        $(PNR_RUN) $(TILE_FLOW)/report.tcl > $(@D)/$${mode}_$$corner.log 2>&1 \
+	        || { tail -20 $(@D)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	grep -hE '^(mode |slack |cells: |utilization: )| latency$$| skew$$' $(@D)/func_SS.log $(@D)/func_FF.log \
+	    $(@D)/shift_SS.log $(@D)/shift_FF.log > $@
+	cat $@
 
 # CHECKS
 tile-check: $(T)/place/3_2_place.odb
