@@ -27,7 +27,8 @@ link_design $top
 read_sdc -read_dir /opt/signoff $sdc
 
 # BUILD
-synthesize -effort medium
+# The inner stages only guide the equivalence check and leave the netlist as it is.
+synthesize -effort medium -stages $out_dir/stages
 
 # OUTPUTS
 write_verilog -noattr $out_dir/$top.v
