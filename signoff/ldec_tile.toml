@@ -37,6 +37,11 @@ sdc = ["constraints/ldec_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/ldec_tile_shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]"]
+reason = "no tile register holds write-data bits 15 to 4: CTRL takes bit 0 and bits 31 to 16, FLAGS bits 3 to 0"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
