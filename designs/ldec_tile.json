@@ -53,7 +53,9 @@
       "+test=registers",
       "+test=latency",
       "+test=random",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=dense",
+      "+test=resets"
     ]
   },
   "spec": "doc/spec.rst",

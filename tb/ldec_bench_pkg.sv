@@ -205,6 +205,70 @@ package ldec_bench_pkg;
     return count;
   endfunction
 
+  // random faults until the window holds low to high events; dense shots use
+  // most root-table entries and merge clusters of many seeds
+  function automatic shot dense_shot(int n, int low, int high, string label);
+    shot sh = new(n, label);
+    int events = 0;
+    sh.build();
+    for (int tries = 0; tries < 400 && events < low; tries++) begin
+      sh.faults.push_back(random_fault(n));
+      sh.build();
+      events = count_events(sh);
+      if (events > high) begin
+        void'(sh.faults.pop_back());
+        sh.build();
+        events = count_events(sh);
+      end
+    end
+    return sh;
+  endfunction
+
+  // X chains that start at the west or east boundary or cross the logical
+  // column, so clusters with contacts on both sides of the support meet
+  function automatic shot boundary_shot(int n, int chains, string label);
+    shot sh = new(n, label);
+    for (int i = 0; i < chains; i++) begin
+      int row = $urandom_range(0, 8);
+      int len = $urandom_range(1, 4);
+      int t = $urandom_range(0, n);
+      int c0;
+      case ($urandom_range(0, 2))
+        0: c0 = 0;
+        1: c0 = 9 - len;
+        default: c0 = $urandom_range(1, 4);
+      endcase
+      for (int c = c0; c < c0 + len; c++) sh.add_x(row, c, t);
+      if (n > 0 && $urandom_range(0, 2) == 0) sh.add_m($urandom_range(0, 7), $urandom_range(0, 4), $urandom_range(0, n - 1));
+    end
+    sh.flip = $urandom_range(0, 1);
+    sh.build();
+    return sh;
+  endfunction
+
+  // A shot from the fault list that shot.describe() prints, such as
+  // "X(r3,c0,t1) M(k0,s3,t2) event(k4,s1,t11)".
+  function automatic shot pattern_shot(int n, bit flip, string faults, string label);
+    shot sh = new(n, label);
+    string token = "";
+    faults = {faults, " "};
+    for (int i = 0; i < faults.len(); i++) begin
+      if (faults[i] != " ") begin
+        token = {token, faults.substr(i, i)};
+      end else if (token.len() != 0) begin
+        int a, b, t;
+        if ($sscanf(token, "X(r%d,c%d,t%d)", a, b, t) == 3) sh.add_x(a, b, t);
+        else if ($sscanf(token, "M(k%d,s%d,t%d)", a, b, t) == 3) sh.add_m(a, b, t);
+        else if ($sscanf(token, "event(k%d,s%d,t%d)", a, b, t) == 3) sh.add_event_step(a, b, t);
+        else $error("pattern %s: cannot read %s", label, token);
+        token = "";
+      end
+    end
+    sh.flip = flip;
+    sh.build();
+    return sh;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // PHY FEED
   // ---------------------------------------------------------------------------

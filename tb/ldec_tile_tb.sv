@@ -56,7 +56,8 @@ module ldec_tile_tb;
 
   // Watchdog in cycles, so a slow clock does not shorten it.
   initial begin
-    longint limit = 400_000;
+    longint limit;
+    limit = 400_000;
     void'($value$plusargs("watchdog=%d", limit));
     wait (cycle >= limit);
     $error("watchdog: test %s still running after %0d cycles", test_name, limit);
@@ -84,6 +85,7 @@ module ldec_tile_tb;
   // ---------------------------------------------------------------------------
 
   tile_model model = new();
+  bit        model_only = 0;
   bit        trace = $test$plusargs("trace");
   int        beat_gap = 0;         // idle cycles after each beat
   realtime   readout_time = 0;
@@ -97,7 +99,8 @@ module ldec_tile_tb;
   always @(posedge clk) begin
     if (rst_n && res_valid && res_ready) begin
       logic [15:0] expected;
-      bit decoded = 0;
+      bit decoded;
+      decoded = 0;
       if (trace) $display("result %04h at cycle %0d", res_data, cycle);
       if (model.results.size() == 0 && model.decoding) begin
         model.decode_end();
@@ -128,6 +131,69 @@ module ldec_tile_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // PORT CHECKS
+  // ---------------------------------------------------------------------------
+
+  // Outputs are sampled at every rising edge, before the tile's flops move.
+  // The tile's reset synchronizer releases in_ready on the third edge with
+  // rst_n high, and a result or an acknowledge can follow only after that.
+  int          high_edges = 0;
+  int          low_edges = 0;
+  bit          reset_seen = 0;
+  logic        last_valid = 0;
+  logic        last_ready = 0;
+  logic [15:0] last_data = '0;
+  logic        last_req = 0;
+  logic        last_ack = 0;
+  logic [31:0] last_rdata = '0;
+  int          req_low_edges = 0;
+  bit          random_ready = 0;
+
+  always @(posedge clk) begin
+    bit in_reset;
+    bit settled;
+    if (rst_n) begin
+      high_edges++;
+      low_edges = 0;
+    end else begin
+      low_edges++;
+      high_edges = 0;
+      if (low_edges >= 3) reset_seen = 1;
+    end
+    req_low_edges = reg_req ? 0 : req_low_edges + 1;
+    in_reset = rst_n ? (high_edges <= 3) : (low_edges >= 3);
+    settled = reset_seen && rst_n && high_edges > 4;
+
+    if (reset_seen) begin
+      if (in_ready !== (rst_n && high_edges >= 3))
+        fail($sformatf("in_ready %b, %0d edges after reset at cycle %0d", in_ready, high_edges, cycle));
+      if (in_reset && (res_valid !== 1'b0 || reg_ack !== 1'b0))
+        fail($sformatf("res_valid %b reg_ack %b in reset at cycle %0d", res_valid, reg_ack, cycle));
+    end
+
+    if (settled) begin
+      if (last_valid && !last_ready && (res_valid !== 1'b1 || res_data !== last_data))
+        fail($sformatf("result %04h not held while res_ready low, now %b %04h at cycle %0d",
+                       last_data, res_valid, res_data, cycle));
+      if (res_valid === 1'b1 && !res_ready && !model_only && !model.decoding && model.results.size() == 0)
+        fail($sformatf("res_valid with no result due at cycle %0d", cycle));
+      if (reg_ack && !last_ack && !last_req) fail($sformatf("reg_ack rose without reg_req at cycle %0d", cycle));
+      if (!reg_ack && last_ack && last_req) fail($sformatf("reg_ack fell while reg_req high at cycle %0d", cycle));
+      if (reg_ack && last_ack && reg_rdata !== last_rdata)
+        fail($sformatf("reg_rdata moved while reg_ack high at cycle %0d", cycle));
+      if (reg_ack && req_low_edges >= 3) fail($sformatf("reg_ack high with no request at cycle %0d", cycle));
+    end
+
+    last_valid = res_valid;
+    last_ready = res_ready;
+    last_data  = res_data;
+    last_req   = reg_req;
+    last_ack   = reg_ack;
+    last_rdata = reg_rdata;
+    if (random_ready) res_ready <= #(drive_ns) ($urandom_range(0, 2) != 0);
+  end
+
+  // ---------------------------------------------------------------------------
   // DRIVERS
   // ---------------------------------------------------------------------------
 
@@ -150,8 +216,6 @@ module ldec_tile_tb;
   endtask
 
   // wait until every expected result has been taken
-  bit model_only = 0;
-
   task automatic drain(int limit = 20000);
     int waited = 0;
     if (model_only) begin
@@ -213,6 +277,7 @@ module ldec_tile_tb;
     end while (!reg_ack && waited < 100);
     if (!reg_ack) fail($sformatf("no reg_ack for address %0d", addr));
     rdata = reg_rdata;
+    if (write && rdata !== 32'd0) fail($sformatf("write to address %0d returned %08h", addr, rdata));
     reg_req <= #(drive_ns) 0;
     waited = 0;
     do begin
@@ -715,6 +780,8 @@ module ldec_tile_tb;
     if (worst_readout > 6000) fail($sformatf("readout to result %0d cycles, over 6000", worst_readout));
   endtask
 
+  int empty_rounds [] = '{0, 1, 2, 3, 4, 6, 9, 12, 13, 20, 126, 127, 128, 200};
+
   task automatic test_latency();
     item("zero_round_latency");
     for (int i = 0; i < 3; i++) begin
@@ -724,6 +791,21 @@ module ldec_tile_tb;
       $display("zero-round readout to result: %0d cycles", last_latency);
     end
     $display("FIGURE zero_round_cycles %0d", last_latency);
+    // An event-free shot takes 2 cycles a layer to expand and 16 a group in
+    // each of the eight rounds, plus a fixed 235 for the pipeline, the drains,
+    // peeling and the result.
+    item("empty_shot_cycles");
+    foreach (empty_rounds[i]) begin
+      logic [31:0] rdata;
+      int layers = ((empty_rounds[i] < 127) ? empty_rounds[i] : 127) + 1;
+      int expected = 2 * layers + 128 * ((layers + 3) / 4) + 235;
+      shot sh = new(empty_rounds[i], "no events");
+      sh.build();
+      send_shot(sh);
+      reg_read(4'd5, rdata);
+      if (rdata != expected)
+        fail($sformatf("LAST_CYCLES %0d for an empty shot of %0d rounds, expected %0d", rdata, empty_rounds[i], expected));
+    end
   endtask
 
   task automatic test_random(int count);
@@ -754,13 +836,242 @@ module ldec_tile_tb;
     end
   endtask
 
+  // shots that fill most of the root table, checked bit-exactly
+  task automatic test_dense(int count);
+    item("dense");
+    for (int i = 0; i < count; i++) begin
+      int n = (i % 8 == 7) ? $urandom_range(13, 40) : $urandom_range(1, 12);
+      shot sh;
+      case (i % 4)
+        0: sh = dense_shot(n, 52, 64, "dense");
+        1: sh = dense_shot(n, 36, 58, "dense");
+        2: sh = dense_shot(n, 20, 40, "dense");
+        default: sh = boundary_shot(n, $urandom_range(2, 7), "boundary chains");
+      endcase
+      send_shot(sh);
+      if (!model.last_decode.overflow) begin
+        // peeling reads every log record, so the merges bound the time
+        logic [31:0] rdata;
+        int layers = ((n < 127) ? n : 127) + 1;
+        int least = 2 * layers + 128 * ((layers + 3) / 4) + 235 + model.last_decode.merges;
+        reg_read(4'd5, rdata);
+        if (rdata < least)
+          fail($sformatf("LAST_CYCLES %0d with %0d merges, at least %0d expected", rdata, model.last_decode.merges, least));
+      end
+    end
+    item("dense_overflow");
+    send_shot(dense_shot(3, 65, 70, "dense overflow"));
+    send_shot(dense_shot(5, 60, 64, "dense after overflow"));
+  endtask
+
+  // Fault patterns kept from long random runs. Each meets a rare case: a
+  // high root-table entry that stays a root, a contact taken over by the
+  // winner of a merge, a join through the carry buffer or a lane's last
+  // edge slot.
+  task automatic test_patterns();
+    item("fault_patterns");
+    send_shot(pattern_shot(3, 0, {"X(r3,c0,t1) M(k0,s3,t2) M(k6,s0,t1) X(r5,c6,t3) M(k4,s2,t2) M(k7,s3,t2) ",
+                          "X(r3,c1,t0) X(r7,c8,t2) M(k2,s4,t0) M(k3,s2,t1) X(r3,c4,t3) M(k0,s0,t2) ",
+                          "X(r3,c8,t3) M(k6,s3,t0) X(r7,c6,t1) X(r8,c1,t2) M(k1,s1,t1) X(r5,c1,t3) ",
+                          "X(r5,c5,t2) X(r6,c0,t3) X(r8,c4,t3) X(r6,c7,t3) X(r1,c4,t3) X(r6,c6,t0) ",
+                          "X(r2,c1,t2) M(k3,s4,t0) X(r5,c0,t1) X(r1,c5,t0) X(r8,c1,t1) X(r1,c7,t1) ",
+                          "M(k7,s2,t0) M(k7,s2,t1) M(k6,s1,t0) X(r5,c8,t1) X(r3,c3,t1) M(k1,s1,t1) ",
+                          "X(r8,c1,t0) X(r6,c8,t0) X(r0,c1,t0) M(k3,s0,t1)"}, "pattern"));
+    send_shot(pattern_shot(5, 0, {"X(r3,c3,t2) X(r4,c0,t4) X(r2,c3,t2) X(r2,c2,t5) X(r1,c0,t1) X(r5,c3,t2) ",
+                          "X(r3,c8,t5) X(r3,c4,t3) M(k0,s3,t1) M(k0,s3,t0) X(r4,c4,t2) X(r5,c6,t5) ",
+                          "M(k3,s0,t3) X(r2,c7,t5) X(r8,c5,t0) X(r7,c5,t5) M(k1,s2,t0) X(r2,c0,t5) ",
+                          "X(r0,c3,t2) X(r7,c0,t0) X(r2,c6,t3) X(r1,c3,t3) X(r7,c1,t2) X(r1,c1,t4) ",
+                          "X(r0,c1,t3) X(r7,c8,t3) M(k5,s4,t0) M(k7,s3,t4) X(r1,c1,t1) X(r8,c5,t5) ",
+                          "X(r1,c2,t4) M(k0,s0,t4) X(r1,c7,t4) X(r4,c4,t5) X(r6,c2,t5) M(k2,s1,t3) ",
+                          "X(r8,c5,t0) X(r7,c0,t1) X(r8,c5,t4) M(k7,s0,t4) M(k7,s0,t1)"}, "pattern"));
+    send_shot(pattern_shot(6, 0, {"X(r5,c5,t4) M(k7,s2,t2) X(r3,c7,t6) M(k7,s3,t5) X(r7,c4,t3) X(r2,c7,t4) ",
+                          "M(k4,s1,t2) X(r1,c3,t2) M(k7,s2,t5) M(k7,s0,t2) M(k5,s4,t2) X(r4,c1,t1) ",
+                          "X(r4,c2,t3) M(k2,s3,t4) X(r2,c6,t5) X(r0,c7,t6) X(r5,c1,t2) M(k4,s0,t5) ",
+                          "M(k6,s4,t4) M(k7,s0,t3) X(r7,c0,t5) X(r5,c5,t2) X(r1,c6,t4) X(r1,c3,t1) ",
+                          "X(r4,c5,t4) X(r3,c8,t4) M(k2,s4,t0) X(r4,c6,t6) X(r1,c1,t3) X(r3,c4,t5)"}, "pattern"));
+    send_shot(pattern_shot(2, 0, {"M(k7,s1,t1) X(r5,c6,t0) X(r3,c6,t0) X(r8,c6,t2) X(r4,c0,t2) X(r8,c5,t0) ",
+                          "X(r6,c2,t1) M(k3,s4,t1) X(r1,c7,t0) X(r4,c6,t2) X(r6,c0,t1) X(r5,c6,t0) ",
+                          "X(r1,c8,t1) X(r8,c4,t0) X(r5,c0,t1) X(r0,c1,t0) X(r6,c6,t2)"}, "pattern"));
+    send_shot(pattern_shot(11, 0, "event(k3,s0,t0) event(k7,s2,t4)", "pattern"));
+    send_shot(pattern_shot(5, 1, {"X(r8,c0,t4) X(r8,c1,t4) X(r8,c5,t3) X(r8,c6,t3) X(r8,c7,t3) X(r8,c8,t3) ",
+                          "X(r4,c0,t3) X(r4,c1,t3) X(r5,c0,t0) X(r5,c1,t0) X(r5,c2,t0) M(k4,s3,t0) ",
+                          "X(r3,c5,t3) X(r3,c6,t3) X(r3,c7,t3) X(r3,c8,t3) X(r3,c0,t1) X(r3,c1,t1) ",
+                          "X(r5,c7,t3) X(r5,c8,t3) M(k6,s3,t4)"}, "pattern"));
+    send_shot(pattern_shot(11, 0, "event(k1,s2,t8) event(k5,s2,t6) event(k0,s1,t1) event(k3,s1,t0) event(k2,s2,t8)", "pattern"));
+    send_shot(pattern_shot(4, 0, {"X(r7,c2,t2) M(k0,s1,t3) X(r1,c4,t1) X(r3,c0,t3) M(k1,s1,t2) M(k5,s2,t0) ",
+                          "X(r1,c2,t2) X(r3,c5,t3) M(k4,s4,t0) X(r3,c3,t1) M(k3,s2,t0) X(r0,c1,t2) ",
+                          "X(r5,c5,t0) X(r0,c1,t3) X(r7,c2,t2) X(r2,c3,t3) X(r6,c4,t4) X(r3,c1,t2) ",
+                          "X(r7,c0,t4) M(k0,s3,t2) X(r4,c0,t4) X(r7,c2,t1) M(k0,s2,t0) M(k4,s0,t0) ",
+                          "X(r1,c2,t2) X(r0,c2,t1) X(r1,c8,t4) M(k7,s2,t2) X(r2,c6,t3) X(r8,c5,t0) ",
+                          "M(k1,s3,t2)"}, "pattern"));
+    send_shot(pattern_shot(3, 0, {"X(r7,c4,t0) X(r4,c2,t2) M(k2,s4,t1) M(k0,s1,t1) X(r0,c8,t2) M(k3,s0,t2) ",
+                          "X(r7,c8,t3) X(r0,c3,t2) M(k2,s1,t0) M(k6,s1,t0) X(r6,c3,t1) X(r7,c0,t3) ",
+                          "X(r0,c5,t3) M(k1,s0,t2) X(r0,c3,t1) X(r3,c8,t3) X(r4,c5,t3) X(r4,c3,t0) ",
+                          "X(r5,c3,t2) X(r2,c7,t0) X(r7,c0,t0) X(r0,c6,t0) X(r6,c2,t0) M(k4,s0,t1) ",
+                          "X(r0,c4,t0) X(r4,c5,t3) M(k2,s4,t0) M(k5,s1,t2) X(r2,c7,t3) X(r5,c8,t1) ",
+                          "X(r0,c4,t2) M(k1,s3,t2) M(k3,s0,t1) X(r1,c1,t2) X(r3,c0,t2) M(k0,s3,t2) ",
+                          "X(r1,c7,t2) X(r4,c6,t1) X(r6,c2,t0) M(k6,s4,t0) X(r7,c7,t3) M(k5,s4,t0) ",
+                          "X(r3,c6,t0) X(r2,c2,t0) X(r4,c7,t3) X(r3,c6,t2)"}, "pattern"));
+    send_shot(pattern_shot(8, 0, {"X(r0,c4,t2) X(r1,c5,t5) X(r2,c0,t0) X(r4,c8,t2) X(r8,c4,t8) M(k4,s1,t6) ",
+                          "X(r3,c8,t6) X(r2,c8,t4) X(r1,c4,t0) X(r1,c8,t2) M(k1,s4,t5) X(r0,c6,t4) ",
+                          "M(k0,s2,t7) M(k4,s0,t7) X(r3,c5,t8) X(r2,c2,t3) X(r6,c3,t2) X(r3,c8,t5) ",
+                          "X(r1,c4,t3) M(k7,s0,t2) X(r7,c5,t6) X(r7,c7,t6) X(r6,c2,t6) X(r1,c5,t3) ",
+                          "M(k6,s0,t3) X(r0,c2,t8)"}, "pattern"));
+    send_shot(pattern_shot(13, 0, {"event(k4,s1,t11) event(k4,s4,t1) event(k1,s4,t4) event(k6,s4,t10) ",
+                          "event(k3,s0,t10)"}, "pattern"));
+    send_shot(pattern_shot(10, 0, "event(k2,s1,t0) event(k2,s4,t8) event(k2,s4,t3) event(k6,s3,t4)", "pattern"));
+    send_shot(pattern_shot(11, 0, "event(k0,s2,t1) event(k5,s4,t6) event(k7,s0,t4) event(k1,s2,t6)", "pattern"));
+    send_shot(pattern_shot(9, 0, "event(k7,s1,t1) event(k4,s1,t4) event(k0,s1,t7) event(k0,s2,t5)", "pattern"));
+    send_shot(pattern_shot(6, 0, {"X(r6,c7,t0) X(r3,c2,t1) M(k3,s3,t5) X(r7,c0,t3) M(k5,s0,t3) X(r8,c2,t4) ",
+                          "X(r4,c7,t0) X(r7,c8,t4) X(r5,c6,t4) X(r6,c0,t1) M(k1,s3,t4) M(k5,s0,t0) ",
+                          "M(k4,s4,t3) X(r6,c0,t5) X(r2,c4,t6) M(k2,s0,t0) X(r4,c0,t3) X(r4,c2,t6) ",
+                          "X(r2,c6,t6) X(r7,c8,t5) X(r6,c4,t0) X(r2,c5,t6) X(r6,c7,t6) X(r2,c7,t3) ",
+                          "X(r4,c1,t5) X(r7,c6,t5) M(k6,s0,t5) X(r3,c1,t5) M(k0,s3,t2) M(k2,s4,t2) ",
+                          "X(r5,c4,t6) X(r0,c8,t1) X(r5,c7,t6) X(r3,c8,t4) X(r7,c3,t4) M(k1,s0,t2)"}, "pattern"));
+    send_shot(pattern_shot(5, 0, {"X(r1,c6,t2) X(r2,c3,t5) M(k3,s1,t4) M(k1,s3,t3) X(r6,c7,t4) X(r2,c3,t2) ",
+                          "M(k1,s1,t0) M(k7,s3,t0) X(r1,c1,t5) X(r8,c0,t3) X(r2,c0,t4) X(r5,c7,t4) ",
+                          "M(k3,s0,t1) M(k6,s3,t4) X(r8,c1,t4) X(r3,c8,t5) X(r4,c0,t1) X(r3,c2,t1) ",
+                          "X(r3,c0,t2) X(r2,c5,t2) X(r7,c0,t5) X(r2,c8,t5) X(r6,c3,t3) M(k3,s0,t0) ",
+                          "X(r6,c8,t3) X(r2,c1,t3) M(k6,s2,t3) X(r8,c7,t5) M(k4,s3,t4) M(k2,s2,t0) ",
+                          "M(k5,s1,t4) X(r3,c5,t1) M(k7,s2,t4) X(r8,c1,t2) X(r3,c8,t4) X(r4,c8,t0) ",
+                          "X(r4,c6,t4) X(r7,c0,t1) X(r5,c1,t3) X(r5,c1,t5) X(r3,c5,t1) X(r3,c0,t5) ",
+                          "M(k7,s0,t1)"}, "pattern"));
+    send_shot(pattern_shot(10, 0, "event(k2,s4,t1) event(k7,s0,t8) event(k3,s4,t5) event(k3,s3,t5) event(k7,s1,t7)", "pattern"));
+    send_shot(pattern_shot(10, 0, {"M(k6,s4,t9) X(r3,c3,t6) X(r1,c3,t9) X(r8,c1,t1) X(r5,c5,t1) X(r5,c5,t5) ",
+                          "X(r1,c0,t1) X(r6,c8,t5) X(r5,c4,t6) M(k0,s1,t2) M(k4,s2,t6) X(r2,c3,t8) ",
+                          "X(r7,c3,t9) X(r8,c5,t2) X(r8,c6,t7) X(r0,c8,t7) M(k1,s0,t3) X(r6,c7,t0) ",
+                          "X(r1,c8,t4) X(r7,c3,t3) X(r5,c3,t7) X(r1,c1,t1) X(r2,c4,t9) M(k3,s0,t5) ",
+                          "X(r2,c2,t8) X(r3,c2,t8) X(r4,c2,t5) X(r1,c6,t0) X(r6,c7,t5) M(k7,s3,t7) ",
+                          "M(k7,s4,t0) M(k2,s0,t5) X(r0,c1,t0)"}, "pattern"));
+    send_shot(pattern_shot(7, 0, {"X(r7,c5,t6) X(r6,c1,t4) X(r1,c8,t6) M(k4,s2,t0) M(k1,s2,t6) X(r5,c7,t5) ",
+                          "X(r5,c5,t2) M(k6,s2,t4) X(r1,c8,t6) M(k4,s0,t6) X(r0,c8,t7) M(k0,s0,t6) ",
+                          "X(r1,c2,t3) X(r4,c4,t5) X(r7,c5,t7) X(r8,c6,t6) M(k5,s4,t4) X(r1,c5,t0) ",
+                          "M(k3,s4,t6) X(r0,c4,t6) M(k6,s0,t5) X(r8,c4,t2) M(k3,s0,t4) X(r0,c6,t5) ",
+                          "X(r4,c4,t6) X(r4,c3,t2) X(r3,c1,t2)"}, "pattern"));
+    send_shot(pattern_shot(9, 0, {"X(r0,c5,t6) X(r1,c0,t1) X(r0,c7,t2) X(r3,c3,t7) X(r5,c5,t7) X(r2,c6,t5) ",
+                          "X(r6,c5,t5) X(r4,c3,t8) X(r8,c3,t4) X(r5,c6,t5) X(r0,c2,t5) M(k3,s1,t8) ",
+                          "M(k6,s1,t4) X(r6,c4,t9) M(k3,s2,t7) X(r6,c4,t0) M(k7,s0,t7) X(r6,c1,t1) ",
+                          "X(r7,c8,t4) X(r4,c8,t4) X(r2,c4,t0) M(k7,s1,t8) X(r4,c1,t0) X(r8,c1,t3) ",
+                          "X(r5,c6,t0) X(r6,c3,t6) X(r0,c7,t6) X(r5,c5,t0) X(r6,c0,t0) M(k5,s4,t2) ",
+                          "X(r7,c7,t8) X(r6,c5,t6) X(r4,c3,t1)"}, "pattern"));
+    send_shot(pattern_shot(5, 0, {"M(k4,s1,t1) M(k1,s4,t4) X(r3,c6,t2) X(r1,c6,t2) X(r6,c6,t5) X(r6,c7,t5) ",
+                          "X(r8,c2,t4) X(r6,c7,t1) X(r7,c3,t1) X(r5,c0,t5) X(r6,c6,t3) X(r2,c7,t2) ",
+                          "X(r7,c3,t1) M(k2,s3,t1) M(k7,s1,t0) X(r5,c1,t5) X(r5,c4,t1) X(r7,c7,t2) ",
+                          "X(r7,c8,t0) X(r7,c8,t1) X(r5,c7,t1) X(r7,c2,t4) X(r5,c3,t3) X(r2,c2,t4) ",
+                          "X(r5,c6,t0) X(r1,c2,t4) X(r4,c8,t0) X(r3,c4,t4) X(r1,c3,t1) X(r4,c2,t5) ",
+                          "X(r6,c6,t0) M(k4,s3,t1)"}, "pattern"));
+    send_shot(pattern_shot(9, 0, "event(k0,s2,t8) event(k5,s4,t0) event(k3,s1,t4) event(k0,s2,t6)", "pattern"));
+    send_shot(pattern_shot(5, 0, "event(k1,s4,t2) event(k6,s2,t3) event(k4,s3,t2) event(k5,s1,t0)", "pattern"));
+  endtask
+
+  // results back up behind a low res_ready, and the fifth finds the queue full
+  task automatic test_queue();
+    item("result_queue");
+    for (int pass = 0; pass < 6; pass++) begin
+      int closes = 2 + (pass % 4);
+      int waited = 0;
+      bit lost;
+      res_ready <= #(drive_ns) 0;
+      for (int i = 0; i <= closes; i++) begin
+        send_beat(round_beat(next_tag, 0, outcome_t'({$urandom, $urandom})));
+        next_tag++;
+        if (pass >= 4) idle($urandom_range(0, 3));
+      end
+      idle(4);
+      lost = model.results.size() > 4;
+      while (model.results.size() > 4) void'(model.results.pop_back());
+      expect_reg(4'd2, 32'h8, lost ? 32'h8 : 32'h0, "lost shot flag of the result queue");
+      reg_write_word(4'd2, 32'hF);
+      random_ready = 1;
+      while (model.results.size() != 0 && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      random_ready = 0;
+      res_ready <= #(drive_ns) 1;
+      if (model.results.size() != 0) fail("results left in the queue");
+      idle(2);
+    end
+    item("queue_with_decodes");
+    random_ready = 1;
+    for (int i = 0; i < 6; i++) send_shot(dense_shot(2, 4, 12, "decoded behind random ready"));
+    random_ready = 0;
+    res_ready <= #(drive_ns) 1;
+    idle(2);
+  endtask
+
+  task automatic expect_reset_registers(string what);
+    expect_reg(4'd0, '1, 32'h0100_0001, {what, ": CTRL"});
+    expect_reg(4'd1, '1, 32'h0, {what, ": STATUS"});
+    expect_reg(4'd2, '1, 32'h0, {what, ": FLAGS"});
+    expect_reg(4'd3, '1, 32'h0, {what, ": SHOTS"});
+    expect_reg(4'd4, '1, 32'h0, {what, ": DISCARDS"});
+    expect_reg(4'd5, '1, 32'h0, {what, ": LAST_CYCLES"});
+    expect_reg(4'd6, '1, 32'h0, {what, ": MAX_CYCLES"});
+    expect_reg(4'd7, '1, 32'h0, {what, ": LAST_RESULT"});
+  endtask
+
+  task automatic test_resets();
+    shot sh;
+
+    item("reset_mid_ingest");
+    for (int cut = 1; cut < 14; cut += 4) begin
+      sh = dense_shot(10, 20, 40, "cut in ingest");
+      sh.tag = next_tag;
+      for (int i = 0; i < cut; i++) send_beat(sh.beat(i));
+      reg_write_word(4'd0, 32'h0040_0000);
+      apply_reset();
+      expect_reset_registers("reset in ingest");
+      send_shot(dense_shot(3, 20, 40, "after reset in ingest"));
+    end
+
+    item("reset_mid_decode");
+    for (int i = 0; i < 8; i++) begin
+      sh = dense_shot(2 + i, 30, 60, "cut in decode");
+      send_shot(sh, 0);
+      if (i == 3) begin
+        res_ready <= #(drive_ns) 0;
+        send_beat(round_beat(next_tag, 0, '0));
+        send_beat(round_beat(next_tag, 1, '0));
+      end
+      idle(i * 150 + $urandom_range(0, 100));
+      apply_reset();
+      res_ready <= #(drive_ns) 1;
+      expect_reset_registers("reset in decode");
+      send_shot(sh);
+    end
+
+    item("access_first_cycle");
+    rst_n <= #(drive_ns) 0;
+    idle(8);
+    model.reset();
+    readout_decodes = 0;
+    next_tag = 3'd0;
+    rst_n <= #(drive_ns) 1;
+    idle(2);
+    sh = dense_shot(4, 10, 30, "first beat after reset");
+    sh.tag = next_tag;
+    next_tag++;
+    reg_write <= #(drive_ns) 0;
+    reg_addr <= #(drive_ns) 4'd0;
+    reg_req <= #(drive_ns) 1;
+    send_beat(sh.beat(0));
+    while (!reg_ack) @(posedge clk);
+    if (reg_rdata !== 32'h0100_0001) fail($sformatf("CTRL reads %08h in the first access after reset", reg_rdata));
+    reg_req <= #(drive_ns) 0;
+    for (int i = 1; i < sh.beats(); i++) send_beat(sh.beat(i));
+    drain();
+    expect_reg(4'd3, '1, 32'd1, "SHOTS after the first shot");
+  endtask
+
   // ---------------------------------------------------------------------------
   // MAIN
   // ---------------------------------------------------------------------------
 
   initial begin
-    int seed = 1;
+    int seed;
     logic [31:0] params;
+    seed = 1;
     void'($value$plusargs("test=%s", test_name));
     model_only = $test$plusargs("model_only");
     void'($value$plusargs("gap=%d", beat_gap));
@@ -779,11 +1090,19 @@ module ldec_tile_tb;
       "decode":    test_decode(120);
       "clusters":  test_clusters();
       "long":      test_long();
-      "protocol":  test_protocol();
+      "protocol":  begin
+        test_protocol();
+        test_queue();
+      end
       "registers": test_registers();
       "workload":  test_workload();
       "latency":   test_latency();
       "random":    test_random(80);
+      "dense":     begin
+        test_dense(60);
+        test_patterns();
+      end
+      "resets":    test_resets();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
