@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/ldec_tile/tile.mk
 -include flow/ldec_top/top.mk
+include flow/checks.mk
 include flow/ci.mk
 
 .PHONY: help ci

@@ -1,0 +1,160 @@
+# PROJECT CHECKS
+# Checks that the sign-off run does not make. Each has a -bad twin that must see its check fail on a
+# known fault.
+include tools/checks.mk
+
+CHECKS ?= build/checks
+TILE_FINAL ?= build/ldec_tile/final
+TILE_VIEWS ?= build/ldec_tile/views
+TOP_BUILD  ?= build/ldec_top
+ASAP7_DIR  ?= $(PLATFORM_DIR)
+
+# The latest top layout: the final one once it exists, else the routed or clock-tree stage.
+top_stage = $(firstword $(wildcard $(TOP_BUILD)/final/ldec_top.$(1) $(TOP_BUILD)/route/5_2_route.$(1) \
+                                   $(TOP_BUILD)/cts/4_2_hold.$(1) $(TOP_BUILD)/cts/4_cts.$(1)))
+TOP_FLAT_NETLIST ?= $(call top_stage,v)
+TOP_FLAT_DEF     ?= $(call top_stage,def)
+TOP_FLAT_SPEF    ?= $(firstword $(wildcard $(TOP_BUILD)/final/ldec_top.spef $(TOP_BUILD)/route/5_2_route.spef))
+
+# A bad twin passes only when its check fails and says why.
+expect_fail = if ( $(1) ) > $(2) 2>&1; then echo "check passed a bad input, see $(2)"; exit 1; fi; \
+    grep -q $(3) $(2) || { echo "check failed without the expected message $(3), see $(2)"; exit 1; }; \
+    echo "bad input refused: $$(grep -m1 $(3) $(2))"
+
+.PHONY: check-slvt check-slvt-bad check-flat-timing check-flat-timing-bad check-reset check-reset-bad \
+        check-latency check-latency-bad check-scan-tile check-scan-top check-scan-bad check-slvt-tile
+
+# BENCHES
+# A bench run passes on exit 0 with its PASS line. Arguments: run folder, file list command, bench
+# files, bench top.
+bench_run = mkdir -p $(CHECKS)/$(1); \
+    { $(2); printf '%s\n' $(3); } > $(CHECKS)/$(1)/files.f || exit 1; \
+    $(call sim_check,$(CHECKS)/$(1)/files.f,$(4)) > $(CHECKS)/$(1)/sim.log 2>&1; status=$$?; \
+    grep -E '^(PASS|FAIL)|[Ee]rror|ERROR' $(CHECKS)/$(1)/sim.log | head -20 | sed 's|^|$(1): |'; \
+    test $$status -eq 0 && grep -q '^PASS' $(CHECKS)/$(1)/sim.log
+rtl_files = ASAP7_DIR=$(ASAP7_DIR) scripts/rtl_files.sh $(1) $(2)
+cell_models = $(CHECKS)/cells/asap7_cells.v
+
+$(cell_models): scripts/cell_models.py
+	@mkdir -p $(@D)
+	scripts/cell_models.py $(ASAP7_DIR)/verilog/stdcell $@
+
+# A copy of the RTL with one patch from tests/cases applied.
+patched_rtl = rm -rf $(1) && mkdir -p $(1) && cp -r rtl $(1)/ && patch -s -d $(1) -p1 < $(2)
+
+# RESET
+# Both levels' RTL and the tile's synthesized netlist, from X, with each reset at its minimum length.
+TILE_SYNTH_NETLIST ?= build/ldec_tile/synth/ldec_tile.v
+
+check-reset: $(cell_models) $(TILE_SYNTH_NETLIST)
+	@$(call bench_run,reset/tile_rtl,$(call rtl_files,ldec_tile,.),scripts/benches/tile_reset_tb.sv,tile_reset_tb) || failed=1; \
+	$(call bench_run,reset/top_rtl,$(call rtl_files,ldec_top,.),scripts/benches/phy_source.sv scripts/benches/top_reset_tb.sv,top_reset_tb) || failed=1; \
+	$(call bench_run,reset/tile_netlist,printf '%s\n' $(cell_models) tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv,$(TILE_SYNTH_NETLIST) scripts/benches/tile_reset_tb.sv,tile_reset_tb) || failed=1; \
+	test -z "$$failed"
+
+# The tile's acknowledge flop without its reset.
+check-reset-bad:
+	@$(call patched_rtl,$(CHECKS)/reset_bad,tests/cases/reset_bad_tile.patch)
+	@$(call expect_fail,$(call bench_run,reset_bad/sim,$(call rtl_files,ldec_tile,$(CHECKS)/reset_bad),scripts/benches/tile_reset_tb.sv,tile_reset_tb),$(CHECKS)/reset_bad.log,'FAIL end of reset')
+
+# SLVT SHARE
+check-slvt:
+	@test -n "$(TOP_FLAT_DEF)" || { echo "no top layout under $(TOP_BUILD)"; exit 1; }
+	scripts/check_slvt.py --tile $(TILE_FINAL)/ldec_tile.def --top $(TOP_FLAT_DEF)
+
+# The tile alone, as placed, for CI.
+check-slvt-tile: $(T)/place/3_2_place.odb
+	scripts/check_slvt.py --tile $(T)/place/3_2_place.def
+
+check-slvt-bad:
+	@mkdir -p $(CHECKS)
+	@$(call expect_fail,scripts/check_slvt.py --tile tests/cases/slvt_bad.def,$(CHECKS)/slvt_bad.log,'^FAIL tile')
+
+# FLAT TIMING
+# The tile enters as sign-off extracted it, where that run exists, else as the flow's views.
+INSERTION_LIMIT_PS ?= 595
+SKEW_LIMIT_PS      ?= 100
+TILE_SIGNOFF ?= build/signoff/ldec_tile
+ifneq ($(wildcard $(TILE_SIGNOFF)/layout/final.v),)
+TILE_FLAT_NETLIST ?= $(TILE_SIGNOFF)/layout/final.v
+tile_flat_spef = $(TILE_SIGNOFF)/parasitics/$(1).spef
+else
+TILE_FLAT_NETLIST ?= $(TILE_VIEWS)/ldec_tile.v
+tile_flat_spef = $(TILE_VIEWS)/ldec_tile_$(1).spef
+endif
+flat_env = PLATFORM_DIR=$(ASAP7_DIR) TOP_SDC=constraints/ldec_top.sdc \
+    TILE_NETLIST=$(TILE_FLAT_NETLIST) TOP_NETLIST=$(TOP_FLAT_NETLIST) TOP_SPEF=$(TOP_FLAT_SPEF) \
+    INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS)
+flat_run = mkdir -p $(CHECKS)/flat; \
+    $(flat_env) FLAT_CORNER=$(1) SIGNOFF_MODE=$(2) TILE_SPEF=$(call tile_flat_spef,$(1)) \
+        PHY_LIB=views/rx_phy/rx_phy_$(shell echo $(1) | tr A-Z a-z).lib \
+        $(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat/$(2)_$(1).log 2>&1
+
+check-flat-timing:
+	@test -n "$(TOP_FLAT_NETLIST)" || { echo "no top netlist under $(TOP_BUILD)"; exit 1; }
+	@echo "top: $(TOP_FLAT_NETLIST), parasitics: $(or $(TOP_FLAT_SPEF),none)"
+	@echo "tile: $(TILE_FLAT_NETLIST), parasitics: $(call tile_flat_spef,CORNER)"
+	@for run in func:SS func:FF shift:SS shift:FF; do \
+	    mode=$${run%:*}; corner=$${run#*:}; \
+	    $(MAKE) --no-print-directory flat-timing-run FLAT_MODE=$$mode FLAT_CORNER=$$corner || failed=1; \
+	done; test -z "$$failed"
+
+.PHONY: flat-timing-run
+flat-timing-run:
+	@$(call flat_run,$(FLAT_CORNER),$(FLAT_MODE)); status=$$?; \
+	    grep -E '^(flat:|setup:|hold:|insertion|skew|spread|top parasitics|PASS|FAIL|Error)' $(CHECKS)/flat/$(FLAT_MODE)_$(FLAT_CORNER).log; \
+	    exit $$status
+
+# A limit below the measured insertion must fail the run.
+check-flat-timing-bad:
+	@test -n "$(TOP_FLAT_NETLIST)" || { echo "no top netlist under $(TOP_BUILD)"; exit 1; }
+	@$(call expect_fail,$(MAKE) --no-print-directory flat-timing-run FLAT_MODE=func FLAT_CORNER=SS \
+	    INSERTION_LIMIT_PS=300 CHECKS=$(CHECKS)/bad,$(CHECKS)/flat_bad.log,'^FAIL insertion of clk')
+
+# PHY TO INGEST LATENCY
+check-latency:
+	@$(call bench_run,latency,$(call rtl_files,ldec_top,.),scripts/benches/phy_source.sv scripts/benches/latency_tb.sv,latency_tb)
+
+# One spine stage more on the way to tile 5.
+check-latency-bad:
+	@$(call patched_rtl,$(CHECKS)/latency_bad,tests/cases/latency_bad_spine.patch)
+	@$(call expect_fail,$(call bench_run,latency_bad/sim,$(call rtl_files,ldec_top,$(CHECKS)/latency_bad),scripts/benches/phy_source.sv scripts/benches/latency_tb.sv,latency_tb),$(CHECKS)/latency_bad.log,'FAIL latency 8')
+
+# SCAN SHIFT
+# Chains are traced in the netlist first, and the bench then expects each pattern at its scan output
+# after exactly the traced number of flops. Arguments: run folder, netlist, trace options, bench
+# files, bench top.
+TILE_SCAN_NETLIST ?= $(TILE_VIEWS)/ldec_tile.v
+scan_run = mkdir -p $(CHECKS)/$(1); \
+    scripts/scan_chains.py $(2) $(3) --json $(CHECKS)/$(1)/chains.json --include $(CHECKS)/$(1)/chains.svh \
+        > $(CHECKS)/$(1)/trace.log 2>&1; status=$$?; cat $(CHECKS)/$(1)/trace.log; test $$status -eq 0 || exit 1; \
+    $(call bench_run,$(1),printf '%s\n' +incdir+$(CHECKS)/$(1) +incdir+scripts/benches $(cell_models) \
+        tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv,$(4),$(5))
+
+check-scan-tile: $(cell_models) $(TILE_SCAN_NETLIST)
+	@$(call scan_run,scan_tile,$(TILE_SCAN_NETLIST),--chains 4,$(TILE_SCAN_NETLIST) scripts/benches/tile_scan_tb.sv,tile_scan_tb)
+
+# Tile chains are traced first, since each top chain passes through two of them.
+check-scan-top: check-scan-tile
+	@test -n "$(TOP_FLAT_NETLIST)" || { echo "no top netlist under $(TOP_BUILD)"; exit 1; }
+	@echo "top: $(TOP_FLAT_NETLIST)"
+	@$(call scan_run,scan_top,$(TOP_FLAT_NETLIST),--chains 16 --tile-chains $(CHECKS)/scan_tile/chains.json,\
+	    scripts/benches/phy_source.sv $(TILE_SCAN_NETLIST) $(TOP_FLAT_NETLIST) scripts/benches/top_scan_tb.sv,top_scan_tb)
+
+# A copy of the tile netlist with the scan input of the flop named in the case tied low. The trace
+# must refuse it, and the bench, given the good netlist's chains, must see the broken chain.
+check-scan-bad: check-scan-tile
+	@mkdir -p $(CHECKS)/scan_bad
+	@scripts/tie_scan_input.py $(TILE_SCAN_NETLIST) tests/cases/scan_bad_cut.txt $(CHECKS)/scan_bad/ldec_tile.v
+	@$(call expect_fail,$(call scan_run,scan_bad/trace,$(CHECKS)/scan_bad/ldec_tile.v,--chains 4,,),\
+	    $(CHECKS)/scan_bad_trace.log,'not at a scan input')
+	@mkdir -p $(CHECKS)/scan_bad/sim && cp $(CHECKS)/scan_tile/chains.svh $(CHECKS)/scan_bad/sim/
+	@$(call expect_fail,$(call bench_run,scan_bad/sim,printf '%s\n' +incdir+$(CHECKS)/scan_bad/sim +incdir+scripts/benches \
+	    $(cell_models) tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv,\
+	    $(CHECKS)/scan_bad/ldec_tile.v scripts/benches/tile_scan_tb.sv,tile_scan_tb),$(CHECKS)/scan_bad_sim.log,'FAIL chain')
+
+# CONTINUOUS INTEGRATION
+# The tile's checks and every bad twin that needs no top layout. The routed tile's views are built
+# for the top's early run in CI already.
+CI_TARGETS += check-reset check-reset-bad check-latency check-latency-bad check-slvt-tile check-slvt-bad \
+              check-scan-tile check-scan-bad
