@@ -8,6 +8,15 @@ module ldec_top_tb;
   // DUT
   // ---------------------------------------------------------------------------
 
+  function automatic real period_arg();
+    real value = 1.142;
+    void'($value$plusargs("period_ns=%f", value));
+    return value;
+  endfunction
+
+  real period_ns = period_arg();
+  real drive_ns = period_arg() / 5.0;
+
   logic        clk = 0;
   logic        axi_clk = 0;
   logic        rst_n = 0;
@@ -36,15 +45,67 @@ module ldec_top_tb;
   logic [15:0] scan_in = '0;
   wire  [15:0] scan_out;
 
+  // The tests set the inputs at a rising edge and the pins follow a fifth of
+  // a clk period later. An input that changed in the time step of the edge
+  // would be taken one cycle early by every flop whose clock arrives through
+  // buffers or clock gates, but not by the bench. The delay sits on continuous
+  // assignments because Verilator holds a process for the whole delay of a
+  // delayed nonblocking assignment.
+  wire         rst_n_pin;
+  wire         axi_rst_n_pin;
+  wire  [11:0] s_axi_awaddr_pin;
+  wire         s_axi_awvalid_pin;
+  wire  [31:0] s_axi_wdata_pin;
+  wire  [3:0]  s_axi_wstrb_pin;
+  wire         s_axi_wvalid_pin;
+  wire         s_axi_bready_pin;
+  wire  [11:0] s_axi_araddr_pin;
+  wire         s_axi_arvalid_pin;
+  wire         s_axi_rready_pin;
+  wire         res_ready_pin;
+  wire         scan_en_pin;
+  wire  [15:0] scan_in_pin;
+
+  assign #(drive_ns) rst_n_pin         = rst_n;
+  assign #(drive_ns) axi_rst_n_pin     = axi_rst_n;
+  assign #(drive_ns) s_axi_awaddr_pin  = s_axi_awaddr;
+  assign #(drive_ns) s_axi_awvalid_pin = s_axi_awvalid;
+  assign #(drive_ns) s_axi_wdata_pin   = s_axi_wdata;
+  assign #(drive_ns) s_axi_wstrb_pin   = s_axi_wstrb;
+  assign #(drive_ns) s_axi_wvalid_pin  = s_axi_wvalid;
+  assign #(drive_ns) s_axi_bready_pin  = s_axi_bready;
+  assign #(drive_ns) s_axi_araddr_pin  = s_axi_araddr;
+  assign #(drive_ns) s_axi_arvalid_pin = s_axi_arvalid;
+  assign #(drive_ns) s_axi_rready_pin  = s_axi_rready;
+  assign #(drive_ns) res_ready_pin     = res_ready;
+  assign #(drive_ns) scan_en_pin       = scan_en;
+  assign #(drive_ns) scan_in_pin       = scan_in;
+
   ldec_top dut (
-    .clk, .rst_n, .axi_clk, .axi_rst_n,
-    .s_axi_awaddr, .s_axi_awvalid, .s_axi_awready,
-    .s_axi_wdata, .s_axi_wstrb, .s_axi_wvalid, .s_axi_wready,
-    .s_axi_bresp, .s_axi_bvalid, .s_axi_bready,
-    .s_axi_araddr, .s_axi_arvalid, .s_axi_arready,
-    .s_axi_rdata, .s_axi_rresp, .s_axi_rvalid, .s_axi_rready,
-    .res_valid, .res_ready, .res_data,
-    .scan_en, .scan_in, .scan_out
+    .clk,
+    .rst_n         (rst_n_pin),
+    .axi_clk,
+    .axi_rst_n     (axi_rst_n_pin),
+    .s_axi_awaddr  (s_axi_awaddr_pin),
+    .s_axi_awvalid (s_axi_awvalid_pin),
+    .s_axi_awready,
+    .s_axi_wdata   (s_axi_wdata_pin),
+    .s_axi_wstrb   (s_axi_wstrb_pin),
+    .s_axi_wvalid  (s_axi_wvalid_pin),
+    .s_axi_wready,
+    .s_axi_bresp, .s_axi_bvalid,
+    .s_axi_bready  (s_axi_bready_pin),
+    .s_axi_araddr  (s_axi_araddr_pin),
+    .s_axi_arvalid (s_axi_arvalid_pin),
+    .s_axi_arready,
+    .s_axi_rdata, .s_axi_rresp, .s_axi_rvalid,
+    .s_axi_rready  (s_axi_rready_pin),
+    .res_valid,
+    .res_ready     (res_ready_pin),
+    .res_data,
+    .scan_en       (scan_en_pin),
+    .scan_in       (scan_in_pin),
+    .scan_out
   );
 
   // ---------------------------------------------------------------------------
@@ -54,7 +115,6 @@ module ldec_top_tb;
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
-  real    period_ns = 1.142;
   longint cycle = 0;
   int     errors = 0;
   int     checked = 0;
@@ -63,7 +123,6 @@ module ldec_top_tb;
 
   // axi_clk toggles on every rising edge of clk, so rising edges line up
   initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
     phy_period_ns = period_ns;
     forever begin
       #(period_ns / 2.0);
@@ -135,7 +194,7 @@ module ldec_top_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (res_valid && res_ready) begin
+    if (res_valid && res_ready_pin) begin
       int t;
       logic [15:0] expected;
       bit decoded;
