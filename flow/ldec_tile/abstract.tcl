@@ -38,7 +38,9 @@ foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             set layer [$box getTechLayer]
-            set space [$layer getSpacing]
+            # The blockage around the hole is wide metal, so the hole keeps the spacing that the
+            # layer's table gives next to wide metal (72 nm on M5), not the minimum.
+            set space [$layer getSpacing [expr {10 * $dbu}] [expr {10 * $dbu}]]
             dict lappend holes [$layer getName] [list [expr {[$box xMin] - $space}] [expr {[$box yMin] - $space}] \
                 [expr {[$box xMax] + $space}] [expr {[$box yMax] + $space}]]
         }
