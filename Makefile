@@ -6,6 +6,7 @@ include flow/ldec_tile/tile.mk
 -include flow/ldec_top/top.mk
 include flow/checks.mk
 include flow/ci.mk
+include flow/signoff.mk
 
 .PHONY: help ci
 ci: $(CI_TARGETS)

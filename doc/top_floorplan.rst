@@ -1,7 +1,7 @@
 Top floorplan, clock and power plan
 ===================================
 
-``ldec_top`` is a die of 520.128 x 390.960 um (4:3) that holds the eight
+``ldec_top`` is a die of 523.584 x 423.360 um that holds the eight
 hardened tiles in two rows of four, a central spine of top logic and the
 receive PHY ``u_phy`` at the west end of the spine. The floorplan scripts
 find every block by query and take its size from its abstract, so a tile of
@@ -12,12 +12,12 @@ micrometres and the delays at the slow corner (SS, 0.63 V, 100 C) with the
 Outline
 -------
 
-The die is set by the tiles. A tile is 120.096 x 155.088 um. Four tiles and
-three channels of 7.776 um span 503.712 um, and margins of 8.208 um on both
-sides give the width. Two tile rows, a spine of 60.480 um and margins of
-10.152 um give the height. Both sizes are multiples of 0.432 um (site width
-and the M3 to M5 tracks) and 2.16 um (row height and the M4 pitch), so tile
-pins and rows land on tracks.
+The die is set by the tiles. The routed tile is 120.960 x 170.640 um. Four
+tiles and three channels of 7.776 um span 507.168 um, and margins of 8.208 um
+on both sides give the width. Two tile rows, a spine of 60.480 um and margins
+of 10.800 um give the height. The width is a multiple of 0.432 um (site width
+and the M3 to M5 tracks) and the height a multiple of 2.16 um (row height and
+the M4 pitch), so tile pins and rows land on tracks.
 
 .. list-table::
    :header-rows: 1
@@ -27,26 +27,26 @@ pins and rows land on tracks.
      - y (um)
      - orientation
    * - ``u_tile_0`` .. ``u_tile_3``
-     - 8.208 + 127.872 c
-     - 10.152
+     - 8.208 + 128.736 c
+     - 10.800
      - R0
    * - ``u_tile_4`` .. ``u_tile_7``
-     - 8.208 + 127.872 c
-     - 225.720
+     - 8.208 + 128.736 c
+     - 241.920
      - MX
    * - ``u_phy``
      - 1.152
-     - 175.488
+     - 191.616
      - R0
    * - spine
-     - 0 to 520.128
-     - 165.240 to 225.720
+     - 0 to 523.584
+     - 181.440 to 241.920
      -
 
 Here c is the column, 0 to 3 from west to east, and tile t sits in column
 t mod 4. The pin edge of a tile is north in R0, so the south row faces the
 spine directly and the mirrored north row faces it too. All channels, to
-the die edge included, are between 7.8 and 10.2 um, under the 12 um that
+the die edge included, are between 7.8 and 10.8 um, under the 12 um that
 the specification allows. Each tile and the PHY get a placement keep-out of
 1 um.
 
@@ -84,9 +84,9 @@ PHY
 ---
 
 ``u_phy`` closes the spine at the west edge, centred in the band, with
-10.25 um strips of spine north and south of it. Its origin lies on the M7
-grid (0.064 um) and the M4 grid (0.048 um), so its M7 supply stripes and its
-M4 pins sit on tracks. The signal pins face east. ``rx_capture``, which
+strips of 10.2 and 10.3 um of spine south and north of it. Its origin lies on
+the M7 grid (0.064 um) and the M4 grid (0.048 um), so its M7 supply stripes
+and its M4 pins sit on tracks. The signal pins face east. ``rx_capture``, which
 holds the capture flops of ``rx_data``, the registered PHY controls and the
 synchronizers of ``lock`` and ``lane_ok``, is held by an inclusive region of
 20 x 40 um along the PHY's east edge. The constraints bound the two status
@@ -133,19 +133,34 @@ Pins
      - y (um)
      - ports
    * - west, north of the PHY
-     - 217.5 to 224.7
+     - 233.6 to 240.9
      - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``scan_en``
    * - west, south of the PHY
-     - 166.2 to 173.5
+     - 182.4 to 189.6
      - ``scan_in`` and ``scan_out`` 0 to 3 and 8 to 11
    * - east
-     - 166.2 to 224.7
+     - 182.4 to 240.9
      - ``res_*``, ``s_axi_*``, ``scan_in`` and ``scan_out`` 4 to 7 and 12
        to 15
 
 All pins are on M4. Top chain c passes through tile c/2, so the scan ports
 sit on the side of their tiles: chains 0 to 3 and 8 to 11 belong to columns
 0 and 1.
+
+Scan
+----
+
+The top's 1,856 flops become scan flops after the floorplan, four of them
+(the reset synchronizers, which have an asynchronous reset) behind a scan
+mux. Each of the 16 chains runs from its ``scan_in`` port through two chains
+of its tile and out at ``scan_out``, as the RTL connects them. The top's
+flops are stitched after the first global placement, in front of the tile:
+they are split into four equal groups by x, one for each tile column, and
+each group into four by y, the southern two for the south tile's chains. A
+segment of 116 flops is walked nearest first from its ``scan_in`` port and
+ends at the tile's chain input. A synchronizer's first stage never ends a
+segment. ``axi_clk`` flops share the chains with ``clk`` flops, which is
+safe because both clocks come from one source with aligned edges.
 
 Clock
 -----
@@ -205,6 +220,66 @@ the west spine. With that placement the interface has this room:
 * Control hold at FF: the pin needs data 40 ps after the control flops'
   edge, so the six control nets take a few hold buffers.
 
+Tree as built
+~~~~~~~~~~~~~
+
+The tree builder reads each tile's clock pin as a sink with the insertion
+delay that the tile's Liberty gives (182 to 205 ps at SS, by slew), so it
+reaches the tile pins that much before the top's flops. It works with
+SLVT buffers (BUFx4 to BUFx12, BUFx16f at the root) and a skew target of
+40 ps. The nets that drive only tree buffers and tile clock pins, 79 of
+them, form the trunk and the drops and are kept on M6 and M7. The leaf nets
+at the top's flops use the normal layers.
+
+The tree builder balances each clock on its own. ``axi_clk`` drives only
+182 flops in the spine, so its tree came out about 170 ps shorter than
+``clk``'s, and every crossing between the two took a row of hold buffers (17
+on the worst path, which was then the setup limit at 94 ps). The clock tree
+stage therefore puts BUFx4 cells one at a time between the ``axi_clk`` port
+and its tree until the mean arrivals at the flops of both clocks meet. It
+took eight, and the worst setup slack rose to 196 ps.
+
+The PHY's pin is taken off the clock net before the tree is built. After
+it, a BUFx4 beside the pin is hung on the tree buffer that is nearest the
+pin among those whose output comes about one buffer delay ahead of the aim.
+The aim is the mean arrival at the ``rx_capture`` flops less the PHY's
+110 ps, and at most 455 ps.
+
+The tile's clock pin sits at x = 55.9 um, inside the pin row (24.4 to
+96.5 um) and 4.6 um west of its middle. For the top this only moves the M7
+drop along the trunk, a few ps at most, so the tree does not depend on
+where in the row the pin lies.
+
+Routed and extracted, at SS with the late derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pins
+     - latency at the pin
+     - at the flops behind it
+   * - top flops on ``clk`` (1,674)
+     - 380 to 416 ps
+     - 380 to 416 ps
+   * - top flops on ``axi_clk`` (182)
+     - 413 to 420 ps
+     - 413 to 420 ps
+   * - tile pins
+     - 211 to 230 ps
+     - 323 to 426 ps (flat)
+   * - ``u_phy/clk``
+     - 299 ps
+     - 409 ps, with its 110 ps
+
+Timed flat with the tiles' routed netlists and parasitics, the latest of
+the 46,778 flop and SRAM clock pins on ``clk`` sees its edge at 426 ps,
+against the 595 ps limit. The late arrivals spread over 103 ps, and 1,124
+pins (2.4%) lie more than 100 ps ahead of the latest. The tile pins differ
+by only 19 ps, so most of the spread comes from inside the tiles, whose
+trees reach their flops 112 to 196 ps after the pin in this run. The clock
+gates are clocked up to 160 ps ahead of their flops on purpose, which
+reports of skew between registers count.
+
 Power
 -----
 
@@ -247,12 +322,16 @@ stand.
 Bumps sit on a 40 um array centred on the cut, with VDD and VSS in a
 checkerboard. The cut's own site is left out, and its north, south and east
 neighbours each hold a pair of a VDD and a VSS bump, so the PHY is fed from
-three sides. That gives 61 VDD and 58 VSS bumps. ``pdn.tcl`` writes the feed
-points to ``build/ldec_top/floorplan/power_sources.toml``: four points on
-every M9 strap of the bump's net under each 16 um bump, as a ``[power]``
-table with ``sources.VDD`` and ``sources.VSS``. The top's sign-off
-configuration names that file among its includes, so the sources follow
-the grid whenever it is built again.
+three sides. That gives 73 VDD and 72 VSS bumps. The grid stage writes the
+feed points as a ``[power]`` table with ``sources.VDD`` and ``sources.VSS``,
+four points on every M9 strap of the bump's net under each 16 um bump (876
+for VDD and 844 for VSS). The die is fixed by the tiles, so the table is
+committed as ``flow/ldec_top/power_sources.toml``. ``make top-power-sources``
+copies it from the grid stage after a change of the die or the mesh, and
+``make top-power-sources-check`` fails when the two differ. The
+top's sign-off configuration takes it in with a list of includes::
+
+    include = ["signoff/ldec_top.limits.toml", "flow/ldec_top/power_sources.toml"]
 
 PHY supply
 ~~~~~~~~~~
@@ -341,3 +420,141 @@ current over the stripes, so its figure may be harsher than the real spread
 load. The PHY is still the first thing to check when sign-off reads the
 real tiles. With the mesh at a pitch of 10 um for each net the PHY read
 3.5% and 3.9% at SS, so the dense M8 and M9 are needed.
+
+Layout with the routed tiles
+----------------------------
+
+We took the top from synthesis to GDS on the routed tile's views. The
+routed tile is 15.6 um taller than the stand-in, so the die grew to
+523.584 x 423.360 um. The flow stages are ``top-synth``, ``top-floorplan``,
+``top-place``, ``top-cts``, ``top-hold``, ``top-grt``, ``top-route``,
+``top-final`` and ``top-gds``. ``top-report`` times both modes at SS and FF on
+the final extracted wires, one corner a session, and ``top-flat`` times the
+whole die with the tiles' netlists and parasitics.
+
+Tile abstract
+~~~~~~~~~~~~~
+
+With the tile's abstract as written, detailed routing ends with 1,184
+spacing violations on M5, two at each M5 pin of every tile. The abstract
+cuts its M5 obstruction 0.024 um around each pin, which is M5's minimum
+spacing, but M5's spacing table asks 0.072 um from metal wider than
+0.025 um, and the obstruction is that wide. Any wire onto the pin then
+breaks the rule. With the M5 obstruction marked ``DESIGNRULEWIDTH 0.024``,
+or with cuts of 0.072 um, in a copy of the abstract, the same top routes
+with no violation, and the tile's merged GDS is unchanged. Sign-off's routing check reads the
+abstract as written, so it finds 1,225 such markers even on the layout
+routed with the marked copy, and nothing else (no open, short or wire
+outside the die). The fix belongs in the tile's abstract, and the final
+stage refuses the top until then. The figures below come from the run on
+the marked copy.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - synthesis
+     - 6,210 cells, 1,856 flops, -19 ps at ideal clocks (reset fan-out)
+   * - placement
+     - 8,156 cells, setup met at ideal clocks, 16 chain segments of 116 flops
+   * - clock tree
+     - 138 tree buffers, 8 ``axi_clk`` delay buffers, 1 PHY tap
+   * - hold repair (SS and FF together)
+     - 656 buffers, then 393 at global route and 409 after detailed routing
+   * - global route
+     - no overflow, M4 9.2%, M6 9.7%, M7 0.3%
+   * - detailed route
+     - no violation (1,191 with the tile's abstract as written)
+   * - final
+     - 11,818 cells (6.3% SLVT), 15,926 taps and end caps, 233,889 fillers and decaps
+
+The 1,460 hold buffers in the final layout end at 434 flop data inputs,
+179 scan inputs and 33 other cells, in chains. At global route the repair also added 2,188
+buffers on 2,111 nets that run into or over the tiles, for sharper edges
+there. No limit asked for them, and they cost no slack.
+
+Timing on the extracted wires, worst of each check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+   * - func, SS
+     - +195.8 ps
+     - +57.0 ps
+   * - func, FF
+     - +282.7 ps
+     - +12.2 ps
+   * - shift, SS
+     - +266.6 ps
+     - +57.0 ps
+   * - shift, FF
+     - +282.7 ps
+     - +12.2 ps
+   * - func, SS, flat
+     - +63.8 ps
+     - +23.9 ps
+   * - func, FF, flat
+     - +282.7 ps
+     - -7.3 ps
+
+Sign-off's timing groups (slack, clocks, electrical and sdc) passed on this
+layout in both modes, with 190.6 ps of setup and 18.0 ps of hold slack.
+
+The flat hold misses at FF are all inside tiles 1 to 7, at the data pins of
+their SRAMs (11 ends in each). The tile meets these by 14.8 ps alone, so it
+needs more hold margin at its SRAM inputs for the clock it sees in the die.
+One more miss, 4.1 ps on the first flop of chain 1, comes from its
+``scan_in`` port: port budgets count from the mean clock arrival at the
+registers, which in the flat run takes in the tiles' flops too.
+
+PHY interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - SS
+     - FF
+   * - ``rx_data`` into the capture flops, setup
+     - +808.7 ps
+     - +972.5 ps
+   * - ``rx_data`` into the capture flops, hold
+     - +145.0 ps
+     - +48.5 ps
+   * - control pins, setup
+     - +587.4 ps
+     - +802.2 ps
+   * - control pins, hold (150 ps and 95 ps at the pin)
+     - +162.7 ps
+     - +75.0 ps
+
+Fill
+~~~~
+
+Plain fillers alone would need about 1.5 million cells in the mostly empty
+spine, which makes the DEF 150 MB and the GDS 200 MB. The final stage
+places DECAPx10 first and closes the rest with fillers, 234,000 cells in
+all, and the router's fresh check afterwards finds nothing.
+
+Open points
+~~~~~~~~~~~
+
+* The tile abstract's M5 cuts, as above.
+* Flat hold at the tiles' SRAM inputs at FF, as above.
+* The flat spread of 103 ps on ``clk`` is just over the 100 ps limit. The
+  flat run finds no pin of the top's SPEF on the tiles (the wires into them
+  count only in part), so the figure is not yet firm.
+* Sign-off's static IR run on this layout, fed at the committed bump points,
+  read 8.3 mV (1.18%) worst, under the top's 2.0%. It counted 62 mW, of
+  which 60 mW is the PHY, because the tile's Liberty carries no power and
+  no tile power was given, so the tiles' own current is missing from it.
+* The exception ``set_false_path -hold -from`` on the PHY's ``lock`` and
+  ``lane_ok`` pins matches no path in the timer, because the PHY's view has
+  no arc from them. Its ``set_max_delay`` still applies.

@@ -66,7 +66,7 @@ if {[llength $phys] != 1} { error "expected one $phy_master, found [llength $phy
 set phy [lindex $phys 0]
 set phy_height [expr {[[$phy getMaster] getHeight] / double($dbu)}]
 set phy_width  [expr {[[$phy getMaster] getWidth] / double($dbu)}]
-set phy_y0 [snap [expr {($spine_y0 + $spine_y1 - $phy_height) / 2}] 0.048]
+set phy_y0 [snap [expr {($spine_y0 + $spine_y1 - $phy_height) / 2}] $phy_grid]
 set phy_y1 [expr {$phy_y0 + $phy_height}]
 place_macro -macro_name [$phy getName] -location [list $phy_x $phy_y0] -orientation R0
 $phy setPlacementStatus FIRM
@@ -154,6 +154,9 @@ set_io_pin_constraint -pin_names [expand_ports $west_south_pins] \
 set_io_pin_constraint -pin_names [expand_ports $east_pins] \
     -region right:[expr {$spine_y0 + $edge_gap}]-[expr {$spine_y1 - $edge_gap}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# SCAN CELLS
+scan_swap $scan_swaps $scan_mux_flops $scan_mux_master $scan_inv_master scan_en
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

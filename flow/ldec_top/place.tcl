@@ -1,23 +1,116 @@
 source [file join [file dirname [info script]] setup.tcl]
 
+set block [ord::get_db_block]
+
 # GLOBAL PLACEMENT
 # The spine holds little logic for its area, so a low target density keeps
 # the placer from packing it against the tile pins.
 global_placement -timing_driven -density $place_density
 save_stage $results 3_1_place_gp
 
+# SCAN STITCH
+# Top chain c enters tile c/2 on its chain 2(c%2). The top's own scan cells
+# are split into equal groups by location, one group a chain, and each group
+# is walked from the scan_in port's side and ends at the tile's pin. The four
+# chains of a tile column take the cells nearest that column, the south
+# tile's chains the southern half of them.
+set cells {}
+foreach cell [scan_cells] {
+    lassign [[lindex $cell 0] getLocation] x y
+    lappend cells [list {*}$cell $x $y]
+}
+set cells [lsort -integer -index 2 $cells]
+set total [llength $cells]
+set lengths {}
+for {set column 0} {$column < $scan_columns} {incr column} {
+    set from [expr {$column * $total / $scan_columns}]
+    set to [expr {($column + 1) * $total / $scan_columns - 1}]
+    set group [lsort -integer -index 3 [lrange $cells $from $to]]
+    set size [llength $group]
+    # Chains of tile column c: 2c and 2c+1 (south tile), 2c+8 and 2c+9 (north tile).
+    set chains [list [expr {2 * $column}] [expr {2 * $column + 1}] [expr {2 * $column + 8}] [expr {2 * $column + 9}]]
+    foreach chain $chains part {0 1 2 3} {
+        set segment [lrange $group [expr {$part * $size / 4}] [expr {($part + 1) * $size / 4 - 1}]]
+
+        # Nearest neighbour from the scan_in port.
+        set port [$block findBTerm "scan_in\[$chain\]"]
+        set box [$port getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        set order {}
+        while {[llength $segment]} {
+            set best 0
+            set best_distance inf
+            set index 0
+            foreach cell $segment {
+                set distance [expr {abs([lindex $cell 2] - $px) + abs([lindex $cell 3] - $py)}]
+                if {$distance < $best_distance} { set best $index; set best_distance $distance }
+                incr index
+            }
+            set cell [lindex $segment $best]
+            lappend order $cell
+            set segment [lreplace $segment $best $best]
+            lassign [lrange $cell 2 3] px py
+        }
+
+        # The segment's last cell drives the tile's chain, so it must not be a synchronizer's first stage.
+        set keep [expr {[llength $order] - 1}]
+        while {$keep >= 0 && [matches_any [[lindex $order $keep 0] getName] $sync_first_stage]} { incr keep -1 }
+        if {$keep < 0} { error "scan: chain $chain holds only synchronizer stages" }
+        set order [concat [lreplace $order $keep $keep] [list [lindex $order $keep]]]
+
+        set tile [$block findInst "u_tile_[expr {$chain / 2}]"]
+        set tile_pin [$tile findITerm "scan_in\[[expr {2 * ($chain % 2)}]\]"]
+        # The placer may have buffered the port, so the segment goes in at the tile's pin.
+        set net [$tile_pin getNet]
+        if {$net eq "NULL"} { error "scan: [$tile getName] chain input of scan_in\[$chain\] is open" }
+        foreach cell $order {
+            lassign $cell inst scan_pin
+            $scan_pin disconnect
+            $scan_pin connect $net
+            set net [output_net $inst QN]
+        }
+        $tile_pin disconnect
+        $tile_pin connect $net
+        lappend lengths [llength $order]
+    }
+}
+puts "scan: top segments of [join $lengths {, }] cells, $total in all"
+
+save_stage $results 3_1_place_scan
+
+# PORT BUFFERS
+buffer_ports
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 20
 
 # DETAILED PLACEMENT
 detailed_placement
+optimize_mirroring
 check_placement -verbose
+
+# REPORTS
 estimate_parasitics -placement
 report_design_area
-report_checks -path_delay max -group_path_count 5 > $reports/3_place_setup.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/3_place_setup.txt
 report_checks -path_delay min -group_path_count 5 > $reports/3_place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_tns
 report_wns
+
+# CELL MIX
+# SLVT may take at most 28% of the cells, not counting taps and macros.
+set mix [dict create L 0 R 0 SL 0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    if {[regexp {_ASAP7_75t_(\w+)$} [$master getName] -> vt]} { dict incr mix $vt }
+}
+set cells [tcl::mathop::+ {*}[dict values $mix]]
+puts [format "cells: %d placed, LVT %d, RVT %d, SLVT %d (%.1f%%)" $cells \
+    [dict get $mix L] [dict get $mix R] [dict get $mix SL] [expr {100.0 * [dict get $mix SL] / $cells}]]
 
 save_stage $results 3_2_place

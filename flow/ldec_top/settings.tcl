@@ -1,8 +1,8 @@
 # OUTLINE
-# Both sizes are multiples of 0.432 um (site and M3 to M5 tracks) and
-# 2.16 um (row height and M4 pitch).
-set die_width   520.128
-set die_height  390.960
+# The width is a multiple of 0.432 um (site and M3 to M5 tracks), the height
+# of 2.16 um (row height and M4 pitch).
+set die_width   523.584
+set die_height  423.360
 set core_margin 1.08
 
 # TILES
@@ -10,7 +10,7 @@ set tile_master     ldec_tile
 set tile_columns    4
 set tile_west       8.208
 set tile_gap        7.776
-set tile_south_y    10.152
+set tile_south_y    10.800
 set spine_height    60.480
 set tile_halo       1.0
 
@@ -18,6 +18,7 @@ set tile_halo       1.0
 # The PHY's origin sits on the M7 grid (0.064 um) and the M4 grid (0.048 um),
 # so its stripes and pins land on tracks.
 set phy_master      rx_phy
+set phy_grid        0.192
 set phy_x           1.152
 set phy_halo        1.0
 set phy_bump_cut    40.0
@@ -68,8 +69,54 @@ set m9_pitch      5.4
 set bump_pitch    40.0
 set bump_size     16.0
 
+# SCAN
+set scan_swaps {
+    DFFHQNx1_ASAP7_75t_* SDFHx1_ASAP7_75t_
+    DFFHQNx2_ASAP7_75t_* SDFHx2_ASAP7_75t_
+    DFFHQNx3_ASAP7_75t_* SDFHx3_ASAP7_75t_
+}
+set scan_mux_flops  {DFFASRHQNx1_ASAP7_75t_*}
+set scan_mux_master AO22x1_ASAP7_75t_R
+set scan_inv_master INVx2_ASAP7_75t_R
+set sync_first_stage {*meta*}
+set scan_columns    4
+
 # PLACEMENT
 set min_layer       M2
 set max_layer       M7
 set place_density   0.35
 set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root    BUFx16f_ASAP7_75t_SL
+set clock_skew    40
+set trunk_layers  M6-M7
+
+# The PHY's 110 ps internal insertion is not in its view, so its clock pin is
+# hung on the tree by hand that much ahead of the mean flop arrival, and at
+# least the margin inside its limit.
+set phy_clock_pin    clk
+set phy_clock_buffer BUFx4_ASAP7_75t_SL
+set phy_clock_net    phy_clock
+set phy_insertion    110
+set phy_pin_limit    485
+set phy_pin_margin   30
+set phy_tap_delay    25
+
+# axi_clk is delayed at its root in steps of about one buffer.
+set axi_delay_buffer BUFx4_ASAP7_75t_SL
+set axi_delay_step   20
+
+# HOLD
+set hold_margin 15
+
+# ROUTING
+set route_adjustment 0.25
+set route_setup_margin 10
+set decap_cells {DECAPx10_ASAP7_75t_R DECAPx10_ASAP7_75t_L DECAPx10_ASAP7_75t_SL}
+set fill_cells {
+    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

@@ -8,14 +8,19 @@ TOP_VTS      ?= LVT RVT SLVT
 TOP_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
 
 # The tiles and the PHY enter as black boxes with their own views.
-TILE_LEF     ?= build/ldec_tile/views/ldec_tile.lef
-TILE_LIB     ?= build/ldec_tile/views/ldec_tile_SS.lib
-PHY_LEF      ?= views/rx_phy/rx_phy.lef
-PHY_LIB      ?= views/rx_phy/rx_phy_ss.lib
+TILE_VIEWS   ?= build/ldec_tile/views
+TILE_LEF     ?= $(TILE_VIEWS)/ldec_tile.lef
+TILE_LIB     ?= $(TILE_VIEWS)/ldec_tile_SS.lib
+TILE_GDS     ?= build/ldec_tile/final/ldec_tile.gds
+PHY_VIEWS_DIR = views/rx_phy
+PHY_LEF      ?= $(PHY_VIEWS_DIR)/rx_phy.lef
+PHY_LIB      ?= $(PHY_VIEWS_DIR)/rx_phy_ss.lib
 PHY_VIEWS     = views/rx_phy/rx_phy.lef views/rx_phy/rx_phy_ss.lib views/rx_phy/rx_phy_tt.lib views/rx_phy/rx_phy_ff.lib
 
 TOP_FLOW     = flow/ldec_top
-TOP_SCRIPTS  = flow/common/stage.tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/setup.tcl tools/tools.mk
+TOP_HOOKS    = tools/pnr_net_layers.tcl
+TOP_SCRIPTS  = flow/common/stage.tcl flow/common/scan.tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/setup.tcl \
+               tools/tools.mk $(PNR_HOOKS) $(TOP_HOOKS)
 TB = $(TOP_BUILD)
 
 top_libs = $(foreach vt,$(TOP_VTS), \
@@ -23,21 +28,30 @@ top_libs = $(foreach vt,$(TOP_VTS), \
     $(foreach group,AO INVBUF OA SIMPLE,$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))))) \
     $(TILE_LIB) $(PHY_LIB)
 
-export PLATFORM_DIR TOOL_THREADS
+export PLATFORM_DIR TOOL_THREADS PNR_HOOKS
 # The flow times the functional clocks with scan_en left free, so shift paths get hold repair too.
-top_env = SDC_MODE=flow TOP_REPORTS=$(TB)/reports TOP_SDC=$(TOP_SDC) TOP_VTS="$(TOP_VTS)" \
-    TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) PHY_LEF=$(PHY_LEF) PHY_LIB=$(PHY_LIB)
+top_env = SDC_MODE=flow TOP_HOOKS=$(TOP_HOOKS) TOP_REPORTS=$(TB)/reports TOP_SDC=$(TOP_SDC) TOP_VTS="$(TOP_VTS)" \
+    TILE_LEF=$(TILE_LEF) TILE_VIEWS=$(TILE_VIEWS) PHY_LEF=$(PHY_LEF) PHY_VIEWS=$(PHY_VIEWS_DIR)
 
 # Run a layout script; on failure show the end of its log.
-top_stage = mkdir -p $(TB)/logs $(TB)/reports $(@D); \
+top_layout_stage = mkdir -p $(TB)/logs $(TB)/reports $(@D); \
     $(top_env) TOP_RESULTS=$(@D) $(1) $(PNR_RUN) $(TOP_FLOW)/$(2).tcl > $(TB)/logs/$(notdir $(basename $@)).log 2>&1 \
     || { tail -20 $(TB)/logs/$(notdir $(basename $@)).log; exit 1; }
 
-.PHONY: top-synth top-floorplan top-place top-phy-views top-phy-views-check
+.PHONY: top-synth top-floorplan top-power-sources top-power-sources-check top-place top-cts top-hold top-grt top-route top-final top-gds top-report top-flat top-images top-phy-views top-phy-views-check
 
 top-synth: $(TB)/synth/ldec_top.v
 top-floorplan: $(TB)/floorplan/2_2_pdn.odb
 top-place: $(TB)/place/3_2_place.odb
+top-cts: $(TB)/cts/4_cts.odb
+top-hold: $(TB)/cts/4_2_hold.odb
+top-grt: $(TB)/route/5_1_grt.odb
+top-route: $(TB)/route/5_2_route.odb
+top-final: $(TB)/final/ldec_top.odb
+top-gds: $(TB)/final/ldec_top.gds
+top-report: $(TB)/reports/timing.txt
+top-flat: $(TB)/reports/flat.txt
+top-images: $(TB)/images/ldec_top.png
 
 # PHY VIEWS
 top-phy-views:
@@ -66,7 +80,7 @@ $(TB)/stamps/2_1_floorplan: $(TB)/synth/ldec_top.v FORCE
 	@$(call content_stamp,$< $(TOP_SCRIPTS) $(TOP_SDC) $(TILE_LEF) $(PHY_LEF) $(TOP_FLOW)/floorplan.tcl,$(TOP_VTS))
 
 $(TB)/floorplan/2_1_floorplan.odb: $(TB)/stamps/2_1_floorplan
-	@$(call top_stage,TOP_NETLIST=$(TB)/synth/ldec_top.v,floorplan)
+	@$(call top_layout_stage,TOP_NETLIST=$(TB)/synth/ldec_top.v,floorplan)
 	grep -E '^(spine|u_tile_|u_phy|rx_capture)' $(TB)/logs/2_1_floorplan.log
 
 $(TB)/stamps/2_2_pdn: $(TB)/floorplan/2_1_floorplan.odb FORCE
@@ -74,15 +88,121 @@ $(TB)/stamps/2_2_pdn: $(TB)/floorplan/2_1_floorplan.odb FORCE
 
 # pdn also writes power_sources.toml, the bump feed points for sign-off's [power] table.
 $(TB)/floorplan/2_2_pdn.odb: $(TB)/stamps/2_2_pdn
-	@$(call top_stage,TOP_DB_IN=$(TB)/floorplan/2_1_floorplan.odb,pdn)
+	@$(call top_layout_stage,TOP_DB_IN=$(TB)/floorplan/2_1_floorplan.odb,pdn)
 	grep -E '^(phy feed|bumps):|PSM-0040' $(TB)/logs/2_2_pdn.log
+
+# BUMP FEED POINTS
+# Sign-off's IR check includes the committed copy, which must match what the grid stage writes.
+TOP_POWER_SOURCES = $(TOP_FLOW)/power_sources.toml
+
+top-power-sources: $(TB)/floorplan/2_2_pdn.odb
+	cp $(TB)/floorplan/power_sources.toml $(TOP_POWER_SOURCES)
+
+top-power-sources-check: $(TB)/floorplan/2_2_pdn.odb
+	cmp $(TB)/floorplan/power_sources.toml $(TOP_POWER_SOURCES)
 
 # PLACEMENT
 $(TB)/stamps/3_2_place: $(TB)/floorplan/2_2_pdn.odb FORCE
 	@$(call content_stamp,$(TB)/floorplan/2_2_pdn.def $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_FLOW)/place.tcl,$(TOP_VTS))
 
 $(TB)/place/3_2_place.odb: $(TB)/stamps/3_2_place
-	@$(call top_stage,TOP_DB_IN=$(TB)/floorplan/2_2_pdn.odb,place)
-	grep -E '^(wns|tns)|^Design area' $(TB)/logs/3_2_place.log
+	@$(call top_layout_stage,TOP_DB_IN=$(TB)/floorplan/2_2_pdn.odb,place)
+	grep -E '^(wns|tns|scan|cells)|^Design area' $(TB)/logs/3_2_place.log
 
 CI_TARGETS += top-phy-views-check
+
+# CLOCK TREE
+$(TB)/stamps/4_cts: $(TB)/place/3_2_place.odb FORCE
+	@$(call content_stamp,$(TB)/place/3_2_place.def $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_FLOW)/cts.tcl,$(TOP_VTS))
+
+$(TB)/cts/4_cts.odb: $(TB)/stamps/4_cts
+	@$(call top_layout_stage,TOP_DB_IN=$(TB)/place/3_2_place.odb,cts)
+	grep -E '^(phy|trunk|clock pin|worst slack)' $(TB)/logs/4_cts.log
+
+# HOLD
+top_post_cts_env = TOP_CORNERS="SS FF"
+
+$(TB)/stamps/4_2_hold: $(TB)/cts/4_cts.odb FORCE
+	@$(call content_stamp,$(TB)/cts/4_cts.def $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_FLOW)/hold.tcl,$(TOP_VTS))
+
+$(TB)/cts/4_2_hold.odb: $(TB)/stamps/4_2_hold
+	@$(call top_layout_stage,$(top_post_cts_env) TOP_DB_IN=$(TB)/cts/4_cts.odb,hold)
+	grep '^slack' $(TB)/logs/4_2_hold.log
+
+# ROUTING
+$(TB)/stamps/5_1_grt: $(TB)/cts/4_2_hold.odb FORCE
+	@$(call content_stamp,$(TB)/cts/4_2_hold.def $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_FLOW)/route_global.tcl,$(TOP_VTS))
+
+$(TB)/route/5_1_grt.odb: $(TB)/stamps/5_1_grt
+	@$(call top_layout_stage,$(top_post_cts_env) TOP_DB_IN=$(TB)/cts/4_2_hold.odb,route_global)
+	grep -E '^(slack|antennas)|GRT-0096|overflow' $(TB)/logs/5_1_grt.log | tail -8
+
+$(TB)/stamps/5_2_route: $(TB)/route/5_1_grt.odb FORCE
+	@$(call content_stamp,$(TB)/route/5_1_grt.def $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_FLOW)/route_detail.tcl,$(TOP_VTS))
+
+$(TB)/route/5_2_route.odb: $(TB)/stamps/5_2_route
+	@$(call top_layout_stage,$(top_post_cts_env) TOP_DB_IN=$(TB)/route/5_1_grt.odb,route_detail)
+	grep -E '^(slack|route violations)' $(TB)/logs/5_2_route.log
+
+# FILL AND FINAL DATABASE
+$(TB)/stamps/6_final: $(TB)/route/5_2_route.odb FORCE
+	@$(call content_stamp,$(TB)/route/5_2_route.def $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_FLOW)/final.tcl,$(TOP_VTS))
+
+# A final database with empty sites, router violations or antenna faults is refused.
+$(TB)/final/ldec_top.odb: $(TB)/stamps/6_final
+	@$(call top_layout_stage,$(top_post_cts_env) TOP_DB_IN=$(TB)/route/5_2_route.odb,final)
+	grep -E '^(fill|route violations|antennas):' $(TB)/logs/ldec_top.log
+	! grep -qE '^(fill|route violations|antennas): [1-9]' $(TB)/logs/ldec_top.log
+
+$(TB)/final/ldec_top.def $(TB)/final/ldec_top.v $(TB)/final/ldec_top.spef: $(TB)/final/ldec_top.odb ;
+
+# GDS
+# The tiles' layout is merged in. The PHY has none and stays an empty cell, as sign-off's black box.
+top_vt_tags = $(subst LVT,L,$(subst RVT,R,$(subst SLVT,SL,$(TOP_VTS))))
+
+# The tile's files enter by content only, so that no top target runs the tile's flow.
+$(TB)/stamps/gds: $(TB)/final/ldec_top.def FORCE
+	@$(call content_stamp,$(TB)/final/ldec_top.def $(TOP_FLOW)/gds.py $(TILE_GDS) $(TILE_LEF),$(TOP_VTS))
+
+$(TB)/final/ldec_top.gds: $(TB)/stamps/gds
+	$(PYTHON_EXE) $(TOP_FLOW)/gds.py --def $(TB)/final/ldec_top.def --platform $(PLATFORM_DIR) --out $@ \
+	    --lef $(foreach tag,$(top_vt_tags),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	        $(TILE_LEF) $(PHY_LEF) \
+	    --gds $(foreach tag,$(top_vt_tags),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) \
+	    --block ldec_tile=$(TILE_GDS) --black-box rx_phy fakeram_256x128 fakeram_256x64 \
+	    > $(TB)/logs/6_gds.log 2>&1 || { tail -20 $(TB)/logs/6_gds.log; exit 1; }
+	cat $(TB)/logs/6_gds.log
+
+# TIMING REPORT
+# Both modes at SS and FF on the final extracted wires, one corner a session.
+$(TB)/reports/timing.txt: $(TB)/final/ldec_top.spef $(TOP_FLOW)/report.tcl $(TOP_SDC)
+	@mkdir -p $(@D)
+	for mode in func shift; do for corner in SS FF; do \
+	    $(top_env) SDC_MODE=$$mode TOP_CORNERS=$$corner TOP_SPEF=$(TB)/final/ldec_top.spef \
+	        TOP_DB_IN=$(TB)/final/ldec_top.odb TOP_RESULTS=$(@D) \
+	        $(PNR_RUN) $(TOP_FLOW)/report.tcl > $(@D)/$${mode}_$$corner.log 2>&1 \
+	        || { tail -20 $(@D)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	grep -hE '^(mode |slack |clock |phy |cells: )' $(@D)/func_SS.log $(@D)/func_FF.log \
+	    $(@D)/shift_SS.log $(@D)/shift_FF.log > $@
+	cat $@
+
+# FLAT TIMING
+# The whole die with the tiles' routed netlists and parasitics, for insertion and skew at every clock pin.
+$(TB)/reports/flat.txt: $(TB)/final/ldec_top.spef $(TOP_FLOW)/flat.tcl $(TOP_SDC)
+	@mkdir -p $(@D)
+	for corner in SS FF; do \
+	    $(top_env) SDC_MODE=func TOP_CORNERS=$$corner TOP_SPEF=$(TB)/final/ldec_top.spef \
+	        TOP_NETLIST=$(TB)/final/ldec_top.v TILE_NETLIST=$(TILE_VIEWS)/ldec_tile.v \
+	        $(PNR_RUN) $(TOP_FLOW)/flat.tcl > $(@D)/flat_$$corner.log 2>&1 \
+	        || { tail -20 $(@D)/flat_$$corner.log; exit 1; }; \
+	done
+	grep -hE '^(mode |slack |clock )' $(@D)/flat_SS.log $(@D)/flat_FF.log > $@
+	cat $@
+
+# PICTURES
+$(TB)/images/ldec_top.png: $(TB)/final/ldec_top.def $(TOP_FLOW)/image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen TILE_LEF=$(TILE_LEF) PHY_LEF=$(PHY_LEF) IMAGE_DEF=$< IMAGE_FILE=$@ \
+	    openroad -exit -no_splash $(TOP_FLOW)/image.tcl > $(TB)/logs/images.log 2>&1 \
+	    || { tail -20 $(TB)/logs/images.log; exit 1; }
