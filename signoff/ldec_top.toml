@@ -1,4 +1,4 @@
-include = "signoff/ldec_top.limits.toml"
+include = ["signoff/ldec_top.limits.toml", "flow/ldec_top/power_sources.toml"]
 design = "designs/ldec_top.json"
 patience = 4
 
