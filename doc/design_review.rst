@@ -6,8 +6,9 @@ requirements and the plan. Each finding below has its failing case, its
 severity, the fix now in the specification and the test or run that covers
 it. Findings from our own later work are added at the end of the table.
 
-Test names are those of the two benches: ``ldec_tile_tb`` and ``ldec_top_tb``
-with ``+test=NAME``.
+Tests are named as run and item of the two benches, for example
+``tile clusters/group_cross_up`` is item ``group_cross_up`` of ``ldec_tile_tb``
+run with ``+test=clusters``.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,7 @@ with ``+test=NAME``.
        held in a carry buffer and written a group later, so lane 0 of the
        next group applies its down edges to the held copy (Decoding, Round
        structure).
-     - TILE_GROUPS
+     - tile clusters/group_cross_up, group_cross_down, group_cross_pair
    * - R2
      - (a) Two events with boundary edges and one between them: both
        contacts count and the parity is wrong. (b) A cluster that touched
@@ -39,68 +40,68 @@ with ``+test=NAME``.
      - Contacts stay in the root table, one per root. A losing root's term
        is re-based onto the winner unless the winner has one. Peeling adds
        the term of every odd root, and the log holds merges only.
-     - TILE_CONTACTS
+     - tile clusters/boundary_contact_a_d_c, boundary_contact_then_loses
    * - R3
      - Seeding in round 1 met an empty active vector and a seeding client
        that wrote words held by a lane.
      - serious
      - Event nodes are seeded by the lanes when their word enters the
        window in round 1, and every entry samples active in round 1.
-     - TILE_SEEDING
+     - tile clusters/seeding_word_edges, seeding_group_edges
    * - R4
      - A short shot after a long one, or after reset, read old layers and
        XORed its first round with the previous shot's last.
      - serious
      - The window is min(n, 127) layers before the derived layer, and the
        previous-round register clears at shot start.
-     - TILE_WINDOW
+     - tile long/long_shot, short_after_long, short_after_reset
    * - R5
      - A beat that passed tile select before the tile turned busy either
        became round 0 of the next shot or broke valid/ready.
      - serious
      - ``in_ready`` is high out of reset. A decoding tile discards, counts
        and flags such beats.
-     - TILE_DISCARD, TOP_DISCARD
+     - tile protocol/beats_around_last_readout, discard_flag_only
    * - R6
      - A readout beat lost to a CRC error left its tile waiting forever.
      - serious
      - Failed frames are dropped and counted. Readout beats carry an index,
        and an incomplete readout or a time-out returns an error result.
-     - TOP_CRC
+     - top crc/crc_on_each_readout_beat, round_beat_crc
    * - R7
      - A reset of one domain alone disturbed flops of the other domain and
        the PHY's control pins inside their timing windows.
      - serious
      - Every flop takes a synchronous reset from its own domain, or none.
        PHY controls are registered again on ``clk`` beside the PHY.
-     - TOP_RESETS
+     - top resets/core_reset_alone, axi_reset_alone, both_resets_each_phase, access_first_cycle_after_core_reset, access_first_cycle_after_axi_reset
    * - R8
      - The top's 2% IR share failed at the PHY's pins with the mesh cut over
        its west 40 um.
      - serious
      - The PHY has its own feed: bumps along the cut, M8 beside it, and its
        M7 stripes extended to M8.
-     - top ir run (open until the first full pass)
+     - sign-off ir check of the top (see the pending list)
    * - R9
      - The budget had 10 rounds where 8 suffice, and no term for merge
        requests (a centre-column chain makes hundreds).
      - minor
      - Eight rounds, lanes drop requests whose seeds share a root, a request
        queue with a lane stall, and a stated bound.
-     - TILE_WORKLOAD, TOP_WORKLOAD
+     - tile workload/workload, top workload/workload (readout cycles)
    * - R10
      - A one-cycle ``axi_clk`` strobe is seen by two ``clk`` edges, so a
        tile register request could be issued twice.
      - minor
      - Transfers from ``axi_clk`` to ``clk`` use request and acknowledge
        levels.
-     - TOP_REGS
+     - top axi/both_clk_phases, tile_registers_through_bridge
    * - R11
      - The clock trunk was planned on M7, a vertical layer, along a
        horizontal spine.
      - minor
      - Trunk on M6 with M7 drops; the insertion budget is derived again.
-     - top clock run (open until the first full pass)
+     - top clock tree run, flat insertion check
    * - R12
      - The node record fields add to 22 bits, not 25.
      - minor
@@ -112,13 +113,13 @@ with ``+test=NAME``.
      - minor
      - The wrappers' corrected models are used in every simulation, and
        read data is registered in the cycle after the read.
-     - every bench run
+     - every bench run (tb/models)
    * - R14
      - The overflow threshold follows ROOT_ENTRIES, which may move.
      - minor
      - The specification states it, and the bench tests ROOT_ENTRIES events
        and one more.
-     - TILE_OVERFLOW
+     - tile clusters/entries_64, overflow_65
    * - S1
      - A merge in mid-round stops an odd cluster's growth: a and b merge in
        round 1, s reaches them in round 7 while layers 4 to 7 are swept, and
@@ -126,18 +127,52 @@ with ``+test=NAME``.
      - serious
      - One active bit per entry is sampled at round start from its root's
        state, and lanes index it by the node's own seed.
-     - TILE_MIDROUND
+     - tile clusters/merge_mid_round
    * - S2
      - Rounds lost while a tile decodes were flagged in the previous shot's
        result, so the next shot's wrong result looked clean.
      - serious
      - Beats carry shot and round tags. A missing round, discarded or lost
        to CRC, sets the error flag of the shot that lost it.
-     - TILE_LOST_ROUNDS, TOP_CRC
+     - tile protocol/lost_round, lost_rounds_right_shot; top crc/round_beat_crc
    * - S3
      - A shot whose readout beats were all lost never returned a result, and
        every later result was one shot off.
      - serious
      - The time-out runs from every accepted beat, and a beat of a new shot
        tag, even a discarded one, closes the open shot with an error result.
-     - TILE_LOST_READOUT
+     - tile protocol/readout_all_lost, new_tag_closes_open, timeout
+   * - P1
+     - A beat arriving in every cycle (the tile's port allows it) needs eight
+       single-port bank writes per layer, so layers were lost when beats came
+       back to back.
+     - serious
+     - Each layer's events are staged as one word in the log SRAM's lower
+       half and written into the banks when decoding starts (about 2W + 15
+       cycles).
+     - tile decode (beats in consecutive cycles), tile workload/workload
+   * - P2
+     - A root lookup in every lane for every request slot would need a
+       64-way read of the table for each of up to 16 slots, beside the
+       one-cycle union.
+     - minor
+     - Lanes drop only requests with equal seeds, and the table drops the
+       rest in one cycle each. The result does not depend on it, only the
+       cycle count.
+     - tile workload/workload, tile dense/dense, dense_overflow
+   * - P3
+     - A discarded beat of a new tag that arrives in the same cycle as the
+       end of a decode opens the pending shot but loses the new tag.
+     - minor
+     - Not fixed. The controller sends no beat of a new shot before the
+       previous result, so the case needs a protocol error and a one-cycle
+       coincidence.
+     - none (listed as open)
+   * - P4
+     - The top's result port is one output register, so a tile's result
+       waits in its own four-deep queue while the port is busy, and a tile
+       whose queue is full drops its next result.
+     - minor
+     - The drop sets the tile's lost-shot flag, which the top's sticky error
+       bit shows.
+     - tile protocol/result_queue, tile registers/result_backpressure

@@ -711,9 +711,22 @@ control inputs with 80 ps setup and 40 ps hold, 60 mW from the core supply.
 ``lock`` and ``lane_ok`` are asynchronous and each passes a 2-flop
 synchronizer.
 
-Sizing
-------
+Sizing and RTL freeze
+---------------------
 
-ROOT_ENTRIES is 64 at the first synthesis and may move within 64 to 96 to
-bring the tile nearest 26,000 cells. The overflow threshold is ROOT_ENTRIES
+ROOT_ENTRIES could move within 64 to 96 to bring the tile nearest 26,000
+cells. With 64 entries the tile already synthesizes to 28,600 cells (26,700
+without the kept registers that sign-off pairs by name), and a larger table
+only adds cells, so ROOT_ENTRIES stays 64 and the overflow threshold is 64
 events.
+
+The RTL is frozen at the tile and top RTL of this repository's commit
+171d440. The frozen tile synthesizes to 28,618 cells and places at
+4,670 um2 of standard cells, with 6,320 um2 of SRAMs. At 54% utilization
+this gives a core of 118.80 x 168.48 um and a die of 120.96 x 170.64 um.
+The tile's width is fixed by its macro row and the 12 um channel limit, so
+the height carries the area. The top's die follows as 523.58 x 423.36 um
+(two tile rows and a 60.48 um spine), which is 1.24:1 rather than 4:3,
+because a 4:3 die of that height would leave channels of about 16 um between
+the tiles. After freeze an RTL change needs a reason from a report, a review
+or a failing test.

@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something. Slack is at SS for setup and
 at FF for hold, in ps, with the 35 ps and 8 ps uncertainties and 5% derates
-in. Area is the standard-cell area without fill, taps or macros. Figures on
+in. Size is the standard-cell area without fill, taps or macros, or the final cell
+count where the area was not reported. Figures on
 paths that touch the SRAMs rest on their typical-only timing views and are
 estimates.
 
@@ -19,7 +20,7 @@ estimates.
      - hold
      - overflow
      - DRC
-     - area (um2)
+     - size
    * - :doc:`01_tile_trial`
      - tile
      - a908414
@@ -29,7 +30,7 @@ estimates.
      - not repaired
      - not routed
      - not routed
-     - 4,390
+     - 4,390 um2
    * - :doc:`02_tile_route`
      - tile
      - b6bae7f
@@ -39,7 +40,7 @@ estimates.
      - +14.8
      - 1 edge, 1 track
      - 0
-     - 4,670
+     - 4,670 um2
    * - :doc:`03_top_standin`
      - top
      - 08a1a5b
@@ -49,4 +50,24 @@ estimates.
      - not repaired
      - 0
      - 0
-     - about 850
+     - about 850 um2
+   * - :doc:`04_top_route`
+     - top
+     - c41a72d
+     - routed, filled, GDS
+     - +187.3 (flat +63.8)
+     - 0
+     - +19.7 (flat -7.3)
+     - 0
+     - 0
+     - 12,007 cells
+   * - :doc:`05_top_signoff`
+     - top
+     - 3e0f589
+     - sign-off, stopped in mutants
+     - pass
+     - 0
+     - pass
+     - 0
+     - 0
+     - as 04

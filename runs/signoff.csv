@@ -9,7 +9,7 @@ ldec_tile,exceptions,6
 ldec_tile,hold_slack_ns,0.014641
 ldec_tile,max_delays_ns,0.5
 ldec_tile,period_ns,1.142
-ldec_tile,power_mw,22.7739
+ldec_tile,power_mw,37.2739
 ldec_tile,setup_slack_ns,0.075699
 ldec_tile,synth_cells,28618
 ldec_tile,timed_endpoints,23661

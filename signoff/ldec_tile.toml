@@ -53,3 +53,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after a first global placement"
+
+# The SRAMs' Liberty gives each about 2.5 mW on the workload. These add up to
+# the specification's estimates of 6 mW for a 256x128 and 3 mW for a 256x64,
+# which the static drop limit is judged at.
+[power]
+macro_mw.fakeram_256x128 = 3.5
+macro_mw.fakeram_256x64 = 0.5

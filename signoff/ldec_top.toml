@@ -2,6 +2,10 @@ include = ["signoff/ldec_top.limits.toml", "flow/ldec_top/power_sources.toml"]
 design = "designs/ldec_top.json"
 patience = 4
 
+# axi_clk comes from the same source as clk at half its rate, with rising
+# edges aligned, so paths between them are timed as synchronous paths.
+related_clocks = [["axi_clk", "clk"]]
+
 [files]
 synth = "build/ldec_top/synth/ldec_top.v"
 def = "build/ldec_top/final/ldec_top.def"
@@ -66,6 +70,15 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# Each tile holds its own reset synchronizer, which the tile's own run
+# checks, so the top passes rst_n to the tiles' pins as it is.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_tile_*"]
+modes = ["func"]
+reason = "each tile synchronizes rst_n with its own reset_sync, checked by the tile's sign-off run"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
@@ -77,8 +90,13 @@ scheme = "synchroniser"
 from = ["u_phy/lock*", "u_phy/lane_ok*"]
 reason = "the PHY's lock and lane status are asynchronous and each passes a two-flop synchronizer"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "registers are word-addressed, every top register field lies in byte 0, and tile registers take whole words"
+
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after a first global placement"

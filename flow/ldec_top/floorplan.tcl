@@ -106,7 +106,10 @@ set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set stages {}
+# Clock gates stay out of the groups, because the tree builder places them
+# with the clock tree and may leave them outside a stage's region.
 foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match "ICG*" [[$inst getMaster] getName]]} continue
     if {[regexp "^$stage_pattern" [$inst getName] -> side index]} {
         dict lappend stages $side,$index $inst
     }
