@@ -76,7 +76,10 @@
       "+test=link",
       "+test=link +seed=3",
       "+test=axi",
-      "+test=resets"
+      "+test=resets",
+      "+test=dense",
+      "+test=patterns",
+      "+test=tiles"
     ]
   },
   "spec": "doc/spec.rst",

@@ -183,6 +183,9 @@ module ldec_top_tb;
     end
 
   int index_errors = 0;
+  int         taken_count [8] = '{default: 0};
+  logic [15:0] last_taken [8] = '{default: '0};
+  logic [2:0] flags_seen [8] = '{default: '0};
 
   function automatic bit expects(int t, logic [15:0] word);
     logic [15:0] next;
@@ -193,8 +196,27 @@ module ldec_top_tb;
     return next === word;
   endfunction
 
+  // reset acted
+  // Outputs mean nothing until a reset has reached them, because gate-level
+  // runs start from random flop values. Three edges with rst_n low cover the
+  // reset synchronizer and the registered outputs behind it.
+  int core_low_edges = 0;
+  int axi_low_edges = 0;
+  bit core_reset_acted = 0;
+  bit axi_reset_acted = 0;
+
   always @(posedge clk) begin
-    if (res_valid && res_ready_pin) begin
+    core_low_edges = rst_n_pin === 1'b0 ? core_low_edges + 1 : 0;
+    if (core_low_edges >= 3) core_reset_acted = 1;
+  end
+
+  always @(posedge axi_clk) begin
+    axi_low_edges = axi_rst_n_pin === 1'b0 ? axi_low_edges + 1 : 0;
+    if (axi_low_edges >= 3) axi_reset_acted = 1;
+  end
+
+  always @(posedge clk) begin
+    if (core_reset_acted && res_valid && res_ready_pin) begin
       int t;
       logic [15:0] expected;
       bit decoded;
@@ -212,6 +234,9 @@ module ldec_top_tb;
             break;
           end
       served.push_back(t);
+      taken_count[t]++;
+      last_taken[t] = res_data[15:0];
+      flags_seen[t] |= {res_data[7], res_data[2], res_data[3]};
       if (trace) $display("result tile %0d %04h at cycle %0d", t, res_data[15:0], cycle);
       if (model[t].results.size() == 0 && model[t].decoding) begin
         model[t].decode_end();
@@ -239,6 +264,53 @@ module ldec_top_tb;
           readout_mark[t] = -1;
         end
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // OUTPUT MONITORS
+  // ---------------------------------------------------------------------------
+
+  // result held until taken
+  bit          res_held = 0;
+  logic [18:0] res_prev;
+
+  always @(posedge clk) begin
+    if (res_held && core_reset_acted && rst_n_pin && (res_valid !== 1'b1 || res_data !== res_prev))
+      fail($sformatf("result %05h changed to %05h (valid %b) before it was taken", res_prev, res_data, res_valid));
+    res_held = rst_n_pin && res_valid === 1'b1 && !res_ready_pin;
+    res_prev = res_data;
+  end
+
+  // AXI responses held until taken, and only for an accepted request
+  int          reads_open = 0;
+  int          writes_open = 0;
+  bit          read_held = 0;
+  bit          write_held = 0;
+  logic [33:0] read_prev;
+  logic [1:0]  write_prev;
+
+  always @(posedge axi_clk) begin
+    if (!axi_rst_n_pin || !axi_reset_acted) begin
+      reads_open = 0;
+      writes_open = 0;
+      read_held = 0;
+      write_held = 0;
+    end else begin
+      if (read_held && (s_axi_rvalid !== 1'b1 || {s_axi_rresp, s_axi_rdata} !== read_prev))
+        fail("AXI read response changed before it was taken");
+      if (write_held && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== write_prev))
+        fail("AXI write response changed before it was taken");
+      if (s_axi_rvalid !== 1'b0 && reads_open == 0) fail("RVALID with no read open");
+      if (s_axi_bvalid !== 1'b0 && writes_open == 0) fail("BVALID with no write open");
+      if (s_axi_arvalid_pin && s_axi_arready) reads_open++;
+      if (s_axi_awvalid_pin && s_axi_awready) writes_open++;
+      if (s_axi_rvalid && s_axi_rready_pin) reads_open--;
+      if (s_axi_bvalid && s_axi_bready_pin) writes_open--;
+      read_held = s_axi_rvalid === 1'b1 && !s_axi_rready_pin;
+      write_held = s_axi_bvalid === 1'b1 && !s_axi_bready_pin;
+      read_prev = {s_axi_rresp, s_axi_rdata};
+      write_prev = s_axi_bresp;
     end
   end
 
@@ -958,6 +1030,372 @@ module ldec_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // TILE DECODER THROUGH THE TOP
+  // ---------------------------------------------------------------------------
+
+  bit     ready_toggle = 0;
+  longint max_seen [8];
+
+  always @(posedge clk)
+    if (ready_toggle) res_ready <= $urandom_range(0, 2) != 0;
+
+  // one shot per tile, then every tile's registers against what came out
+  task automatic tile_wave(shot list [8], bit stall = 0);
+    bit active [8];
+    logic [31:0] shots_before [8];
+    logic [31:0] data;
+    int taken_before [8];
+    for (int t = 0; t < 8; t++) begin
+      active[t] = 1;
+      read_reg(tile_addr(t, 3), shots_before[t]);
+      write_reg(tile_addr(t, 2), 32'hF);
+      flags_seen[t] = '0;
+      taken_before[t] = taken_count[t];
+    end
+    queue_interleaved(list, active);
+    ready_toggle = stall;
+    drain();
+    ready_toggle = 0;
+    res_ready <= 1;
+    idle(4);
+    for (int t = 0; t < 8; t++) begin
+      expect_reg(tile_addr(t, 7), 32'hFFFF, {16'd0, last_taken[t]}, $sformatf("tile %0d LAST_RESULT", t));
+      expect_reg(tile_addr(t, 3), '1, shots_before[t] + (taken_count[t] - taken_before[t]), $sformatf("tile %0d SHOTS", t));
+      expect_reg(tile_addr(t, 2), 32'h7, {29'd0, flags_seen[t]}, $sformatf("tile %0d FLAGS", t));
+      read_reg(tile_addr(t, 5), data);
+      if (data > max_seen[t]) max_seen[t] = data;
+      if (!model[t].last_decode.overflow) begin
+        // peeling reads every log record, so the merges bound the time
+        int layers = ((list[t].n < 127) ? list[t].n : 127) + 1;
+        int least = 2 * layers + 128 * ((layers + 3) / 4) + 235 + model[t].last_decode.merges;
+        if (data < least)
+          fail($sformatf("tile %0d LAST_CYCLES %0d with %0d merges, at least %0d expected", t, data, model[t].last_decode.merges, least));
+      end
+    end
+  endtask
+
+  task automatic check_max_cycles();
+    for (int t = 0; t < 8; t++) begin
+      expect_reg(tile_addr(t, 6), '1, 32'(max_seen[t]), $sformatf("tile %0d MAX_CYCLES", t));
+      write_reg(tile_addr(t, 6), 32'h0);
+      expect_reg(tile_addr(t, 6), '1, 32'h0, $sformatf("tile %0d MAX_CYCLES cleared", t));
+      max_seen[t] = 0;
+    end
+  endtask
+
+  task automatic expect_no_shots();
+    for (int t = 0; t < 8; t++) expect_reg(tile_addr(t, 3), '1, 32'h0, $sformatf("tile %0d SHOTS after reset", t));
+  endtask
+
+  task automatic test_dense(int waves);
+    shot list [8];
+    expect_no_shots();
+    for (int t = 0; t < 8; t++) begin
+      write_reg(tile_addr(t, 6), 32'h0);
+      max_seen[t] = 0;
+    end
+
+    item("dense_all_tiles");
+    for (int w = 0; w < waves; w++) begin
+      for (int t = 0; t < 8; t++) begin
+        int n = ((w + t) % 8 == 7) ? $urandom_range(13, 40) : $urandom_range(1, 12);
+        case ((w + t) % 4)
+          0: list[t] = dense_shot(n, 52, 64, "dense");
+          1: list[t] = dense_shot(n, 36, 58, "dense");
+          2: list[t] = dense_shot(n, 20, 40, "dense");
+          default: list[t] = boundary_shot(n, $urandom_range(2, 7), "boundary chains");
+        endcase
+      end
+      tile_wave(list, w % 3 == 2);
+    end
+    check_max_cycles();
+
+    item("entries_64_and_overflow");
+    for (int w = 0; w < 2; w++) begin
+      for (int t = 0; t < 8; t++)
+        case ((w + t) % 4)
+          0: list[t] = many_events(64, "64 events");
+          1: list[t] = time_chain(63, t % 8, t % 5, "64-event time chain");
+          2: list[t] = many_events(65, "65 events");
+          default: list[t] = dense_shot(3, 65, 70, "dense overflow");
+        endcase
+      tile_wave(list);
+    end
+    check_max_cycles();
+  endtask
+
+  // Fault patterns from long random runs of the tile, each meeting a rare
+  // case of the root table or the growth lanes, and the cluster cases of
+  // the tile's own tests. Every tile decodes every pattern.
+  task automatic test_patterns();
+    int    pattern_rounds [$];
+    string pattern_faults [$];
+    shot   list [8];
+
+    expect_no_shots();
+    pattern_rounds = '{3, 5, 6, 2, 11, 5, 11, 4, 3, 8, 13, 10, 11, 9, 6, 5, 10, 10, 7, 9, 5, 9, 5,
+                       12, 12, 12, 12, 4, 4, 6, 3, 3, 10, 10, 10, 9};
+    pattern_faults = '{
+      {"X(r3,c0,t1) M(k0,s3,t2) M(k6,s0,t1) X(r5,c6,t3) M(k4,s2,t2) M(k7,s3,t2) ",
+       "X(r3,c1,t0) X(r7,c8,t2) M(k2,s4,t0) M(k3,s2,t1) X(r3,c4,t3) M(k0,s0,t2) ",
+       "X(r3,c8,t3) M(k6,s3,t0) X(r7,c6,t1) X(r8,c1,t2) M(k1,s1,t1) X(r5,c1,t3) ",
+       "X(r5,c5,t2) X(r6,c0,t3) X(r8,c4,t3) X(r6,c7,t3) X(r1,c4,t3) X(r6,c6,t0) ",
+       "X(r2,c1,t2) M(k3,s4,t0) X(r5,c0,t1) X(r1,c5,t0) X(r8,c1,t1) X(r1,c7,t1) ",
+       "M(k7,s2,t0) M(k7,s2,t1) M(k6,s1,t0) X(r5,c8,t1) X(r3,c3,t1) M(k1,s1,t1) ",
+       "X(r8,c1,t0) X(r6,c8,t0) X(r0,c1,t0) M(k3,s0,t1)"},
+      {"X(r3,c3,t2) X(r4,c0,t4) X(r2,c3,t2) X(r2,c2,t5) X(r1,c0,t1) X(r5,c3,t2) ",
+       "X(r3,c8,t5) X(r3,c4,t3) M(k0,s3,t1) M(k0,s3,t0) X(r4,c4,t2) X(r5,c6,t5) ",
+       "M(k3,s0,t3) X(r2,c7,t5) X(r8,c5,t0) X(r7,c5,t5) M(k1,s2,t0) X(r2,c0,t5) ",
+       "X(r0,c3,t2) X(r7,c0,t0) X(r2,c6,t3) X(r1,c3,t3) X(r7,c1,t2) X(r1,c1,t4) ",
+       "X(r0,c1,t3) X(r7,c8,t3) M(k5,s4,t0) M(k7,s3,t4) X(r1,c1,t1) X(r8,c5,t5) ",
+       "X(r1,c2,t4) M(k0,s0,t4) X(r1,c7,t4) X(r4,c4,t5) X(r6,c2,t5) M(k2,s1,t3) ",
+       "X(r8,c5,t0) X(r7,c0,t1) X(r8,c5,t4) M(k7,s0,t4) M(k7,s0,t1)"},
+      {"X(r5,c5,t4) M(k7,s2,t2) X(r3,c7,t6) M(k7,s3,t5) X(r7,c4,t3) X(r2,c7,t4) ",
+       "M(k4,s1,t2) X(r1,c3,t2) M(k7,s2,t5) M(k7,s0,t2) M(k5,s4,t2) X(r4,c1,t1) ",
+       "X(r4,c2,t3) M(k2,s3,t4) X(r2,c6,t5) X(r0,c7,t6) X(r5,c1,t2) M(k4,s0,t5) ",
+       "M(k6,s4,t4) M(k7,s0,t3) X(r7,c0,t5) X(r5,c5,t2) X(r1,c6,t4) X(r1,c3,t1) ",
+       "X(r4,c5,t4) X(r3,c8,t4) M(k2,s4,t0) X(r4,c6,t6) X(r1,c1,t3) X(r3,c4,t5)"},
+      {"M(k7,s1,t1) X(r5,c6,t0) X(r3,c6,t0) X(r8,c6,t2) X(r4,c0,t2) X(r8,c5,t0) ",
+       "X(r6,c2,t1) M(k3,s4,t1) X(r1,c7,t0) X(r4,c6,t2) X(r6,c0,t1) X(r5,c6,t0) ",
+       "X(r1,c8,t1) X(r8,c4,t0) X(r5,c0,t1) X(r0,c1,t0) X(r6,c6,t2)"},
+      "event(k3,s0,t0) event(k7,s2,t4)",
+      {"X(r8,c0,t4) X(r8,c1,t4) X(r8,c5,t3) X(r8,c6,t3) X(r8,c7,t3) X(r8,c8,t3) ",
+       "X(r4,c0,t3) X(r4,c1,t3) X(r5,c0,t0) X(r5,c1,t0) X(r5,c2,t0) M(k4,s3,t0) ",
+       "X(r3,c5,t3) X(r3,c6,t3) X(r3,c7,t3) X(r3,c8,t3) X(r3,c0,t1) X(r3,c1,t1) ",
+       "X(r5,c7,t3) X(r5,c8,t3) M(k6,s3,t4)"},
+      "event(k1,s2,t8) event(k5,s2,t6) event(k0,s1,t1) event(k3,s1,t0) event(k2,s2,t8)",
+      {"X(r7,c2,t2) M(k0,s1,t3) X(r1,c4,t1) X(r3,c0,t3) M(k1,s1,t2) M(k5,s2,t0) ",
+       "X(r1,c2,t2) X(r3,c5,t3) M(k4,s4,t0) X(r3,c3,t1) M(k3,s2,t0) X(r0,c1,t2) ",
+       "X(r5,c5,t0) X(r0,c1,t3) X(r7,c2,t2) X(r2,c3,t3) X(r6,c4,t4) X(r3,c1,t2) ",
+       "X(r7,c0,t4) M(k0,s3,t2) X(r4,c0,t4) X(r7,c2,t1) M(k0,s2,t0) M(k4,s0,t0) ",
+       "X(r1,c2,t2) X(r0,c2,t1) X(r1,c8,t4) M(k7,s2,t2) X(r2,c6,t3) X(r8,c5,t0) ",
+       "M(k1,s3,t2)"},
+      {"X(r7,c4,t0) X(r4,c2,t2) M(k2,s4,t1) M(k0,s1,t1) X(r0,c8,t2) M(k3,s0,t2) ",
+       "X(r7,c8,t3) X(r0,c3,t2) M(k2,s1,t0) M(k6,s1,t0) X(r6,c3,t1) X(r7,c0,t3) ",
+       "X(r0,c5,t3) M(k1,s0,t2) X(r0,c3,t1) X(r3,c8,t3) X(r4,c5,t3) X(r4,c3,t0) ",
+       "X(r5,c3,t2) X(r2,c7,t0) X(r7,c0,t0) X(r0,c6,t0) X(r6,c2,t0) M(k4,s0,t1) ",
+       "X(r0,c4,t0) X(r4,c5,t3) M(k2,s4,t0) M(k5,s1,t2) X(r2,c7,t3) X(r5,c8,t1) ",
+       "X(r0,c4,t2) M(k1,s3,t2) M(k3,s0,t1) X(r1,c1,t2) X(r3,c0,t2) M(k0,s3,t2) ",
+       "X(r1,c7,t2) X(r4,c6,t1) X(r6,c2,t0) M(k6,s4,t0) X(r7,c7,t3) M(k5,s4,t0) ",
+       "X(r3,c6,t0) X(r2,c2,t0) X(r4,c7,t3) X(r3,c6,t2)"},
+      {"X(r0,c4,t2) X(r1,c5,t5) X(r2,c0,t0) X(r4,c8,t2) X(r8,c4,t8) M(k4,s1,t6) ",
+       "X(r3,c8,t6) X(r2,c8,t4) X(r1,c4,t0) X(r1,c8,t2) M(k1,s4,t5) X(r0,c6,t4) ",
+       "M(k0,s2,t7) M(k4,s0,t7) X(r3,c5,t8) X(r2,c2,t3) X(r6,c3,t2) X(r3,c8,t5) ",
+       "X(r1,c4,t3) M(k7,s0,t2) X(r7,c5,t6) X(r7,c7,t6) X(r6,c2,t6) X(r1,c5,t3) ",
+       "M(k6,s0,t3) X(r0,c2,t8)"},
+      {"event(k4,s1,t11) event(k4,s4,t1) event(k1,s4,t4) event(k6,s4,t10) ",
+       "event(k3,s0,t10)"},
+      "event(k2,s1,t0) event(k2,s4,t8) event(k2,s4,t3) event(k6,s3,t4)",
+      "event(k0,s2,t1) event(k5,s4,t6) event(k7,s0,t4) event(k1,s2,t6)",
+      "event(k7,s1,t1) event(k4,s1,t4) event(k0,s1,t7) event(k0,s2,t5)",
+      {"X(r6,c7,t0) X(r3,c2,t1) M(k3,s3,t5) X(r7,c0,t3) M(k5,s0,t3) X(r8,c2,t4) ",
+       "X(r4,c7,t0) X(r7,c8,t4) X(r5,c6,t4) X(r6,c0,t1) M(k1,s3,t4) M(k5,s0,t0) ",
+       "M(k4,s4,t3) X(r6,c0,t5) X(r2,c4,t6) M(k2,s0,t0) X(r4,c0,t3) X(r4,c2,t6) ",
+       "X(r2,c6,t6) X(r7,c8,t5) X(r6,c4,t0) X(r2,c5,t6) X(r6,c7,t6) X(r2,c7,t3) ",
+       "X(r4,c1,t5) X(r7,c6,t5) M(k6,s0,t5) X(r3,c1,t5) M(k0,s3,t2) M(k2,s4,t2) ",
+       "X(r5,c4,t6) X(r0,c8,t1) X(r5,c7,t6) X(r3,c8,t4) X(r7,c3,t4) M(k1,s0,t2)"},
+      {"X(r1,c6,t2) X(r2,c3,t5) M(k3,s1,t4) M(k1,s3,t3) X(r6,c7,t4) X(r2,c3,t2) ",
+       "M(k1,s1,t0) M(k7,s3,t0) X(r1,c1,t5) X(r8,c0,t3) X(r2,c0,t4) X(r5,c7,t4) ",
+       "M(k3,s0,t1) M(k6,s3,t4) X(r8,c1,t4) X(r3,c8,t5) X(r4,c0,t1) X(r3,c2,t1) ",
+       "X(r3,c0,t2) X(r2,c5,t2) X(r7,c0,t5) X(r2,c8,t5) X(r6,c3,t3) M(k3,s0,t0) ",
+       "X(r6,c8,t3) X(r2,c1,t3) M(k6,s2,t3) X(r8,c7,t5) M(k4,s3,t4) M(k2,s2,t0) ",
+       "M(k5,s1,t4) X(r3,c5,t1) M(k7,s2,t4) X(r8,c1,t2) X(r3,c8,t4) X(r4,c8,t0) ",
+       "X(r4,c6,t4) X(r7,c0,t1) X(r5,c1,t3) X(r5,c1,t5) X(r3,c5,t1) X(r3,c0,t5) ",
+       "M(k7,s0,t1)"},
+      "event(k2,s4,t1) event(k7,s0,t8) event(k3,s4,t5) event(k3,s3,t5) event(k7,s1,t7)",
+      {"M(k6,s4,t9) X(r3,c3,t6) X(r1,c3,t9) X(r8,c1,t1) X(r5,c5,t1) X(r5,c5,t5) ",
+       "X(r1,c0,t1) X(r6,c8,t5) X(r5,c4,t6) M(k0,s1,t2) M(k4,s2,t6) X(r2,c3,t8) ",
+       "X(r7,c3,t9) X(r8,c5,t2) X(r8,c6,t7) X(r0,c8,t7) M(k1,s0,t3) X(r6,c7,t0) ",
+       "X(r1,c8,t4) X(r7,c3,t3) X(r5,c3,t7) X(r1,c1,t1) X(r2,c4,t9) M(k3,s0,t5) ",
+       "X(r2,c2,t8) X(r3,c2,t8) X(r4,c2,t5) X(r1,c6,t0) X(r6,c7,t5) M(k7,s3,t7) ",
+       "M(k7,s4,t0) M(k2,s0,t5) X(r0,c1,t0)"},
+      {"X(r7,c5,t6) X(r6,c1,t4) X(r1,c8,t6) M(k4,s2,t0) M(k1,s2,t6) X(r5,c7,t5) ",
+       "X(r5,c5,t2) M(k6,s2,t4) X(r1,c8,t6) M(k4,s0,t6) X(r0,c8,t7) M(k0,s0,t6) ",
+       "X(r1,c2,t3) X(r4,c4,t5) X(r7,c5,t7) X(r8,c6,t6) M(k5,s4,t4) X(r1,c5,t0) ",
+       "M(k3,s4,t6) X(r0,c4,t6) M(k6,s0,t5) X(r8,c4,t2) M(k3,s0,t4) X(r0,c6,t5) ",
+       "X(r4,c4,t6) X(r4,c3,t2) X(r3,c1,t2)"},
+      {"X(r0,c5,t6) X(r1,c0,t1) X(r0,c7,t2) X(r3,c3,t7) X(r5,c5,t7) X(r2,c6,t5) ",
+       "X(r6,c5,t5) X(r4,c3,t8) X(r8,c3,t4) X(r5,c6,t5) X(r0,c2,t5) M(k3,s1,t8) ",
+       "M(k6,s1,t4) X(r6,c4,t9) M(k3,s2,t7) X(r6,c4,t0) M(k7,s0,t7) X(r6,c1,t1) ",
+       "X(r7,c8,t4) X(r4,c8,t4) X(r2,c4,t0) M(k7,s1,t8) X(r4,c1,t0) X(r8,c1,t3) ",
+       "X(r5,c6,t0) X(r6,c3,t6) X(r0,c7,t6) X(r5,c5,t0) X(r6,c0,t0) M(k5,s4,t2) ",
+       "X(r7,c7,t8) X(r6,c5,t6) X(r4,c3,t1)"},
+      {"M(k4,s1,t1) M(k1,s4,t4) X(r3,c6,t2) X(r1,c6,t2) X(r6,c6,t5) X(r6,c7,t5) ",
+       "X(r8,c2,t4) X(r6,c7,t1) X(r7,c3,t1) X(r5,c0,t5) X(r6,c6,t3) X(r2,c7,t2) ",
+       "X(r7,c3,t1) M(k2,s3,t1) M(k7,s1,t0) X(r5,c1,t5) X(r5,c4,t1) X(r7,c7,t2) ",
+       "X(r7,c8,t0) X(r7,c8,t1) X(r5,c7,t1) X(r7,c2,t4) X(r5,c3,t3) X(r2,c2,t4) ",
+       "X(r5,c6,t0) X(r1,c2,t4) X(r4,c8,t0) X(r3,c4,t4) X(r1,c3,t1) X(r4,c2,t5) ",
+       "X(r6,c6,t0) M(k4,s3,t1)"},
+      "event(k0,s2,t8) event(k5,s4,t0) event(k3,s1,t4) event(k0,s2,t6)",
+      "event(k1,s4,t2) event(k6,s2,t3) event(k4,s3,t2) event(k5,s1,t0)",
+      // clusters crossing lane groups
+      "event(k2,s2,t3) event(k2,s2,t6)",
+      "event(k5,s3,t7) event(k5,s3,t10)",
+      "event(k2,s2,t1) event(k2,s2,t4)",
+      "event(k6,s1,t5) event(k6,s1,t8)",
+      // boundary contacts, and a contact lost in a merge
+      "X(r1,c0,t2) X(r3,c1,t2) X(r5,c0,t2)",
+      "X(r0,c8,t1) X(r3,c7,t1) X(r6,c8,t1)",
+      "X(r4,c0,t1) M(k0,s2,t2) X(r4,c0,t4)",
+      "X(r4,c6,t1) X(r4,c8,t1) X(r5,c8,t1)",
+      "X(r2,c3,t1) X(r2,c4,t1) X(r6,c8,t1) X(r6,c7,t1)",
+      // merges in the middle of a round
+      "X(r2,c3,t4) X(r1,c0,t8) X(r1,c1,t8) X(r1,c2,t8) X(r1,c3,t8)",
+      "X(r4,c3,t4) X(r3,c0,t8) X(r3,c1,t8) X(r3,c2,t8) X(r3,c3,t8)",
+      "X(r6,c3,t4) X(r5,c0,t8) X(r5,c1,t8) X(r5,c2,t8) X(r5,c3,t8)",
+      "event(k0,s0,t3) event(k7,s4,t3) event(k0,s4,t4) event(k7,s0,t4) event(k1,s1,t7) event(k7,s2,t8)"};
+    if (pattern_rounds.size() != pattern_faults.size())
+      fail($sformatf("%0d pattern lengths for %0d patterns", pattern_rounds.size(), pattern_faults.size()));
+
+    item("fault_patterns_all_tiles");
+    for (int w = 0; w < pattern_faults.size(); w++) begin
+      for (int t = 0; t < 8; t++) begin
+        int p = (w + 5 * t) % pattern_faults.size();
+        list[t] = pattern_shot(pattern_rounds[p], t % 2, pattern_faults[p], $sformatf("pattern %0d", p));
+      end
+      tile_wave(list, w % 4 == 3);
+    end
+    check_max_cycles();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // TILE REGISTERS, LANE ALIGNMENT, AXI HANDSHAKES
+  // ---------------------------------------------------------------------------
+
+  task automatic test_tile_ctrl();
+    logic [15:0] values [4] = '{16'hAAAA, 16'h5555, 16'hFFFF, 16'h0001};
+    item("tile_ctrl_timeout_bits");
+    for (int t = 0; t < 8; t++) begin
+      foreach (values[i]) begin
+        write_reg(tile_addr(t, 0), {values[i], 15'd0, 1'(i % 2)});
+        expect_reg(tile_addr(t, 0), 32'hFFFF_0001, {values[i], 15'd0, 1'(i % 2)}, $sformatf("tile %0d CTRL", t));
+      end
+      write_reg(tile_addr(t, 0), {16'h0100, 15'd0, 1'b1});
+      expect_reg(tile_addr(t, 0), 32'hFFFF_0001, {16'h0100, 15'd0, 1'b1}, $sformatf("tile %0d CTRL restored", t));
+    end
+  endtask
+
+  // Lock must wait for four idles in a row at the offset. Each offset is
+  // first filled with idles while the PHY reports no lock, then idles
+  // alternate with zeros, during which lock returns and the lane must stay
+  // unlocked.
+  task automatic test_align();
+    logic [31:0] status;
+    item("lock_at_each_offset");
+    for (int offset = 0; offset < 16; offset++) begin
+      phy_lock = '{0, 0};
+      idle(8);
+      phy_skew = '{0, 0};
+      phy_offset = '{offset, offset};
+      idle(24);
+      for (int i = 0; i < 120; i++) begin
+        push_word(IDLE_WORD);
+        push_word(32'h0);
+      end
+      // lock returns only once the idle runs of the fill have been broken
+      while (phy_words.size() > 200) @(posedge clk);
+      phy_lock = '{1, 1};
+      while (phy_words.size() > 40) @(posedge clk);
+      read_reg(12'h008, status);
+      if (status[10:9] != 2'b00) fail($sformatf("offset %0d: lane locked without four idles in a row, STATUS %08h", offset, status));
+      wait_sent();
+      link_up();
+      check_after_link($sformatf("offset %0d", offset));
+    end
+  endtask
+
+  task automatic test_core_reset_access();
+    logic [31:0] data;
+    logic [1:0] resp;
+    item("tile_access_in_core_reset");
+    read_reg(tile_addr(3, 8), data);
+    rst_n <= 0;
+    idle(1);
+    forget_traffic();
+    idle(40);
+    for (int t = 0; t < 8; t++) begin
+      axi_read(tile_addr(t, 7), data, resp);
+      if (resp !== SLVERR) fail($sformatf("tile %0d read in core reset answered %0d", t, resp));
+      axi_write(tile_addr(t, 0), 32'h0100_0001, resp);
+      if (resp !== SLVERR) fail($sformatf("tile %0d write in core reset answered %0d", t, resp));
+    end
+    expect_reg(12'h000, '1, 32'h4C44_0100, "ID in core reset");
+    rst_n <= 1;
+    do axi_read(tile_addr(0, 8), data, resp); while (resp === SLVERR);
+    if (resp !== OKAY) fail("tile access after core reset");
+    for (int t = 0; t < 8; t++) expect_reg(tile_addr(t, 3), '1, 32'h0, $sformatf("tile %0d SHOTS after core reset", t));
+
+    // The top refuses a tile access that finds the core in reset, so only
+    // a reset that starts while the access is handed to the bridge reaches
+    // the bridge's own refusal. The reset is swept across that hand-over.
+    item("core_reset_during_tile_access");
+    for (int delay = 0; delay < 16; delay++) begin
+      int t = delay % 8;
+      read_reg(tile_addr(t, 8), data);
+      fork
+        axi_read(tile_addr(t, 8), data, resp);
+        begin
+          idle(delay);
+          rst_n <= 0;
+        end
+      join
+      if (!(resp === SLVERR || (resp === OKAY && data[7:0] == 8'(model[t].dec.entries))))
+        fail($sformatf("tile read cut by a core reset %0d cycles in answered %0d, %08h", delay, resp, data));
+      idle(10);
+      forget_traffic();
+      rst_n <= 1;
+      do axi_read(tile_addr(t, 8), data, resp); while (resp === SLVERR);
+    end
+    link_up();
+    check_after_link("after core reset");
+  endtask
+
+  // responses wait for late ready signals, which the monitors check
+  task automatic test_late_ready();
+    logic [31:0] data;
+    item("axi_late_ready");
+    for (int i = 0; i < 12; i++) begin
+      int hold = 1 + i % 4;
+      logic [11:0] addr = (i % 3 == 0) ? 12'h000 : tile_addr(i % 8, 8);
+      logic [31:0] expected = (i % 3 == 0) ? 32'h4C44_0100 : {24'd0, 8'(model[i % 8].dec.entries)};
+      s_axi_araddr <= addr;
+      s_axi_arvalid <= 1;
+      s_axi_rready <= 0;
+      do @(posedge axi_clk); while (!s_axi_arready);
+      s_axi_arvalid <= 0;
+      do @(posedge axi_clk); while (!s_axi_rvalid);
+      data = s_axi_rdata;
+      repeat (hold) @(posedge axi_clk);
+      s_axi_rready <= 1;
+      @(posedge axi_clk);
+      s_axi_rready <= 0;
+      if ((data & ((i % 3 == 0) ? 32'hFFFF_FFFF : 32'hFF)) !== expected || s_axi_rresp !== OKAY)
+        fail($sformatf("late-ready read of %03h gave %08h", addr, data));
+
+      s_axi_awaddr <= (i % 2) ? 12'h004 : tile_addr(i % 8, 0);
+      s_axi_awvalid <= 1;
+      s_axi_wdata <= (i % 2) ? 32'hFF : 32'h0100_0001;
+      s_axi_wvalid <= 1;
+      s_axi_bready <= 0;
+      begin
+        bit aw = 0, w = 0;
+        do begin
+          @(posedge axi_clk);
+          if (s_axi_awready) begin aw = 1; s_axi_awvalid <= 0; end
+          if (s_axi_wready) begin w = 1; s_axi_wvalid <= 0; end
+        end while (!(aw && w));
+      end
+      while (!s_axi_bvalid) @(posedge axi_clk);
+      if (s_axi_bresp !== OKAY) fail("late-ready write not OKAY");
+      repeat (hold) @(posedge axi_clk);
+      s_axi_bready <= 1;
+      @(posedge axi_clk);
+      s_axi_bready <= 0;
+      repeat (2) @(posedge axi_clk);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // MAIN
   // ---------------------------------------------------------------------------
 
@@ -993,6 +1431,14 @@ module ldec_top_tb;
       "link":     test_link();
       "axi":      test_axi();
       "resets":   test_resets();
+      "dense":    test_dense(24);
+      "patterns": test_patterns();
+      "tiles": begin
+        test_tile_ctrl();
+        test_late_ready();
+        test_core_reset_access();
+        test_align();
+      end
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
