@@ -12,12 +12,14 @@ include flow/signoff.mk
 ci: $(CI_TARGETS)
 
 help:
-	@echo "tile-synth      synthesize ldec_tile"
-	@echo "tile-floorplan  outline, macros, pins, taps, scan cells and power grid"
-	@echo "tile-place      global placement, scan stitching, repair and legal placement"
-	@echo "tile-cts        clock tree, with the SRAM clock pins on the register tree, and setup repair"
-	@echo "tile-views      early LEF and SS and FF timing views of the tile, from the clock tree stage"
-	@echo "tile-check      floorplan checks on the placed tile"
-	@echo "tile-check-bad  the floorplan check must fail on tests/cases/check_floorplan_bad.def"
-	@echo "tile-early      sign-off's early checks on the placed tile"
-	@echo "ci              every target that CI runs"
+	@echo "tile-synth ... tile-place   tile synthesis, floorplan and grid, placement with scan"
+	@echo "tile-cts tile-hold tile-grt tile-route tile-final tile-gds tile-views tile-report"
+	@echo "                            tile clock tree to GDS, hand-off views and timing report"
+	@echo "top-synth ... top-place     top synthesis, floorplan and grid, placement with scan"
+	@echo "top-cts top-hold top-grt top-route top-final top-gds top-report top-flat top-images"
+	@echo "                            top clock tree to GDS, reports and pictures"
+	@echo "tile-check tile-place-check tile-equiv check-scan-tile check-scan-top check-reset"
+	@echo "check-slvt check-flat-timing check-latency"
+	@echo "                            the project's own checks (each has a -bad twin that must fail)"
+	@echo "ci                          every target that CI runs, ending with a passed/failed count"
+	@echo "signoff                     both levels to GDS, the sign-off command on each, the own checks"

@@ -81,7 +81,8 @@ run with ``+test=clusters``.
      - serious
      - The PHY has its own feed: bumps along the cut, M8 beside it, and its
        M7 stripes extended to M8.
-     - sign-off ir check of the top (see the pending list)
+     - sign-off ir check of the top, run 07: worst drop 0.72% on VDD and
+       1.21% on VSS against 2.0%
    * - R9
      - The budget had 10 rounds where 8 suffice, and no term for merge
        requests (a centre-column chain makes hundreds).
@@ -101,7 +102,8 @@ run with ``+test=clusters``.
        horizontal spine.
      - minor
      - Trunk on M6 with M7 drops; the insertion budget is derived again.
-     - top clock tree run, flat insertion check
+     - top clock tree, runs 04 and 06: tile pins at 213 to 224 ps; flat
+       insertion check (at most 432 ps)
    * - R12
      - The node record fields add to 22 bits, not 25.
      - minor

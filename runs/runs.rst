@@ -71,3 +71,13 @@ estimates.
      - 0
      - 0
      - as 04
+   * - :doc:`06_top_route2`
+     - top
+     - f33a6d7
+     - routed, filled, GDS
+     - +161.1 (flat +63.8 to +75.6)
+     - 0
+     - +19.7 (flat -7.3 to +14.7)
+     - 0
+     - 0
+     - 11,351 cells

@@ -20,46 +20,49 @@ layout of run 04, written by `make top-images`.
 
 Figures come from the runs in `runs/` named in the last column, on the
 commit each run record gives. Paths that touch the SRAMs rest on their
-typical-only timing views, so those slacks and the power figures are
+typical-only timing views, so those slacks and the power and IR figures are
 estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (tile / top / flat) | 1.142 ns, slack >= 0 | +75.7 / met / +63.8 ps | tile sign-off; 05; 04 flat |
-| hold at FF (tile / top / flat) | >= 0 | +14.6 / +19.7 / **-7.3 ps** | tile sign-off; 04; 04 flat |
-| AXI clock 437.5 MHz, scan shift 100 MHz | met | met in both modes | tile sign-off; 05 |
-| uncertainty, OCV | 35 / 8 ps, 5% | in the SDC of both levels | sign-off sdc check |
-| result port / AXI4-Lite budgets | 455 / 1,030 ps | met | 05 (sdc, slack) |
-| insertion, flat, SS | <= 595 ps | 432 ps | 04 flat |
-| skew, flat, SS | <= 100 ps | **104 ps** | 04 flat |
-| SLVT share (tile / top / chip) | <= 28% | 1.2 / 6.2 / 1.4% | 02, 04, own check |
+| core clock, setup at SS (tile / top / flat) | 1.142 ns, slack >= 0 | +75.7 / +161.1 / +63.8 to +75.6 ps | tile sign-off; 06; 06 flat |
+| hold at FF (tile / top / flat) | >= 0 | +14.6 / +19.7 / **-7.3 or +14.7 ps** (two flat analyses disagree) | tile sign-off; 06; 06 flat |
+| AXI clock 437.5 MHz, scan shift 100 MHz | slack >= 0 | met in both modes at SS and FF | tile sign-off; 07 (slack) |
+| uncertainty, OCV | 35 / 8 ps, 5% | in the SDC of both levels | sign-off sdc check, both levels |
+| result port / AXI4-Lite budgets | 455 / 1,030 ps | met | 07 (sdc, slack) |
+| insertion, flat, SS | <= 595 ps | 418 to 432 ps | 06 flat |
+| skew, flat, SS | <= 100 ps | 47 to 93 ps | 06 flat |
+| SLVT share (tile / top / chip) | <= 28% | 1.2 / 6.4 / 1.4% | 02, 06, own check |
 | tile utilization | 54% | 55.5% final (54.6% placed) | 02, 01 |
 | macro channels | <= 12 um | 10.71 um | 01 |
-| routing layers | tile M1-M6, top M1-M7, M8/M9 power | held | tile sign-off; 05 |
-| static IR (tile / top) | 1.0 / 2.0% | 0.49% / not judged yet | tile sign-off with SRAM estimates; 05 stopped before ir |
+| routing layers | tile M1-M6, top M1-M7, M8/M9 power | held | tile sign-off; 07 (routing) |
+| static IR (tile / top) | 1.0 / 2.0% | 0.49% / 1.21% | tile with SRAM estimates; 07 with each tile at its run's power |
 | readout cycles, worst pattern | <= 6,000 | 4,654 tile, 4,664 top | bench workload |
 | PHY to ingest | 7 cycles | 7 | own latency check |
-| PHY interface slack, SS / FF | >= 0 | rx_data +823 / +42 ps, controls +660 / +89 ps (hold +205 / +89) | 04 |
+| PHY interface slack at SS | >= 0 | rx_data setup +811, hold +146 ps; controls setup +607, hold +200 ps | 06 |
 
 ## Status
 
 * **Tile (`ldec_tile`): SIGNOFF PASS** in a whole run of the sign-off
   command (28 checks passed, 5 not applicable), at commit 171d440 with the
   layout of run 02. Its static drop with the SRAM estimates of 6 and 3 mW is
-  0.49% (a later `--only power,ir` run; recorded in `runs/signoff.csv`).
-* **Top (`ldec_top`): not signed off.** It is routed with no violations and
-  meets setup and hold at its own level, but its first whole sign-off run
-  (run 05) found failures in structure, equivalence, placement, crossings and
-  gate-level simulation, whose fixes are in the flow and configuration but
-  have not been through a whole run yet, and the mutation check of the top
-  bench is below its bar. Flat timing misses hold at FF by 7.3 ps and skew by
-  4 ps, both inside the tiles.
+  0.49%.
+* **Top (`ldec_top`): not signed off.** Its second whole run (run 07) passes
+  placement, routing, LVS, crossings, structure, timing in both modes at SS,
+  TT and FF, power and IR, bench, coverage and gate-level simulation. The
+  equivalence and RTL checks fail because the top's scan segments were
+  stitched in front of each tile's first chain, so 16 tile scan inputs have
+  other drivers than in the RTL. The fix, stitching them behind the tile
+  chains, is the next work.
+* Two flat analyses disagree on hold at FF inside the tiles (-7.3 and
+  +14.7 ps), so flat hold stays open.
 * Every open item stands in `signoff/pending` with its figure. The design is
   not signed off until one `make signoff` from a clean checkout gives SIGNOFF
   PASS at both levels and the own checks pass.
 * The RTL is frozen at commit 171d440 (specification, Sizing and RTL freeze):
   the tile synthesizes to 28,618 cells and places at 4,670 um2 of standard
-  cells, which gives a 120.96 x 170.64 um tile at 54% utilization.
+  cells, which gives a 120.96 x 170.64 um tile at 54% utilization and a
+  523.6 x 423.4 um die.
 
 ## Layout of the repository
 
