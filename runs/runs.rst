@@ -81,3 +81,13 @@ estimates.
      - 0
      - 0
      - 11,351 cells
+   * - :doc:`07_top_signoff2`
+     - top
+     - aba7825
+     - sign-off, mutants and DRC unfinished
+     - pass
+     - 0
+     - pass
+     - 0
+     - not finished
+     - as 06

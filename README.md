@@ -36,7 +36,7 @@ estimates.
 | tile utilization | 54% | 55.5% final (54.6% placed) | 02, 01 |
 | macro channels | <= 12 um | 10.71 um | 01 |
 | routing layers | tile M1-M6, top M1-M7, M8/M9 power | held | tile sign-off; 07 (routing) |
-| static IR (tile / top) | 1.0 / 2.0% | 0.49% / 1.21% | tile with SRAM estimates; 07 with each tile at its run's power |
+| static IR (tile / top) | 1.0 / 2.0% | 0.49% / 1.21% (top without the SRAM estimates, so low) | tile with SRAM estimates; 07 with each tile at its run's power |
 | readout cycles, worst pattern | <= 6,000 | 4,654 tile, 4,664 top | bench workload |
 | PHY to ingest | 7 cycles | 7 | own latency check |
 | PHY interface slack at SS | >= 0 | rx_data setup +811, hold +146 ps; controls setup +607, hold +200 ps | 06 |
@@ -49,7 +49,8 @@ estimates.
   0.49%.
 * **Top (`ldec_top`): not signed off.** Its second whole run (run 07) passes
   placement, routing, LVS, crossings, structure, timing in both modes at SS,
-  TT and FF, power and IR, bench, coverage and gate-level simulation. The
+  TT and FF, power and IR, bench, coverage and gate-level simulation; its
+  mutation and DRC checks had not finished when this commit was made. The
   equivalence and RTL checks fail because the top's scan segments were
   stitched in front of each tile's first chain, so 16 tile scan inputs have
   other drivers than in the RTL. The fix, stitching them behind the tile
