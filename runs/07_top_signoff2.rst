@@ -3,9 +3,9 @@ Second sign-off run of the top
 
 The whole sign-off of the top ran again on the layout of run 06, with the
 configuration fixes from run 05 and the top bench that waits for reset in its
-monitors (commit aba7825). The run was still in its mutation and DRC checks
-when this record was written, so their verdicts, and those of levels, goals
-and record, are not known from it.
+monitors (commit aba7825). The run was still in its DRC check when this
+record was written, so that verdict, and those of levels, goals and record,
+are not known from it.
 
 .. list-table::
    :header-rows: 1
@@ -14,12 +14,13 @@ and record, are not known from it.
      - result
    * - lock, size, structure, design, placement, crossings, electrical,
        parasitics, slack, corners, bench, power, constrained, clocks,
-       exceptions, sdc, grid, macros, gatesim, routing, coverage, lvs, ir
+       exceptions, sdc, grid, macros, gatesim, routing, coverage, lvs, ir,
+       mutants (27 of 30 and 17 of 20 caught)
      - pass
    * - equiv, rtl
      - error: the entry that named the tiles' scan pins as inserted ports
        matches no top port
-   * - mutants, drc, levels, goals, record
+   * - drc, levels, goals, record
      - not finished
 
 From the report::

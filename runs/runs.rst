@@ -84,7 +84,7 @@ estimates.
    * - :doc:`07_top_signoff2`
      - top
      - aba7825
-     - sign-off, mutants and DRC unfinished
+     - sign-off, DRC unfinished
      - pass
      - 0
      - pass

@@ -49,8 +49,8 @@ estimates.
   0.49%.
 * **Top (`ldec_top`): not signed off.** Its second whole run (run 07) passes
   placement, routing, LVS, crossings, structure, timing in both modes at SS,
-  TT and FF, power and IR, bench, coverage and gate-level simulation; its
-  mutation and DRC checks had not finished when this commit was made. The
+  TT and FF, power and IR, bench, coverage, mutants and gate-level
+  simulation; its DRC check had not finished when this commit was made. The
   equivalence and RTL checks fail because the top's scan segments were
   stitched in front of each tile's first chain, so 16 tile scan inputs have
   other drivers than in the RTL. The fix, stitching them behind the tile
