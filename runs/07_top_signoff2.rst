@@ -3,9 +3,8 @@ Second sign-off run of the top
 
 The whole sign-off of the top ran again on the layout of run 06, with the
 configuration fixes from run 05 and the top bench that waits for reset in its
-monitors (commit aba7825). The run was still in its DRC check when this
-record was written, so that verdict, and those of levels, goals and record,
-are not known from it.
+monitors (commit aba7825). It ended SIGNOFF FAIL with 27 checks passed and
+equiv, rtl and record failed, each now on the pending list.
 
 .. list-table::
    :header-rows: 1
@@ -15,13 +14,15 @@ are not known from it.
    * - lock, size, structure, design, placement, crossings, electrical,
        parasitics, slack, corners, bench, power, constrained, clocks,
        exceptions, sdc, grid, macros, gatesim, routing, coverage, lvs, ir,
-       mutants (27 of 30 and 17 of 20 caught)
+       mutants (27 of 30 and 17 of 20 caught), drc (456 of 2,279 windows),
+       levels, goals
      - pass
    * - equiv, rtl
      - error: the entry that named the tiles' scan pins as inserted ports
        matches no top port
-   * - drc, levels, goals, record
-     - not finished
+   * - record
+     - error: runs/signoff.csv has no row for ldec_top, since the run is not
+       signed off
 
 From the report::
 
@@ -30,6 +31,10 @@ From the report::
     PASS  gatesim      24 of 24 items passed
     PASS  ir           2 of 2 items passed
     ERROR equiv        error run: [[inserted]] ports: u_tile_*/scan_in* matches no port of the final netlist
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    figures: synth_cells=6201 cell_area_um2=1484.2 power_mw=244.41 setup_slack_ns=0.1604 hold_slack_ns=0.019091
+    SIGNOFF FAIL ldec_top (not signed off): 27 passed; failed: equiv, rtl, record
 
 The static drop was 0.72% on VDD and 1.21% on VSS against 2.0%, with each
 tile at the 22.77 mW of its own run. That run counts the SRAMs at their

@@ -84,10 +84,10 @@ estimates.
    * - :doc:`07_top_signoff2`
      - top
      - aba7825
-     - sign-off, DRC unfinished
-     - pass
+     - whole sign-off, FAIL (equiv, rtl, record)
+     - +160.4
      - 0
-     - pass
+     - +19.1
      - 0
-     - not finished
+     - 0
      - as 06

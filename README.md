@@ -47,10 +47,10 @@ estimates.
   command (28 checks passed, 5 not applicable), at commit 171d440 with the
   layout of run 02. Its static drop with the SRAM estimates of 6 and 3 mW is
   0.49%.
-* **Top (`ldec_top`): not signed off.** Its second whole run (run 07) passes
-  placement, routing, LVS, crossings, structure, timing in both modes at SS,
-  TT and FF, power and IR, bench, coverage, mutants and gate-level
-  simulation; its DRC check had not finished when this commit was made. The
+* **Top (`ldec_top`): not signed off.** Its second whole run (run 07) ended
+  SIGNOFF FAIL with 27 checks passed, among them placement, routing, DRC, LVS,
+  crossings, structure, timing in both modes at SS, TT and FF, power and IR,
+  bench, coverage, mutants, gate-level simulation and levels. The
   equivalence and RTL checks fail because the top's scan segments were
   stitched in front of each tile's first chain, so 16 tile scan inputs have
   other drivers than in the RTL. The fix, stitching them behind the tile
