@@ -472,6 +472,9 @@ one shot open at a time.
   of any other tag or a time-out closes it with an error result. One pending
   tag is kept; a second one replaces it and counts a lost shot. Malformed
   beats that arrive while the tile decodes are only counted.
+* A beat in the cycle in which decoding ends is still discarded. Of the
+  decoding shot's tag, it sets the discard flag of the result written in that
+  cycle. Of another tag, it is the pending tag of the shot that opens then.
 * With CTRL enable = 0 every beat is counted as discarded and sets no flag.
 
 Results wait in a four-deep queue inside the tile until ``res_ready`` takes

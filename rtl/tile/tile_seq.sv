@@ -130,9 +130,22 @@ module tile_seq
   logic        time_out;
   logic        decode_end;
   logic        pending_lost;
+  logic        beat_late;
+  logic        late_other;
+  logic        late_same;
+  logic        pending_open;
+  logic [2:0]  pending_tag_now;
   logic [15:0] decode_word;
 
   always_comb begin
+    // A beat discarded in the cycle that decoding ends still counts, for the
+    // result pushed in that cycle or for the shot opened from it.
+    beat_late       = beat_valid && enable && decoding_q && kind <= 2'd1;
+    late_other      = beat_late && beat_tag != decode_tag_q;
+    late_same       = beat_late && beat_tag == decode_tag_q;
+    pending_open    = decode_end && (pending_q || late_other);
+    pending_tag_now = late_other ? beat_tag : pending_tag_q;
+
     beat_use      = beat_valid && enable && !decoding_q && kind <= 2'd1;
     new_tag_close = beat_use && open_q && beat_tag != tag_q;
     new_shot      = beat_use && (!open_q || beat_tag != tag_q);
@@ -140,7 +153,7 @@ module tile_seq
     take_readout  = beat_use && kind == 2'd1;
     readout_end   = take_readout && index == 2'd2;
     readout_ok    = readout_end && !new_shot && got_q == 2'b11;
-    shot_start    = new_shot || (decode_end && pending_q);
+    shot_start    = new_shot || pending_open;
     layer_slot    = new_shot ? 7'd0 : n_q;
     derive        = readout_ok;
     time_out      = open_q && !decoding_q && !beat_valid && limit_q != 16'd0
@@ -237,10 +250,10 @@ module tile_seq
       // end of decoding opens the pending shot
       if (decode_end) begin
         decoding_q <= 1'b0;
-        if (pending_q) begin
+        if (pending_open) begin
           pending_q   <= 1'b0;
           open_q      <= 1'b1;
-          tag_q       <= pending_tag_q;
+          tag_q       <= pending_tag_now;
           error_q     <= 1'b1;
           got_q       <= '0;
           n_q         <= '0;
@@ -254,7 +267,7 @@ module tile_seq
   // TIME-OUT
   logic idle_restart;
 
-  assign idle_restart = beat_use || (decode_end && pending_q);
+  assign idle_restart = beat_use || pending_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -580,9 +593,9 @@ module tile_seq
 
   always_comb begin
     if (overflow_q) begin
-      decode_word = {8'(ROOT_ENTRIES + 1), decode_discard_q, decode_tag_q, decode_error_q, 1'b1, raw, raw};
+      decode_word = {8'(ROOT_ENTRIES + 1), decode_discard_q | late_same, decode_tag_q, decode_error_q, 1'b1, raw, raw};
     end else begin
-      decode_word = {alloc_q, decode_discard_q, decode_tag_q, decode_error_q | unresolved, 1'b0, raw,
+      decode_word = {alloc_q, decode_discard_q | late_same, decode_tag_q, decode_error_q | unresolved, 1'b0, raw,
                      raw ^ correction ^ term_parity};
     end
   end
