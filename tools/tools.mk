@@ -1,5 +1,5 @@
 # TOOLS
-TOOL_THREADS ?= 4
+TOOL_THREADS ?= 8
 
 SYNTH_TOOL  ?= gatesyn
 PNR_TOOL    ?= laypnr
