@@ -1,14 +1,15 @@
 # MODE
 # The sign-off run names the mode in SIGNOFF_MODE. The layout flow sets
 # SDC_MODE=flow, which times func and leaves scan_en free, so that shift
-# paths also get hold repair.
+# paths also get hold repair. SDC_MODE=views does the same for the block's
+# timing views, which are written without port drivers.
 set sdc_mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set sdc_mode $::env(SIGNOFF_MODE)
 } elseif {[info exists ::env(SDC_MODE)]} {
     set sdc_mode $::env(SDC_MODE)
 }
-if {$sdc_mode ni {func shift flow}} {
+if {$sdc_mode ni {func shift flow views}} {
     error "ldec_top.sdc: unknown mode $sdc_mode"
 }
 
@@ -43,7 +44,10 @@ if {$sdc_mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A timing model would count the clock port's driver into every arc.
+if {$sdc_mode ne "views"} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
