@@ -235,7 +235,7 @@ and the antenna check again, and refuses the database if any of them finds somet
 GDS
 ---
 
-``make tile-gds`` streams the final DEF with KLayout (``flow/ldec_tile/gds.py``), using the platform's
+``make tile-gds`` streams the final DEF with KLayout (``flow/common/gds.py``), using the platform's
 layer map, and takes the standard cells from the kit's GDS of each threshold voltage. The kit has no
 layout for the fakeram macros, so they stay empty cells and sign-off treats them as black boxes.
 The DEF's pin shapes come out on datatype 251 only. We copy them to the drawn metal (datatype 0),

@@ -68,6 +68,9 @@ set hold_margin 10
 # ROUTING
 set route_adjustment 0.25
 set route_setup_margin 10
+# Plain fillers only. They carry nothing but the rails, so they can go in after routing without
+# breaking spacing to the wires.
+set decap_cells {}
 # Each threshold voltage needs fillers of its own implant.
 set fill_cells {
     FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

@@ -20,7 +20,7 @@ tile_libs = $(foreach vt,$(TILE_VTS), \
     $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram_256x64.lib
 
 export PLATFORM_DIR TOOL_THREADS PNR_HOOKS
-pnr_env = SDC_MODE=flow TILE_SDC=$(TILE_SDC) TILE_VTS="$(TILE_VTS)" TILE_DONT_USE='$(TILE_DONT_USE)'
+pnr_env = FLOW_SETUP=$(TILE_FLOW)/setup.tcl SDC_MODE=flow TILE_SDC=$(TILE_SDC) TILE_VTS="$(TILE_VTS)" TILE_DONT_USE='$(TILE_DONT_USE)'
 
 # A stage reruns when the content of its inputs or its settings changes. The stamp is rewritten only
 # when the hash moves, and make looks at its date again after running its recipe.
@@ -30,7 +30,7 @@ content_stamp = mkdir -p $(@D); \
 
 # Run a layout script, and show the end of its log if it fails.
 pnr_stage = mkdir -p $(T)/logs $(@D); \
-    $(pnr_env) TILE_RESULTS=$(@D) $(1) $(PNR_RUN) $(TILE_FLOW)/$(2).tcl > $(T)/logs/$(notdir $(basename $@)).log 2>&1 \
+    $(pnr_env) TILE_RESULTS=$(@D) $(1) $(PNR_RUN) $(2) > $(T)/logs/$(notdir $(basename $@)).log 2>&1 \
     || { tail -20 $(T)/logs/$(notdir $(basename $@)).log; exit 1; }
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-hold tile-grt tile-route tile-final tile-gds tile-report tile-views tile-check tile-check-bad tile-early FORCE
@@ -66,28 +66,28 @@ $(T)/stamps/2_1_floorplan: $(T)/synth/ldec_tile.v FORCE
 	@$(call content_stamp,$< $(TILE_SCRIPTS) $(TILE_SDC) $(TILE_FLOW)/floorplan.tcl,$(PNR_RUN) $(TILE_VTS) $(TILE_DONT_USE))
 
 $(T)/floorplan/2_1_floorplan.odb: $(T)/stamps/2_1_floorplan
-	@$(call pnr_stage,TILE_NETLIST=$(T)/synth/ldec_tile.v,floorplan)
+	@$(call pnr_stage,TILE_NETLIST=$(T)/synth/ldec_tile.v,$(TILE_FLOW)/floorplan.tcl)
 	grep -E '^(macro row|pin channels|pins|scan):' $(T)/logs/2_1_floorplan.log
 
 $(T)/stamps/2_2_pdn: $(T)/floorplan/2_1_floorplan.odb FORCE
 	@$(call content_stamp,$(T)/floorplan/2_1_floorplan.def $(TILE_SCRIPTS) $(TILE_FLOW)/pdn.tcl,$(PNR_RUN) $(TILE_VTS) $(TILE_DONT_USE))
 
 $(T)/floorplan/2_2_pdn.odb: $(T)/stamps/2_2_pdn
-	@$(call pnr_stage,TILE_DB_IN=$(T)/floorplan/2_1_floorplan.odb,pdn)
+	@$(call pnr_stage,TILE_DB_IN=$(T)/floorplan/2_1_floorplan.odb,$(TILE_FLOW)/pdn.tcl)
 
 # PLACEMENT AND SCAN
 $(T)/stamps/3_1_gpl_scan: $(T)/floorplan/2_2_pdn.odb FORCE
 	@$(call content_stamp,$(T)/floorplan/2_2_pdn.def $(TILE_SCRIPTS) $(TILE_SDC) $(TILE_FLOW)/place_global.tcl,$(PNR_RUN) $(TILE_VTS) $(TILE_DONT_USE))
 
 $(T)/place/3_1_gpl_scan.odb: $(T)/stamps/3_1_gpl_scan
-	@$(call pnr_stage,TILE_DB_IN=$(T)/floorplan/2_2_pdn.odb,place_global)
+	@$(call pnr_stage,TILE_DB_IN=$(T)/floorplan/2_2_pdn.odb,$(TILE_FLOW)/place_global.tcl)
 	grep '^scan:' $(T)/logs/3_1_gpl_scan.log
 
 $(T)/stamps/3_2_place: $(T)/place/3_1_gpl_scan.odb FORCE
 	@$(call content_stamp,$(T)/place/3_1_gpl_scan.def $(TILE_SCRIPTS) $(TILE_SDC) $(TILE_FLOW)/place_detail.tcl,$(PNR_RUN) $(TILE_VTS) $(TILE_DONT_USE))
 
 $(T)/place/3_2_place.odb: $(T)/stamps/3_2_place
-	@$(call pnr_stage,TILE_DB_IN=$(T)/place/3_1_gpl_scan.odb,place_detail)
+	@$(call pnr_stage,TILE_DB_IN=$(T)/place/3_1_gpl_scan.odb,$(TILE_FLOW)/place_detail.tcl)
 	grep -E '^(worst slack|tns|cells:)' $(T)/logs/3_2_place.log
 
 # CLOCK TREE
@@ -95,7 +95,7 @@ $(T)/stamps/4_cts: $(T)/place/3_2_place.odb FORCE
 	@$(call content_stamp,$(T)/place/3_2_place.def $(TILE_SCRIPTS) $(TILE_SDC) $(TILE_FLOW)/cts.tcl,$(PNR_RUN) $(TILE_VTS) $(TILE_DONT_USE))
 
 $(T)/cts/4_cts.odb: $(T)/stamps/4_cts
-	@$(call pnr_stage,TILE_DB_IN=$(T)/place/3_2_place.odb,cts)
+	@$(call pnr_stage,TILE_DB_IN=$(T)/place/3_2_place.odb,$(TILE_FLOW)/cts.tcl)
 	grep -E '^(worst slack|tns)' $(T)/logs/4_cts.log
 
 # HOLD
@@ -105,15 +105,15 @@ $(T)/stamps/4_2_hold: $(T)/cts/4_cts.odb FORCE
 	@$(call content_stamp,$(T)/cts/4_cts.def $(TILE_SCRIPTS) $(TILE_SDC) $(TILE_FLOW)/hold.tcl,$(PNR_RUN) $(TILE_VTS) $(TILE_DONT_USE))
 
 $(T)/cts/4_2_hold.odb: $(T)/stamps/4_2_hold
-	@$(call pnr_stage,$(post_cts_env) TILE_DB_IN=$(T)/cts/4_cts.odb,hold)
+	@$(call pnr_stage,$(post_cts_env) TILE_DB_IN=$(T)/cts/4_cts.odb,$(TILE_FLOW)/hold.tcl)
 	grep '^slack' $(T)/logs/4_2_hold.log
 
 # ROUTING
 $(T)/stamps/5_1_grt: $(T)/cts/4_2_hold.odb FORCE
-	@$(call content_stamp,$(T)/cts/4_2_hold.def $(TILE_SCRIPTS) $(TILE_SDC) $(TILE_FLOW)/route_global.tcl,$(PNR_RUN) $(TILE_VTS) $(TILE_DONT_USE))
+	@$(call content_stamp,$(T)/cts/4_2_hold.def $(TILE_SCRIPTS) $(TILE_SDC) flow/common/route_global.tcl,$(PNR_RUN) $(TILE_VTS) $(TILE_DONT_USE))
 
 $(T)/route/5_1_grt.odb: $(T)/stamps/5_1_grt
-	@$(call pnr_stage,$(post_cts_env) TILE_DB_IN=$(T)/cts/4_2_hold.odb,route_global)
+	@$(call pnr_stage,$(post_cts_env) TILE_DB_IN=$(T)/cts/4_2_hold.odb,flow/common/route_global.tcl)
 	grep -E '^(slack|antennas)' $(T)/logs/5_1_grt.log
 	@echo "gcell edges over capacity after repair: $$(grep -c '^violation type' $(T)/route/5_1_congestion_repair.rpt)"
 
@@ -121,16 +121,16 @@ $(T)/stamps/5_2_route: $(T)/route/5_1_grt.odb FORCE
 	@$(call content_stamp,$(T)/route/5_1_grt.def $(TILE_SCRIPTS) $(TILE_SDC) $(TILE_FLOW)/route_detail.tcl,$(PNR_RUN) $(TILE_VTS) $(TILE_DONT_USE))
 
 $(T)/route/5_2_route.odb: $(T)/stamps/5_2_route
-	@$(call pnr_stage,$(post_cts_env) TILE_DB_IN=$(T)/route/5_1_grt.odb,route_detail)
+	@$(call pnr_stage,$(post_cts_env) TILE_DB_IN=$(T)/route/5_1_grt.odb,$(TILE_FLOW)/route_detail.tcl)
 	grep -E '^(slack|route violations)' $(T)/logs/5_2_route.log
 
 # FILL AND FINAL DATABASE
 $(T)/stamps/6_final: $(T)/route/5_2_route.odb FORCE
-	@$(call content_stamp,$(T)/route/5_2_route.def $(TILE_SCRIPTS) $(TILE_SDC) $(TILE_FLOW)/final.tcl,$(PNR_RUN) $(TILE_VTS) $(TILE_DONT_USE))
+	@$(call content_stamp,$(T)/route/5_2_route.def $(TILE_SCRIPTS) $(TILE_SDC) flow/common/final.tcl,$(PNR_RUN) $(TILE_VTS) $(TILE_DONT_USE))
 
 # A final database with empty sites, router violations or antenna faults is refused.
 $(T)/final/ldec_tile.odb: $(T)/stamps/6_final
-	@$(call pnr_stage,$(post_cts_env) TILE_DB_IN=$(T)/route/5_2_route.odb,final)
+	@$(call pnr_stage,$(post_cts_env) TILE_DB_IN=$(T)/route/5_2_route.odb,flow/common/final.tcl)
 	grep -E '^(fill|route violations|antennas):' $(T)/logs/ldec_tile.log
 	! grep -qE '^(fill|route violations|antennas): [1-9]' $(T)/logs/ldec_tile.log
 
@@ -141,11 +141,11 @@ $(T)/final/ldec_tile.def $(T)/final/ldec_tile.v: $(T)/final/ldec_tile.odb ;
 tile_vt_tags = $(subst LVT,L,$(subst RVT,R,$(subst SLVT,SL,$(TILE_VTS))))
 tile_gds = $(foreach tag,$(tile_vt_tags),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-$(T)/final/ldec_tile.gds: $(T)/final/ldec_tile.def $(TILE_FLOW)/gds.py
-	$(PYTHON_EXE) $(TILE_FLOW)/gds.py --def $< --platform $(PLATFORM_DIR) --out $@ \
+$(T)/final/ldec_tile.gds: $(T)/final/ldec_tile.def flow/common/gds.py
+	$(PYTHON_EXE) flow/common/gds.py --def $< --platform $(PLATFORM_DIR) --out $@ \
 	    --lef $(foreach tag,$(tile_vt_tags),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 	        $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-	    --gds $(tile_gds) --allow-empty fakeram_256x128 fakeram_256x64 > $(T)/logs/6_gds.log 2>&1 \
+	    --gds $(tile_gds) --black-box fakeram_256x128 fakeram_256x64 > $(T)/logs/6_gds.log 2>&1 \
 	    || { tail -20 $(T)/logs/6_gds.log; exit 1; }
 	cat $(T)/logs/6_gds.log
 
@@ -155,7 +155,7 @@ $(T)/stamps/views: $(T)/final/ldec_tile.odb FORCE
 	@$(call content_stamp,$(T)/final/ldec_tile.def $(TILE_SCRIPTS) $(TILE_SDC) $(TILE_FLOW)/views.tcl $(TILE_FLOW)/abstract.tcl,$(PNR_RUN) $(TILE_VTS) $(TILE_DONT_USE))
 
 $(T)/views/ldec_tile_%.lib: $(T)/stamps/views
-	@$(call pnr_stage,SDC_MODE=views TILE_CORNER=$* TILE_DB_IN=$(T)/final/ldec_tile.odb,views)
+	@$(call pnr_stage,SDC_MODE=views TILE_CORNER=$* TILE_DB_IN=$(T)/final/ldec_tile.odb,$(TILE_FLOW)/views.tcl)
 
 $(T)/views/ldec_tile.lef $(T)/views/ldec_tile.v $(T)/views/ldec_tile_SS.spef: $(T)/views/ldec_tile_SS.lib ;
 $(T)/views/ldec_tile_TT.spef: $(T)/views/ldec_tile_TT.lib ;

@@ -114,6 +114,7 @@ set hold_margin 15
 # ROUTING
 set route_adjustment 0.25
 set route_setup_margin 10
+# The spine is mostly empty, and plain fillers alone would take about 1.5 million cells.
 set decap_cells {DECAPx10_ASAP7_75t_R DECAPx10_ASAP7_75t_L DECAPx10_ASAP7_75t_SL}
 set fill_cells {
     FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

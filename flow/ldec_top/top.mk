@@ -30,12 +30,12 @@ top_libs = $(foreach vt,$(TOP_VTS), \
 
 export PLATFORM_DIR TOOL_THREADS PNR_HOOKS
 # The flow times the functional clocks with scan_en left free, so shift paths get hold repair too.
-top_env = SDC_MODE=flow TOP_HOOKS=$(TOP_HOOKS) TOP_REPORTS=$(TB)/reports TOP_SDC=$(TOP_SDC) TOP_VTS="$(TOP_VTS)" \
+top_env = FLOW_SETUP=$(TOP_FLOW)/setup.tcl SDC_MODE=flow TOP_HOOKS=$(TOP_HOOKS) TOP_REPORTS=$(TB)/reports TOP_SDC=$(TOP_SDC) TOP_VTS="$(TOP_VTS)" \
     TILE_LEF=$(TILE_LEF) TILE_VIEWS=$(TILE_VIEWS) PHY_LEF=$(PHY_LEF) PHY_VIEWS=$(PHY_VIEWS_DIR)
 
 # Run a layout script; on failure show the end of its log.
 top_layout_stage = mkdir -p $(TB)/logs $(TB)/reports $(@D); \
-    $(top_env) TOP_RESULTS=$(@D) $(1) $(PNR_RUN) $(TOP_FLOW)/$(2).tcl > $(TB)/logs/$(notdir $(basename $@)).log 2>&1 \
+    $(top_env) TOP_RESULTS=$(@D) $(1) $(PNR_RUN) $(2) > $(TB)/logs/$(notdir $(basename $@)).log 2>&1 \
     || { tail -20 $(TB)/logs/$(notdir $(basename $@)).log; exit 1; }
 
 .PHONY: top-synth top-floorplan top-power-sources top-power-sources-check top-place top-cts top-hold top-grt top-route top-final top-gds top-report top-flat top-images top-phy-views top-phy-views-check
@@ -80,7 +80,7 @@ $(TB)/stamps/2_1_floorplan: $(TB)/synth/ldec_top.v FORCE
 	@$(call content_stamp,$< $(TOP_SCRIPTS) $(TOP_SDC) $(TILE_LEF) $(PHY_LEF) $(TOP_FLOW)/floorplan.tcl,$(TOP_VTS))
 
 $(TB)/floorplan/2_1_floorplan.odb: $(TB)/stamps/2_1_floorplan
-	@$(call top_layout_stage,TOP_NETLIST=$(TB)/synth/ldec_top.v,floorplan)
+	@$(call top_layout_stage,TOP_NETLIST=$(TB)/synth/ldec_top.v,$(TOP_FLOW)/floorplan.tcl)
 	grep -E '^(spine|u_tile_|u_phy|rx_capture)' $(TB)/logs/2_1_floorplan.log
 
 $(TB)/stamps/2_2_pdn: $(TB)/floorplan/2_1_floorplan.odb FORCE
@@ -88,7 +88,7 @@ $(TB)/stamps/2_2_pdn: $(TB)/floorplan/2_1_floorplan.odb FORCE
 
 # pdn also writes power_sources.toml, the bump feed points for sign-off's [power] table.
 $(TB)/floorplan/2_2_pdn.odb: $(TB)/stamps/2_2_pdn
-	@$(call top_layout_stage,TOP_DB_IN=$(TB)/floorplan/2_1_floorplan.odb,pdn)
+	@$(call top_layout_stage,TOP_DB_IN=$(TB)/floorplan/2_1_floorplan.odb,$(TOP_FLOW)/pdn.tcl)
 	grep -E '^(phy feed|bumps):|PSM-0040' $(TB)/logs/2_2_pdn.log
 
 # BUMP FEED POINTS
@@ -106,7 +106,7 @@ $(TB)/stamps/3_2_place: $(TB)/floorplan/2_2_pdn.odb FORCE
 	@$(call content_stamp,$(TB)/floorplan/2_2_pdn.def $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_FLOW)/place.tcl,$(TOP_VTS))
 
 $(TB)/place/3_2_place.odb: $(TB)/stamps/3_2_place
-	@$(call top_layout_stage,TOP_DB_IN=$(TB)/floorplan/2_2_pdn.odb,place)
+	@$(call top_layout_stage,TOP_DB_IN=$(TB)/floorplan/2_2_pdn.odb,$(TOP_FLOW)/place.tcl)
 	grep -E '^(wns|tns|scan|cells)|^Design area' $(TB)/logs/3_2_place.log
 
 CI_TARGETS += top-phy-views-check
@@ -116,7 +116,7 @@ $(TB)/stamps/4_cts: $(TB)/place/3_2_place.odb FORCE
 	@$(call content_stamp,$(TB)/place/3_2_place.def $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_FLOW)/cts.tcl,$(TOP_VTS))
 
 $(TB)/cts/4_cts.odb: $(TB)/stamps/4_cts
-	@$(call top_layout_stage,TOP_DB_IN=$(TB)/place/3_2_place.odb,cts)
+	@$(call top_layout_stage,TOP_DB_IN=$(TB)/place/3_2_place.odb,$(TOP_FLOW)/cts.tcl)
 	grep -E '^(phy|trunk|clock pin|worst slack)' $(TB)/logs/4_cts.log
 
 # HOLD
@@ -126,31 +126,31 @@ $(TB)/stamps/4_2_hold: $(TB)/cts/4_cts.odb FORCE
 	@$(call content_stamp,$(TB)/cts/4_cts.def $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_FLOW)/hold.tcl,$(TOP_VTS))
 
 $(TB)/cts/4_2_hold.odb: $(TB)/stamps/4_2_hold
-	@$(call top_layout_stage,$(top_post_cts_env) TOP_DB_IN=$(TB)/cts/4_cts.odb,hold)
+	@$(call top_layout_stage,$(top_post_cts_env) TOP_DB_IN=$(TB)/cts/4_cts.odb,$(TOP_FLOW)/hold.tcl)
 	grep '^slack' $(TB)/logs/4_2_hold.log
 
 # ROUTING
 $(TB)/stamps/5_1_grt: $(TB)/cts/4_2_hold.odb FORCE
-	@$(call content_stamp,$(TB)/cts/4_2_hold.def $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_FLOW)/route_global.tcl,$(TOP_VTS))
+	@$(call content_stamp,$(TB)/cts/4_2_hold.def $(TOP_SCRIPTS) $(TOP_SDC) flow/common/route_global.tcl,$(TOP_VTS))
 
 $(TB)/route/5_1_grt.odb: $(TB)/stamps/5_1_grt
-	@$(call top_layout_stage,$(top_post_cts_env) TOP_DB_IN=$(TB)/cts/4_2_hold.odb,route_global)
+	@$(call top_layout_stage,$(top_post_cts_env) TOP_DB_IN=$(TB)/cts/4_2_hold.odb,flow/common/route_global.tcl)
 	grep -E '^(slack|antennas)|GRT-0096|overflow' $(TB)/logs/5_1_grt.log | tail -8
 
 $(TB)/stamps/5_2_route: $(TB)/route/5_1_grt.odb FORCE
 	@$(call content_stamp,$(TB)/route/5_1_grt.def $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_FLOW)/route_detail.tcl,$(TOP_VTS))
 
 $(TB)/route/5_2_route.odb: $(TB)/stamps/5_2_route
-	@$(call top_layout_stage,$(top_post_cts_env) TOP_DB_IN=$(TB)/route/5_1_grt.odb,route_detail)
+	@$(call top_layout_stage,$(top_post_cts_env) TOP_DB_IN=$(TB)/route/5_1_grt.odb,$(TOP_FLOW)/route_detail.tcl)
 	grep -E '^(slack|route violations)' $(TB)/logs/5_2_route.log
 
 # FILL AND FINAL DATABASE
 $(TB)/stamps/6_final: $(TB)/route/5_2_route.odb FORCE
-	@$(call content_stamp,$(TB)/route/5_2_route.def $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_FLOW)/final.tcl,$(TOP_VTS))
+	@$(call content_stamp,$(TB)/route/5_2_route.def $(TOP_SCRIPTS) $(TOP_SDC) flow/common/final.tcl,$(TOP_VTS))
 
 # A final database with empty sites, router violations or antenna faults is refused.
 $(TB)/final/ldec_top.odb: $(TB)/stamps/6_final
-	@$(call top_layout_stage,$(top_post_cts_env) TOP_DB_IN=$(TB)/route/5_2_route.odb,final)
+	@$(call top_layout_stage,$(top_post_cts_env) TOP_DB_IN=$(TB)/route/5_2_route.odb,flow/common/final.tcl)
 	grep -E '^(fill|route violations|antennas):' $(TB)/logs/ldec_top.log
 	! grep -qE '^(fill|route violations|antennas): [1-9]' $(TB)/logs/ldec_top.log
 
@@ -162,10 +162,10 @@ top_vt_tags = $(subst LVT,L,$(subst RVT,R,$(subst SLVT,SL,$(TOP_VTS))))
 
 # The tile's files enter by content only, so that no top target runs the tile's flow.
 $(TB)/stamps/gds: $(TB)/final/ldec_top.def FORCE
-	@$(call content_stamp,$(TB)/final/ldec_top.def $(TOP_FLOW)/gds.py $(TILE_GDS) $(TILE_LEF),$(TOP_VTS))
+	@$(call content_stamp,$(TB)/final/ldec_top.def flow/common/gds.py $(TILE_GDS) $(TILE_LEF),$(TOP_VTS))
 
 $(TB)/final/ldec_top.gds: $(TB)/stamps/gds
-	$(PYTHON_EXE) $(TOP_FLOW)/gds.py --def $(TB)/final/ldec_top.def --platform $(PLATFORM_DIR) --out $@ \
+	$(PYTHON_EXE) flow/common/gds.py --def $(TB)/final/ldec_top.def --platform $(PLATFORM_DIR) --out $@ \
 	    --lef $(foreach tag,$(top_vt_tags),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 	        $(TILE_LEF) $(PHY_LEF) \
 	    --gds $(foreach tag,$(top_vt_tags),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) \

@@ -1,12 +1,12 @@
 set ::clock_tree_built 1
-source [file join [file dirname [info script]] setup.tcl]
+source $::env(FLOW_SETUP)
 set_propagated_clock [all_clocks]
+set design [[ord::get_db_block] getName]
 
 # FILL
-# The spine is mostly empty, and plain fillers alone would take about 1.5
-# million cells. Wide decap cells take the large gaps first. Their M1 lies
-# inside the cell, and the router's fresh check below catches any clash with
-# the wires.
+# Where a level lists decap cells, they take the large gaps first. Their M1
+# lies inside the cell, and the router's fresh check below catches any clash
+# with the wires.
 filler_placement [concat $decap_cells $fill_cells]
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -41,11 +41,11 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # OUTPUT
-write_db $results/ldec_top.odb
-write_def $results/ldec_top.def
-write_verilog $results/ldec_top.v
+write_db $results/$design.odb
+write_def $results/$design.def
+write_verilog $results/$design.v
 
 # PARASITICS
 # ASAP7 has one set of extraction rules, so the one SPEF serves every corner.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/ldec_top.spef
+write_spef $results/$design.spef
