@@ -721,15 +721,20 @@ ROOT_ENTRIES could move within 64 to 96 to bring the tile nearest 26,000
 cells. With 64 entries the tile already synthesizes to 28,600 cells (26,700
 without the kept registers that sign-off pairs by name), and a larger table
 only adds cells, so ROOT_ENTRIES stays 64 and the overflow threshold is 64
-events.
+events per tile.
+
+The measured sizes replace the early estimates as the planned sizes: the
+tile synthesizes to 28,638 cells and the top's own logic to about 6,200
+cells, against the estimates of 26,000 and 13,000. The cell ceilings of the sign-off limits are twice
+the estimates, since synthesis settings alone move a count by half.
 
 The RTL is frozen at the tile and top RTL of this repository's commit
-171d440. The frozen tile synthesizes to 28,618 cells and places at
+171d440, with one later change to the tile's sequencer for review item P3
+(a beat discarded in the cycle that a decode ends). The tile places at about
 4,670 um2 of standard cells, with 6,320 um2 of SRAMs. At 54% utilization
 this gives a core of 118.80 x 168.48 um and a die of 120.96 x 170.64 um.
 The tile's width is fixed by its macro row and the 12 um channel limit, so
-the height carries the area. The top's die follows as 523.58 x 423.36 um
-(two tile rows and a 60.48 um spine), which is 1.24:1 rather than 4:3,
-because a 4:3 die of that height would leave channels of about 16 um between
-the tiles. After freeze an RTL change needs a reason from a report, a review
-or a failing test.
+the height carries the area. The top's die is 542.16 x 410.40 um (1.32:1),
+with channels and margins of 11.66 um between the tile columns and a
+56.16 um spine that holds the 40 um PHY. After freeze an RTL change needs a
+reason from a report, a review or a failing test.

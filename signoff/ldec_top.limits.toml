@@ -42,3 +42,7 @@ output_ns = [0.0, 1.030]
 [[goal]]
 figure = "bench_readout_cycles"
 max = 6000
+
+[[goal]]
+figure = "die_area_um2"
+max = 225000
