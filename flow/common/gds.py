@@ -9,7 +9,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--platform", required=True)
-    parser.add_argument("--top", default="ldec_top")
+    parser.add_argument("--top", required=True)
     parser.add_argument("--lef", nargs="+", default=[], help="cell and macro LEF files")
     parser.add_argument("--gds", nargs="+", default=[], help="standard cell GDS files")
     parser.add_argument("--block", nargs="*", default=[], help="hardened blocks as NAME=GDS")

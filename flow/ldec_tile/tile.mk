@@ -142,7 +142,7 @@ tile_vt_tags = $(subst LVT,L,$(subst RVT,R,$(subst SLVT,SL,$(TILE_VTS))))
 tile_gds = $(foreach tag,$(tile_vt_tags),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
 $(T)/final/ldec_tile.gds: $(T)/final/ldec_tile.def flow/common/gds.py
-	$(PYTHON_EXE) flow/common/gds.py --def $< --platform $(PLATFORM_DIR) --out $@ \
+	$(PYTHON_EXE) flow/common/gds.py --top ldec_tile --def $< --platform $(PLATFORM_DIR) --out $@ \
 	    --lef $(foreach tag,$(tile_vt_tags),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 	        $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 	    --gds $(tile_gds) --black-box fakeram_256x128 fakeram_256x64 > $(T)/logs/6_gds.log 2>&1 \
