@@ -1,17 +1,17 @@
 # OUTLINE
 # The width is a multiple of 0.432 um (site and M3 to M5 tracks), the height
 # of 2.16 um (row height and M4 pitch).
-set die_width   523.584
-set die_height  423.360
+set die_width   542.160
+set die_height  410.400
 set core_margin 1.08
 
 # TILES
 set tile_master     ldec_tile
 set tile_columns    4
-set tile_west       8.208
-set tile_gap        7.776
-set tile_south_y    10.800
-set spine_height    60.480
+set tile_west       11.664
+set tile_gap        11.664
+set tile_south_y    6.480
+set spine_height    56.160
 set tile_halo       1.0
 
 # PHY
@@ -28,7 +28,7 @@ set capture_width   20.0
 # SPINE STAGES
 set stage_pattern   {u_spine_(west|east)_([0-9]+)\.}
 set stage_width     30.0
-set stage_depth     9.0
+set stage_depth     7.0
 set router_x        160.0
 
 # PINS

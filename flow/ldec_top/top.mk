@@ -165,7 +165,7 @@ $(TB)/stamps/gds: $(TB)/final/ldec_top.def FORCE
 	@$(call content_stamp,$(TB)/final/ldec_top.def flow/common/gds.py $(TILE_GDS) $(TILE_LEF),$(TOP_VTS))
 
 $(TB)/final/ldec_top.gds: $(TB)/stamps/gds
-	$(PYTHON_EXE) flow/common/gds.py --def $(TB)/final/ldec_top.def --platform $(PLATFORM_DIR) --out $@ \
+	$(PYTHON_EXE) flow/common/gds.py --top ldec_top --def $(TB)/final/ldec_top.def --platform $(PLATFORM_DIR) --out $@ \
 	    --lef $(foreach tag,$(top_vt_tags),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 	        $(TILE_LEF) $(PHY_LEF) \
 	    --gds $(foreach tag,$(top_vt_tags),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) \
@@ -206,3 +206,16 @@ $(TB)/images/ldec_top.png: $(TB)/final/ldec_top.def $(TOP_FLOW)/image.tcl
 	QT_QPA_PLATFORM=offscreen TILE_LEF=$(TILE_LEF) PHY_LEF=$(PHY_LEF) IMAGE_DEF=$< IMAGE_FILE=$@ \
 	    openroad -exit -no_splash $(TOP_FLOW)/image.tcl > $(TB)/logs/images.log 2>&1 \
 	    || { tail -20 $(TB)/logs/images.log; exit 1; }
+
+# FLOORPLAN CHECK
+top_check = CHECK_DEF=$(1) TILE_LEF=$(TILE_LEF) PHY_LEF=$(PHY_LEF) openroad -exit -no_splash scripts/check_top_floorplan.tcl 2>&1 \
+    | grep -E '^(PASS|FAIL|Error)|passed, '
+
+top-check: $(TB)/floorplan/2_1_floorplan.odb $(TILE_LEF)
+	$(call top_check,$(TB)/floorplan/2_1_floorplan.def); test $${PIPESTATUS[0]} -eq 0
+
+# The check must refuse the first outline (1.24:1) with the PHY moved off the west edge.
+top-check-bad: $(TILE_LEF)
+	@mkdir -p $(TB)
+	@$(call expect_fail,$(call top_check,tests/cases/top_floorplan_bad.def); test $${PIPESTATUS[0]} -eq 0,$(TB)/check_floorplan_bad.log,'^FAIL aspect')
+	@grep -q '^FAIL phy' $(TB)/check_floorplan_bad.log || { echo "bad case not caught by phy"; exit 1; }
