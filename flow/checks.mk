@@ -86,7 +86,7 @@ flat_env = PLATFORM_DIR=$(ASAP7_DIR) TOP_SDC=constraints/ldec_top.sdc \
     TILE_NETLIST=$(TILE_FLAT_NETLIST) TOP_NETLIST=$(TOP_FLAT_NETLIST) TOP_SPEF=$(TOP_FLAT_SPEF) \
     INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS)
 flat_run = mkdir -p $(CHECKS)/flat; \
-    $(flat_env) FLAT_CORNER=$(1) SIGNOFF_MODE=$(2) TILE_SPEF=$(call tile_flat_spef,$(1)) \
+    $(flat_env) FLAT_CORNER=$(1) SIGNOFF_MODE=$(2) TILE_SPEF=$(or $(FLAT_TILE_SPEF),$(call tile_flat_spef,$(1))) \
         PHY_LIB=views/rx_phy/rx_phy_$(shell echo $(1) | tr A-Z a-z).lib \
         $(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat/$(2)_$(1).log 2>&1
 
@@ -94,22 +94,28 @@ check-flat-timing:
 	@test -n "$(TOP_FLAT_NETLIST)" || { echo "no top netlist under $(TOP_BUILD)"; exit 1; }
 	@echo "top: $(TOP_FLAT_NETLIST), parasitics: $(or $(TOP_FLAT_SPEF),none)"
 	@echo "tile: $(TILE_FLAT_NETLIST), parasitics: $(call tile_flat_spef,CORNER)"
+	@mkdir -p $(CHECKS)/flat
 	@for run in func:SS func:FF shift:SS shift:FF; do \
 	    mode=$${run%:*}; corner=$${run#*:}; \
 	    $(MAKE) --no-print-directory flat-timing-run FLAT_MODE=$$mode FLAT_CORNER=$$corner || failed=1; \
-	done; test -z "$$failed"
+	done | tee $(CHECKS)/flat/report.txt; test -z "$$(grep -E '^(FAIL|Error)' $(CHECKS)/flat/report.txt)" \
+	    && test $$(grep -c '^PASS flat timing' $(CHECKS)/flat/report.txt) -eq 4
 
 .PHONY: flat-timing-run
 flat-timing-run:
 	@$(call flat_run,$(FLAT_CORNER),$(FLAT_MODE)); status=$$?; \
-	    grep -E '^(flat:|setup:|hold:|insertion|skew|spread|top parasitics|PASS|FAIL|Error)' $(CHECKS)/flat/$(FLAT_MODE)_$(FLAT_CORNER).log; \
+	    grep -E '^(flat:|parasitics:|setup:|hold:|insertion|skew|spread|top parasitics|PASS|FAIL|Error)' $(CHECKS)/flat/$(FLAT_MODE)_$(FLAT_CORNER).log; \
 	    exit $$status
 
-# A limit below the measured insertion must fail the run.
+# A limit below the measured insertion must fail the run, and so must a tile SPEF cut after three nets.
 check-flat-timing-bad:
 	@test -n "$(TOP_FLAT_NETLIST)" || { echo "no top netlist under $(TOP_BUILD)"; exit 1; }
 	@$(call expect_fail,$(MAKE) --no-print-directory flat-timing-run FLAT_MODE=func FLAT_CORNER=SS \
 	    INSERTION_LIMIT_PS=300 CHECKS=$(CHECKS)/bad,$(CHECKS)/flat_bad.log,'^FAIL insertion of clk')
+	@mkdir -p $(CHECKS)/bad
+	@awk '/^\*D_NET/ { nets++ } nets > 3 { exit } { print }' $(call tile_flat_spef,FF) > $(CHECKS)/bad/tile_three_nets.spef
+	@$(call expect_fail,$(MAKE) --no-print-directory flat-timing-run FLAT_MODE=func FLAT_CORNER=FF \
+	    FLAT_TILE_SPEF=$(CHECKS)/bad/tile_three_nets.spef CHECKS=$(CHECKS)/bad,$(CHECKS)/flat_bad_spef.log,'parasitics missing on')
 
 # PHY TO INGEST LATENCY
 check-latency:

@@ -33,6 +33,29 @@ foreach tile $tiles {
     read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
 }
 
+# ANNOTATION
+# A copy that misses its parasitics looks fast and hides hold misses, so every tile must carry wire
+# capacitance on the same nets as the first.
+set probe_nets {}
+foreach pin [get_pins [get_full_name [lindex $tiles 0]]/*/Y] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net]} { lappend probe_nets [string range [get_full_name $net] [string length [get_full_name [lindex $tiles 0]]/] end] }
+    if {[llength $probe_nets] >= 200} break
+}
+foreach tile $tiles {
+    set wired 0
+    foreach name $probe_nets {
+        set net [get_nets [get_full_name $tile]/$name]
+        sta::redirect_string_begin
+        report_net $net
+        set text [sta::redirect_string_end]
+        if {![regexp {Wire capacitance: *([0-9.eE+-]+)} $text -> wire]} { error "no wire capacitance for $name" }
+        if {$wire > 0} { incr wired }
+    }
+    puts "parasitics: [get_full_name $tile] $wired of [llength $probe_nets] sampled nets with wires"
+    if {$wired < [llength $probe_nets] * 9 / 10} { error "parasitics missing on [get_full_name $tile]" }
+}
+
 # CONSTRAINTS
 # The port budgets refer to the mean arrival of the propagated tree, which the SDC measures as it
 # is read, so the tree counts as built and the parasitics come first.

@@ -50,7 +50,6 @@ top-route: $(TB)/route/5_2_route.odb
 top-final: $(TB)/final/ldec_top.odb
 top-gds: $(TB)/final/ldec_top.gds
 top-report: $(TB)/reports/timing.txt
-top-flat: $(TB)/reports/flat.txt
 top-images: $(TB)/images/ldec_top.png
 
 # PHY VIEWS
@@ -188,17 +187,9 @@ $(TB)/reports/timing.txt: $(TB)/final/ldec_top.spef $(TOP_FLOW)/report.tcl $(TOP
 	cat $@
 
 # FLAT TIMING
-# The whole die with the tiles' routed netlists and parasitics, for insertion and skew at every clock pin.
-$(TB)/reports/flat.txt: $(TB)/final/ldec_top.spef $(TOP_FLOW)/flat.tcl $(TOP_SDC)
-	@mkdir -p $(@D)
-	for corner in SS FF; do \
-	    $(top_env) SDC_MODE=func TOP_CORNERS=$$corner TOP_SPEF=$(TB)/final/ldec_top.spef \
-	        TOP_NETLIST=$(TB)/final/ldec_top.v TILE_NETLIST=$(TILE_VIEWS)/ldec_tile.v \
-	        $(PNR_RUN) $(TOP_FLOW)/flat.tcl > $(@D)/flat_$$corner.log 2>&1 \
-	        || { tail -20 $(@D)/flat_$$corner.log; exit 1; }; \
-	done
-	grep -hE '^(mode |slack |clock )' $(@D)/flat_SS.log $(@D)/flat_FF.log > $@
-	cat $@
+# One flat analysis serves the flow and sign-off: the project's check on the final layouts.
+top-flat: $(TB)/final/ldec_top.spef
+	$(MAKE) --no-print-directory check-flat-timing
 
 # PICTURES
 $(TB)/images/ldec_top.png: $(TB)/final/ldec_top.def $(TOP_FLOW)/image.tcl
