@@ -22,7 +22,8 @@ expect_fail = if ( $(1) ) > $(2) 2>&1; then echo "check passed a bad input, see 
     echo "bad input refused: $$(grep -m1 $(3) $(2))"
 
 .PHONY: check-slvt check-slvt-bad check-flat-timing check-flat-timing-bad check-reset check-reset-bad \
-        check-latency check-latency-bad check-scan-tile check-scan-top check-scan-bad check-slvt-tile
+        check-latency check-latency-bad check-scan-tile check-scan-top check-scan-bad check-slvt-tile \
+        check-phy-ir check-phy-ir-bad
 
 # BENCHES
 # A bench run passes on exit 0 with its PASS line. Arguments: run folder, file list command, bench
@@ -164,3 +165,19 @@ check-scan-bad: check-scan-tile
 # for the top's early run in CI already.
 CI_TARGETS += check-reset check-reset-bad check-latency check-latency-bad check-slvt-tile check-slvt-bad \
               check-scan-tile check-scan-bad
+
+# IR AT THE PHY
+# The top's share of the drop (2% of 3% per rail) also holds at the PHY's own supply pins, which sit
+# under the bump cut.
+SIGNOFF_OUT ?= build/signoff
+PHY_IR_LIMIT_PCT ?= 2.0
+
+check-phy-ir:
+	scripts/phy_ir.py --ir $(SIGNOFF_OUT)/ldec_top/ir --limit-pct $(PHY_IR_LIMIT_PCT)
+
+# A 16 mV drop on VDD at the PHY must fail.
+check-phy-ir-bad:
+	@mkdir -p $(CHECKS)
+	@$(call expect_fail,scripts/phy_ir.py --ir tests/cases/phy_ir_bad --limit-pct $(PHY_IR_LIMIT_PCT),$(CHECKS)/phy_ir_bad.log,'^FAIL VDD')
+
+CI_TARGETS += check-phy-ir-bad
