@@ -30,7 +30,10 @@ standard cells and macros over the core. Taps are left out of that figure.
    * - die, with a core margin of 1.08 um
      - 120.96 x 170.64 um
 
-The width is fixed by the macro row (below). The height is derived again from the netlist at every
+The width is fixed by the macro row (below). The top's 4:3 outline could also have come from a wider,
+shorter tile (a core of about 124 um, some 126 x 164 um), which would widen each macro channel to
+about 11.9 um. We kept this shape and took the top's channels and margins to 11.664 um instead (see the
+top floorplan, Outline), so the signed-off macro row and its channels stay as they are. The height is derived again from the netlist at every
 floorplan run until the RTL is frozen, when it is written into the settings. The first estimate of
 120 x 155 um assumed 26,000 cells, and the RTL has so far synthesized to 28,000 to 33,000.
 

@@ -1,7 +1,7 @@
 Top floorplan, clock and power plan
 ===================================
 
-``ldec_top`` is a die of 523.584 x 423.360 um that holds the eight
+``ldec_top`` is a die of 542.160 x 410.400 um (1.32:1) that holds the eight
 hardened tiles in two rows of four, a central spine of top logic and the
 receive PHY ``u_phy`` at the west end of the spine. The floorplan scripts
 find every block by query and take its size from its abstract, so a tile of
@@ -12,12 +12,35 @@ micrometres and the delays at the slow corner (SS, 0.63 V, 100 C) with the
 Outline
 -------
 
-The die is set by the tiles. The routed tile is 120.960 x 170.640 um. Four
-tiles and three channels of 7.776 um span 507.168 um, and margins of 8.208 um
-on both sides give the width. Two tile rows, a spine of 60.480 um and margins
-of 10.800 um give the height. The width is a multiple of 0.432 um (site width
-and the M3 to M5 tracks) and the height a multiple of 2.16 um (row height and
-the M4 pitch), so tile pins and rows land on tracks.
+The specification asks for a rectangle of about 4:3 with channels of at
+most 12 um. The routed tile is 120.960 x 170.640 um, so four tiles span
+483.840 um and two rows 341.280 um, and the die follows from three numbers:
+the channel between tile columns, the margins, and the spine height.
+
+* Width: with channels and side margins of 11.664 um (27 sites, under the
+  12 um limit), four tiles and five gaps give 542.160 um. That is the widest
+  die the channel limit allows with this tile.
+* Spine: the spine must hold the 40 um PHY with strips north and south of it
+  for the clock and reset pins, the clock trunk and the PHY's supply
+  extensions. The widest cut of the spine needs about 640 wires (see Spine);
+  56.160 um gives 1,170 M4 and 877 M6 tracks, twice that. The first layout
+  had 60.480 um.
+* Height: two tile rows, the spine and margins of 6.480 um at the north and
+  south edges give 410.400 um. Those margins carry only the supply mesh.
+
+That gives 1.321:1. The first outline, 523.584 x 423.360 um, was 1.24:1:
+its 7.8 um channels and 60.5 um spine made it narrow and tall. A 4:3 die
+with the same spine would have needed 16 um channels. We kept the tile's
+shape rather than widen it toward a 124 um core (about 126 x 164 um, which
+gives about 1.33:1 as well), because the tile is signed off on its present
+macro row, and a wider core leaves its macro channels at the 12 um limit
+(see the tile floorplan, Outline). The die holds 222,500 um2, under the
+225,000 um2 goal. ``make top-check`` holds the aspect between 1.30 and 1.37,
+every channel at 12 um or less and the PHY in the spine at the west edge.
+
+The width is a multiple of 0.432 um (site width and the M3 to M5 tracks) and
+the height a multiple of 2.16 um (row height and the M4 pitch), so tile pins
+and rows land on tracks.
 
 .. list-table::
    :header-rows: 1
@@ -27,28 +50,28 @@ the M4 pitch), so tile pins and rows land on tracks.
      - y (um)
      - orientation
    * - ``u_tile_0`` .. ``u_tile_3``
-     - 8.208 + 128.736 c
-     - 10.800
+     - 11.664 + 132.624 c
+     - 6.480
      - R0
    * - ``u_tile_4`` .. ``u_tile_7``
-     - 8.208 + 128.736 c
-     - 241.920
+     - 11.664 + 132.624 c
+     - 233.280
      - MX
    * - ``u_phy``
      - 1.152
-     - 191.616
+     - 185.280
      - R0
    * - spine
-     - 0 to 523.584
-     - 181.440 to 241.920
+     - 0 to 542.160
+     - 177.120 to 233.280
      -
 
 Here c is the column, 0 to 3 from west to east, and tile t sits in column
 t mod 4. The pin edge of a tile is north in R0, so the south row faces the
-spine directly and the mirrored north row faces it too. All channels, to
-the die edge included, are between 7.8 and 10.8 um, under the 12 um that
-the specification allows. Each tile and the PHY get a placement keep-out of
-1 um.
+spine directly and the mirrored north row faces it too. The channels
+between columns and at the east and west edges are 11.664 um, and the
+margins at the north and south edges 6.480 um. Each tile and the PHY get a
+placement keep-out of 1 um.
 
 Spine
 -----
@@ -65,7 +88,7 @@ in the middle of the spine, and the AXI slave in its east half, next to the
 The widest cut is just east of the tile router, where the beats for six
 tiles (6 x 49 wires), their register read data (6 x 33), results (6 x 17)
 and the register request bus (about 45) pass, about 640 wires in all. The
-spine offers about 1,260 M4 and 940 M6 tracks, and the M6 supply stripes
+spine offers about 1,170 M4 and 877 M6 tracks, and the M6 supply stripes
 take about 11% of M6.
 
 Beats leave the tile router (stage 4) at the spine's west end and pass two
@@ -78,13 +101,14 @@ inclusive region in the half of the spine next to that tile:
   router (x = 160 um) and the east stage.
 
 For column 3 the two hops are about 150 um each, which a buffered wire
-covers in well under half a cycle. The regions are 30 x 9 um.
+covers in well under half a cycle. The regions are 30 x 7 um, so that the
+west stage of column 0 stays clear of the PHY's capture region.
 
 PHY
 ---
 
 ``u_phy`` closes the spine at the west edge, centred in the band, with
-strips of 10.2 and 10.3 um of spine south and north of it. Its origin lies on
+strips of 8.2 and 8.0 um of spine south and north of it. Its origin lies on
 the M7 grid (0.064 um) and the M4 grid (0.048 um), so its M7 supply stripes
 and its M4 pins sit on tracks. The signal pins face east. ``rx_capture``, which
 holds the capture flops of ``rx_data``, the registered PHY controls and the
