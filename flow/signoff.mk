@@ -2,16 +2,18 @@
 # Both levels are rebuilt to GDS first. The tile's run must come first, since
 # the top's levels check reads its report.
 SIGNOFF_OUT = build/signoff
+# A run that renews runs/signoff.csv passes SIGNOFF_FLAGS=--record.
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-tile signoff-top signoff-checks
 
 signoff: signoff-tile signoff-top signoff-checks
 
 signoff-tile: tile-final tile-gds tile-views
-	signoff run signoff/ldec_tile.toml -j 4 --out $(SIGNOFF_OUT)/ldec_tile
+	signoff run signoff/ldec_tile.toml $(SIGNOFF_FLAGS) -j 4 --out $(SIGNOFF_OUT)/ldec_tile
 
 signoff-top: signoff-tile top-final top-gds
-	signoff run signoff/ldec_top.toml -j 4 --out $(SIGNOFF_OUT)/ldec_top
+	signoff run signoff/ldec_top.toml $(SIGNOFF_FLAGS) -j 4 --out $(SIGNOFF_OUT)/ldec_top
 
 signoff-checks: signoff-top
 	$(MAKE) check-scan-tile check-scan-top check-reset check-slvt check-flat-timing check-latency check-phy-ir
