@@ -64,7 +64,7 @@ top-phy-views-check:
 
 # SYNTHESIS
 $(TB)/stamps/synth: FORCE
-	@$(call content_stamp,$(TOP_RTL) $(TOP_SDC) $(TOOL_FILES) $(TOP_FLOW)/top.mk $(TILE_LIB) $(PHY_LIB),$(TOP_RTL) $(top_libs) $(TOP_DONT_USE))
+	@$(call content_stamp,$(TOP_RTL) $(TOP_SDC) $(TOOL_FILES) $(TILE_LIB) $(PHY_LIB),$(TOP_RTL) $(top_libs) $(TOP_DONT_USE) $(TOOL_THREADS))
 
 $(TB)/synth/ldec_top.v: $(TB)/stamps/synth
 	@mkdir -p $(TB)/logs $(@D)
