@@ -166,10 +166,13 @@ run with ``+test=clusters``.
      - A discarded beat of a new tag that arrives in the same cycle as the
        end of a decode opens the pending shot but loses the new tag.
      - minor
-     - Not fixed. The controller sends no beat of a new shot before the
-       previous result, so the case needs a protocol error and a one-cycle
-       coincidence.
-     - none (listed as open)
+     - Fixed after freeze, with this row as the reason for the RTL change. A
+       beat in the cycle in which decoding ends still counts. Of another
+       tag, it becomes the pending tag of the shot that opens then, and of
+       the decoding shot's tag, it sets the discard flag of the result
+       written in that cycle (specification, Shots). The test fails on the
+       RTL before the fix.
+     - tile protocol/beat_at_decode_end
    * - P4
      - The top's result port is one output register, so a tile's result
        waits in its own four-deep queue while the port is busy, and a tile

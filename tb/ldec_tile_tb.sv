@@ -88,7 +88,7 @@ module ldec_tile_tb;
   bit        model_only = 0;
   bit        trace = $test$plusargs("trace");
   int        beat_gap = 0;         // idle cycles after each beat
-  realtime   readout_time = 0;
+  longint    readout_cycle = 0;
   bit        readout_decodes = 0;
   longint    worst_readout = 0;
   longint    last_latency = -1;
@@ -123,7 +123,7 @@ module ldec_tile_tb;
               break;
             end
         if (decoded) begin
-          last_latency = longint'(($realtime - readout_time) / period_ns + 0.5);
+          last_latency = cycle - readout_cycle;
           if (last_latency > worst_readout) worst_readout = last_latency;
         end
       end
@@ -204,7 +204,7 @@ module ldec_tile_tb;
     if (!in_ready) fail("in_ready low out of reset");
     model.beat(beat);
     if (model.decoding && beat[47:46] == 2'd1 && beat[42:41] == 2'd2 && !readout_decodes) begin
-      readout_time = $realtime;
+      readout_cycle = cycle;
       readout_decodes = 1;
     end
     in_valid <= #(drive_ns) 0;
@@ -498,6 +498,8 @@ module ldec_tile_tb;
   task automatic test_protocol();
     shot a, b;
     logic [31:0] rdata;
+    logic [31:0] discards;
+    longint span;
 
     item("lost_round");
     a = random_shot(6, 2, 0, "clean");
@@ -627,6 +629,55 @@ module ldec_tile_tb;
     for (int i = 1; i < b.beats(); i++) send_beat(b.beat(i));
     drain();
     reg_write_word(4'd2, 32'hF);
+
+    item("beat_at_decode_end");
+    a = new(2, "end cycle timing");
+    a.build();
+    send_shot(a);
+    span = last_latency;
+    reg_read(4'd4, discards);
+
+    // own tag: discard flag of the result written in that cycle
+    a = new(2, "own beat at the end");
+    a.build();
+    a.tag = next_tag;
+    next_tag++;
+    beat_at_end(a, a.beat(a.n), span);
+    expect_reg(4'd1, 32'h7, 32'h0, "STATUS after an own beat at the end");
+
+    // another tag: the pending tag of the shot that opens then
+    for (int held = 0; held < 2; held++) begin
+      a = new(2, "decoding");
+      a.build();
+      a.tag = next_tag;
+      b = random_shot(3, 1, 0, held ? "replaces a pending tag at the end" : "pending from the end cycle");
+      b.tag = next_tag + 2;
+      next_tag += 3;
+      reg_write_word(4'd2, 32'hF);
+      beat_at_end(a, b.beat(0), span, held, round_beat(b.tag - 1, 0, '0));
+      expect_reg(4'd1, 32'h77, {25'd0, b.tag, 4'b0010}, "STATUS of the shot opened at the end");
+      expect_reg(4'd2, 32'h8, {28'd0, 1'(held), 3'd0}, "lost shot flag");
+      for (int i = 1; i < b.beats(); i++) send_beat(b.beat(i));
+      drain();
+    end
+    expect_reg(4'd4, '1, discards + 4, "DISCARDS of beats at the end");
+    reg_write_word(4'd2, 32'hF);
+  endtask
+
+  // Sends a shot, an early beat while it decodes if asked, and the last beat
+  // so that it reaches the sequencer in the cycle in which decoding ends. An
+  // event-free shot decodes in a fixed time, so span is the readout-to-result
+  // time that the monitor measured on an earlier one. The monitor sees the
+  // result two edges after that cycle.
+  task automatic beat_at_end(shot sh, logic [47:0] last, longint span, bit early_valid = 0, logic [47:0] early = '0);
+    for (int i = 0; i < sh.beats(); i++) send_beat(sh.beat(i));
+    idle(int'(span / 2));
+    if (early_valid) send_beat(early);
+    do @(posedge clk); while (cycle - readout_cycle < span - 3);
+    send_beat(last);
+    drain();
+    if (last_latency != span)
+      fail($sformatf("%s: decode took %0d cycles, not %0d, so the beat missed the end cycle", sh.name, last_latency, span));
   endtask
 
   task automatic test_registers();
