@@ -176,6 +176,29 @@ $(T)/reports/timing.txt: $(T)/views/ldec_tile_SS.spef $(T)/views/ldec_tile_FF.sp
 	    $(@D)/shift_SS.log $(@D)/shift_FF.log > $@
 	cat $@
 
+# PICTURES
+# The highlights need the viewer, hence -gui on an offscreen display. The committed copy in doc/images
+# is a palette picture, scaled down only if it is still over 500 kB.
+PICTURES ?= build/pictures
+picture_run = mkdir -p $(PICTURES); \
+    QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(1)" IMAGE_DEF=$< IMAGE_FILE=$@ \
+        openroad -gui -exit -no_splash $(2) > $(basename $@).log 2>&1 \
+    || { tail -20 $(basename $@).log; exit 1; }
+shrink_image = klayout -zz -rd source=$< -rd target=$@ -rd limit=500000 -r flow/common/shrink_image.py
+
+tile_image_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach tag,$(tile_vt_tags),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+.PHONY: tile-images
+tile-images: doc/images/ldec_tile.png
+
+$(PICTURES)/ldec_tile.png: $(T)/final/ldec_tile.def $(TILE_FLOW)/image.tcl flow/common/image.tcl
+	@$(call picture_run,$(tile_image_lefs),$(TILE_FLOW)/image.tcl)
+
+doc/images/ldec_tile.png: $(PICTURES)/ldec_tile.png flow/common/shrink_image.py
+	$(shrink_image)
+
 # CHECKS
 tile-check: $(T)/place/3_2_place.odb
 	CHECK_DEF=$(T)/place/3_2_place.def openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 \

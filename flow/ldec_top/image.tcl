@@ -1,20 +1,36 @@
-set platform $::env(PLATFORM_DIR)
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach tag {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef }
-read_lef $::env(TILE_LEF)
-read_lef $::env(PHY_LEF)
-read_def $::env(IMAGE_DEF)
-set name [file rootname $::env(IMAGE_FILE)]
+source [file dirname [file dirname [file normalize [info script]]]]/common/image.tcl
 
-# WHOLE DIE
-save_image -width 2000 $name.png
+# The tiles' layers and the spine regions would hide the three parts.
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Misc/Regions" visible false
+gui::set_display_controls "Blockages/Placement" visible false
 
-# SIGNAL ROUTING
-# The supply mesh covers everything else, so it is hidden.
-save_image -width 2000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Instances/Physical/Fill\ cell false} ${name}_signals.png
+# TILES, PHY AND SPINE CELLS
+set tiles {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    switch -- [$master getName] {
+        ldec_tile {
+            gui::highlight_inst [$inst getName] 0
+            lappend tiles [$inst getBBox]
+        }
+        rx_phy { gui::highlight_inst [$inst getName] 4 }
+        default {
+            if {[$master getType] eq "CORE"} { gui::highlight_inst [$inst getName] 1 }
+        }
+    }
+}
 
-# CLOCK TREE OVER THE SPINE
-set spine [list 0 175 [expr {[[[ord::get_db_block] getDieArea] xMax] / 1000.0}] 250]
-save_image -width 2000 -area $spine -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Nets/Signal false} -display_option {Instances/Physical/Fill\ cell false} ${name}_clock.png
+# SPINE LABEL
+# Between the tile rows, halfway along the die.
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set south [$die yMin]
+set north [$die yMax]
+foreach box $tiles {
+    if {[$box yMax] <= $middle} { set south [expr {max($south, [$box yMax])}] }
+    if {[$box yMin] >= $middle} { set north [expr {min($north, [$box yMin])}] }
+}
+gui::add_label [expr {([$die xMin] + [$die xMax]) / 2 / $dbu}] [expr {($south + $north) / 2 / $dbu}] spine
+
+# PICTURE
+save_picture 1600 0

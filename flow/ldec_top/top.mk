@@ -50,7 +50,7 @@ top-route: $(TB)/route/5_2_route.odb
 top-final: $(TB)/final/ldec_top.odb
 top-gds: $(TB)/final/ldec_top.gds
 top-report: $(TB)/reports/timing.txt
-top-images: $(TB)/images/ldec_top.png
+top-images: doc/images/ldec_top.png
 
 # PHY VIEWS
 top-phy-views:
@@ -192,11 +192,14 @@ top-flat: $(TB)/final/ldec_top.spef
 	$(MAKE) --no-print-directory check-flat-timing
 
 # PICTURES
-$(TB)/images/ldec_top.png: $(TB)/final/ldec_top.def $(TOP_FLOW)/image.tcl
-	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen TILE_LEF=$(TILE_LEF) PHY_LEF=$(PHY_LEF) IMAGE_DEF=$< IMAGE_FILE=$@ \
-	    openroad -exit -no_splash $(TOP_FLOW)/image.tcl > $(TB)/logs/images.log 2>&1 \
-	    || { tail -20 $(TB)/logs/images.log; exit 1; }
+top_image_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach tag,$(top_vt_tags),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(TILE_LEF) $(PHY_LEF)
+
+$(PICTURES)/ldec_top.png: $(TB)/final/ldec_top.def $(TOP_FLOW)/image.tcl flow/common/image.tcl
+	@$(call picture_run,$(top_image_lefs),$(TOP_FLOW)/image.tcl)
+
+doc/images/ldec_top.png: $(PICTURES)/ldec_top.png flow/common/shrink_image.py
+	$(shrink_image)
 
 # FLOORPLAN CHECK
 top_check = CHECK_DEF=$(1) TILE_LEF=$(TILE_LEF) PHY_LEF=$(PHY_LEF) openroad -exit -no_splash scripts/check_top_floorplan.tcl 2>&1 \

@@ -12,9 +12,18 @@ black-box receive PHY.
 
 ![ldec_top layout](doc/images/ldec_top.png)
 
-The routed top (523.6 x 423.4 um): eight tiles in two rows facing the spine,
-the north row mirrored, the PHY at the spine's west end. Picture from the
-layout of run 04, written by `make top-images`.
+The routed top (523.6 x 423.4 um), with the eight tiles in green, the
+spine's standard cells in yellow and the PHY in red. The tiles stand in two
+rows facing the spine, the north row mirrored, and the PHY sits at the
+spine's west end. The picture is written by `make top-images` from the final
+top layout.
+
+![ldec_tile layout](doc/images/ldec_tile.png)
+
+The routed tile (120.96 x 170.64 um), with the five SRAM macros in cyan (four
+node banks and the merge log) and the placed standard cells in yellow. Its
+pins lie along the north edge, which faces the spine. The picture is written
+by `make tile-images` from the final tile layout.
 
 ## Targets and results
 
