@@ -48,7 +48,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # ABSTRACT
-set lef $results/ldec_tile.lef
+set lef $results/[$block getName].lef
 write_abstract_lef -bloat_occupied_layers $lef
 set fh [open $lef]
 set text [read $fh]
