@@ -7,6 +7,7 @@ include flow/ldec_tile/tile.mk
 include flow/checks.mk
 include flow/ci.mk
 include flow/signoff.mk
+include flow/handoff.mk
 
 .PHONY: help ci
 ci: $(CI_TARGETS)
