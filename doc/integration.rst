@@ -1,69 +1,353 @@
 Integration notes
 =================
 
-``ldec_top`` is handed to chip integration as one hardened block. These notes
-list what comes with it and what the chip must provide.
+``ldec_top`` goes to the chip as one hardened block in ASAP7. It holds eight
+copies of the hardened tile ``ldec_tile``, the top's own logic in a spine
+between the two tile rows, and the receive PHY ``u_phy`` (``rx_phy``) as a
+black box at the west end of the spine. The chip provides the two clocks,
+the two resets, the supply bumps and the PHY's own layout and bumps.
 
-Hand-off views
---------------
+Figures marked as the plan's come from Top floorplan, clock and power plan.
+Figures that depend on the layout are printed by ``make handoff`` from the
+final run (see Hand-off views), and the last measured ones below come from
+run 06, which still had the first outline of 523.584 x 423.360 um.
 
-``make signoff`` builds every view from a clean checkout. Nothing below is
-committed except the PHY's views and the bump list.
+Outline
+-------
+
+The die is 542.160 x 410.400 um (1.32:1). The tiles stand in two rows of
+four facing the spine, the north row mirrored, and the PHY closes the spine
+at the west edge, centred in it.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - path
-   * - top GDS, with the eight tiles merged
-     - ``build/ldec_top/final/ldec_top.gds``
-   * - top netlist, DEF, SPEF
-     - ``build/ldec_top/final/ldec_top.{v,def,spef}``
-   * - tile GDS, netlist, DEF
-     - ``build/ldec_tile/final/ldec_tile.{gds,v,def}``
-   * - tile abstract and timing views (SS, TT, FF), SPEF
-     - ``build/ldec_tile/views/ldec_tile.lef``, ``ldec_tile_{SS,TT,FF}.lib``,
-       ``ldec_tile_{SS,TT,FF}.spef``
-   * - PHY abstract and timing views
-     - ``views/rx_phy/rx_phy.lef``, ``rx_phy_{ss,tt,ff}.lib``, written by
-       ``scripts/gen_phy_views.py``
-   * - constraints
-     - ``constraints/ldec_top.sdc`` (mode by ``SIGNOFF_MODE``),
-       ``constraints/ldec_tile_{func,shift}.sdc``
-   * - bump feed points
-     - ``flow/ldec_top/power_sources.toml``, written by the grid stage
-       (``flow/ldec_top/pdn.tcl``) and refreshed by ``make top-power-sources``
+   * - item
+     - x (um)
+     - y (um)
+     - orientation
+   * - ``u_tile_0`` .. ``u_tile_3`` (120.960 x 170.640 um)
+     - 11.664 + 132.624 c
+     - 6.480
+     - R0
+   * - ``u_tile_4`` .. ``u_tile_7``
+     - 11.664 + 132.624 c
+     - 233.280
+     - MX
+   * - ``u_phy`` (100 x 40 um)
+     - 1.152
+     - 185.280
+     - R0
+   * - spine
+     - 0 to 542.160
+     - 177.120 to 233.280
+     -
 
-The block's own Liberty view is not written yet; the top is timed flat with
-``scripts/flat_timing.tcl``.
+Here c is the column, 0 to 3 from west to east, and tile t sits in column
+t mod 4.
 
-Clocks and resets
------------------
+Pins
+----
 
-* ``clk`` (875 MHz) and ``axi_clk`` (437.5 MHz) come from one source with
-  rising edges aligned. The block balances both trees to about 385 to 430 ps
-  at SS, so the chip must bring the two pins within its own skew budget.
-* Insertion from the ``clk`` pin is at most 432 ps at SS to every flop and
-  SRAM clock pin, the PHY's 110 ps included, against 595 ps.
-* ``rst_n`` and ``axi_rst_n`` are asserted asynchronously and must stay low
-  for at least 8 ``clk`` and 4 ``axi_clk`` cycles.
+Every signal pin is on M4, in the spine band on the west and east edges.
+The PHY's body blocks the west edge between its two strips.
 
-Tile budgets
-------------
+.. list-table::
+   :header-rows: 1
 
-Every tile input is registered at the tile edge. The top's spine flop beside
-the tile drives ``in_`` and ``reg_`` with 600 ps of the 1,142 ps cycle left to
-the tile, and ``res_ready`` with 400 ps, because it pops the result queue in
-the same cycle. Tile outputs leave 700 ps to the top. The tile's own clock
-insertion is 194 to 209 ps at SS (216 ps with the 5% derate).
+   * - edge
+     - y (um), plan
+     - ports
+   * - west, north of the PHY
+     - 225.280 to 233.280
+     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``scan_en``
+   * - west, south of the PHY
+     - 177.120 to 185.280
+     - ``scan_in`` and ``scan_out`` 0 to 3 and 8 to 11
+   * - east
+     - 177.120 to 233.280
+     - ``res_*``, ``s_axi_*``, ``scan_in`` and ``scan_out`` 4 to 7 and 12
+       to 15
 
-Pins and power
+The y ranges are the strips that the plan gives each group. The pins'
+actual runs are the ``pins`` lines of the hand-off figures, taken from the
+final DEF.
+
+The port budgets at the block edge are in the top's constraints and count
+from the mean clock arrival at the top's registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside the block, each direction
+   * - ``res_valid``, ``res_ready``, ``res_data``
+     - ``clk``
+     - 455 ps of 1,142 ps
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 1,030 ps of 2,284 ps
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 200 ps, and half the period in shift
+   * - ``rst_n``, ``axi_rst_n``
+     - asynchronous
+     - one period of their own clock to every synchronizer, no hold
+
+Clocks
+------
+
+``clk`` (875 MHz) and ``axi_clk`` (437.5 MHz) enter on the west edge north
+of the PHY. They must come from one source with rising edges aligned,
+because paths between them are timed as synchronous paths. The block
+balances both trees to about the same insertion, so the chip must deliver
+the two pins within its own skew budget.
+
+The block may take at most 595 ps from its ``clk`` pin to every flop and
+SRAM clock pin, the PHY's internal 110 ps included. The chip's spine should
+count on that much. Tile budgets (section Clock insertion) splits the 595 ps
+between the top and the tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS
+     - limit
+     - run 06, first outline
+   * - ``clk`` insertion, every clock pin of the die
+     - 595 ps
+     - 382 to 429 ps, the latest being the PHY's pin with its 110 ps
+   * - ``clk`` skew
+     - 100 ps
+     - 47 ps
+   * - ``axi_clk`` insertion
+     - 595 ps
+     - 382 to 387 ps
+
+These come from the flat check on run 06's layout. For the final run the
+hand-off figures quote the same lines (``flat check``) when the check ran
+after the layout, and ``top report`` lines with the latency at each tile
+pin and at the PHY's pin. The top's Liberty model carries the insertion as
+clock tree paths at ``clk`` and ``axi_clk`` (the ``model ldec_top`` lines),
+but the PHY's 110 ps are in no view, so the model stops at the PHY's pin.
+
+Supply
+------
+
+The block's supply is an M8 and M9 mesh of 1.6 um straps at a pitch of
+5.4 um for each net, with VDD and VSS side by side. The M9 straps run the
+full height of the die and are the block's VDD and VSS pins. The chip
+connects to them through bumps on a 40 um array with VDD and VSS in a
+checkerboard, each bump 16 um wide. The bump feed points that sign-off's IR
+check uses are committed in ``flow/ldec_top/power_sources.toml``, and the
+chip's bumps must sit on them, or the IR check must run again.
+
+The mesh is cut over the PHY's west 40 um (x from 1.152 to 41.152 um,
+y from 185.280 to 225.280 um). That area belongs to the PHY's own analog
+bumps, which the SerDes team places, and the block's abstract blocks M9
+there. The core bumps on the cut's north, south and east sides are pairs of
+VDD and VSS, so the PHY is fed from three sides. Tile budgets (section
+Static drop) shares the static drop between the levels.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in their own domain. ``rst_n`` goes to the top's
+synchronizer and to each tile's own one, and the top's constraints keep all
+of them within one ``clk`` period of the port, so they release on the same
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum length
+     - resets
+   * - ``rst_n``
+     - ``clk``
+     - 8 ``clk`` cycles
+     - tiles, receive path, result collection
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - 4 ``axi_clk`` cycles
+     - AXI slave and its registers
+
+Both clocks must run while a reset is held, because the synchronizers and
+the flops that take a synchronous reset from them need clock edges. At
+power-up both resets are asserted together for both minimums and may be
+released in either order. Either may also be asserted alone later:
+
+* ``rst_n`` alone leaves the AXI registers as they are. A tile register
+  access during it answers SLVERR, and STATUS bit 16 reads 1.
+* ``axi_rst_n`` alone returns PHY_CTRL to its reset value, which keeps the
+  link running, and abandons a tile register access in flight. The ``clk``
+  domain keeps decoding.
+
+No port accepts a transfer while the logic behind it is in reset. The reset
+benches (``make check-reset``) hold each reset for its minimum length.
+
+Scan
+----
+
+There are 16 top chains, all shifted by the one ``scan_en``. In shift mode
+``scan_en`` is 1 and both clocks run at 10 ns. Top chain c runs from
+``scan_in[c]`` through two chains of tile c/2 (chains 0 and 1 for even c,
+2 and 3 for odd c) and then through a segment of the top's own flops to
+``scan_out[c]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - tile chains
+     - top flops
+     - length
+   * - even c (0, 2, .. 14)
+     - 1,408 + 1,408
+     - 116
+     - 2,932 flops, output not inverted
+   * - odd c (1, 3, .. 15)
+     - 1,408 + 1,409
+     - 116
+     - 2,933 flops, output inverted
+
+The scan flops have only QN, so every stage inverts and a chain of odd
+length inverts its data. The tile chain lengths come from the tile's scan
+stage log, the top segments (16 of 116 flops, 1,856 in all) from the top's
+placement log, and the totals from tracing run 06's netlist. Run 06 still
+had the top's segments in front of the tiles. The new layout stitches them
+behind the tile chains, which keeps the lengths. The hand-off figures quote
+both scan logs (``tile scan``, ``top scan``).
+
+Registers
+---------
+
+The AXI4-Lite slave is on ``axi_clk``, with 12-bit addresses of 32-bit
+registers. Interface of the logical-readout decoder (section Top ports)
+lists the ports, and the specification (section Registers (AXI4-Lite))
+gives every field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+   * - 0x000
+     - ID, reads 0x4C44_0100
+   * - 0x004
+     - CTRL, tile enable mask
+   * - 0x008
+     - STATUS, tile and link state
+   * - 0x00C
+     - PHY_CTRL, the PHY's lane controls
+   * - 0x010 to 0x01C
+     - FRAMES, CRC_ERRORS, ALIGN_LOSSES and RESULTS counters
+   * - 0x020
+     - COUNT_CLEAR
+   * - 0x100 + 0x40 t + 4 a
+     - register a of tile t
+
+Unused addresses read 0 and answer OKAY. A tile register access answers
+SLVERR while the ``clk`` domain is in reset.
+
+Hand-off views
 --------------
 
-* ``clk``, ``axi_clk``, the resets and half of the scan pins are on the west
-  edge beside the PHY; ``s_axi_``, ``res_`` and the other scan pins are on the
-  east edge of the spine.
-* The block's supplies are an M8/M9 mesh fed from a bump array at about
-  40 um pitch, cut over the PHY's west 40 um, where the PHY's own analog bumps
-  sit. Core supply bumps stand along the cut's north, south and east sides.
-* Signals use M1 to M7 at the top and M1 to M6 in the tiles.
+``make handoff`` collects the views from the final databases of both levels
+into ``build/handoff`` and reads each back once with the tool that will use
+it. It runs no layout stage. It refuses a file that is older than what it
+was made from (the tile's GDS against its DEF, the tile's views against its
+database, the top's GDS against its DEF and the tile's GDS), and any failed
+read fails the target. Nothing under ``build`` is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - views
+     - source
+   * - ``ldec_tile``
+     - GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF for
+       each corner, SDC for ``func`` and ``shift``
+     - the tile's final database and views stage, its constraints
+   * - ``ldec_top``
+     - GDS with the eight tiles merged, LEF abstract, Liberty at SS, TT and
+       FF, netlist, SPEF, SDC for ``func`` and ``shift``
+     - the top's final database, its constraints
+   * - ``rx_phy``
+     - LEF, Liberty at SS, TT and FF, ``rx_phy_figures.txt``
+     - the committed PHY views and the figures they were written from
+   * -
+     - ``figures.txt``
+     - the top's final DEF, reports and stage logs
+
+The top's Liberty models are written one corner per session from the final
+database, with the top's extracted SPEF and the constraints' ``views`` mode,
+which leaves out the port drivers. The SS session also writes the netlist
+without fillers, decaps and taps, and the abstract. The abstract blocks
+every layer in use over the whole die, M1 to M9, and cuts out each pin with
+its spacing, as the tile's does. The kit has one set of extraction rules, so
+the top's single SPEF serves every corner.
+
+The top's constraints choose their mode from ``SIGNOFF_MODE``. The hand-off
+holds one copy for each mode, ``ldec_top_func.sdc`` and
+``ldec_top_shift.sdc``, whose first line sets it. Both levels' constraints
+take ``at_mean_arrival`` from the sign-off tool's SDC helper
+(``/opt/signoff/sdc.tcl``), which the chip's timer must be able to source.
+The budgets follow the block's tree only when ``::clock_tree_built`` is set,
+or the clocks are propagated, before the constraints are read.
+
+The readback checks:
+
+* GDS, in KLayout: one top cell of the right name, its bounding box equal
+  to the DEF's die, each placed block (tiles, PHY, SRAMs) at its DEF
+  location and orientation, the tile cell at its abstract's size, and no
+  empty cell but the black boxes.
+* LEF, in a fresh OpenROAD session for each corner: the macro, its class
+  and size against the DEF, every pin with its direction and layers against
+  the DEF, and obstructions on every routing layer of the level.
+* Liberty, in the same session: the library named for its corner, the cell,
+  every signal pin and direction, the clock pins, setup, hold and
+  clock-to-output arcs, one clock tree path per clock, and an area within
+  the outline. The session then links the model under a wrapper and prints
+  its clock tree path at 0 and 40 ps of input slew.
+* Netlist, SPEF and SDC, in OpenROAD at SS: the netlist links with the kit's
+  cells and the views inside it, each SPEF leaves no driven net without
+  wires, and each mode's SDC reads with its clocks. The worst slack is
+  printed for comparison with the layout's own report.
+* The PHY's views against the figures of ``scripts/gen_phy_views.py``.
+
+``make handoff-check-bad`` gives the readback a truncated LEF, a truncated
+Liberty file, the FF library under the SS name, a truncated GDS, the tile's
+GDS in place of the top's and a SPEF cut after three nets, and fails unless
+each one is refused.
+
+What rests on estimates
+-----------------------
+
+* The SRAMs (``fakeram_256x128`` and ``fakeram_256x64``) have timing views
+  at the typical corner only. The tile's constraints derate them by 10%
+  either way, so every path through an SRAM in the SS and FF models rests
+  on that derate.
+* SRAM power is taken as 6 mW for each 256x128 and 3 mW for each 256x64,
+  27 mW a tile. The tile's drop figure uses them, the top's does not yet.
+* The PHY's views are written from the SerDes figures in the specification
+  (section PHY). The TT valid time and the TT and FF insertion are
+  estimates. The SerDes team replaces the views with its own, with the same
+  cell and pin names.
+* The SRAMs and the PHY have no layout in the kit. They stay empty cells in
+  both GDS files, and sign-off treats them as black boxes, so the chip's
+  merge must bring their layouts.
+
+Open points
+-----------
+
+* The pin runs, the insertion and the scan lengths of the new outline wait
+  for its final run, and ``make handoff`` prints them from it.
+* The top is not signed off yet (see the pending list).
+* The top's model stops at the PHY's pin, so its clock tree path can read
+  lower than the flat insertion, whose latest pin is the PHY's with its
+  110 ps. The chip's spine should count on the flat figure.

@@ -1,0 +1,139 @@
+Tile budgets
+============
+
+Each of the eight ``ldec_tile`` copies is signed off alone against its own
+constraints, and the top is timed on the tile's models. The two levels
+therefore share the cycle, the clock insertion and the static drop through
+the budgets below. The tile's functional constraints (``ldec_tile_func.sdc``,
+handed off with the tile by ``make handoff``) carry the port budgets, and
+those figures are the ones that verification uses. The other figures are
+written here once.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the tile's own registers
+(``at_mean_arrival``), so they follow whatever insertion the tile's tree
+has. The top's share is the input or output delay of the tile's
+constraints. It covers the top's flop, its skew against the tile's mean
+arrival and the wire through the spine. The tile's share is what is left of
+the 1,142 ps cycle after the top's share and the 35 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - direction
+     - top's share
+     - tile's share
+   * - beats
+     - ``in_valid``, ``in_data``
+     - in
+     - 600 ps
+     - 507 ps
+   * - register requests
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 600 ps
+     - 507 ps
+   * - result acknowledge
+     - ``res_ready``
+     - in
+     - 400 ps
+     - 707 ps
+   * - results
+     - ``res_valid``, ``res_data``
+     - out
+     - 700 ps
+     - 407 ps
+   * - beat ready and register answers
+     - ``in_ready``, ``reg_ack``, ``reg_rdata``
+     - out
+     - 700 ps
+     - 407 ps
+   * - scan data
+     - ``scan_in``, ``scan_out``
+     - in, out
+     - 600 ps, 700 ps
+     - 507 ps, 407 ps
+   * - reset
+     - ``rst_n``
+     - in
+     - 1,142 ps, port to every synchronizer
+     - 500 ps, pin to its synchronizer
+
+Every minimum delay is 0, and every output carries 4 fF. ``res_ready`` gets
+the smaller share because it pops the result queue and counts the result in
+the same cycle, so the top must drive it from a flop beside the tile.
+Results travel to the collector in the middle of the spine, which is why
+the outputs leave the top the larger share.
+
+The reset is bounded rather than shared. ``rst_n`` is asserted
+asynchronously and released through each tile's own reset synchronizer. The
+tile bounds the wire from its pin to that synchronizer to 500 ps. The top
+bounds the path from its ``rst_n`` port to every synchronizer of the
+``clk`` domain, the tiles' included, to one period, so that all of them
+release on the same edge. Neither level times hold on it.
+
+In scan shift the clock period is 10 ns and the same delays apply, so every
+share grows by 8,858 ps. ``scan_en`` is held at 0 in the functional mode and
+at 1 in shift. The layout flow and the timing views leave it free with a
+600 ps input delay, so that shift paths get hold repair too.
+
+Clock insertion
+---------------
+
+The block may take at most 595 ps from its ``clk`` pin to every flop and
+SRAM clock pin, the PHY's own 110 ps included, with at most 100 ps of skew.
+The plan splits it as follows at SS with the 5% derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - plan
+   * - top tree, from the ``clk`` port to a tile's clock pin
+     - 330 ps
+   * - inside a tile, from its clock pin to its registers and SRAMs
+     - 200 ps
+   * - margin
+     - 65 ps
+   * - total
+     - 595 ps
+
+The figures of the new outline come from its final run, and ``make
+handoff`` prints them: the ``top report`` lines give each tile pin's latency
+from the top's timing report, and the ``model ldec_tile`` lines give the
+tile's clock tree path from its own Liberty model at two input slews. On the
+first outline (run 06) the tile pins saw 213 to 224 ps at SS, the tile's
+model gave 182 to 204 ps over its slew table, and the flat check found 382
+to 429 ps over all clock pins of the die, the latest being the PHY's with
+its own 110 ps.
+
+Static drop
+-----------
+
+Each rail (VDD and VSS alike) may drop 3% of the supply from the bumps to
+any cell. The tile keeps 1.0% from its M6 supply pins to its cells, and the
+top keeps 2.0% from the bumps to the tile pins and its own cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - limit
+     - last measured
+   * - tile, from its M6 pins
+     - 1.0%
+     - 0.49%, the tile's sign-off with SRAM estimates
+   * - top, from the bumps
+     - 2.0%
+     - 0.72% (VDD) and 1.21% (VSS), run 07
+   * - total for each rail
+     - 3.0%
+     -
+
+The top's figure of run 07 counts each tile at its own run's power with the
+SRAMs at their Liberty figure, so it is low and stays on the pending list
+until it is run with the SRAM estimates.

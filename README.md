@@ -104,6 +104,10 @@ latency). `make help` lists the stages. Every stage writes under `build/`,
 which on a development machine is a link made by hand to a folder under
 `/var/cache`, so that a clean checkout starts empty.
 
+`make handoff` collects the chip's views of both levels from their final
+layouts into `build/handoff` and reads each one back. The integration notes
+describe them.
+
 The project needs the installed `signoff` command (the project's sign-off; only
 its SIGNOFF PASS counts as signed off), OpenROAD, Yosys, Verilator, KLayout and
 the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. The synthesis,
