@@ -5,7 +5,9 @@ TOP_RTL      ?= $(sort $(wildcard rtl/common/*.sv)) \
                 $(filter-out rtl/top/rx_phy.sv,$(sort $(wildcard rtl/top/*.sv)))
 TOP_SDC      ?= constraints/ldec_top.sdc
 TOP_VTS      ?= LVT RVT SLVT
-TOP_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
+# Full adders served the top only as 3-input XNOR gates in the CRC trees of frame_check, with no
+# carry read, and the proof against the RTL left the widest of those bits undecided.
+TOP_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* FAx1*
 
 # The tiles and the PHY enter as black boxes with their own views.
 TILE_VIEWS   ?= build/ldec_tile/views
