@@ -246,6 +246,108 @@ package ldec_bench_pkg;
     return sh;
   endfunction
 
+  // Clusters that give root-table entries a part in the result. Seeds are
+  // allocated in scan order, so a prefix of one or two events moves every
+  // later seed by as much.
+  //
+  // Triples: X on (r,4), (r,7) and (r,8) make events at columns 3, 4 and 6
+  // of one layer. The three merge by round 2 under the column-3 seed,
+  // and the odd cluster reaches the east boundary through the column-6
+  // seed, across the logical column, so the root ends with contact and
+  // term 1. Each triple sits six layers above the last, and 65 events
+  // would overflow, so the two-event prefix leaves out the last triple.
+  function automatic shot entry_triples(int prefix, string label);
+    int first = (prefix == 0) ? 0 : 6;
+    int count = (prefix == 2) ? 20 : 21;
+    shot sh = new(first + 6 * (count - 1) + 1, label);
+    if (prefix == 1) sh.add_x(0, 0, 0);
+    if (prefix == 2) sh.add_m(0, 0, 0);
+    for (int i = 0; i < count; i++) begin
+      int t = first + 6 * i;
+      int r = (2 * i) % 9;
+      sh.add_x(r, 4, t);
+      sh.add_x(r, 7, t);
+      sh.add_x(r, 8, t);
+    end
+    sh.build();
+    return sh;
+  endfunction
+
+  // Events that only move the seeds of what follows: pairs from measurement
+  // errors, eight pairs to a slab of two layers, slabs three layers apart,
+  // and one boundary event at (0,4) for an odd count, kept away from the
+  // pair at (0,3). They merge or reach the west boundary by round 2 and
+  // stay out of the way. Returns the first layer
+  // that is free for clusters again.
+  function automatic int add_prefix(shot sh, int events);
+    int t = 0;
+    int pairs = events / 2;
+    for (int i = 0; i < pairs; i++) begin
+      if (i != 0 && i % 8 == 0) t += 3;
+      sh.add_m(2 * (i % 4), 3 * ((i / 4) % 2), t);
+    end
+    if (events % 2) begin
+      if (pairs != 0 && (pairs - 1) % 8 >= 4) t += 3;
+      sh.add_x(8, 0, t);
+    end
+    return (events == 0) ? 0 : t + 5;
+  endfunction
+
+  // Triple and probe: a triple on row 8, whose column-6 event has a single
+  // neighbour in column 7, so the root takes exactly one contact request,
+  // and one event at its column-3 check four layers higher, made by X on
+  // (8,0) to (8,3). The probe stays active, grows down into the triple's
+  // column after the contact and merges in round 6 through the root's own
+  // seed, so that merge's crossing depends on the root's path bit. Each
+  // unit takes eleven layers.
+  function automatic shot entry_probes(int prefix, string label);
+    shot sh = new(127, label);
+    int t = add_prefix(sh, prefix) + 2;
+    int seeds = prefix;
+    while (t + 9 <= 126 && seeds + 4 <= 64) begin
+      sh.add_x(8, 4, t);
+      sh.add_x(8, 7, t);
+      sh.add_x(8, 8, t);
+      for (int c = 0; c < 4; c++) sh.add_x(8, c, t + 4);
+      t += 11;
+      seeds += 4;
+    end
+    sh.build();
+    return sh;
+  endfunction
+
+  // Singletons: 64 events on boundary qubits, four a layer at the corners of
+  // columns 0 and 7, every third layer. Each is its own root and reaches
+  // its boundary in round 2.
+  function automatic shot entry_singletons(string label);
+    shot sh = new(48, label);
+    for (int i = 0; i < 16; i++) begin
+      sh.add_x(0, 0, 3 * i);
+      sh.add_x(8, 0, 3 * i);
+      sh.add_x(0, 8, 3 * i);
+      sh.add_x(8, 8, 3 * i);
+    end
+    sh.build();
+    return sh;
+  endfunction
+
+  typedef shot shot_list_t [$];
+
+  // Every entry up to 61 as a final root with contact and with term 1, in
+  // four shots. With every_probe set, eight more shots give every entry up
+  // to 60 a probe merge after its contact, and otherwise two give it to
+  // every fourth entry.
+  function automatic shot_list_t entry_role_shots(bit every_probe);
+    int probe_prefixes [$] = every_probe ? '{0, 1, 2, 3, 44, 45, 46, 47} : '{1, 44};
+    shot_list_t list;
+    list.push_back(entry_singletons("singletons"));
+    for (int prefix = 0; prefix < 3; prefix++)
+      list.push_back(entry_triples(prefix, $sformatf("triples after %0d events", prefix)));
+    foreach (probe_prefixes[i])
+      list.push_back(entry_probes(probe_prefixes[i], $sformatf("probes after %0d events", probe_prefixes[i])));
+    return list;
+  endfunction
+
   // A shot from the fault list that shot.describe() prints, such as
   // "X(r3,c0,t1) M(k0,s3,t2) event(k4,s1,t11)".
   function automatic shot pattern_shot(int n, bit flip, string faults, string label);

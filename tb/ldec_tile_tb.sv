@@ -346,6 +346,7 @@ module ldec_tile_tb;
 
   task automatic test_clusters();
     shot sh;
+    shot_list_t roles;
 
     item("group_cross_pair");
     for (int t = 2; t <= 5; t++) begin
@@ -464,6 +465,14 @@ module ldec_tile_tb;
     known_shot(sh);
     sh = time_chain(63, 4, 2, "64-event time chain");
     known_shot(sh);
+
+    item("entry_roles");
+    roles = entry_role_shots(1);
+    foreach (roles[i]) begin
+      send_shot(roles[i]);
+      if (model.last_decode.overflow || model.last_decode.unresolved)
+        fail($sformatf("model decodes %s with overflow or an unresolved cluster", roles[i].name));
+    end
 
     item("overflow_65");
     sh = many_events(65, "65 events");

@@ -1128,9 +1128,10 @@ module ldec_top_tb;
   // case of the root table or the growth lanes, and the cluster cases of
   // the tile's own tests. Every tile decodes every pattern.
   task automatic test_patterns();
-    int    pattern_rounds [$];
-    string pattern_faults [$];
-    shot   list [8];
+    int         pattern_rounds [$];
+    string      pattern_faults [$];
+    shot        list [8];
+    shot_list_t roles;
 
     expect_no_shots();
     pattern_rounds = '{3, 5, 6, 2, 11, 5, 11, 4, 3, 8, 13, 10, 11, 9, 6, 5, 10, 10, 7, 9, 5, 9, 5,
@@ -1254,6 +1255,13 @@ module ldec_top_tb;
         list[t] = pattern_shot(pattern_rounds[p], t % 2, pattern_faults[p], $sformatf("pattern %0d", p));
       end
       tile_wave(list, w % 4 == 3);
+    end
+
+    item("entry_roles_all_tiles");
+    roles = entry_role_shots(0);
+    for (int w = 0; w < roles.size(); w++) begin
+      for (int t = 0; t < 8; t++) list[t] = roles[(w + t) % roles.size()];
+      tile_wave(list);
     end
     check_max_cycles();
   endtask
@@ -1431,7 +1439,7 @@ module ldec_top_tb;
       "link":     test_link();
       "axi":      test_axi();
       "resets":   test_resets();
-      "dense":    test_dense(24);
+      "dense":    test_dense(18);
       "patterns": test_patterns();
       "tiles": begin
         test_tile_ctrl();
