@@ -371,6 +371,113 @@ package ldec_bench_pkg;
     return sh;
   endfunction
 
+  // Fault patterns from random runs, each with a merge so late in growth
+  // that no other path makes up for it by round 8 when a lane drops its
+  // request. Together they catch a lane that drops the merges of any one of
+  // its request slots. Both benches decode them.
+  typedef struct {
+    int    rounds;
+    string faults;
+  } pattern_t;
+
+  typedef pattern_t pattern_list_t [$];
+
+  function automatic pattern_list_t late_merge_patterns();
+    pattern_list_t list;
+    list.push_back('{2, {
+       "M(k4,s2,t1) X(r1,c5,t0) X(r6,c1,t2) M(k1,s4,t1) M(k2,s4,t0) X(r6,c8,t1) ",
+       "X(r0,c0,t2) X(r2,c1,t2) M(k1,s2,t0) X(r8,c4,t0) X(r8,c5,t1) M(k3,s4,t1) ",
+       "M(k3,s4,t0) X(r2,c3,t2) M(k3,s2,t1) M(k5,s2,t1) X(r0,c6,t0) X(r5,c8,t0) ",
+       "X(r8,c8,t2) X(r5,c2,t2) X(r2,c8,t1) X(r5,c7,t0) M(k3,s2,t0) M(k2,s0,t1) ",
+       "X(r4,c2,t0) M(k5,s0,t0) X(r7,c5,t2) X(r6,c8,t0) X(r6,c0,t0) M(k6,s3,t0) ",
+       "X(r4,c8,t1) M(k2,s0,t1) X(r4,c6,t1) M(k2,s4,t1) M(k4,s0,t1) X(r8,c6,t1) ",
+       "M(k7,s0,t0) M(k5,s0,t1) M(k2,s3,t1) X(r7,c4,t2) X(r0,c1,t1) X(r0,c7,t0) ",
+       "X(r4,c4,t2) M(k4,s1,t0) X(r3,c0,t0) X(r2,c0,t2) X(r3,c7,t1) X(r1,c4,t2) ",
+       "X(r2,c0,t0) X(r8,c7,t2) X(r3,c3,t0) X(r2,c7,t2) M(k6,s3,t1) X(r3,c6,t2) ",
+       "X(r0,c3,t2) X(r5,c6,t1) X(r1,c0,t1) M(k4,s4,t0) X(r3,c5,t0) M(k1,s1,t1) ",
+       "X(r3,c2,t2) X(r1,c2,t2) X(r5,c0,t0) X(r0,c0,t2) X(r7,c5,t2) M(k4,s0,t1) ",
+       "X(r7,c0,t1) M(k5,s3,t1) X(r3,c2,t1) M(k2,s0,t1) X(r0,c4,t2) X(r1,c2,t0) ",
+       "M(k1,s1,t0) X(r7,c8,t0) M(k4,s2,t1) X(r4,c5,t2) X(r6,c4,t2) X(r7,c1,t0) ",
+       "X(r7,c5,t0) X(r2,c3,t0) M(k6,s3,t0) M(k4,s1,t0) M(k2,s0,t0) X(r4,c7,t2) ",
+       "X(r4,c8,t1) M(k4,s2,t1) M(k4,s1,t1) X(r2,c4,t1) M(k0,s0,t0) X(r0,c2,t0) ",
+       "X(r0,c6,t1)"}});
+    list.push_back('{4, {
+       "X(r4,c0,t2) X(r2,c8,t0) X(r7,c8,t4) X(r4,c1,t4) X(r4,c0,t0) X(r5,c0,t4) ",
+       "X(r5,c8,t3) X(r4,c6,t1) X(r2,c3,t1) X(r3,c2,t2) X(r1,c0,t3) X(r4,c6,t3) ",
+       "M(k1,s1,t2) X(r1,c8,t2) X(r2,c6,t3) X(r3,c6,t2) X(r6,c3,t4) X(r6,c4,t2) ",
+       "X(r8,c8,t1) X(r3,c3,t0) X(r3,c6,t1) M(k2,s2,t0) M(k5,s4,t3) X(r5,c0,t0) ",
+       "X(r7,c5,t0) M(k0,s4,t0) X(r5,c6,t1) X(r0,c6,t1) X(r2,c6,t0) M(k3,s1,t1) ",
+       "X(r1,c7,t4) M(k4,s4,t0) X(r0,c7,t2) X(r8,c4,t4) X(r5,c8,t0) X(r4,c7,t2) ",
+       "M(k7,s3,t0) M(k5,s4,t2) M(k5,s4,t2) M(k1,s0,t3)"}});
+    list.push_back('{3, {
+       "M(k5,s0,t2) X(r5,c2,t1) X(r7,c7,t2) X(r6,c1,t0) M(k3,s3,t0) X(r6,c8,t2) ",
+       "X(r7,c5,t2) M(k1,s3,t2) M(k7,s1,t2) X(r7,c4,t2) X(r8,c3,t3) X(r8,c1,t0) ",
+       "M(k7,s0,t2) X(r3,c0,t1) X(r4,c5,t2) X(r7,c3,t1) X(r7,c2,t2) M(k7,s2,t2) ",
+       "M(k4,s3,t1) X(r5,c3,t0) M(k0,s4,t2) M(k5,s1,t1) X(r0,c7,t1) M(k3,s0,t0) ",
+       "X(r5,c0,t0) M(k5,s0,t2) X(r2,c3,t0) X(r1,c4,t3) X(r1,c5,t0) X(r1,c3,t3) ",
+       "M(k2,s2,t1) X(r4,c8,t3) X(r0,c3,t0) M(k3,s3,t0) X(r7,c7,t1) M(k4,s3,t0) ",
+       "X(r8,c7,t2) M(k2,s4,t0) X(r8,c7,t0)"}});
+    list.push_back('{5, {
+       "M(k6,s2,t3) X(r1,c4,t3) X(r0,c7,t5) X(r1,c8,t3) M(k2,s1,t4) X(r6,c1,t3) ",
+       "M(k5,s3,t3) M(k4,s2,t0) X(r2,c2,t1) X(r4,c6,t2) M(k3,s4,t4) X(r1,c2,t2) ",
+       "X(r2,c2,t2) M(k7,s1,t3) M(k5,s1,t2) M(k2,s3,t3) M(k5,s1,t2) X(r7,c4,t2) ",
+       "M(k7,s4,t2) X(r0,c6,t1) X(r4,c6,t4) X(r3,c2,t3) X(r2,c7,t2) X(r0,c3,t0) ",
+       "X(r6,c4,t4) X(r6,c3,t4) X(r8,c7,t4) X(r4,c4,t0) M(k1,s3,t0) X(r6,c7,t0) ",
+       "X(r0,c7,t4) X(r1,c4,t2) X(r4,c6,t3) X(r5,c2,t4) X(r1,c5,t5) X(r8,c7,t2) ",
+       "X(r7,c2,t0)"}});
+    list.push_back('{4, {
+       "M(k7,s1,t2) X(r1,c4,t0) X(r6,c5,t1) X(r4,c4,t3) M(k1,s0,t0) X(r4,c4,t3) ",
+       "M(k3,s4,t0) M(k6,s2,t2) X(r5,c8,t0) X(r5,c0,t3) X(r7,c4,t1) X(r3,c7,t2) ",
+       "X(r0,c1,t3) X(r7,c7,t4) M(k7,s1,t3) X(r3,c7,t0) M(k3,s1,t2) X(r7,c0,t4) ",
+       "X(r6,c4,t2) M(k7,s2,t3) M(k4,s0,t0) M(k6,s1,t1) M(k3,s2,t1) X(r0,c7,t3) ",
+       "X(r8,c4,t0) X(r7,c2,t2) X(r8,c5,t1) X(r2,c5,t3) X(r3,c2,t1) X(r8,c4,t4) ",
+       "X(r8,c6,t3) X(r5,c0,t3) X(r1,c8,t1) X(r3,c5,t1) M(k6,s2,t1) M(k0,s2,t3) ",
+       "X(r6,c8,t1) M(k0,s0,t1) M(k0,s3,t1)"}});
+    list.push_back('{4, {
+       "X(r0,c5,t0) M(k4,s2,t2) X(r5,c0,t0) M(k3,s4,t2) X(r7,c4,t4) X(r8,c0,t3) ",
+       "X(r4,c8,t0) X(r0,c4,t1) X(r5,c4,t4) X(r0,c2,t2) M(k5,s2,t1) X(r8,c6,t3) ",
+       "M(k1,s1,t3) X(r0,c5,t4) X(r3,c2,t4) X(r2,c6,t1) X(r4,c4,t4) X(r2,c0,t1) ",
+       "M(k1,s4,t3) X(r2,c5,t4) X(r7,c1,t2) X(r6,c5,t2) X(r4,c3,t0) X(r2,c2,t1) ",
+       "X(r1,c7,t0) X(r4,c5,t4) X(r8,c8,t3) X(r3,c8,t2) M(k0,s2,t0) M(k3,s0,t3) ",
+       "M(k5,s3,t3)"}});
+    list.push_back('{3, {
+       "M(k3,s2,t2) M(k6,s3,t1) X(r1,c1,t2) X(r7,c2,t0) X(r7,c2,t2) X(r1,c4,t3) ",
+       "X(r3,c8,t3) X(r4,c2,t1) X(r7,c2,t0) X(r6,c6,t2) X(r6,c5,t1) X(r3,c8,t1) ",
+       "M(k1,s3,t2) X(r1,c3,t2) X(r0,c5,t2) X(r2,c3,t0) X(r7,c0,t2) X(r4,c5,t2) ",
+       "X(r6,c8,t1) M(k5,s1,t1) M(k7,s4,t1) M(k2,s0,t2) M(k1,s2,t1) X(r6,c2,t1) ",
+       "X(r2,c4,t1) M(k7,s3,t2) M(k2,s1,t1) X(r8,c2,t2) M(k1,s2,t2) X(r4,c2,t2) ",
+       "X(r4,c0,t2) X(r7,c7,t1) X(r8,c2,t2) M(k2,s1,t2) X(r1,c3,t2) X(r1,c1,t0) ",
+       "X(r2,c3,t0) X(r7,c8,t1) X(r5,c8,t3) X(r1,c4,t3) X(r6,c1,t2) X(r4,c4,t2) ",
+       "M(k6,s0,t1) X(r2,c5,t1) M(k5,s0,t0) M(k5,s2,t2) X(r5,c8,t0) X(r0,c6,t1) ",
+       "M(k3,s2,t2) X(r0,c0,t2) X(r3,c7,t0) X(r8,c0,t2) X(r6,c7,t1) X(r7,c1,t2) ",
+       "M(k0,s1,t2) X(r3,c7,t2) X(r4,c5,t3) X(r0,c0,t0) X(r8,c0,t3) M(k1,s3,t1) ",
+       "X(r6,c7,t1) X(r1,c4,t3) M(k6,s0,t0) X(r1,c1,t0) X(r2,c0,t1) M(k0,s1,t1) ",
+       "X(r7,c5,t3) M(k1,s4,t0) X(r8,c2,t2) X(r0,c0,t2)"}});
+    list.push_back('{1, {
+       "X(r5,c3,t1) M(k4,s3,t0) X(r6,c3,t0) X(r1,c2,t0) M(k7,s1,t0) X(r2,c7,t1) ",
+       "X(r8,c1,t0) M(k4,s2,t0) X(r6,c5,t1) X(r3,c3,t1) X(r3,c2,t1) X(r8,c1,t0) ",
+       "M(k3,s1,t0) X(r6,c3,t0) M(k5,s1,t0) X(r4,c3,t0) M(k3,s3,t0) M(k0,s4,t0) ",
+       "X(r4,c2,t0) M(k5,s2,t0) X(r5,c0,t0) M(k4,s3,t0) X(r6,c0,t1) X(r7,c2,t1) ",
+       "X(r3,c0,t1) X(r3,c7,t0) X(r3,c3,t1) X(r3,c5,t0) M(k4,s0,t0) X(r7,c3,t0) ",
+       "M(k0,s3,t0) M(k6,s3,t0) M(k0,s1,t0) X(r0,c8,t0)"}});
+    list.push_back('{7, {
+       "X(r1,c3,t6) M(k0,s0,t3) X(r1,c1,t2) X(r8,c6,t0) X(r7,c1,t1) X(r0,c0,t2) ",
+       "M(k4,s3,t3) X(r5,c7,t2) X(r3,c1,t7) X(r5,c1,t2) X(r5,c3,t0) X(r1,c7,t5) ",
+       "X(r5,c1,t2) X(r0,c5,t1) M(k6,s1,t2) M(k3,s1,t3) M(k5,s4,t2) X(r4,c2,t6) ",
+       "M(k3,s0,t1) X(r6,c2,t3) X(r6,c5,t3) X(r6,c4,t4) X(r8,c7,t0) X(r4,c4,t0) ",
+       "X(r4,c8,t3)"}});
+    list.push_back('{1, {
+       "M(k7,s3,t0) M(k5,s1,t0) X(r5,c3,t0) M(k2,s4,t0) X(r8,c6,t1) X(r6,c4,t0) ",
+       "X(r2,c0,t1) X(r1,c0,t1) X(r5,c3,t1) X(r6,c8,t1) X(r2,c7,t0) M(k1,s0,t0) ",
+       "X(r6,c5,t1) X(r8,c8,t0)"}});
+    list.push_back('{4, {
+       "X(r5,c1,t2) X(r0,c6,t4) X(r7,c0,t4) X(r7,c8,t0) X(r8,c4,t4) X(r1,c5,t4) ",
+       "X(r6,c0,t3) M(k7,s0,t3) M(k2,s0,t0) X(r1,c2,t0) M(k3,s1,t3) M(k1,s4,t1) ",
+       "X(r4,c6,t3) X(r7,c4,t4) M(k5,s4,t3) X(r6,c3,t1) X(r7,c1,t1) X(r4,c2,t2) ",
+       "X(r0,c8,t1) M(k0,s0,t2) X(r2,c7,t0) M(k1,s0,t3) X(r1,c3,t3) M(k6,s4,t0)"}});
+    return list;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // PHY FEED
   // ---------------------------------------------------------------------------

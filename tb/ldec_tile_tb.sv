@@ -929,6 +929,7 @@ module ldec_tile_tb;
   // winner of a merge, a join through the carry buffer or a lane's last
   // edge slot.
   task automatic test_patterns();
+    pattern_list_t late = late_merge_patterns();
     item("fault_patterns");
     send_shot(pattern_shot(3, 0, {"X(r3,c0,t1) M(k0,s3,t2) M(k6,s0,t1) X(r5,c6,t3) M(k4,s2,t2) M(k7,s3,t2) ",
                           "X(r3,c1,t0) X(r7,c8,t2) M(k2,s4,t0) M(k3,s2,t1) X(r3,c4,t3) M(k0,s0,t2) ",
@@ -1022,6 +1023,8 @@ module ldec_tile_tb;
                           "X(r6,c6,t0) M(k4,s3,t1)"}, "pattern"));
     send_shot(pattern_shot(9, 0, "event(k0,s2,t8) event(k5,s4,t0) event(k3,s1,t4) event(k0,s2,t6)", "pattern"));
     send_shot(pattern_shot(5, 0, "event(k1,s4,t2) event(k6,s2,t3) event(k4,s3,t2) event(k5,s1,t0)", "pattern"));
+    item("late_merges");
+    foreach (late[i]) send_shot(pattern_shot(late[i].rounds, 0, late[i].faults, "late merge"));
   endtask
 
   // results back up behind a low res_ready, and the fifth finds the queue full

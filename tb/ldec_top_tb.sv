@@ -1128,10 +1128,11 @@ module ldec_top_tb;
   // case of the root table or the growth lanes, and the cluster cases of
   // the tile's own tests. Every tile decodes every pattern.
   task automatic test_patterns();
-    int         pattern_rounds [$];
-    string      pattern_faults [$];
-    shot        list [8];
-    shot_list_t roles;
+    int            pattern_rounds [$];
+    string         pattern_faults [$];
+    shot           list [8];
+    shot_list_t    roles;
+    pattern_list_t late = late_merge_patterns();
 
     expect_no_shots();
     pattern_rounds = '{3, 5, 6, 2, 11, 5, 11, 4, 3, 8, 13, 10, 11, 9, 6, 5, 10, 10, 7, 9, 5, 9, 5,
@@ -1245,6 +1246,10 @@ module ldec_top_tb;
       "X(r4,c3,t4) X(r3,c0,t8) X(r3,c1,t8) X(r3,c2,t8) X(r3,c3,t8)",
       "X(r6,c3,t4) X(r5,c0,t8) X(r5,c1,t8) X(r5,c2,t8) X(r5,c3,t8)",
       "event(k0,s0,t3) event(k7,s4,t3) event(k0,s4,t4) event(k7,s0,t4) event(k1,s1,t7) event(k7,s2,t8)"};
+    foreach (late[i]) begin
+      pattern_rounds.push_back(late[i].rounds);
+      pattern_faults.push_back(late[i].faults);
+    end
     if (pattern_rounds.size() != pattern_faults.size())
       fail($sformatf("%0d pattern lengths for %0d patterns", pattern_rounds.size(), pattern_faults.size()));
 
