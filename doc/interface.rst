@@ -200,6 +200,24 @@ Top ports
      - 
      - scan chains
 
+Write strobes
+-------------
+
+AXI4-Lite lets a slave use the write strobes or treat every write as a
+full word. The top does the first for its own registers and the second for
+the tiles' registers.
+
+* Top registers (0x000 to 0x0FC). Every writable bit of CTRL, PHY_CTRL and
+  COUNT_CLEAR lies in byte 0, so a write takes effect only when
+  ``s_axi_wstrb[0]`` is 1, and strobes 3 to 1 are ignored. A write with
+  ``s_axi_wstrb[0]`` = 0 leaves the register unchanged, clears no counter
+  and is answered OKAY.
+* Tile registers (0x100 to 0x2FC). The tile's ``reg_`` port has no
+  strobes, and the bridge carries all 32 bits of ``s_axi_wdata``. The tile
+  register takes the whole word whatever ``s_axi_wstrb`` holds, 4'b0000
+  included, so software must always write a tile register as a full word.
+  The response is that of any tile access.
+
 PHY pins
 --------
 

@@ -400,13 +400,14 @@ module ldec_top_tb;
   // AXI DRIVERS
   // ---------------------------------------------------------------------------
 
-  task automatic axi_write(logic [11:0] addr, logic [31:0] data, output logic [1:0] resp);
+  task automatic axi_write(logic [11:0] addr, logic [31:0] data, output logic [1:0] resp,
+                           input logic [3:0] strobe = 4'hF);
     int waited = 0;
     bit aw_done = 0, w_done = 0;
     s_axi_awaddr <= addr;
     s_axi_awvalid <= 1;
     s_axi_wdata <= data;
-    s_axi_wstrb <= 4'hF;
+    s_axi_wstrb <= strobe;
     s_axi_wvalid <= 1;
     s_axi_bready <= 1;
     do begin
@@ -427,6 +428,7 @@ module ldec_top_tb;
     end
     s_axi_awvalid <= 0;
     s_axi_wvalid <= 0;
+    s_axi_wstrb <= 4'hF;
     @(posedge axi_clk);
     s_axi_bready <= 0;
   endtask
@@ -456,9 +458,9 @@ module ldec_top_tb;
     s_axi_rready <= 0;
   endtask
 
-  task automatic write_reg(logic [11:0] addr, logic [31:0] data);
+  task automatic write_reg(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe = 4'hF);
     logic [1:0] resp;
-    axi_write(addr, data, resp);
+    axi_write(addr, data, resp, strobe);
     if (resp !== OKAY) fail($sformatf("write to %03h answered %0d", addr, resp));
   endtask
 
@@ -922,6 +924,26 @@ module ldec_top_tb;
         join
         expect_reg(tile_addr(i, 7), 32'hFFFF, model[i].decode_result, "tile LAST_RESULT");
       end
+
+    item("write_strobes");
+    // top registers take byte 0 under its strobe and nothing else
+    write_reg(12'h004, 32'h0000_005A, 4'b1110);
+    expect_reg(12'h004, '1, 32'hFF, "CTRL after a write without strobe 0");
+    write_reg(12'h004, 32'hFFFF_FF5A, 4'b0001);
+    expect_reg(12'h004, '1, 32'h5A, "CTRL after a write of byte 0");
+    write_reg(12'h004, 32'hFF);
+    write_reg(12'h00C, 32'h0F, 4'b0000);
+    expect_reg(12'h00C, '1, 32'h03, "PHY_CTRL after a write without strobes");
+    read_reg(12'h010, frames);
+    if (frames == 0) fail("no frames counted before the COUNT_CLEAR strobe check");
+    write_reg(12'h020, 32'h1, 4'b1110);
+    expect_reg(12'h010, '1, frames, "FRAMES after COUNT_CLEAR without strobe 0");
+
+    // tile registers take the whole word, whatever the strobes
+    write_reg(tile_addr(3, 0), {16'h0123, 15'd0, 1'b1}, 4'b0001);
+    expect_reg(tile_addr(3, 0), '1, {16'h0123, 15'd0, 1'b1}, "tile CTRL after a write of byte 0");
+    write_reg(tile_addr(3, 0), {16'h0100, 15'd0, 1'b1}, 4'b0000);
+    expect_reg(tile_addr(3, 0), '1, {16'h0100, 15'd0, 1'b1}, "tile CTRL after a write without strobes");
   endtask
 
   task automatic tile_access_in_flight(int t, int delay_clk, bit core, bit axi, int core_len, int axi_len);
