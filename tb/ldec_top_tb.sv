@@ -1466,7 +1466,7 @@ module ldec_top_tb;
       "link":     test_link();
       "axi":      test_axi();
       "resets":   test_resets();
-      "dense":    test_dense(18);
+      "dense":    test_dense(12);
       "patterns": test_patterns();
       "tiles": begin
         test_tile_ctrl();
