@@ -14,13 +14,14 @@ ci: $(CI_TARGETS)
 
 help:
 	@echo "tile-synth ... tile-place   tile synthesis, floorplan and grid, placement with scan"
-	@echo "tile-cts tile-hold tile-grt tile-route tile-final tile-gds tile-views tile-report"
+	@echo "tile-cts tile-hold tile-grt tile-route tile-final tile-gds tile-views tile-report tile-images"
 	@echo "                            tile clock tree to GDS, hand-off views and timing report"
 	@echo "top-synth ... top-place     top synthesis, floorplan and grid, placement with scan"
 	@echo "top-cts top-hold top-grt top-route top-final top-gds top-report top-flat top-images"
 	@echo "                            top clock tree to GDS, reports and pictures"
-	@echo "tile-check tile-place-check tile-equiv check-scan-tile check-scan-top check-reset"
-	@echo "check-slvt check-flat-timing check-latency"
+	@echo "tile-check tile-place-check tile-equiv top-check top-equiv check-scan-tile check-scan-top"
+	@echo "check-reset check-slvt check-flat-timing check-latency check-phy-ir"
 	@echo "                            the project's own checks (each has a -bad twin that must fail)"
 	@echo "ci                          every target that CI runs, ending with a passed/failed count"
 	@echo "signoff                     both levels to GDS, the sign-off command on each, the own checks"
+	@echo "handoff                     the views of both levels and the PHY in build/handoff, each read back"
