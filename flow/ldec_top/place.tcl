@@ -38,6 +38,8 @@ for {set column 0} {$column < $scan_columns} {incr column} {
         set net [$tile_pin getNet]
         if {$net eq "NULL"} { error "scan: [$tile getName] chain output of scan_out\[$chain\] is open" }
         # The placer may have buffered the port, so the segment takes over every load of the tile's pin.
+        # A net that still carries the port's name is renamed, or the netlist would drive the port twice.
+        if {[llength [$net getBTerms]]} { $net rename "[$tile getName]_scan_out_[expr {2 * ($chain % 2) + 1}]" }
         set loads [concat [$net getBTerms] [lmap iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set iterm
