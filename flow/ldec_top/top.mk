@@ -65,7 +65,7 @@ top-phy-views-check:
 	for view in $(notdir $(PHY_VIEWS)); do cmp views/rx_phy/$$view $(TB)/phy_views/$$view || exit 1; done
 
 # SYNTHESIS
-$(TB)/stamps/synth: $(TILE_LIB) $(TILE_LEF) FORCE
+$(TB)/stamps/synth: $(TILE_LIB) $(TILE_LEF) $(TILE_VIEWS)/ldec_tile_TT.lib $(TILE_VIEWS)/ldec_tile_FF.lib FORCE
 	@$(call content_stamp,$(TOP_RTL) $(TOP_SDC) $(TOOL_FILES) $(TILE_LIB) $(PHY_LIB),$(TOP_RTL) $(top_libs) $(TOP_DONT_USE) $(TOOL_THREADS))
 
 $(TB)/synth/ldec_top.v: $(TB)/stamps/synth
