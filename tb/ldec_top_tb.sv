@@ -652,6 +652,69 @@ module ldec_top_tb;
     $display("FIGURE zero_round_cycles %0d", last_latency[0]);
   endtask
 
+  // A beat that reaches a tile's ingest register in the cycle in which its
+  // decode ends, as in the tile bench, for every tile. The link takes every
+  // beat through the same seven cycles, so the beat's W3 follows the last
+  // readout's W3 by the decode time that LAST_CYCLES gave for the same
+  // event-free shot, less one. kind 0 is a beat of the decoding shot, kind
+  // 1 the first beat of shot b, kind 2 the same after a beat of a third tag
+  // has become the pending tag.
+  task automatic beat_at_end(int t, int span, int kind, shot b);
+    shot sh = new(2, "decoding at the end");
+    int readout, late, first;
+    logic [47:0] beat;
+    logic [31:0] data;
+    sh.build();
+    write_reg(tile_addr(t, 2), 32'hF);
+    queue_shot(t, sh);
+    readout = readout_mark[t];
+    first = phy_words.size() - ((frames_since_idle == 0) ? 2 : 1);
+    if (kind == 2) begin
+      push_idles(span / 2);
+      queue_beat(t, round_beat(b.tag - 1, 0, '0));
+    end
+    push_idles(first + span - 4 - phy_words.size());
+    beat = (kind == 0) ? sh.beat(sh.n) : b.beat(0);
+    late = mark_count++;
+    push_frame(3'(t), beat, late);
+    model[t].beat(beat);
+    drain();
+
+    read_reg(tile_addr(t, 5), data);
+    if (data != span || !mark_time.exists(late) || !mark_time.exists(readout) ||
+        longint'((mark_time[late] - mark_time[readout]) / period_ns) != span - 1)
+      fail($sformatf("tile %0d: the beat missed the end cycle (LAST_CYCLES %0d, expected %0d)", t, data, span));
+    if (kind == 0) begin
+      expect_reg(tile_addr(t, 1), 32'h7, 32'h0, $sformatf("tile %0d STATUS after an own beat at the end", t));
+    end else begin
+      expect_reg(tile_addr(t, 1), 32'h77, {25'd0, b.tag, 4'b0010}, $sformatf("tile %0d STATUS of the shot opened at the end", t));
+      expect_reg(tile_addr(t, 2), 32'h8, {28'd0, kind == 2, 3'd0}, $sformatf("tile %0d lost shot flag", t));
+      for (int i = 1; i < b.beats(); i++) queue_beat(t, b.beat(i), i == b.beats() - 1);
+      drain();
+    end
+  endtask
+
+  task automatic test_decode_end();
+    logic [31:0] span;
+    item("beat_at_decode_end_all_tiles");
+    for (int t = 0; t < 8; t++) begin
+      shot a = new(2, "end cycle timing");
+      a.build();
+      queue_shot(t, a);
+      drain();
+      read_reg(tile_addr(t, 5), span);
+      for (int kind = 0; kind < 3; kind++) begin
+        shot b = random_shot(3, 1, 0, "opened at the end");
+        if (kind != 0) begin
+          b.tag = next_tag[t] + 2;
+          next_tag[t] = next_tag[t] + 3;
+          sent[t].push_back(b);
+        end
+        beat_at_end(t, span, kind, b);
+      end
+    end
+  endtask
+
   task automatic test_crc();
     logic [31:0] crc_before, crc_after;
     item("crc_on_each_readout_beat");
@@ -1461,7 +1524,10 @@ module ldec_top_tb;
     case (test_name)
       "decode":   test_decode(12);
       "workload": test_workload();
-      "latency":  test_latency();
+      "latency":  begin
+        test_latency();
+        test_decode_end();
+      end
       "crc":      test_crc();
       "link":     test_link();
       "axi":      test_axi();
