@@ -277,8 +277,8 @@ package ldec_bench_pkg;
   // errors, eight pairs to a slab of two layers, slabs three layers apart,
   // and one boundary event at (0,4) for an odd count, kept away from the
   // pair at (0,3). They merge or reach the west boundary by round 2 and
-  // stay out of the way. Returns the first layer
-  // that is free for clusters again.
+  // stay out of the way. Returns the first layer that is free for clusters
+  // again.
   function automatic int add_prefix(shot sh, int events);
     int t = 0;
     int pairs = events / 2;
