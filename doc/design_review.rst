@@ -181,3 +181,56 @@ run with ``+test=clusters``.
      - The drop sets the tile's lost-shot flag, which the top's sticky error
        bit shows.
      - tile protocol/result_queue, tile registers/result_backpressure
+
+Mutants left alive
+------------------
+
+The last mutation runs of the tile and the top leave the mutants below
+alive. Each was also made by hand in a copy of the RTL and passed every
+bench run. None changes a result, a register or a port that the
+specification defines, for the reason given, so no test can catch it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - run
+     - mutant
+     - reason
+   * - tile
+     - ``tile_seq``: the reset of ``active`` removed
+     - ``active`` only enables the clock gates of the lanes and the root
+       table. A reset in mid-decode leaves the gates open until the next
+       decode ends, which costs power. Every decode initializes the table
+       and loads the lanes before it reads them.
+   * - tile
+     - ``edge_log``: ``ram_we`` stuck at 1
+     - Every read of the log SRAM also writes zero to the word it reads,
+       after returning the old word. Staged layers and merge records are
+       each read once, and written again before they are read next.
+   * - top
+     - ``tile_ingest``: ``expand_slot_q`` stepped in the phase after each
+       read
+     - The slot register is read only in the read phase of the expansion,
+       so the reads see the same addresses. The last value differs, and the
+       next expansion loads a new first slot over it.
+   * - top
+     - ``growth_lane``: ``down_join`` loaded in every cycle, not only in
+       the first cycle of a step
+     - Its inputs are lane registers that change only at the end of a
+       step, so the second cycle of a step loads the value it holds. Drain
+       and sample cycles load zero, and nothing reads it before the next
+       step's first cycle loads it again.
+   * - top
+     - ``growth_lane``: ``own_act_q`` loaded when ``advance`` is low
+     - Growth reads it only in the first cycle of a step, where it holds
+       the active bits that the east word had in the step before, which is
+       the word that is now the own word. It differs only in cycles in
+       which nothing reads it.
+
+Some faults of single root-table entries cannot change a result either:
+entries 62 and 63 can never be the root of an odd cluster with term 1, and
+entries 61 to 63 leave no seed for a later merge through them. The tile bench
+gives each of the remaining entries all of these parts (tile
+clusters/entry_roles). The top bench gives them the root parts and every
+fourth entry the later merge (top patterns/entry_roles_all_tiles).
