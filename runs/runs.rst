@@ -91,3 +91,33 @@ estimates.
      - 0
      - 0
      - as 06
+   * - :doc:`08_flat_hold`
+     - top
+     - 88a7bcb
+     - flat analyses of run 06 compared
+     - as 06
+     - 0
+     - +14.7 flat (the -7.3 was an unannotated analysis)
+     - 0
+     - 0
+     - as 06
+   * - :doc:`09_crc_proof`
+     - top
+     - 01089db
+     - synthesis and placement, rtl check alone
+     - placement WNS 0
+     - 0
+     - not routed
+     - not routed
+     - not routed
+     - 8,351 cells placed
+   * - :doc:`10_release`
+     - both
+     - 197ea6f
+     - clean rebuild, whole sign-off of both levels (top FAIL on record only), own checks by hand
+     - +60.6 tile, +225.5 top
+     - 0
+     - +11.0 tile, +19.2 top
+     - 0
+     - 0
+     - 4,669 um2 tile, 11,345 cells top

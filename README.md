@@ -12,67 +12,84 @@ black-box receive PHY.
 
 ![ldec_top layout](doc/images/ldec_top.png)
 
-The routed top (523.6 x 423.4 um), with the eight tiles in green, the
-spine's standard cells in yellow and the PHY in red. The tiles stand in two
-rows facing the spine, the north row mirrored, and the PHY sits at the
-spine's west end. The picture is written by `make top-images` from the final
-top layout.
+The top, 542.16 x 410.40 um (1.32:1): eight tiles (green) in two rows facing
+the spine of top logic (yellow), the north row mirrored, and the PHY (red) at
+the spine's west end. Written by `make top-images` from the final layout of
+the release run; the tile's picture, `doc/images/ldec_tile.png`, by
+`make tile-images`.
 
-![ldec_tile layout](doc/images/ldec_tile.png)
+## Release 1.0
 
-The routed tile (120.96 x 170.64 um), with the five SRAM macros in cyan (four
-node banks and the merge log) and the placed standard cells in yellow. Its
-pins lie along the north edge, which faces the spine. The picture is written
-by `make tile-images` from the final tile layout.
+Release 1.0 is commit 197ea6f. Its figures come from one
+`make -j2 signoff SIGNOFF_FLAGS=--record` run on a clean checkout with an
+empty `build/` (run 10, `runs/10_release.rst`), which rebuilt both levels
+from RTL to GDS and ran the sign-off command on each and the project's own
+checks. The run ran from 332209d and was pulled forward to 197ea6f while
+it ran (bench and pending-list changes only; the record says when). Release
+1.0 is therefore not signed off at the top.
+
+* **Tile (`ldec_tile`): SIGNOFF PASS**, 28 checks passed, 6 not applicable.
+* **Top (`ldec_top`): SIGNOFF FAIL**, on the record check only: 29 checks passed, DRC, LVS, levels, mutants, gatesim, rtl and equiv among them. The pending row of the record check was removed (197ea6f) after the run had read the list, so the check failed on that stale row ("nothing fails under the pending row ldec_top:record"), while writing the top's 15 figures to `runs/signoff.csv`. A rerun of the top's sign-off on this layout should pass; it has not been run, so the top is not signed off.
+* Own checks: the flat timing (four runs) and the IR at the PHY's pins passed; the tile's scan shift passed on all four chains; the top's scan shift **fails**, see Open items. The reset, SLVT and latency checks did not run in the release run, because make stops after the top's failed sign-off; they passed in CI (latency, reset, tile SLVT).
 
 ## Targets and results
 
-Figures come from the runs in `runs/` named in the last column, on the
-commit each run record gives. Paths that touch the SRAMs rest on their
-typical-only timing views, so those slacks and the power and IR figures are
-estimates.
+All figures are from run 10 at the release commit, at SS (0.63 V, 100 C)
+for setup and FF for hold, with the 35 ps and 8 ps uncertainties and 5%
+derates. Paths that touch the SRAMs rest on their typical-only timing views,
+and the power and IR figures on the SRAM and PHY estimates.
 
-| target | limit | measured | run |
+| target | limit | measured | source in run 10 |
 |---|---|---|---|
-| core clock, setup at SS (tile / top / flat) | 1.142 ns, slack >= 0 | +75.7 / +161.1 / +63.8 to +75.6 ps | tile sign-off; 06; 06 flat |
-| hold at FF (tile / top / flat) | >= 0 | +14.6 / +19.7 / **-7.3 or +14.7 ps** (two flat analyses disagree) | tile sign-off; 06; 06 flat |
-| AXI clock 437.5 MHz, scan shift 100 MHz | slack >= 0 | met in both modes at SS and FF | tile sign-off; 07 (slack) |
-| uncertainty, OCV | 35 / 8 ps, 5% | in the SDC of both levels | sign-off sdc check, both levels |
-| result port / AXI4-Lite budgets | 455 / 1,030 ps | met | 07 (sdc, slack) |
-| insertion, flat, SS | <= 595 ps | 418 to 432 ps | 06 flat |
-| skew, flat, SS | <= 100 ps | 47 to 93 ps | 06 flat |
-| SLVT share (tile / top / chip) | <= 28% | 1.2 / 6.4 / 1.4% | 02, 06, own check |
-| tile utilization | 54% | 55.5% final (54.6% placed) | 02, 01 |
-| macro channels | <= 12 um | 10.71 um | 01 |
-| routing layers | tile M1-M6, top M1-M7, M8/M9 power | held | tile sign-off; 07 (routing) |
-| static IR (tile / top) | 1.0 / 2.0% | 0.49% / 1.21% (top without the SRAM estimates, so low) | tile with SRAM estimates; 07 with each tile at its run's power |
-| readout cycles, worst pattern | <= 6,000 | 4,654 tile, 4,664 top | bench workload |
-| PHY to ingest | 7 cycles | 7 | own latency check |
-| PHY interface slack at SS | >= 0 | rx_data setup +811, hold +146 ps; controls setup +607, hold +200 ps | 06 |
+| core clock 875 MHz, setup (tile / top / flat) | slack >= 0 | +60.6 / +225.5 / +69.2 ps | tile and top sign-off, flat check |
+| hold (tile / top / flat) | slack >= 0 | +11.0 / +19.2 / +11.0 ps | tile and top sign-off, flat check |
+| AXI4-Lite 437.5 MHz (2:1), scan shift 100 MHz | slack >= 0 | met in both modes at SS, TT and FF | top sign-off, slack |
+| uncertainty, OCV | 35 / 8 ps, 5% | in the SDC of both levels | sign-off sdc check |
+| result port / AXI4-Lite budgets | 455 / 1,030 ps | met | top sign-off, slack and sdc |
+| insertion to every flop and macro clock pin, PHY's 110 ps included | <= 595 ps | 399 to 448 ps (PHY pin 328 ps at FF with its 110 ps) | flat check, SS |
+| skew | <= 100 ps | 49 ps (65 ps at FF) | flat check, SS |
+| SLVT share (tile / top / chip) | <= 28% | 1.7 / 6.1 / not run in run 10 | placement log, top report, own check |
+| tile utilization | 54% | 55.5% | tile sign-off |
+| channels (tile macros / top) | <= 12 um | 10.71 / 11.66 um | `tile-check`, `top-check` |
+| outline | about 4:3 | 542.16 x 410.40 um, 1.321:1 | `top-check` |
+| die area (tile / top) | <= 20,800 / 225,000 um2 | 20,641 / 222,504 um2 | sign-off goals |
+| routing layers | tile M1-M6, top M1-M7, M8/M9 power | held | sign-off routing |
+| static IR (tile / top / PHY pins) | 1.0 / 2.0 / 2.0% | 0.51 / 1.39 / 0.66% VDD, 1.39% VSS | tile and top sign-off, `check-phy-ir` |
+| readout cycles, worst pattern | <= 6,000 | 4,653 tile, 4,664 top | sign-off bench |
+| PHY to ingest | 7 cycles | 7 | `check-latency` |
+| PHY interface slack, both modes, SS and FF | >= 0 | rx_data setup +795.1, hold +39.0 ps; controls setup +595.5, hold +89.1 ps | `top-report` |
+| power (tile / top) | estimate | 37.5 / 362 mW | sign-off power |
 
-## Status
+## Open items
 
-* **Tile (`ldec_tile`): SIGNOFF PASS** in a whole run of the sign-off
-  command (28 checks passed, 5 not applicable), at commit 171d440 with the
-  layout of run 02. Its static drop with the SRAM estimates of 6 and 3 mW is
-  0.49%.
-* **Top (`ldec_top`): not signed off.** Its second whole run (run 07) ended
-  SIGNOFF FAIL with 27 checks passed, among them placement, routing, DRC, LVS,
-  crossings, structure, timing in both modes at SS, TT and FF, power and IR,
-  bench, coverage, mutants, gate-level simulation and levels. The
-  equivalence and RTL checks fail because the top's scan segments were
-  stitched in front of each tile's first chain, so 16 tile scan inputs have
-  other drivers than in the RTL. The fix, stitching them behind the tile
-  chains, is the next work.
-* Two flat analyses disagree on hold at FF inside the tiles (-7.3 and
-  +14.7 ps), so flat hold stays open.
-* Every open item stands in `signoff/pending` with its figure. The design is
-  not signed off until one `make signoff` from a clean checkout gives SIGNOFF
-  PASS at both levels and the own checks pass.
-* The RTL is frozen at commit 171d440 (specification, Sizing and RTL freeze):
-  the tile synthesizes to 28,618 cells and places at 4,670 um2 of standard
-  cells, which gives a 120.96 x 170.64 um tile at 54% utilization and a
-  523.6 x 423.4 um die.
+The top is not signed off: its sign-off must run again on the run 10 layout
+(its record check failed only on a pending row that was removed during the
+run), and `signoff/pending` lists the one open row, the top's scan chain 2,
+which the own scan check finds broken. What else remains weak or unchecked:
+
+* Five mutants stay alive (two of the tile's, three of the top's draw in
+  the last function runs). Each was made by hand and changes no result,
+  register read or port; the review's section Mutants left alive gives the
+  reason for each.
+* The top bench grew from about 21 s to 31 s in Verilator with the new
+  per-tile tests, against 40 s a run. The top gives the later-merge probe to
+  every fourth root-table entry only; the tile bench covers every entry that
+  can decide a result.
+* The SRAMs have typical-only timing views, and the SRAM and PHY power
+  figures are estimates, so the slack of SRAM paths, the power and the IR
+  figures are estimates too. The PHY views are written from the SerDes
+  figures (`scripts/gen_phy_views.py`) and the fakeram GDS cells have no
+  drawn contents.
+* The tile's internal clock insertion (195 ps at SS in the tile's own run)
+  sits just inside the plan's 200 ps share; the flat insertion is 448 ps at
+  most against 595 ps.
+* The top's own logic is about 6,300 cells, half the early estimate of
+  13,000; nothing was added to reach a size.
+
+The RTL is frozen at commit 171d440 with one later change for review row
+P3 (specification, Sizing and RTL freeze). The measured sizes (tile 28,638
+synthesized cells, top 6,349) are the planned sizes; the locked cell
+ceilings are twice the early estimates.
 
 ## Layout of the repository
 
@@ -95,12 +112,17 @@ estimates.
 The test command is `make ci`. It runs sign-off's function checks on both
 levels, the tile flow through global placement with its own checks, the
 equivalence proof of that netlist, sign-off's early checks on both levels, and
-the floorplan and scan rules, and ends with a line `N passed, N failed`.
+the floorplan rules of both levels, the scan, reset, latency, SLVT, flat
+timing and PHY IR checks with their bad inputs, and ends with a line
+`N passed, N failed`. On a clean checkout with an empty `build/` and an
+empty HOME it took 21 min 34 s (`.ci/run`, 22 passed, 0 failed).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the
 whole sign-off and the project's own scripts (scan shift through every chain,
 four-state reset, SLVT share, flat timing with insertion and skew, PHY
-latency). `make help` lists the stages. Every stage writes under `build/`,
+latency, IR at the PHY's pins). `make -j2 signoff` lets the tile's sign-off
+run beside the top's layout; the release run took 2 h 30 min (150 min, to the end of the top's sign-off).
+`make help` lists the stages. Every stage writes under `build/`,
 which on a development machine is a link made by hand to a folder under
 `/var/cache`, so that a clean checkout starts empty.
 
