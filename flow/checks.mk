@@ -150,8 +150,13 @@ check-scan-top: check-scan-tile
 
 # A copy of the tile netlist with the scan input of the flop named in the case tied low. The trace
 # must refuse it, and the bench, given the good netlist's chains, must see the broken chain.
+# A scan mux is found by structure: a rebuilt and renamed mux must pass, a miswired one must not.
 check-scan-bad: check-scan-tile
 	@mkdir -p $(CHECKS)/scan_bad
+	@scripts/scan_chains.py tests/cases/scan_mux/good.v --chains 1 --json $(CHECKS)/scan_bad/mux.json \
+	    --include $(CHECKS)/scan_bad/mux.svh
+	@$(call expect_fail,scripts/scan_chains.py tests/cases/scan_mux/bad.v --chains 1 --json $(CHECKS)/scan_bad/mux.json \
+	    --include $(CHECKS)/scan_bad/mux.svh,$(CHECKS)/scan_mux_bad.log,'is not selected by scan_en')
 	@scripts/tie_scan_input.py $(TILE_SCAN_NETLIST) tests/cases/scan_bad_cut.txt $(CHECKS)/scan_bad/ldec_tile.v
 	@$(call expect_fail,$(call scan_run,scan_bad/trace,$(CHECKS)/scan_bad/ldec_tile.v,--chains 4,,),\
 	    $(CHECKS)/scan_bad_trace.log,'not at a scan input')

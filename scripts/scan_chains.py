@@ -43,6 +43,48 @@ def parse(path):
     return instances, driver
 
 
+def source(driver, instances, net):
+    """The net behind buffers and inverters: (net, inversions)."""
+    inversions = 0
+    while net in driver:
+        name, _ = driver[net]
+        master, pins = instances[name]
+        if master.startswith(("BUF", "HB")):
+            net = pins["A"]
+        elif master.startswith("INV"):
+            inversions += 1
+            net = pins["A"]
+        else:
+            break
+    return net, inversions
+
+
+def mux_scan_input(instances, driver, flop, pins, output_net):
+    """The scan data net of a flop behind a scan mux (an AO22 whose one pair is selected by
+    scan_en and the other by its inverse). Found by structure, not by name: placement repair
+    may rebuild or rename the mux and swap its pins."""
+    net, _ = source(driver, instances, pins.get("D", ""))
+    if net not in driver:
+        raise SystemExit(f"chain from {output_net} reaches {flop}, a flop without scan input or mux")
+    name, _ = driver[net]
+    master, mux = instances[name]
+    if not master.startswith("AO22"):
+        raise SystemExit(f"chain from {output_net} reaches {flop}, whose data comes from {name} ({master}), not a scan mux")
+    scan = []
+    functional = 0
+    for pair in (("A1", "A2"), ("B1", "B2")):
+        for select, data in (pair, pair[::-1]):
+            root, inversions = source(driver, instances, mux.get(select, ""))
+            if root == "scan_en":
+                if inversions % 2:
+                    functional += 1
+                else:
+                    scan.append(mux[data])
+    if len(scan) != 1 or functional != 1:
+        raise SystemExit(f"chain from {output_net} reaches {flop}: mux {name} is not selected by scan_en and its inverse")
+    return scan[0]
+
+
 def trace(instances, driver, output_net, tile_chains):
     """Follow one chain back from a scan output to its scan input: (input net, flops, inversions)."""
     net, flops, inversions = output_net, 0, 0
@@ -68,10 +110,8 @@ def trace(instances, driver, output_net, tile_chains):
             inversions += pin == "QN"
             if "SI" in pins:
                 net = pins["SI"]
-            elif f"{name}_scan_mux" in instances:
-                net = instances[f"{name}_scan_mux"][1]["B1"]
             else:
-                raise SystemExit(f"chain from {output_net} reaches {name} ({master}), a flop without scan input")
+                net = mux_scan_input(instances, driver, name, pins, output_net)
         else:
             raise SystemExit(f"chain from {output_net} passes {name} ({master}) pin {pin}")
     return net, flops, inversions
