@@ -16,4 +16,4 @@ signoff-top: signoff-tile top-final top-gds
 	signoff run signoff/ldec_top.toml $(SIGNOFF_FLAGS) -j 4 --out $(SIGNOFF_OUT)/ldec_top
 
 signoff-checks: signoff-top
-	$(MAKE) check-scan-tile check-scan-top check-reset check-slvt check-flat-timing check-latency check-phy-ir
+	$(MAKE) tile-check top-check check-scan-tile check-scan-top check-reset check-slvt check-flat-timing check-latency check-phy-ir
