@@ -102,14 +102,32 @@ The plan splits it as follows at SS with the 5% derate:
    * - total
      - 595 ps
 
-The figures of the new outline come from its final run, and ``make
-handoff`` prints them: the ``top report`` lines give each tile pin's latency
-from the top's timing report, and the ``model ldec_tile`` lines give the
-tile's clock tree path from its own Liberty model at two input slews. On the
-first outline (run 06) the tile pins saw 213 to 224 ps at SS, the tile's
-model gave 182 to 204 ps over its slew table, and the flat check found 382
-to 429 ps over all clock pins of the die, the latest being the PHY's with
-its own 110 ps.
+``make handoff`` prints the measured shares from the final layouts: the
+``top report`` lines give each tile pin's latency from the top's timing
+report, and the ``model ldec_tile`` lines give the tile's clock tree path
+from its own Liberty model at two input slews. In the release run (run 12),
+at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - plan
+     - run 12
+   * - top tree, ``clk`` port to a tile's clock pin (late)
+     - 330 ps
+     - 202.7 to 229.0 ps
+   * - inside a tile, its clock pin to its registers and SRAMs
+     - 200 ps
+     - 174.4 to 203.9 ps at 0 ps input slew, 182.9 to 212.4 ps at 40 ps
+   * - every clock pin of the die, flat
+     - 595 ps
+     - 399.1 to 448.1 ps
+
+The tile's own tree runs up to 12 ps over its 200 ps share at 40 ps of
+input slew, and the top's tree stays 101 ps under its 330 ps, so the whole
+path keeps 147 ps of the 595 ps. The flat figure is the one that binds; the
+PHY's pin, at 324.1 ps plus its own 110 ps, is not the latest.
 
 Static drop
 -----------
@@ -126,14 +144,14 @@ top keeps 2.0% from the bumps to the tile pins and its own cells.
      - last measured
    * - tile, from its M6 pins
      - 1.0%
-     - 0.49%, the tile's sign-off with SRAM estimates
+     - 0.51%, the tile's sign-off, run 12
    * - top, from the bumps
      - 2.0%
-     - 0.72% (VDD) and 1.21% (VSS), run 07
+     - 1.39%, the top's sign-off, run 12; 0.66% (VDD) and 1.39% (VSS)
+       at the PHY's supply pins (``check-phy-ir``)
    * - total for each rail
      - 3.0%
-     -
+     - 1.90% at most, adding the two levels' worst figures
 
-The top's figure of run 07 counts each tile at its own run's power with the
-SRAMs at their Liberty figure, so it is low and stays on the pending list
-until it is run with the SRAM estimates.
+The top's run counts each tile at the tile's sign-off power, 37.5 mW with
+the SRAMs at the specification's 6 and 3 mW, and the PHY at its 60 mW.

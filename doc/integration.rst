@@ -9,8 +9,8 @@ the two resets, the supply bumps and the PHY's own layout and bumps.
 
 Figures marked as the plan's come from Top floorplan, clock and power plan.
 Figures that depend on the layout are printed by ``make handoff`` from the
-final run (see Hand-off views), and the last measured ones below come from
-run 06, which still had the first outline of 523.584 x 423.360 um.
+final run (see Hand-off views). The measured ones below come from the
+release run, run 12, and its hand-off figures.
 
 Outline
 -------
@@ -50,28 +50,35 @@ Pins
 ----
 
 Every signal pin is on M4, in the spine band on the west and east edges.
-The PHY's body blocks the west edge between its two strips.
+The PHY's body blocks the west edge between its two strips. The plan gives
+each group a strip; the pins' runs below are the ``pins`` lines of the
+hand-off figures, read from run 12's final DEF.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - y (um), plan
+     - strip (um), plan
+     - pin run (um), run 12
      - ports
    * - west, north of the PHY
      - 225.280 to 233.280
+     - 227.340 to 227.724, 5 pins
      - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``scan_en``
    * - west, south of the PHY
      - 177.120 to 185.280
+     - 178.188 to 183.276, 16 pins
      - ``scan_in`` and ``scan_out`` 0 to 3 and 8 to 11
    * - east
      - 177.120 to 233.280
+     - 178.188 to 179.244 (12 pins), 201.900 to 216.780 (120 pins),
+       228.492 to 232.236 (11 pins)
      - ``res_*``, ``s_axi_*``, ``scan_in`` and ``scan_out`` 4 to 7 and 12
        to 15
 
-The y ranges are the strips that the plan gives each group. The pins'
-actual runs are the ``pins`` lines of the hand-off figures, taken from the
-final DEF.
+The east edge's three runs mix groups: the outer two hold the scan pins of
+that edge with a few address and strobe bits, the middle one the result
+port and the rest of the AXI4-Lite slave.
 
 The port budgets at the block edge are in the top's constraints and count
 from the mean clock arrival at the top's registers:
@@ -114,21 +121,30 @@ between the top and the tiles.
 
    * - figure at SS
      - limit
-     - run 06, first outline
+     - run 12
    * - ``clk`` insertion, every clock pin of the die
      - 595 ps
-     - 382 to 429 ps, the latest being the PHY's pin with its 110 ps
+     - 399.1 to 448.1 ps over 46,738 flop, 40 SRAM and the PHY's clock
+       pins, the PHY's 110 ps included
    * - ``clk`` skew
      - 100 ps
-     - 47 ps
+     - 49.0 ps (65.1 ps at FF)
    * - ``axi_clk`` insertion
      - 595 ps
-     - 382 to 387 ps
+     - 410.7 to 418.6 ps over 182 flops
+   * - ``axi_clk`` skew
+     - 100 ps
+     - 8.0 ps
+   * - ``clk`` at the tiles' pins
+     -
+     - 202.7 to 229.0 ps (late)
+   * - ``clk`` at the PHY's pin
+     -
+     - 324.1 ps (late), 434.1 ps with its own 110 ps
 
-These come from the flat check on run 06's layout. For the final run the
-hand-off figures quote the same lines (``flat check``) when the check ran
-after the layout, and ``top report`` lines with the latency at each tile
-pin and at the PHY's pin. The top's Liberty model carries the insertion as
+These are the ``flat check`` and ``top report`` lines of run 12's hand-off
+figures: the flat check over both levels' netlists and parasitics, and the
+top's own report with the latency at each tile pin and at the PHY's pin. The top's Liberty model carries the insertion as
 clock tree paths at ``clk`` and ``axi_clk`` (the ``model ldec_top`` lines),
 but the PHY's 110 ps are in no view, so the model stops at the PHY's pin.
 
@@ -217,10 +233,14 @@ There are 16 top chains, all shifted by the one ``scan_en``. In shift mode
 The scan flops have only QN, so every stage inverts and a chain of odd
 length inverts its data. The tile chain lengths come from the tile's scan
 stage log, the top segments (16 of 116 flops, 1,856 in all) from the top's
-placement log, and the totals from tracing run 06's netlist. Run 06 still
-had the top's segments in front of the tiles. The new layout stitches them
-behind the tile chains, which keeps the lengths. The hand-off figures quote
-both scan logs (``tile scan``, ``top scan``).
+placement log, and the totals from tracing run 12's final netlist
+(``make check-scan-top``), which then shifts 256 bits through each chain.
+The hand-off figures quote both scan logs (``tile scan``, ``top scan``).
+
+Four of the top's flops have an asynchronous reset (the two reset
+synchronizers) and sit behind a scan mux, an AO22 selected by
+``scan_en``. Placement repair may rebuild such a mux under another name;
+the chain trace finds it by its structure.
 
 Registers
 ---------
@@ -333,7 +353,9 @@ What rests on estimates
   either way, so every path through an SRAM in the SS and FF models rests
   on that derate.
 * SRAM power is taken as 6 mW for each 256x128 and 3 mW for each 256x64,
-  27 mW a tile. The tile's drop figure uses them, the top's does not yet.
+  27 mW a tile. The tile's sign-off power (37.5 mW) includes them, and the
+  top's power and drop count each tile at that figure and the PHY at
+  60 mW, so both levels' drop figures rest on them.
 * The PHY's views are written from the SerDes figures in the specification
   (section PHY). The TT valid time and the TT and FF insertion are
   estimates. The SerDes team replaces the views with its own, with the same
@@ -345,9 +367,6 @@ What rests on estimates
 Open points
 -----------
 
-* The pin runs, the insertion and the scan lengths of the new outline wait
-  for its final run, and ``make handoff`` prints them from it.
-* The top is not signed off yet (see the pending list).
 * The top's model stops at the PHY's pin, so its clock tree path can read
   lower than the flat insertion, whose latest pin is the PHY's with its
   110 ps. The chip's spine should count on the flat figure.

@@ -93,3 +93,9 @@ Not checked here
   PHY power figures are estimates, so every figure that touches them is an
   estimate too.
 * ``make handoff`` was not run on the release layouts; it was checked on an earlier layout only (see the integration notes).
+
+Later runs
+----------
+
+Run 12 (``runs/12_release.rst``) rebuilt the same layout from a clean clone
+at 50071cc and signed it off at both levels, with every own check passing.

@@ -121,3 +121,23 @@ estimates.
      - 0
      - 0
      - 4,669 um2 tile, 11,345 cells top
+   * - :doc:`11_release`
+     - both
+     - 29cbe48
+     - clean rebuild; tile SIGNOFF PASS, top's sign-off cut off by a machine shutdown after gatesim
+     - as 10
+     - 0
+     - as 10
+     - 0
+     - 0
+     - as 10
+   * - :doc:`12_release`
+     - both
+     - 50071cc
+     - clean rebuild, SIGNOFF PASS at both levels, own checks passed (release 1.0)
+     - +60.6 tile, +225.5 top, +69.2 flat
+     - 0
+     - +11.0 tile, +19.2 top, +11.0 flat
+     - 0
+     - 0
+     - 4,669 um2 tile, 11,345 cells top

@@ -14,42 +14,48 @@ black-box receive PHY.
 
 The top, 542.16 x 410.40 um (1.32:1): eight tiles (green) in two rows facing
 the spine of top logic (yellow), the north row mirrored, and the PHY (red) at
-the spine's west end. Written by `make top-images` from the final layout of
-the release run; the tile's picture, `doc/images/ldec_tile.png`, by
-`make tile-images`.
+the spine's west end. Written by `make top-images` from the final layout;
+the tile's picture, `doc/images/ldec_tile.png`, by `make tile-images`. Both,
+made again from the release run's layouts (run 12), came out byte for byte
+as committed.
 
 ## Release 1.0
 
-Release 1.0 is commit 197ea6f. Its figures come from one
-`make -j2 signoff SIGNOFF_FLAGS=--record` run on a clean checkout with an
-empty `build/` (run 10, `runs/10_release.rst`), which rebuilt both levels
-from RTL to GDS and ran the sign-off command on each and the project's own
-checks. The run ran from 332209d and was pulled forward to 197ea6f while
-it ran (bench and pending-list changes only; the record says when). Release
-1.0 is therefore not signed off at the top.
+Release 1.0 is commit 50071cc, and it is signed off at both levels. Its
+figures come from one `make -j2 signoff SIGNOFF_FLAGS=--record` run on a
+clean clone at that commit with an empty `build/` (run 12,
+`runs/12_release.rst`), which rebuilt both levels from RTL to GDS, ran the
+sign-off command on each and then the project's own checks, in 92 min
+22 s, with exit status 0. The commits after 50071cc add only the run
+records and documents. An earlier candidate, 197ea6f (run 10), was not
+signed off at the top; run 11 was cut off by a machine shutdown.
 
-* **Tile (`ldec_tile`): SIGNOFF PASS**, 28 checks passed, 6 not applicable.
-* **Top (`ldec_top`): SIGNOFF FAIL**, on the record check only: 29 checks passed, DRC, LVS, levels, mutants, gatesim, rtl and equiv among them. The pending row of the record check was removed (197ea6f) after the run had read the list, so the check failed on that stale row ("nothing fails under the pending row ldec_top:record"), while writing the top's 15 figures to `runs/signoff.csv`. A rerun of the top's sign-off on this layout should pass; it has not been run, so the top is not signed off.
-* Own checks: the flat timing (four runs) and the IR at the PHY's pins passed; the tile's scan shift passed on all four chains; the top's scan shift **fails**, see Open items. The reset, SLVT and latency checks did not run in the release run, because make stops after the top's failed sign-off; they passed in CI (latency, reset, tile SLVT).
+* **Tile (`ldec_tile`): SIGNOFF PASS**, 28 checks passed, 6 not applicable (frozen, antenna, rebuilt, levels, faults, record).
+* **Top (`ldec_top`): SIGNOFF PASS**, 29 checks passed, 5 not applicable (frozen, antenna, rebuilt, faults, record); DRC, LVS, levels, mutants, gatesim, rtl and equiv among the passed.
+* **Own checks: all passed** in the same run: tile and top floorplan rules, scan shift through all 4 tile and 16 top chains, four-state reset, SLVT share, flat timing in both modes at SS and FF with insertion and skew, PHY latency, IR at the PHY's pins.
+* `make handoff` on the release build: 167 passed, 0 failed.
+
+The record check reads N/A in a run with `--record`: the run wrote its
+figures to `runs/signoff.csv`, and the file came out unchanged.
 
 ## Targets and results
 
-All figures are from run 10 at the release commit, at SS (0.63 V, 100 C)
-for setup and FF for hold, with the 35 ps and 8 ps uncertainties and 5%
-derates. Paths that touch the SRAMs rest on their typical-only timing views,
-and the power and IR figures on the SRAM and PHY estimates.
+All figures are from run 12 at 50071cc, at SS (0.63 V, 100 C) for setup
+and FF for hold, with the 35 ps and 8 ps uncertainties and 5% derates.
+Paths that touch the SRAMs rest on their typical-only timing views, and
+the power and IR figures on the SRAM and PHY estimates.
 
-| target | limit | measured | source in run 10 |
+| target | limit | measured | source in run 12 |
 |---|---|---|---|
-| core clock 875 MHz, setup (tile / top / flat) | slack >= 0 | +60.6 / +225.5 / +69.2 ps | tile and top sign-off, flat check |
-| hold (tile / top / flat) | slack >= 0 | +11.0 / +19.2 / +11.0 ps | tile and top sign-off, flat check |
-| AXI4-Lite 437.5 MHz (2:1), scan shift 100 MHz | slack >= 0 | met in both modes at SS, TT and FF | top sign-off, slack |
+| core clock 875 MHz, setup (tile / top / flat) | slack >= 0 | +60.6 / +225.5 / +69.2 ps | tile and top sign-off, `check-flat-timing` |
+| hold (tile / top / flat) | slack >= 0 | +11.0 / +19.2 / +11.0 ps | tile and top sign-off, `check-flat-timing` |
+| AXI4-Lite 437.5 MHz (2:1), scan shift 100 MHz | slack >= 0 | met in both modes at SS, TT and FF; flat shift setup +265.4 ps | top sign-off, slack; `check-flat-timing` |
 | uncertainty, OCV | 35 / 8 ps, 5% | in the SDC of both levels | sign-off sdc check |
 | result port / AXI4-Lite budgets | 455 / 1,030 ps | met | top sign-off, slack and sdc |
-| insertion to every flop and macro clock pin, PHY's 110 ps included | <= 595 ps | 399 to 448 ps (PHY pin 328 ps at FF with its 110 ps) | flat check, SS |
-| skew | <= 100 ps | 49 ps (65 ps at FF) | flat check, SS |
-| SLVT share (tile / top / chip) | <= 28% | 1.7 / 6.1 / not run in run 10 | placement log, top report, own check |
-| tile utilization | 54% | 55.5% | tile sign-off |
+| insertion to every flop and macro clock pin, PHY's 110 ps included | <= 595 ps | 399.1 to 448.1 ps over 46,738 flop, 40 SRAM and the PHY's pins (PHY 434.1 ps with its 110 ps) | `check-flat-timing`, SS |
+| skew | <= 100 ps | 49.0 ps (65.1 ps at FF); `axi_clk` 8.0 ps | `check-flat-timing` |
+| SLVT share (tile / top / chip) | <= 28% | 1.9 / 6.1 / 2.1% | `check-slvt` |
+| tile utilization | 54% | 54.5% of the core, placed | `tile-check` |
 | channels (tile macros / top) | <= 12 um | 10.71 / 11.66 um | `tile-check`, `top-check` |
 | outline | about 4:3 | 542.16 x 410.40 um, 1.321:1 | `top-check` |
 | die area (tile / top) | <= 20,800 / 225,000 um2 | 20,641 / 222,504 um2 | sign-off goals |
@@ -57,39 +63,41 @@ and the power and IR figures on the SRAM and PHY estimates.
 | static IR (tile / top / PHY pins) | 1.0 / 2.0 / 2.0% | 0.51 / 1.39 / 0.66% VDD, 1.39% VSS | tile and top sign-off, `check-phy-ir` |
 | readout cycles, worst pattern | <= 6,000 | 4,653 tile, 4,664 top | sign-off bench |
 | PHY to ingest | 7 cycles | 7 | `check-latency` |
-| PHY interface slack, both modes, SS and FF | >= 0 | rx_data setup +795.1, hold +39.0 ps; controls setup +595.5, hold +89.1 ps | `top-report` |
-| power (tile / top) | estimate | 37.5 / 362 mW | sign-off power |
+| PHY interface slack, both modes, SS and FF | >= 0 | rx_data setup +795.1, hold +39.0 ps; controls setup +595.5, hold +89.1 ps | `make top-report` on the run's build |
+| scan chains (tile / top) | shift through every chain | 4 of 1,408 to 1,409 / 16 of 2,932 to 2,933 flops | `check-scan-tile`, `check-scan-top` |
+| mutants caught, all / control (tile / top) | >= 85 / 70% | 96.7 / 95% and 96.7 / 90% | sign-off mutants |
+| power (tile / top) | estimate | 37.5 / 362.1 mW | sign-off power |
 
 ## Open items
 
-The top is not signed off: its sign-off must run again on the run 10 layout
-(its record check failed only on a pending row that was removed during the
-run), and `signoff/pending` lists the one open row, the top's scan chain 2,
-which the own scan check finds broken. What else remains weak or unchecked:
+`signoff/pending` holds no rows: nothing is known to fail. What remains
+weak or rests on estimates:
 
-* Five mutants stay alive (two of the tile's, three of the top's draw in
-  the last function runs). Each was made by hand and changes no result,
-  register read or port; the review's section Mutants left alive gives the
-  reason for each.
-* The top bench grew from about 21 s to 31 s in Verilator with the new
-  per-tile tests, against 40 s a run. The top gives the later-merge probe to
-  every fourth root-table entry only; the tile bench covers every entry that
-  can decide a result.
+* Five mutants stay alive (two in the tile's run, three in the top's). Each
+  was also made by hand and changes no result, register read or port; the
+  review's section Mutants left alive gives the reason for each.
+* The tile's own clock tree, read from its Liberty model, runs 174.4 to
+  203.9 ps at 0 ps input slew and up to 212.4 ps at 40 ps, up to 12 ps over
+  the plan's 200 ps share (Tile budgets). The top's tree stays about 100 ps
+  under its 330 ps share, and the flat insertion, which binds, is 448.1 ps
+  against 595 ps.
 * The SRAMs have typical-only timing views, and the SRAM and PHY power
   figures are estimates, so the slack of SRAM paths, the power and the IR
   figures are estimates too. The PHY views are written from the SerDes
   figures (`scripts/gen_phy_views.py`) and the fakeram GDS cells have no
-  drawn contents.
-* The tile's internal clock insertion (195 ps at SS in the tile's own run)
-  sits just inside the plan's 200 ps share; the flat insertion is 448 ps at
-  most against 595 ps.
+  drawn contents. The kit has no LVS deck: sign-off traced the GDS's metal
+  to the cells' pins and extracted no devices.
+* The top bench takes about 31 s in Verilator with the per-tile tests,
+  against 40 s a run. The top gives the later-merge probe to every fourth
+  root-table entry only; the tile bench covers every entry that can decide
+  a result.
 * The top's own logic is about 6,300 cells, half the early estimate of
   13,000; nothing was added to reach a size.
 
 The RTL is frozen at commit 171d440 with one later change for review row
-P3 (specification, Sizing and RTL freeze). The measured sizes (tile 28,638
-synthesized cells, top 6,349) are the planned sizes; the locked cell
-ceilings are twice the early estimates.
+P3 (specification, Sizing and RTL freeze). The measured sizes (tile 28,633
+synthesized cells, top 6,340 in run 12) are the planned sizes; the locked
+cell ceilings are twice the early estimates.
 
 ## Layout of the repository
 
@@ -121,7 +129,8 @@ empty HOME it took 21 min 34 s (`.ci/run`, 22 passed, 0 failed).
 whole sign-off and the project's own scripts (scan shift through every chain,
 four-state reset, SLVT share, flat timing with insertion and skew, PHY
 latency, IR at the PHY's pins). `make -j2 signoff` lets the tile's sign-off
-run beside the top's layout; the release run took 2 h 30 min (150 min, to the end of the top's sign-off).
+run beside the top's layout; the release run (run 12) took 92 min 22 s,
+most of it in the two sign-off runs (22 min for the tile, 68 min for the top).
 `make help` lists the stages. Every stage writes under `build/`,
 which on a development machine is a link made by hand to a folder under
 `/var/cache`, so that a clean checkout starts empty.
