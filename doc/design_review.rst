@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below has its failing case, its
 severity, the fix now in the specification and the test or run that covers
-it. Findings from our own later work are added at the end of the table.
+it. Findings of the project's later runs and tests are added at the end of the table.
 
 Tests are named as run and item of the two benches, for example
 ``tile clusters/group_cross_up`` is item ``group_cross_up`` of ``ldec_tile_tb``

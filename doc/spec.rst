@@ -367,7 +367,7 @@ that the lanes drop never reach the queue. A request whose roots became equal
 while it waited is taken and dropped by the table in one cycle. The worst
 pattern is a chain of events on the centre column, where one new-full edge can
 meet a cluster that is already joined through a parallel path, before the
-lane's root check sees the merge. We bound the queue traffic by 8 requests per
+lane's root check sees the merge. The queue traffic is bounded by 8 requests per
 step and lane while any lane stalls, and the sustained workload measures it.
 
 Tile

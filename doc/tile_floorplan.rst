@@ -32,7 +32,7 @@ standard cells and macros over the core. Taps are left out of that figure.
 
 The width is fixed by the macro row (below). The top's 4:3 outline could also have come from a wider,
 shorter tile (a core of about 124 um, some 126 x 164 um), which would widen each macro channel to
-about 11.9 um. We kept this shape and took the top's channels and margins to 11.664 um instead (see the
+about 11.9 um. This shape is kept, and the top's channels and margins go to 11.664 um instead (see the
 top floorplan, Outline), so the signed-off macro row and its channels stay as they are. The height is derived again from the netlist at every
 floorplan run until the RTL is frozen, when it is written into the settings. The first estimate of
 120 x 155 um assumed 26,000 cells, and the RTL has so far synthesized to 28,000 to 33,000.
@@ -41,7 +41,7 @@ Macro row
 ---------
 
 The five SRAMs stand in one row along the south core edge, 1.08 um above it. Their pins are all on
-M4 along one long side, on the west edge in R0. We mirror every other macro so that the two banks of
+M4 along one long side, on the west edge in R0. Every other macro is mirrored so that the two banks of
 a pair face each other across one pin channel, and their backs stand a keep-out apart.
 
 .. list-table::
@@ -78,8 +78,8 @@ stays under the 12 um limit. A core wider than 124 um would break it, so a large
 
 Each macro has a hard placement keep-out of 1 um on every side, and rows are cut within the same
 distance. The lanes and the crossbar fill the band north of the banks and the pin channels, the root
-table takes the middle of the band, and ingest, registers and result logic stay near the pin edge. We
-set no fences or guides: timing-driven placement has put them there without help so far.
+table takes the middle of the band, and ingest, registers and result logic stay near the pin edge. No
+fences or guides are set: timing-driven placement has put them there without help so far.
 
 Pins
 ----
@@ -118,7 +118,7 @@ The top allows at most 595 ps from its clock pin to every flop and macro clock p
 skew. Of that, 200 ps at SS is the tile's, from its ``clk`` pin to its registers, which leaves the top
 395 ps to bring the clock to the eight tile pins.
 
-For the tree we follow three points:
+The tree follows three points:
 
 * Clock wires are estimated with M5's resistance (``set_wire_rc -clock -layer M5``), since the
   platform's default of 51 ohm/um would double the estimated insertion.
@@ -137,7 +137,7 @@ Port budgets
 Port delays count from the mean clock arrival at the tile's registers (``at_mean_arrival``), so they
 hold whatever insertion the tree ends up with. The spine's stage 6 flop in the top launches each beat
 and register request into a tile flop at the north edge, and the tile's result and register outputs
-leave from flops. The top's share covers its flop's clock-to-output, up to 100 ps of skew against our
+leave from flops. The top's share covers its flop's clock-to-output, up to 100 ps of skew against the tile's
 mean arrival and its wire. The tile's share is the rest of the cycle, less 35 ps of uncertainty.
 
 .. list-table::
@@ -179,7 +179,7 @@ Hold
 ----
 
 Hold is repaired straight after the clock tree, with the SS and FF libraries loaded together, so
-each end is padded for the worse of the two corners. We repair to 10 ps rather than to zero, because
+each end is padded for the worse of the two corners. Repair aims at 10 ps rather than zero, because
 hold inside a block has read 4 to 6 ps worse in flat timing of the top than in the block alone. The
 repair runs again on global routes and, after detailed routing, on extracted wires, each time to the
 same margin.
@@ -241,7 +241,7 @@ GDS
 ``make tile-gds`` streams the final DEF with KLayout (``flow/common/gds.py``), using the platform's
 layer map, and takes the standard cells from the kit's GDS of each threshold voltage. The kit has no
 layout for the fakeram macros, so they stay empty cells and sign-off treats them as black boxes.
-The DEF's pin shapes come out on datatype 251 only. We copy them to the drawn metal (datatype 0),
+The DEF's pin shapes come out on datatype 251 only. The GDS script copies them to the drawn metal (datatype 0),
 since the top's wires meet them there.
 
 Views
@@ -260,7 +260,7 @@ top. The constraints are the functional ones without port drivers (``SDC_MODE=vi
 would count the clock port's driver into every arc. The kit has one set of extraction rules, so the
 three SPEF files hold the same parasitics.
 
-The abstract's writer blocks every layer in use over the whole die, pins included. We cut each pin,
+The abstract's writer blocks every layer in use over the whole die, pins included. The abstract script cuts each pin,
 with one spacing around it, out of the blockage of its layer, so the top can reach the signal pins on
 M3 and M5 and drop its M7 vias onto the 32 VDD and 32 VSS stripes on M6. M1 to M6 stay blocked
 everywhere else.

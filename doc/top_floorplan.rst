@@ -5,7 +5,7 @@ Top floorplan, clock and power plan
 hardened tiles in two rows of four, a central spine of top logic and the
 receive PHY ``u_phy`` at the west end of the spine. The floorplan scripts
 find every block by query and take its size from its abstract, so a tile of
-a slightly different size moves the rows without edits. We give the sizes in
+a slightly different size moves the rows without edits. Sizes are in
 micrometres and the delays at the slow corner (SS, 0.63 V, 100 C) with the
 5% late derate, unless a line says otherwise.
 
@@ -30,8 +30,8 @@ the channel between tile columns, the margins, and the spine height.
 
 That gives 1.321:1. The first outline, 523.584 x 423.360 um, was 1.24:1:
 its 7.8 um channels and 60.5 um spine made it narrow and tall. A 4:3 die
-with the same spine would have needed 16 um channels. We kept the tile's
-shape rather than widen it toward a 124 um core (about 126 x 164 um, which
+with the same spine would have needed 16 um channels. The tile keeps its
+shape rather than widening toward a 124 um core (about 126 x 164 um, which
 gives about 1.33:1 as well), because the tile is signed off on its present
 macro row, and a wider core leaves its macro channels at the 12 um limit
 (see the tile floorplan, Outline). The die holds 222,500 um2, under the
@@ -79,7 +79,7 @@ Spine
 The spine carries the receive path, the result collection, the AXI slave and
 the register bridge. At the current synthesis the top has about 6,200 cells
 in 900 um2, against about 27,000 um2 of spine beside the PHY, so the spine
-is sized by its wires and not by its cells. We place at a target density of
+is sized by its wires and not by its cells. Placement runs at a target density of
 0.35. In the trial the placer put the receive path and the tile router
 between x = 130 and 180 um, the result collection and the register bridge
 in the middle of the spine, and the AXI slave in its east half, next to the
@@ -197,7 +197,7 @@ only the AXI slave and the register bridge use it, and both lie in the
 middle and east of the spine.
 
 The insertion limit is 595 ps from the block's clock pin to every flop and
-macro clock pin. We derive the top's share to the farthest tile pin
+macro clock pin. The top's share is derived to the farthest tile pin
 (column 3, about 480 um of trunk) with M6's RC of 11.9 ohm/um and
 0.176 fF/um at minimum width. At double width a 150 um segment has
 0.9 kohm and 30 fF, so its wire adds 10 ps, and a BUFx12f driving it takes
@@ -231,7 +231,7 @@ pins. The top's leaf trees therefore take about 200 ps more than the tile
 drops.
 
 ``u_phy``'s clock pin may take at most 485 ps, because its 110 ps counts
-inside the limit. We aim it at 420 ps, so that the PHY's internal register
+inside the limit. The plan aims it at 420 ps, so that the PHY's internal register
 lines up with the flops around it at 530 ps. The tree builder can't see the
 PHY's insertion (its view has no clock-tree arcs), so the clock tree stage
 has to take the PHY's pin off the leaf tree and hang it on the trunk tap of
@@ -398,7 +398,7 @@ whole die about 470 mW, 11 mA a bump.
 Trial on stand-ins
 ------------------
 
-We took the top through synthesis, floorplan, grid and placement with a
+The top was taken through synthesis, floorplan, grid and placement with a
 throwaway tile abstract of the planned size, the tile's ports and a 50 mW
 leakage figure, and with the committed PHY views. The flow ran clean:
 
@@ -439,16 +439,16 @@ sources gave:
 
 Scaled to the typical corner (86 mA at 0.70 V) the PHY reads 2.1% and 2.3%,
 just over the 2.0% share, against 1.5% by hand. The analysis reports the
-PHY as a single node, and we have not confirmed how it spreads the PHY's
-current over the stripes, so its figure may be harsher than the real spread
-load. The PHY is still the first thing to check when sign-off reads the
+PHY as a single node, and how it spreads the PHY's
+current over the stripes was not checked, so its figure may be harsher than
+the real spread load. The PHY is still the first thing to check when sign-off reads the
 real tiles. With the mesh at a pitch of 10 um for each net the PHY read
 3.5% and 3.9% at SS, so the dense M8 and M9 are needed.
 
 Layout with the routed tiles
 ----------------------------
 
-We took the top from synthesis to GDS on the routed tile's views. The
+The top was taken from synthesis to GDS on the routed tile's views. The
 routed tile is 15.6 um taller than the stand-in, so the die grew to
 523.584 x 423.360 um. The flow stages are ``top-synth``, ``top-floorplan``,
 ``top-place``, ``top-cts``, ``top-hold``, ``top-grt``, ``top-route``,
@@ -567,18 +567,24 @@ spine, which makes the DEF 150 MB and the GDS 200 MB. The final stage
 places DECAPx10 first and closes the rest with fillers, 234,000 cells in
 all, and the router's fresh check afterwards finds nothing.
 
-Open points
-~~~~~~~~~~~
+Open points of that layout, and where they ended
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The tile abstract's M5 cuts, as above.
-* Flat hold at the tiles' SRAM inputs at FF, as above.
-* The flat spread of 103 ps on ``clk`` is just over the 100 ps limit. The
-  flat run finds no pin of the top's SPEF on the tiles (the wires into them
-  count only in part), so the figure is not yet firm.
-* Sign-off's static IR run on this layout, fed at the committed bump points,
-  read 8.3 mV (1.18%) worst, under the top's 2.0%. It counted 62 mW, of
-  which 60 mW is the PHY, because the tile's Liberty carries no power and
-  no tile power was given, so the tiles' own current is missing from it.
+These were open on the first outline. On the present outline, in the
+release run (run 12):
+
+* The tile abstract's M5 cuts: the abstract script now keeps the spacing
+  that each layer's table gives next to wide metal around every pin hole
+  (72 nm on M5), and sign-off's routing check passes on the top.
+* Flat hold at the tiles' SRAM inputs: the -7.3 ps came from an analysis
+  that left tiles 1 to 7 without parasitics (run 08). The one flat check
+  reads hold +11.0 ps at FF with every tile copy annotated.
+* The flat spread on ``clk``: 49.0 ps at SS and 65.1 ps at FF, against
+  100 ps, with every tile copy annotated.
+* Static IR: sign-off counts each tile at its own run's 37.48 mW and the
+  PHY at 60 mW, and reads 1.23% on VDD and 1.39% on VSS, under 2.0%.
 * The exception ``set_false_path -hold -from`` on the PHY's ``lock`` and
-  ``lane_ok`` pins matches no path in the timer, because the PHY's view has
-  no arc from them. Its ``set_max_delay`` still applies.
+  ``lane_ok`` pins is still in the top's constraints. Sign-off's slack
+  check now names ``u_phy/lane_ok[0]`` to its synchronizer as the worst
+  setup path in shift mode, so the timer sees paths from these pins;
+  whether the hold exception matches each of them was not looked at again.

@@ -27,7 +27,7 @@ routing, fill, GDS and the hand-off views (flow of commit b6bae7f).
      - 55.5% of 20,015 um2
 
 Hold repair added 186 buffers after the tree, 182 at global route and 169
-after detailed routing. We keep 10 ps of hold margin at FF for the flat timing
+after detailed routing. The flow keeps 10 ps of hold margin at FF for the flat timing
 penalty of a hardened block.
 
 From the timing report::

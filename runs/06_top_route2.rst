@@ -59,7 +59,7 @@ netlist and SPEF.
      - 92.9 ps
 
 Both meet the 595 ps insertion and 100 ps skew limits. The hold miss of the
-flow's report lies at SRAM data inputs inside tiles 1 to 7. We have not found
-which parasitics are right: the two read different extractions of the tile,
+flow's report lies at SRAM data inputs inside tiles 1 to 7. Which parasitics are
+right was not found in this run: the two read different extractions of the tile,
 and the flow's report saw nets into the tile pins that its SPEF did not fully
 annotate (STA-1647). Until that is settled the flat hold stays open.

@@ -3,9 +3,9 @@ Flat hold: two analyses on one layout
 
 Two flat analyses of the run 06 layout disagreed at FF: the flow's own flat
 report gave hold -7.3 ps (TNS -306.9 ps) at SRAM write-data inputs inside
-tiles 1 to 7, and ``scripts/flat_timing.tcl`` gave +14.7 ps. We took the
+tiles 1 to 7, and ``scripts/flat_timing.tcl`` gave +14.7 ps. One
 failing path, ``u_tile_N/u_ingest.beat[20]`` through ``_29609_`` to
-``u_tile_N/u_log.u_ram/wd_in[20]``, and reported it in both kinds of session
+``u_tile_N/u_log.u_ram/wd_in[20]``, was reported in both kinds of session
 (commit 88a7bcb, scripts in a scratch folder, not committed), with
 ``report_net`` on the net between the two cells in tiles 0, 3 and 5 and
 ``report_parasitic_annotation`` over the whole die.

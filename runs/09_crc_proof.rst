@@ -5,7 +5,7 @@ Sign-off's rtl check on the top left 32 registers of ``u_frame_check``
 undecided (``crc_header[4,7,11,24]`` and 28 bits of ``crc_payload``), beside
 the 16 tile scan inputs that differed in runs 05 and 07. Each of these bits is
 a parity of 6 to 17 stored bits under the constant masks ``HEADER_ROWS`` and
-``PAYLOAD_ROWS``. We ran the rtl check alone (``--only rtl``) on copies of the
+``PAYLOAD_ROWS``. The rtl check ran alone (``--only rtl``) on copies of the
 configuration that point at netlists in a scratch build folder, and read the
 check's own logs. Nothing in the committed sign-off files was changed.
 
