@@ -138,6 +138,15 @@ After the run, on its build
 * ``make tile-images top-images``: both pictures came out byte for byte as
   committed.
 
+CI
+--
+
+``.ci/run`` on another clean clone at f8e6d8c (50071cc with the run
+records and a platform guard in ``.ci/run``), with an empty HOME:
+``22 passed, 0 failed`` in 728 s (12 min 8 s). A first try with the whole
+environment cleared failed 17 of 22 targets, since FLOW_HOME was unset;
+the guard in ``.ci/run`` now stops at once with a message in that case.
+
 Not checked here
 ----------------
 

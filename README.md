@@ -26,8 +26,9 @@ figures come from one `make -j2 signoff SIGNOFF_FLAGS=--record` run on a
 clean clone at that commit with an empty `build/` (run 12,
 `runs/12_release.rst`), which rebuilt both levels from RTL to GDS, ran the
 sign-off command on each and then the project's own checks, in 92 min
-22 s, with exit status 0. The commits after 50071cc add only the run
-records and documents. An earlier candidate, 197ea6f (run 10), was not
+22 s, with exit status 0. The commits after 50071cc change only the run
+records, the documents and a guard in `.ci/run` that stops CI when the
+ASAP7 platform is missing. An earlier candidate, 197ea6f (run 10), was not
 signed off at the top; run 11 was cut off by a machine shutdown.
 
 * **Tile (`ldec_tile`): SIGNOFF PASS**, 28 checks passed, 6 not applicable (frozen, antenna, rebuilt, levels, faults, record).
@@ -123,7 +124,8 @@ equivalence proof of that netlist, sign-off's early checks on both levels, and
 the floorplan rules of both levels, the scan, reset, latency, SLVT, flat
 timing and PHY IR checks with their bad inputs, and ends with a line
 `N passed, N failed`. On a clean checkout with an empty `build/` and an
-empty HOME it took 21 min 34 s (`.ci/run`, 22 passed, 0 failed).
+empty HOME it took 12 min 8 s (`.ci/run` at f8e6d8c, 22 passed, 0 failed;
+the top's function check, 728 s, is the longest and runs beside the rest).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the
 whole sign-off and the project's own scripts (scan shift through every chain,
