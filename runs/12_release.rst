@@ -83,6 +83,26 @@ alive: ``tile_seq`` reset of ``active`` and ``edge_log`` ``ram_we`` stuck at
 1 in the tile's run; ``tile_ingest`` ``expand_slot_q`` stepping and the two
 ``growth_lane`` ones (``down_join``, ``own_act_q``) in the top's.
 
+Second sign-off without ``--record``
+------------------------------------
+
+So that the record check compares rather than writes, the sign-off command
+ran once more on each level, on the same build and checkout (50071cc), each
+with its own ``--out`` folder and side by side (22:45 to 23:50)::
+
+    signoff run signoff/ldec_tile.toml -j 4 --out build/signoff/ldec_tile_verify
+    signoff run signoff/ldec_top.toml -j 4 --out build/signoff/ldec_top_verify
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ldec_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ldec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+They took 1,157 s and 4,046 s, and drew the same mutants with the same
+survivors.
+
 Layout stage lines (from the log of the run)
 --------------------------------------------
 

@@ -37,7 +37,10 @@ signed off at the top; run 11 was cut off by a machine shutdown.
 * `make handoff` on the release build: 167 passed, 0 failed.
 
 The record check reads N/A in a run with `--record`: the run wrote its
-figures to `runs/signoff.csv`, and the file came out unchanged.
+figures to `runs/signoff.csv`, and the file came out unchanged. A second
+sign-off of each level on the same build at 50071cc, without `--record`,
+compared them: record passed on both, with SIGNOFF PASS for the tile (29
+passed) and the top (30 passed); the run record gives both.
 
 ## Targets and results
 
