@@ -208,15 +208,65 @@ full word. The top does the first for its own registers and the second for
 the tiles' registers.
 
 * Top registers (0x000 to 0x0FC). Every writable bit of CTRL, PHY_CTRL and
-  COUNT_CLEAR lies in byte 0, so a write takes effect only when
+  COUNT_CLEAR lies in byte 0, so a write there takes effect only when
   ``s_axi_wstrb[0]`` is 1, and strobes 3 to 1 are ignored. A write with
   ``s_axi_wstrb[0]`` = 0 leaves the register unchanged, clears no counter
-  and is answered OKAY.
+  and is answered OKAY. RESULT_FLAGS (release 1.1) has writable bits in
+  bytes 0 and 1: ``s_axi_wstrb[0]`` enables the clearing of [7:0] and
+  ``s_axi_wstrb[1]`` that of [15:8]; strobes 3 and 2 are ignored.
 * Tile registers (0x100 to 0x2FC). The tile's ``reg_`` port has no
   strobes, and the bridge carries all 32 bits of ``s_axi_wdata``. The tile
   register takes the whole word whatever ``s_axi_wstrb`` holds, 4'b0000
   included, so software must always write a tile register as a full word.
   The response is that of any tile access.
+
+RESULT_FLAGS outcomes
+---------------------
+
+Each outcome of an access to RESULT_FLAGS (0x024), from the specification,
+section Result flags. D is ``s_axi_wdata`` [15:0], S is
+``s_axi_wstrb``, F the register before the access, and M the clear mask
+{8{S[1]}} & D[15:8], {8{S[0]}} & D[7:0].
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - read
+     - {16'h0, F} as it stands at the edge that ends the decode cycle;
+       OKAY; F unchanged
+   * - write, S = 4'b0011 (or 4'b1111)
+     - bits of D that are 1 cleared; OKAY after the clear is done
+   * - write, S = 4'b0001
+     - only [7:0] cleared where D is 1; [15:8] kept
+   * - write, S = 4'b0010
+     - only [15:8] cleared where D is 1; [7:0] kept
+   * - write, S = 4'b0000 or 4'b1100, or M = 0
+     - nothing changes; OKAY at once
+   * - write, D [31:16] set
+     - ignored; [31:16] always read 0
+   * - a result sets bit b at the edge at which a write clears it
+     - bit b stays set; every other bit of M is cleared
+   * - a result sets bit b during a read
+     - the read returns F at its edge; a set at that edge or later shows
+       from the next read
+   * - COUNT_CLEAR written
+     - RESULT_FLAGS unchanged
+   * - ``rst_n`` low (``clk`` domain in reset)
+     - F cleared and held at 0; reads return 0, OKAY; a clearing write is
+       answered OKAY at once
+   * - first access after ``rst_n`` rises
+     - read returns 0 until a result with overflow or error is taken;
+       writes as in any other cycle
+   * - ``axi_rst_n`` low alone
+     - F kept, and results still set it; no access is taken
+   * - ``axi_rst_n`` asserted during a clearing write
+     - no response; the bits of M are cleared whole if the ``clk`` side
+       took the request before the request fell, and none otherwise
+   * - first access after ``axi_rst_n`` rises
+     - read returns F; a clearing write waits for the acknowledge of an
+       abandoned clear to fall, then clears as usual
 
 PHY pins
 --------

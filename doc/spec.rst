@@ -641,7 +641,7 @@ same cycle; the write is done first.
    * - 0x000
      - ID
      - ro
-     - 0x4C44_0100
+     - 0x4C44_0101 (release 1.1; 0x4C44_0100 in release 1.0)
    * - 0x004
      - CTRL
      - rw
@@ -677,26 +677,86 @@ same cycle; the write is done first.
      - COUNT_CLEAR
      - wo
      - writing bit 0 clears the four link counters
+   * - 0x024
+     - RESULT_FLAGS
+     - rw1c
+     - [7:0] overflow seen, bit t for tile t; [15:8] error seen, bit 8 + t
+       for tile t; [31:16] read 0. See Result flags.
    * - 0x100 + 0x40 t + 4 a
      - tile t register a
      - as the tile's
      - carried by ``tile_reg_bridge`` to tile t's ``reg_`` port
 
 A tile register access answers SLVERR while the ``clk`` domain is in reset.
-The link counters and STATUS bits live in the ``clk`` domain and are read
+The link counters, RESULT_FLAGS and STATUS bits live in the ``clk`` domain and are read
 directly by ``axi_clk`` flops; those paths are timed as synchronous paths.
+
+Result flags
+~~~~~~~~~~~~
+
+RESULT_FLAGS tells firmware, after an experiment, which patches overflowed
+or ended in error, in one read. It lives in the ``clk`` domain beside the
+link counters.
+
+* Set. A result word is taken on the top's ``res_`` port when ``res_valid``
+  and ``res_ready`` are high at a rising edge of ``clk``, the event that
+  counts RESULTS. If the word has overflow (``res_data`` [2]) set, bit t is
+  set, where t = ``res_data`` [18:16] is the tile index; if it has error
+  (``res_data`` [3]) set, bit 8 + t is set. A word with both sets both. Bits
+  are sticky. The event passes the same two-cycle gathering as the link
+  counters, so a flag is set at the same ``clk`` edge at which RESULTS
+  counts its word, three or four cycles after the word is taken, and the
+  register changes only every second ``clk`` cycle.
+* Clear. A write clears each bit whose ``s_axi_wdata`` bit is 1 and whose
+  byte has its strobe set: ``s_axi_wstrb[0]`` enables clearing of [7:0] and
+  ``s_axi_wstrb[1]`` of [15:8]. Strobes 3 and 2 are ignored, as are the
+  data bits [31:16]. Bits whose data bit is 0, or whose strobe is 0, keep
+  their value. A write that clears no bit (no 1 in a strobed byte) changes
+  nothing and is answered OKAY at once.
+* Crossing. The ``axi_clk`` side holds the 16-bit clear mask and raises a
+  request level, after the acknowledge of any earlier clear has fallen. The
+  ``clk`` side clears the masked bits once, at the edge on which the link
+  counters may change, and raises its acknowledge; the ``axi_clk`` side then
+  drops the request and answers the write OKAY. The write is therefore
+  answered only after its clear is done, and a read that follows the
+  response never returns a bit that the write cleared, unless a result set
+  it again. The acknowledge falls once the request is low.
+* A set and a clear that meet. A bit that a result sets at the same ``clk``
+  edge as a write of 1 clears it stays set, as for the tile's FLAGS. The
+  other cleared bits are cleared.
+* Read. A read returns the register as it stands at the ``axi_clk`` edge
+  that ends the read's decode cycle, with [31:16] zero. Reads do not change
+  it. Accesses are taken one at a time, so a read never overlaps a clearing
+  write; a read after that write's response returns the flags with the
+  write's clear done and every set that reached the register since.
+* COUNT_CLEAR leaves RESULT_FLAGS alone, and a write to RESULT_FLAGS leaves
+  the counters alone.
+* Resets. ``rst_n`` alone clears RESULT_FLAGS with the rest of the ``clk``
+  domain, and holds it at 0 for the length of the reset: reads return 0,
+  and a clearing write is answered OKAY at once, as a COUNT_CLEAR write is.
+  ``axi_rst_n`` alone leaves RESULT_FLAGS as it is, and results taken during
+  the reset still set it. A clearing write in flight when ``axi_rst_n`` is
+  asserted is abandoned with no response: its request level falls on an
+  ``axi_clk`` edge, so its bits are cleared whole if the ``clk`` side took
+  the request before that edge and not at all otherwise. The first access
+  after either reset ends behaves as any other: a read returns the register
+  (0 after ``rst_n``, the kept flags after ``axi_rst_n``), and a clearing
+  write waits for the acknowledge of an abandoned clear to fall before it
+  raises its request.
 
 Resets
 ~~~~~~
 
 * ``rst_n`` alone resets the ``clk`` domain: tiles, receive path, result
-  collection. The AXI side keeps its registers. A tile register access during
+  collection, link counters and RESULT_FLAGS. The AXI side keeps its
+  registers. A tile register access during
   the reset answers SLVERR. Minimum length: 8 ``clk`` cycles.
 * ``axi_rst_n`` alone resets the AXI slave and its registers. PHY_CTRL
   returns to its reset value, which keeps the link running, and a tile
   register access in flight is abandoned: its request level falls on an
   ``axi_clk`` edge and the tile completes the handshake. The ``clk`` domain
-  keeps decoding. Minimum length: 4 ``axi_clk`` cycles.
+  keeps decoding, and RESULT_FLAGS keeps its bits (Result flags gives a
+  clearing write in flight). Minimum length: 4 ``axi_clk`` cycles.
 * Both together: both minimums.
 * No port accepts a transfer while the logic behind it is in reset. Flops that
   launch into the other domain, or into the PHY's control pins, take a
@@ -738,3 +798,25 @@ the height carries the area. The top's die is 542.16 x 410.40 um (1.32:1),
 with channels and margins of 11.66 um between the tile columns and a
 56.16 um spine that holds the 40 um PHY. After freeze an RTL change needs a
 reason from a report, a review or a failing test.
+
+Change history
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - change
+     - reason
+   * - 1.0
+     - first release, at the frozen RTL above
+     - 
+   * - 1.1
+     - top register RESULT_FLAGS at 0x024 (Result flags); ID reads
+       0x4C44_0101. The tiles do not change.
+     - after each experiment firmware must learn which patches overflowed
+       or ended in error. In release 1.0 that takes eight reads of the
+       tiles' FLAGS through the tile register bridge, and STATUS [8] gives
+       only their OR. The change comes after the RTL freeze, and is made as
+       a functional change on the routed top, with every tile left as
+       released.
