@@ -84,50 +84,63 @@ at 1 in shift. The layout flow and the timing views leave it free with a
 Clock insertion
 ---------------
 
-The block may take at most 595 ps from its ``clk`` pin to every flop and
-SRAM clock pin, the PHY's own 110 ps included, with at most 100 ps of skew.
-The plan splits it as follows at SS with the 5% derate:
+The block may take at most 595 ps at SS, with the 5% derate, from its
+``clk`` pin to every flop and SRAM clock pin, the PHY's own 110 ps
+included, with at most 100 ps of skew. The top's tree brings the clock from
+the ``clk`` port to each tile's clock pin, and the tile's own tree takes it
+on to the tile's registers and SRAMs.
 
-.. list-table::
-   :header-rows: 1
+The plan (Top floorplan, clock and power plan, section Clock) gave the top's
+tree 330 ps, the tile's tree 200 ps and kept 65 ps of margin. The release
+layouts of run 12 did not fit that split. The tile's tree reaches 212.4 ps,
+over its 200 ps, while the top's tree reaches a tile pin by 229.0 ps, 101 ps
+under its 330 ps. The shares below are therefore derived from run 12's
+figures. Each is the level's worst figure plus at least 10%, rounded up to
+5 ps, and what is left of the 595 ps is margin.
 
-   * - part
-     - plan
-   * - top tree, from the ``clk`` port to a tile's clock pin
-     - 330 ps
-   * - inside a tile, from its clock pin to its registers and SRAMs
-     - 200 ps
-   * - margin
-     - 65 ps
-   * - total
-     - 595 ps
-
-``make handoff`` prints the measured shares from the final layouts: the
-``top report`` lines give each tile pin's latency from the top's timing
-report, and the ``model ldec_tile`` lines give the tile's clock tree path
-from its own Liberty model at two input slews. In the release run (run 12),
-at SS:
+.. _clock-shares:
 
 .. list-table::
    :header-rows: 1
 
    * - share
-     - plan
+     - limit
      - run 12
-   * - top tree, ``clk`` port to a tile's clock pin (late)
-     - 330 ps
+     - kept
+   * - ``ldec_top``, from the ``clk`` port to each tile's clock pin (late)
+     - 255 ps
      - 202.7 to 229.0 ps
-   * - inside a tile, its clock pin to its registers and SRAMs
-     - 200 ps
-     - 174.4 to 203.9 ps at 0 ps input slew, 182.9 to 212.4 ps at 40 ps
+     - 26.0 ps
+   * - ``ldec_tile``, from its clock pin to its registers and SRAMs, at
+       40 ps input slew
+     - 235 ps
+     - 182.9 to 212.4 ps
+     - 22.6 ps
+   * - margin
+     - 105 ps
+     -
+     -
    * - every clock pin of the die, flat
      - 595 ps
      - 399.1 to 448.1 ps
+     - 146.9 ps
 
-The tile's own tree runs up to 12 ps over its 200 ps share at 40 ps of
-input slew, and the top's tree stays 101 ps under its 330 ps, so the whole
-path keeps 147 ps of the 595 ps. The flat figure is the one that binds; the
-PHY's pin, at 324.1 ps plus its own 110 ps, is not the latest.
+The tile's figure is its Liberty model's clock tree path at 40 ps of input
+slew, the larger of the two slews at which the hand-off reads the model
+(174.4 to 203.9 ps at 0 ps). In the top's sign-off timing report of run 12
+the tile clock pins on the worst paths (``u_tile_0``, ``u_tile_4``) see 22
+to 24 ps of slew, so the 40 ps figure covers them.
+
+``make handoff`` compares the figures of the final layouts with the limit
+column of this table. For the top it takes the late latency at each tile's
+clock pin from the top's timing report, and for the tile the clock tree
+path of its model at each slew. It fails when a figure is over its limit or
+missing.
+
+The shares bound only the way into the tiles. The top's own flops and the
+PHY's pin are held by the flat limit alone. In run 12 the latest pin is a
+top flop in ``u_spine_west_0`` at 448.1 ps, and the PHY's internal
+register is reached at 434.1 ps (324.1 ps at its pin and its own 110 ps).
 
 Static drop
 -----------

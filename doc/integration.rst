@@ -339,11 +339,16 @@ The readback checks:
   wires, and each mode's SDC reads with its clocks. The worst slack is
   printed for comparison with the layout's own report.
 * The PHY's views against the figures of ``scripts/gen_phy_views.py``.
+* The clock insertion shares, from the hand-off figures: the top's late
+  latency at every tile's clock pin and the tile model's clock tree path,
+  each against its share in Tile budgets (section Clock insertion).
 
 ``make handoff-check-bad`` gives the readback a truncated LEF, a truncated
 Liberty file, the FF library under the SS name, a truncated GDS, the tile's
 GDS in place of the top's and a SPEF cut after three nets, and fails unless
-each one is refused.
+each one is refused. ``make handoff-shares-bad`` gives the share check run
+12's figures with one tile pin over the top's share and the tile's model
+over its own, and fails unless both are refused. It needs no build.
 
 What rests on estimates
 -----------------------

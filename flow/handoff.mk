@@ -8,7 +8,7 @@ HANDOFF_BLOCKS = ldec_tile ldec_top rx_phy
 handoff_tech_lef = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 ho_lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 
-.PHONY: handoff handoff-check-bad
+.PHONY: handoff handoff-check-bad handoff-shares-bad
 
 # Each input must exist and be at least as new as what it was made from. Argument pairs are
 # MADE:SOURCE.
@@ -156,7 +156,18 @@ $(HO)/figures.txt: $(HO)/stamps/ldec_top $(ho_checks) scripts/handoff_facts.py
 	        'top grid:$(TB)/logs/2_2_pdn.log:^(bumps|phy feed):' \
 	    && grep -h '^model' $(HO)/check/ldec_tile_views_SS.log $(HO)/check/ldec_top_views_SS.log; } > $@
 
-handoff: $(ho_checks) $(HO)/figures.txt $(HO)/rx_phy/rx_phy_figures.txt $(HO)/ldec_top/ldec_top.spef
+# CLOCK SHARES
+# The top's latency at every tile pin and the tile model's clock tree path, from the figures, each
+# against its share in the tile budgets.
+ho_budgets = doc/budgets.rst
+ho_shares = python3 scripts/handoff_facts.py shares --budgets $(ho_budgets) --top ldec_top --tile ldec_tile --figures
+
+$(HO)/check/clock_shares.pass: $(HO)/figures.txt $(ho_budgets) scripts/handoff_facts.py
+	@rm -f $@; $(call handoff_check,clock_shares,$(ho_shares) $<)
+	@touch $@
+
+handoff: $(ho_checks) $(HO)/figures.txt $(HO)/check/clock_shares.pass $(HO)/rx_phy/rx_phy_figures.txt \
+        $(HO)/ldec_top/ldec_top.spef
 	@cat $(HO)/figures.txt
 	@echo "hand-off in $(HO): $$(cat $(HO)/check/*.log | grep -c '^PASS') passed, $$(cat $(HO)/check/*.log | grep -c '^FAIL') failed"
 
@@ -181,3 +192,10 @@ handoff-check-bad: $(HO)/check/ldec_top.json $(HO)/ldec_top/ldec_top_SS.lib $(HO
 	@$(call expect_fail,$(PYTHON_EXE) scripts/check_gds.py $(HO)/ldec_tile/ldec_tile.gds --facts $(HO)/check/ldec_top.json,$(ho_bad)/gds_wrong.log,'^FAIL gds top cell')
 	@awk '/^\*D_NET/ { nets++ } nets > 3 { exit } { print }' $(HO)/ldec_top/ldec_top.spef > $(ho_bad)/ldec_top.spef
 	@$(call expect_fail,$(call ho_netlist_run,ldec_top,$(ho_bad)/ldec_top.spef,func),$(ho_bad)/spef_cut.log,'^FAIL spef annotation')
+
+# Run 12's figures with one tile pin over the top's share and the tile's model over its own. Needs no
+# build.
+handoff-shares-bad:
+	@mkdir -p $(HO)/bad_shares
+	@$(call expect_fail,$(ho_shares) tests/cases/clock_shares_bad.txt,$(HO)/bad_shares/shares.log,'^FAIL clock share ldec_top')
+	@grep -q '^FAIL clock share ldec_tile' $(HO)/bad_shares/shares.log || { echo "bad case not caught for ldec_tile"; exit 1; }

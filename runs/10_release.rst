@@ -54,7 +54,7 @@ checkout at c64b946) passed its record check against the file as it was.
      - 362
    * - die
      - 120.96 x 170.64 um, 20,641 um2
-     - 542.16 x 410.40 um, 222,504 um2
+     - 542.16 x 410.40 um, 222,502 um2
    * - mutants caught (all, control)
      - 96.7%, 95%
      - 96.7%, 90%

@@ -67,7 +67,7 @@ The record check reads N/A because the run wrote the figures to
      - 362.1 mW (each tile at 37.48 mW, PHY 60 mW)
    * - die
      - 120.96 x 170.64 um, 20,641 um2
-     - 542.16 x 410.40 um, 222,504 um2
+     - 542.16 x 410.40 um, 222,502 um2
    * - synthesized cells
      - 28,633
      - 6,340
@@ -82,6 +82,15 @@ The surviving mutants are the five of the review's section Mutants left
 alive: ``tile_seq`` reset of ``active`` and ``edge_log`` ``ram_we`` stuck at
 1 in the tile's run; ``tile_ingest`` ``expand_slot_q`` stepping and the two
 ``growth_lane`` ones (``down_join``, ``own_act_q``) in the top's.
+
+The top's die area was first given as 222,504 um2 here, in the record of
+run 10 and in the project's overview. That figure does not match the
+outline. 542.16 x 410.40 um is 222,502 um2, which is what sign-off reports
+(``die_area_um2``, 222,502.464 um2) and wrote to ``runs/signoff.csv``, so
+all three now give 222,502 um2.
+
+The worst setup and hold paths behind the slack figures, for both levels
+and for the flat check, are quoted in Run 12 worst paths.
 
 Second sign-off without ``--record``
 ------------------------------------

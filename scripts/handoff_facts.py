@@ -257,6 +257,97 @@ def figures(args):
     return "\n".join(out) + "\n"
 
 
+# CLOCK SHARES
+# The published shares are the limit column of the first list-table after this label.
+SHARES_LABEL = "clock-shares"
+PLACED = re.compile(r"^(\S+) (\S+) at x ")
+PIN_LATENCY = re.compile(r"^top report: clock pin (\S+)/(\S+): early (-?[\d.]+), late (-?[\d.]+) ps latency")
+MODEL_TREE = re.compile(r"^model (\S+) (\S+) (\S+): clock tree path (-?[\d.]+) to (-?[\d.]+) ps at (\d+) ps slew")
+
+
+def list_table(path, label):
+    lines = Path(path).read_text().splitlines()
+    if f".. _{label}:" not in lines:
+        return []
+    rows = []
+    inside = False
+    for line in lines[lines.index(f".. _{label}:") + 1:]:
+        stripped = line.strip()
+        if not inside:
+            inside = stripped.startswith(".. list-table::")
+            continue
+        if rows and line and not line[0].isspace():
+            break
+        row = re.match(r"\*\s+-(?:\s+(.*))?$", stripped)
+        cell = re.match(r"-(?:\s+(.*))?$", stripped)
+        if row:
+            rows.append([row[1] or ""])
+        elif cell and rows:
+            rows[-1].append(cell[1] or "")
+        elif stripped and rows:
+            rows[-1][-1] += " " + stripped
+    return rows
+
+
+def published_shares(path):
+    rows = list_table(path, SHARES_LABEL)
+    if not rows or "limit" not in rows[0]:
+        return {}
+    column = rows[0].index("limit")
+    limits = {}
+    for row in rows[1:]:
+        name = re.match(r"``(\w+)``", row[0])
+        limit = re.fullmatch(r"([\d.]+) ps", row[column]) if len(row) > column else None
+        if name and limit:
+            limits[name[1]] = float(limit[1])
+    return limits
+
+
+def measured_shares(path, top, tile):
+    """Worst figure of each level as (ps, where), or (None, why)."""
+    lines = Path(path).read_text().splitlines()
+    tiles = [match[1] for match in map(PLACED.match, lines) if match and match[2] == tile]
+    latencies = {match[1]: (float(match[4]), f"{match[1]}/{match[2]}")
+                 for match in map(PIN_LATENCY.match, lines) if match}
+    trees = [(float(match[5]), f"{match[6]} ps slew")
+             for match in map(MODEL_TREE.match, lines) if match and match[1] == tile]
+
+    missing = [name for name in tiles if name not in latencies]
+    if not tiles:
+        top_figure = (None, f"no {tile} placed in {path}")
+    elif missing:
+        top_figure = (None, f"no latency at the clock pin of {', '.join(missing)} in {path}")
+    else:
+        value, pin = max(latencies[name] for name in tiles)
+        top_figure = (value, f"at {pin}")
+    if trees:
+        value, slew = max(trees)
+        tile_figure = (value, f"at {slew}")
+    else:
+        tile_figure = (None, f"no clock tree path of the {tile} model in {path}")
+    return {top: top_figure, tile: tile_figure}
+
+
+def shares(args):
+    limits = published_shares(args.budgets)
+    measured = measured_shares(args.figures, args.top, args.tile)
+    failed = 0
+    for name, (value, where) in measured.items():
+        limit = limits.get(name)
+        if limit is None:
+            print(f"FAIL clock share {name}: no limit for it under .. _{SHARES_LABEL}: in {args.budgets}")
+        elif value is None:
+            print(f"FAIL clock share {name}: {where}")
+        elif value > limit:
+            print(f"FAIL clock share {name}: {value:.1f} ps {where}, over its {limit:g} ps")
+        else:
+            print(f"PASS clock share {name}: {value:.1f} ps {where}, within its {limit:g} ps")
+            continue
+        failed += 1
+    print(f"{len(measured) - failed} passed, {failed} failed")
+    return failed == 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Facts of the hand-off views, from the final DEF or the PHY's generator.")
     sub = parser.add_subparsers(dest="command", required=True)
@@ -280,6 +371,11 @@ def main():
     layout.add_argument("--report", nargs="*", default=[],
                         help="LABEL:PATH:REGEX of lines to quote from a report written after the layout")
     layout.add_argument("--log", nargs="*", default=[], help="LABEL:PATH:REGEX of lines to quote from a stage log")
+    share = sub.add_parser("shares", help="measured clock insertion shares against the published ones")
+    share.add_argument("--figures", required=True, help="figures written by the figures command")
+    share.add_argument("--budgets", required=True, help="document with the shares table")
+    share.add_argument("--top", required=True)
+    share.add_argument("--tile", required=True)
     args = parser.parse_args()
 
     if args.command == "block":
@@ -287,6 +383,8 @@ def main():
     elif args.command == "phy":
         Path(args.json).write_text(json.dumps(phy_facts(), indent=1))
         Path(args.note).write_text(phy_note())
+    elif args.command == "shares":
+        sys.exit(0 if shares(args) else 1)
     else:
         sys.stdout.write(figures(args))
 
