@@ -200,9 +200,15 @@ specification defines, for the reason given, so no test can catch it.
    * - tile
      - ``tile_seq``: the reset of ``active`` removed
      - ``active`` only enables the clock gates of the lanes and the root
-       table. A reset in mid-decode leaves the gates open until the next
-       decode ends, which costs power. Every decode initializes the table
-       and loads the lanes before it reads them.
+       table. Without its reset the gates stay open after a reset in
+       mid-decode until the next decode ends, and after power-up, when the
+       register comes up set, until the first decode ends. The lane and
+       table flops then take clock edges while the tile is idle, which
+       costs power but changes no result, because every decode initializes
+       the table and loads the lanes before it reads them. The
+       specification does not say when the lane and table clocks run, and
+       the gate enable reaches no port or register, so the bench, which
+       sees only the tile's ports, has nothing to check.
    * - tile
      - ``edge_log``: ``ram_we`` stuck at 1
      - Every read of the log SRAM also writes zero to the word it reads,
