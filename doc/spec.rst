@@ -730,7 +730,8 @@ link counters.
   write; a read after that write's response returns the flags with the
   write's clear done and every set that reached the register since.
 * COUNT_CLEAR leaves RESULT_FLAGS alone, and a write to RESULT_FLAGS leaves
-  the counters alone.
+  the counters alone. A word taken while COUNT_CLEAR clears the counters
+  still sets its flags, although RESULTS does not count it.
 * Resets. ``rst_n`` alone clears RESULT_FLAGS with the rest of the ``clk``
   domain, and holds it at 0 for the length of the reset: reads return 0,
   and a clearing write is answered OKAY at once, as a COUNT_CLEAR write is.
