@@ -18,10 +18,10 @@ signoff_run = mkdir -p $(CI_BUILD); \
         && ! grep -qE '^(FAIL|ERROR) |^N/A +lock ' $(CI_BUILD)/$(2).log
 
 # FUNCTION
-ci-tile-function:
+ci-tile-function: $(ECO_SRC)/.done
 	@$(call signoff_run,signoff/ldec_tile.toml --only $(SIGNOFF_FUNCTION),tile_function)
 
-ci-top-function:
+ci-top-function: $(ECO_SRC)/.done
 	@$(call signoff_run,signoff/ldec_top.toml --only $(SIGNOFF_FUNCTION),top_function)
 
 # PLACED TILE

@@ -152,8 +152,8 @@ $(HO)/figures.txt: $(HO)/stamps/ldec_top $(ho_checks) scripts/handoff_facts.py
 	{ python3 scripts/handoff_facts.py figures --def $(TB)/final/ldec_top.def --lef $(TILE_LEF) $(PHY_LEF) \
 	    --place ldec_tile rx_phy --row-master ldec_tile \
 	    --report 'top report:$(TB)/reports/func_SS.log:^clock ' 'flat check:$(CHECKS)/flat/func_SS.log:^(insertion|skew) ' \
-	    --log 'tile scan:$(T)/logs/3_1_gpl_scan.log:^scan:' 'top scan:$(TB)/logs/3_2_place.log:^scan:' \
-	        'top grid:$(TB)/logs/2_2_pdn.log:^(bumps|phy feed):' \
+	    --log 'tile scan:$(T)/logs/3_1_gpl_scan.log:^scan:' 'top scan:$(CHECKS)/scan_top/trace.log:^chain ' \
+	        'top grid:$(BASE_TOP)/logs/2_2_pdn.log:^(bumps|phy feed):' \
 	    && grep -h '^model' $(HO)/check/ldec_tile_views_SS.log $(HO)/check/ldec_top_views_SS.log; } > $@
 
 # CLOCK SHARES

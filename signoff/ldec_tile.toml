@@ -60,3 +60,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after a fir
 [power]
 macro_mw.fakeram_256x128 = 3.5
 macro_mw.fakeram_256x64 = 0.5
+
+# Release 1.1 changes only the top, so the tile must be release 1.0's
+# layout, cell for cell and wire for wire.
+[frozen]
+start = "build/base/src/build/ldec_tile/final/ldec_tile.def"
+keep = ["netlist", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]

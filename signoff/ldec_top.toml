@@ -1,4 +1,4 @@
-include = ["signoff/ldec_top.limits.toml", "flow/ldec_top/power_sources.toml"]
+include = ["signoff/ldec_top.limits.toml", "flow/ldec_top/power_sources.toml", "flow/ldec_top/eco_except.toml"]
 design = "designs/ldec_top.json"
 patience = 4
 
@@ -92,11 +92,18 @@ reason = "the PHY's lock and lane status are asynchronous and each passes a two-
 
 [[allow]]
 what = "unread_input"
-names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
-reason = "registers are word-addressed, every top register field lies in byte 0, and tile registers take whole words"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "registers are word-addressed, every writable top register field lies in bytes 0 and 1, and tile registers take whole words"
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after a first global placement"
+
+# Release 1.1 is a functional change on release 1.0's routed top. The
+# exceptions, which the ECO writes, are listed in eco_except.toml.
+[frozen]
+start = "build/base/src/build/ldec_top/final/ldec_top.def"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+reason = "The removed cells are release 1.0's gates of the cones that the change rebuilt (the AXI read multiplexer and decode and the write response), with two hold buffers and two load buffers on nets that the change rewired; no start cell is moved. The added clock-tree sinks are the 40 new flops of RESULT_FLAGS, its gathering stage and clear handshake, and the byte-1 strobe, hung on existing leaf nets of clk and axi_clk."

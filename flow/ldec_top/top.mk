@@ -1,8 +1,9 @@
 # LDEC_TOP
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TOP_BUILD    ?= build/ldec_top
-TOP_RTL      ?= $(sort $(wildcard rtl/common/*.sv)) \
-                $(filter-out rtl/top/rx_phy.sv,$(sort $(wildcard rtl/top/*.sv)))
+# Release 1.1's RTL is the copy with the change applied.
+TOP_RTL      ?= $(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/common/*.sv)) \
+                $(filter-out rtl/top/rx_phy.sv,$(sort $(wildcard rtl/top/*.sv) $(filter rtl/top/%.sv,$(eco_created)))))
 TOP_SDC      ?= constraints/ldec_top.sdc
 TOP_VTS      ?= LVT RVT SLVT
 # Full adders served the top only as 3-input XNOR gates in the CRC trees of frame_check, with no
@@ -40,7 +41,7 @@ top_layout_stage = mkdir -p $(TB)/logs $(TB)/reports $(@D); \
     $(top_env) TOP_RESULTS=$(@D) $(1) $(PNR_RUN) $(2) > $(TB)/logs/$(notdir $(basename $@)).log 2>&1 \
     || { tail -20 $(TB)/logs/$(notdir $(basename $@)).log; exit 1; }
 
-.PHONY: top-synth top-floorplan top-power-sources top-power-sources-check top-place top-cts top-hold top-grt top-route top-final top-gds top-report top-flat top-images top-phy-views top-phy-views-check
+.PHONY: top-eco top-synth top-floorplan top-power-sources top-power-sources-check top-place top-cts top-hold top-grt top-route top-final top-gds top-report top-flat top-images top-phy-views top-phy-views-check
 
 top-synth: $(TB)/synth/ldec_top.v
 top-floorplan: $(TB)/floorplan/2_2_pdn.odb
@@ -65,7 +66,7 @@ top-phy-views-check:
 	for view in $(notdir $(PHY_VIEWS)); do cmp views/rx_phy/$$view $(TB)/phy_views/$$view || exit 1; done
 
 # SYNTHESIS
-$(TB)/stamps/synth: $(TILE_LIB) $(TILE_LEF) $(TILE_VIEWS)/ldec_tile_TT.lib $(TILE_VIEWS)/ldec_tile_FF.lib FORCE
+$(TB)/stamps/synth: $(ECO_SRC)/.done $(TILE_LIB) $(TILE_LEF) $(TILE_VIEWS)/ldec_tile_TT.lib $(TILE_VIEWS)/ldec_tile_FF.lib FORCE
 	@$(call content_stamp,$(TOP_RTL) $(TOP_SDC) $(TOOL_FILES) $(TILE_LIB) $(PHY_LIB),$(TOP_RTL) $(top_libs) $(TOP_DONT_USE) $(TOOL_THREADS))
 
 $(TB)/synth/ldec_top.v: $(TB)/stamps/synth
@@ -145,13 +146,52 @@ $(TB)/route/5_2_route.odb: $(TB)/stamps/5_2_route
 	@$(call top_layout_stage,$(top_post_cts_env) TOP_DB_IN=$(TB)/route/5_1_grt.odb,$(TOP_FLOW)/route_detail.tcl)
 	grep -E '^(slack|route violations)' $(TB)/logs/5_2_route.log
 
+# FUNCTIONAL ECO
+# Release 1.1 is not laid out anew: the new netlist, with release 1.0's scan
+# stitching, is made on the routed top of release 1.0.
+top-eco: $(TB)/eco/5_3_eco.odb
+
+$(TB)/stamps/eco_netlist: $(TB)/synth/ldec_top.v $(BASE_BUILD)/stamps/release FORCE
+	@$(call content_stamp,$< $(BASE_TOP)/final/ldec_top.v $(TILE_LEF) $(PHY_LEF) $(TOP_FLOW)/eco_netlist.py,)
+
+$(TB)/eco/eco_netlist.v: $(TB)/stamps/eco_netlist
+	@mkdir -p $(@D)
+	python3 $(TOP_FLOW)/eco_netlist.py --synth $(TB)/synth/ldec_top.v --routed $(BASE_TOP)/final/ldec_top.v \
+	    --lef $(TILE_LEF) $(PHY_LEF) --out $@ --new-flops $(@D)/new_flops.txt
+
+$(TB)/stamps/5_3_eco: $(TB)/eco/eco_netlist.v FORCE
+	@$(call content_stamp,$< $(TB)/eco/new_flops.txt $(BASE_TOP)/final/ldec_top.def $(BASE_TOP)/final/ldec_top.spef \
+	    $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_FLOW)/eco.tcl,$(TOP_VTS))
+
+$(TB)/eco/5_3_eco.odb: $(TB)/stamps/5_3_eco
+	@$(call top_layout_stage,$(top_post_cts_env) TOP_DB_IN=$(BASE_TOP)/final/ldec_top.odb \
+	    TOP_SPEF_IN=$(BASE_TOP)/final/ldec_top.spef ECO_NETLIST=$(TB)/eco/eco_netlist.v \
+	    ECO_NEW_FLOPS=$(TB)/eco/new_flops.txt,$(TOP_FLOW)/eco.tcl)
+	grep -E '^(eco:|slack|route violations)' $(TB)/logs/5_3_eco.log | grep -v '^eco: removed'
+
+# The frozen check's exceptions are committed, and must be what the ECO wrote.
+TOP_ECO_EXCEPT = $(TOP_FLOW)/eco_except.toml
+
+.PHONY: top-eco-except top-eco-except-check top-eco-except-check-bad
+
+top-eco-except: $(TB)/eco/5_3_eco.odb
+	cp $(TB)/eco/frozen_except.toml $(TOP_ECO_EXCEPT)
+
+top-eco-except-check: $(TB)/eco/5_3_eco.odb
+	cmp $(TB)/eco/frozen_except.toml $(TOP_ECO_EXCEPT)
+
+# A list with one removed cell left out must not pass.
+top-eco-except-check-bad: $(TB)/eco/5_3_eco.odb
+	@sed '0,/^    "_/{/^    "_/d}' $(TOP_ECO_EXCEPT) > $(TB)/eco/except_bad.toml
+	@$(call expect_fail,cmp $(TB)/eco/frozen_except.toml $(TB)/eco/except_bad.toml,$(TB)/eco/except_bad.log,differ)
+
 # FILL AND FINAL DATABASE
-$(TB)/stamps/6_final: $(TB)/route/5_2_route.odb FORCE
-	@$(call content_stamp,$(TB)/route/5_2_route.def $(TOP_SCRIPTS) $(TOP_SDC) flow/common/final.tcl,$(TOP_VTS))
+$(TB)/stamps/6_final: $(TB)/eco/5_3_eco.odb FORCE
+	@$(call content_stamp,$(TB)/eco/5_3_eco.def $(TOP_SCRIPTS) $(TOP_SDC) flow/common/final.tcl,$(TOP_VTS))
 
 # A final database with empty sites, router violations or antenna faults is refused.
 $(TB)/final/ldec_top.odb: $(TB)/stamps/6_final
-	@$(call top_layout_stage,$(top_post_cts_env) TOP_DB_IN=$(TB)/route/5_2_route.odb,flow/common/final.tcl)
+	@$(call top_layout_stage,$(top_post_cts_env) TOP_DB_IN=$(TB)/eco/5_3_eco.odb,flow/common/final.tcl)
 	grep -E '^(fill|route violations|antennas):' $(TB)/logs/ldec_top.log
 	! grep -qE '^(fill|route violations|antennas): [1-9]' $(TB)/logs/ldec_top.log
 
@@ -207,8 +247,9 @@ doc/images/ldec_top.png: $(PICTURES)/ldec_top.png flow/common/shrink_image.py
 top_check = CHECK_DEF=$(1) TILE_LEF=$(TILE_LEF) PHY_LEF=$(PHY_LEF) openroad -exit -no_splash scripts/check_top_floorplan.tcl 2>&1 \
     | grep -E '^(PASS|FAIL|Error)|passed, '
 
-top-check: $(TB)/floorplan/2_1_floorplan.odb $(TILE_LEF)
-	$(call top_check,$(TB)/floorplan/2_1_floorplan.def); test $${PIPESTATUS[0]} -eq 0
+# The outline, the tiles and the PHY are release 1.0's, so the final layout is checked.
+top-check: $(TB)/final/ldec_top.odb $(TILE_LEF)
+	$(call top_check,$(TB)/final/ldec_top.def); test $${PIPESTATUS[0]} -eq 0
 
 # The check must refuse the first outline (1.24:1) with the PHY moved off the west edge.
 top-check-bad: $(TILE_LEF)
