@@ -181,6 +181,53 @@ run with ``+test=clusters``.
      - The drop sets the tile's lost-shot flag, which the top's sticky error
        bit shows.
      - tile protocol/result_queue, tile registers/result_backpressure
+   * - C1
+     - Release 1.1. Firmware must learn after each experiment which patches
+       overflowed or ended in error. Release 1.0 needs eight reads of the
+       tiles' FLAGS through the tile register bridge, and STATUS [8] gives
+       only their OR.
+     - change
+     - RESULT_FLAGS at 0x024 holds an overflow and an error bit per tile,
+       set by each result taken on ``res_``, and ID reads 0x4C44_0101
+       (specification, Result flags and Change history). Made after the
+       RTL freeze, as a functional change on the routed top.
+     - top axi/flags_id_and_reset_value, flags_overflow_all_tiles,
+       flags_error_all_tiles, flags_each_tile_each_kind,
+       flags_sticky_and_single_bit_clears
+   * - C2
+     - A result sets a bit at the edge at which a write of 1 clears it. If
+       the clear wins, the patch's overflow or error is lost.
+     - serious
+     - The set wins, as for the tile's FLAGS, and the write is answered
+       only after its clear is done. The test moves the taken result across
+       the clearing write one cycle at a time and checks that the meeting
+       case was hit.
+     - top axi/flags_set_meets_clear, error_race_met, both_race_met
+   * - C3
+     - One domain's reset alone in mid-traffic, a clearing write cut by
+       ``axi_rst_n``, and the first access after each reset ends.
+     - serious
+     - ``rst_n`` clears the register, ``axi_rst_n`` leaves it, and a clear
+       cut by ``axi_rst_n`` is done whole or not at all (specification,
+       Result flags; interface, RESULT_FLAGS outcomes).
+     - top resets/flags_core_reset_mid_traffic,
+       flags_first_read_after_core_reset, flags_first_write_after_core_reset,
+       flags_core_reset_during_clear, flags_axi_reset_mid_traffic,
+       flags_first_read_after_axi_reset, flags_first_write_after_axi_reset,
+       flags_axi_reset_during_clear
+   * - C4
+     - A write with partial strobes. RESULT_FLAGS is the first top register
+       with writable bits outside byte 0.
+     - minor
+     - ``s_axi_wstrb[0]`` enables the clearing of [7:0] and
+       ``s_axi_wstrb[1]`` that of [15:8]; strobes 3 and 2 and data bits
+       [31:16] are ignored (interface, Write strobes).
+     - top axi/flags_strobes
+   * - C5
+     - COUNT_CLEAR and a RESULT_FLAGS write must not disturb each other.
+     - minor
+     - Each has its own request and acknowledge pair.
+     - top axi/count_clear_keeps_flags, flags_clear_keeps_counters
 
 Mutants left alive
 ------------------
