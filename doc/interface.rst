@@ -234,16 +234,17 @@ section Result flags. D is ``s_axi_wdata`` [15:0], S is
    * - case
      - outcome
    * - read
-     - {16'h0, F} as it stands at the edge that ends the decode cycle;
-       OKAY; F unchanged
+     - {16'h0, F} as it stands just before the edge at which
+       ``s_axi_rvalid`` rises; OKAY; F unchanged
    * - write, S = 4'b0011 (or 4'b1111)
-     - bits of D that are 1 cleared; OKAY after the clear is done
+     - bits of D that are 1 cleared; OKAY one or two ``clk`` cycles after
+       the clear is done
    * - write, S = 4'b0001
      - only [7:0] cleared where D is 1; [15:8] kept
    * - write, S = 4'b0010
      - only [15:8] cleared where D is 1; [7:0] kept
    * - write, S = 4'b0000 or 4'b1100, or M = 0
-     - nothing changes; OKAY at once
+     - nothing changes; OKAY at once, as for a CTRL write
    * - write, D [31:16] set
      - ignored; [31:16] always read 0
    * - a result sets bit b at the edge at which a write clears it
@@ -262,8 +263,10 @@ section Result flags. D is ``s_axi_wdata`` [15:0], S is
    * - ``axi_rst_n`` low alone
      - F kept, and results still set it; no access is taken
    * - ``axi_rst_n`` asserted during a clearing write
-     - no response; the bits of M are cleared whole if the ``clk`` side
-       took the request before the request fell, and none otherwise
+     - no response; the request falls at the first ``axi_clk`` edge after
+       ``axi_rst_n`` falls, and the bits of M are cleared whole if the
+       ``clk`` side took the request at or before that edge, and none
+       otherwise
    * - first access after ``axi_rst_n`` rises
      - read returns F; a clearing write waits for the acknowledge of an
        abandoned clear to fall, then clears as usual

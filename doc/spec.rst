@@ -712,20 +712,21 @@ link counters.
   ``s_axi_wstrb[1]`` of [15:8]. Strobes 3 and 2 are ignored, as are the
   data bits [31:16]. Bits whose data bit is 0, or whose strobe is 0, keep
   their value. A write that clears no bit (no 1 in a strobed byte) changes
-  nothing and is answered OKAY at once.
+  nothing and is answered OKAY at once, as a CTRL write is.
 * Crossing. The ``axi_clk`` side holds the 16-bit clear mask and raises a
   request level, after the acknowledge of any earlier clear has fallen. The
   ``clk`` side clears the masked bits once, at the edge on which the link
-  counters may change, and raises its acknowledge; the ``axi_clk`` side then
-  drops the request and answers the write OKAY. The write is therefore
-  answered only after its clear is done, and a read that follows the
+  counters may change, and raises its acknowledge at that edge; the
+  ``axi_clk`` side then drops the request and answers the write OKAY at its
+  next edge, one or two ``clk`` cycles after the clear. The write is
+  therefore answered only after its clear is done, and a read that follows the
   response never returns a bit that the write cleared, unless a result set
   it again. The acknowledge falls once the request is low.
 * A set and a clear that meet. A bit that a result sets at the same ``clk``
   edge as a write of 1 clears it stays set, as for the tile's FLAGS. The
   other cleared bits are cleared.
-* Read. A read returns the register as it stands at the ``axi_clk`` edge
-  that ends the read's decode cycle, with [31:16] zero. Reads do not change
+* Read. A read returns the register as it stands just before the
+  ``axi_clk`` edge at which ``s_axi_rvalid`` rises, with [31:16] zero. Reads do not change
   it. Accesses are taken one at a time, so a read never overlaps a clearing
   write; a read after that write's response returns the flags with the
   write's clear done and every set that reached the register since.
@@ -737,9 +738,10 @@ link counters.
   and a clearing write is answered OKAY at once, as a COUNT_CLEAR write is.
   ``axi_rst_n`` alone leaves RESULT_FLAGS as it is, and results taken during
   the reset still set it. A clearing write in flight when ``axi_rst_n`` is
-  asserted is abandoned with no response: its request level falls on an
-  ``axi_clk`` edge, so its bits are cleared whole if the ``clk`` side took
-  the request before that edge and not at all otherwise. The first access
+  asserted is abandoned with no response: its request level falls at the
+  first ``axi_clk`` edge after ``axi_rst_n`` falls, so its bits are cleared
+  whole if the ``clk`` side took the request at or before that edge and not
+  at all otherwise. The first access
   after either reset ends behaves as any other: a read returns the register
   (0 after ``rst_n``, the kept flags after ``axi_rst_n``), and a clearing
   write waits for the acknowledge of an abandoned clear to fall before it
