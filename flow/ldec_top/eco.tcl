@@ -214,11 +214,13 @@ foreach name $names { puts $handle "    \"[string map {\\ {}} $name]\"," }
 puts $handle "\]"
 close $handle
 
-# The box that holds every new or resized cell.
+# The box that holds every new or resized cell, and their names for the picture.
 set box {}
+set handle [open $results/eco_cells.txt w]
 foreach inst [$block getInsts] {
     if {[is_fill $inst] || ([dict exists $start_masters [$inst getName]]
         && [dict get $start_masters [$inst getName]] eq [[$inst getMaster] getName])} continue
+    puts $handle [$inst getName]
     set bbox [$inst getBBox]
     set edges [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
     if {$box eq {}} {
@@ -228,7 +230,12 @@ foreach inst [$block getInsts] {
                       [expr {max([lindex $box 2], [lindex $edges 2])}] [expr {max([lindex $box 3], [lindex $edges 3])}]]
     }
 }
-puts [format "eco: changed cells within %.2f %.2f %.2f %.2f um" {*}[lmap value $box { expr {double($value) / $dbu} }]]
+close $handle
+set box [lmap value $box { format %.2f [expr {double($value) / $dbu}] }]
+puts "eco: changed cells within $box um"
+set handle [open $results/eco_box.txt w]
+puts $handle $box
+close $handle
 
 extract_parasitics -ext_model_file $rules
 write_spef $results/5_3_eco.spef

@@ -53,7 +53,7 @@ top-route: $(TB)/route/5_2_route.odb
 top-final: $(TB)/final/ldec_top.odb
 top-gds: $(TB)/final/ldec_top.gds
 top-report: $(TB)/reports/timing.txt
-top-images: doc/images/ldec_top.png
+top-images: doc/images/ldec_top.png doc/images/ldec_top_eco.png
 
 # PHY VIEWS
 top-phy-views:
@@ -241,6 +241,15 @@ $(PICTURES)/ldec_top.png: $(TB)/final/ldec_top.def $(TOP_FLOW)/image.tcl flow/co
 	@$(call picture_run,$(top_image_lefs),$(TOP_FLOW)/image.tcl)
 
 doc/images/ldec_top.png: $(PICTURES)/ldec_top.png flow/common/shrink_image.py
+	$(shrink_image)
+
+# The box that holds every cell that the ECO added or resized, those cells highlighted.
+$(PICTURES)/ldec_top_eco.png: export ECO_CELLS = $(TB)/eco/eco_cells.txt
+$(PICTURES)/ldec_top_eco.png: export ECO_BOX = $(TB)/eco/eco_box.txt
+$(PICTURES)/ldec_top_eco.png: $(TB)/final/ldec_top.def $(TOP_FLOW)/eco_image.tcl flow/common/image.tcl
+	@$(call picture_run,$(top_image_lefs),$(TOP_FLOW)/eco_image.tcl)
+
+doc/images/ldec_top_eco.png: $(PICTURES)/ldec_top_eco.png flow/common/shrink_image.py
 	$(shrink_image)
 
 # FLOORPLAN CHECK
