@@ -18,7 +18,7 @@ signoff_run = mkdir -p $(CI_BUILD); \
         && ! grep -qE '^(FAIL|ERROR) |^N/A +lock ' $(CI_BUILD)/$(2).log
 
 # FUNCTION
-ci-tile-function: $(ECO_SRC)/.done
+ci-tile-function:
 	@$(call signoff_run,signoff/ldec_tile.toml --only $(SIGNOFF_FUNCTION),tile_function)
 
 ci-top-function: $(ECO_SRC)/.done
@@ -63,16 +63,18 @@ ci-top-early: $(T)/views/ldec_tile_SS.lib $(T)/views/ldec_tile_TT.lib $(T)/views
 # function runs build nothing under build/ldec_*, so each takes a lane of its own beside the flow.
 # Every other target goes into the flow lane, in order, because two make calls on one stage would
 # race.
-CI_FLOW_LANE = tile-place tile-place-check tile-check tile-equiv ci-tile-early ci-top-early top-check-bad top-check
+CI_FLOW_LANE = tile-place tile-place-check tile-check tile-equiv ci-tile-early ci-top-early top-check-bad \
+               top-check-floorplan
 CI_OWN_LANES = ci-tile-function ci-top-function
 CI_TARGETS  += tile-place tile-place-check tile-place-check-bad tile-equiv ci-tile-early ci-top-early \
-               top-check-bad top-check $(CI_OWN_LANES)
+               top-check-bad top-check-floorplan $(CI_OWN_LANES)
 CI_CHECKS   := $(CI_TARGETS)
 CI_LANES     = "$(filter $(CI_CHECKS),$(CI_FLOW_LANE)) $(filter-out $(CI_FLOW_LANE) $(CI_OWN_LANES),$(CI_CHECKS))" \
                $(filter $(CI_CHECKS),$(CI_OWN_LANES))
 CI_TARGETS  := ci-summary
 
-ci-summary:
+# Release 1.1's sources are made once, before the lanes that read them start.
+ci-summary: $(ECO_SRC)/.done
 	@CI_LOGS=$(CI_BUILD)/logs scripts/ci_summary.sh $(CI_LANES)
 
 ci-list:

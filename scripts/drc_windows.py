@@ -30,6 +30,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="+", help="sign-off output folders of DRC runs")
     parser.add_argument("--windows", type=int, required=True, help="windows of the die")
+    parser.add_argument("--map", nargs=4, type=float, metavar=("WIDTH", "HEIGHT", "COLUMNS", "ROWS"),
+                        help="print the covered windows on a grid of the die, north at the top")
     args = parser.parse_args()
     covered = set()
     for run in args.runs:
@@ -40,6 +42,14 @@ def main():
         covered |= drawn
         print(f"{run}: {len(drawn)} windows, {len(covered)} of {args.windows} covered so far")
     print(f"covered: {len(covered)} of {args.windows} windows, {100.0 * len(covered) / args.windows:.1f}%")
+    if args.map:
+        width, height, columns, rows = args.map
+        columns, rows = int(columns), int(rows)
+        grid = [["."] * columns for _ in range(rows)]
+        for x, y in covered:
+            grid[min(rows - 1, int(y * rows / height))][min(columns - 1, int(x * columns / width))] = "#"
+        for row in reversed(grid):
+            print("".join(row))
 
 
 if __name__ == "__main__":

@@ -25,8 +25,8 @@ pnr_env = FLOW_SETUP=$(TILE_FLOW)/setup.tcl SDC_MODE=flow TILE_SDC=$(TILE_SDC) T
 # A stage reruns when the content of its inputs or its settings changes. The stamp is rewritten only
 # when the hash moves, and make looks at its date again after running its recipe.
 content_stamp = mkdir -p $(@D); \
-    { printf '%s\n' '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new; \
-    if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+    { printf '%s\n' '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new.$$$$; \
+    if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # Run a layout script, and show the end of its log if it fails.
 pnr_stage = mkdir -p $(T)/logs $(@D); \

@@ -41,7 +41,7 @@ top_layout_stage = mkdir -p $(TB)/logs $(TB)/reports $(@D); \
     $(top_env) TOP_RESULTS=$(@D) $(1) $(PNR_RUN) $(2) > $(TB)/logs/$(notdir $(basename $@)).log 2>&1 \
     || { tail -20 $(TB)/logs/$(notdir $(basename $@)).log; exit 1; }
 
-.PHONY: top-eco top-synth top-floorplan top-power-sources top-power-sources-check top-place top-cts top-hold top-grt top-route top-final top-gds top-report top-flat top-images top-phy-views top-phy-views-check
+.PHONY: top-eco top-check-floorplan top-synth top-floorplan top-power-sources top-power-sources-check top-place top-cts top-hold top-grt top-route top-final top-gds top-report top-flat top-images top-phy-views top-phy-views-check
 
 top-synth: $(TB)/synth/ldec_top.v
 top-floorplan: $(TB)/floorplan/2_2_pdn.odb
@@ -259,6 +259,11 @@ top_check = CHECK_DEF=$(1) TILE_LEF=$(TILE_LEF) PHY_LEF=$(PHY_LEF) openroad -exi
 # The outline, the tiles and the PHY are release 1.0's, so the final layout is checked.
 top-check: $(TB)/final/ldec_top.odb $(TILE_LEF)
 	$(call top_check,$(TB)/final/ldec_top.def); test $${PIPESTATUS[0]} -eq 0
+
+# CI checks the floorplan stage of the tree's own flow, which places the tiles, the PHY and the pins
+# as release 1.0 did and needs neither release 1.0's build nor the history it is rebuilt from.
+top-check-floorplan: $(TB)/floorplan/2_1_floorplan.odb $(TILE_LEF)
+	$(call top_check,$(TB)/floorplan/2_1_floorplan.def); test $${PIPESTATUS[0]} -eq 0
 
 # The check must refuse the first outline (1.24:1) with the PHY moved off the west edge.
 top-check-bad: $(TILE_LEF)
