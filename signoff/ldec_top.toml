@@ -106,4 +106,4 @@ reason = "scan flops are swapped in after the floorplan and stitched after a fir
 [frozen]
 start = "build/base/src/build/ldec_top/final/ldec_top.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "The removed cells are release 1.0's gates of the cones that the change rebuilt (the AXI read multiplexer and decode and the write response), with two hold buffers and two load buffers on nets that the change rewired; no start cell is moved. The added clock-tree sinks are the 40 new flops of RESULT_FLAGS, its gathering stage and clear handshake, and the byte-1 strobe, hung on existing leaf nets of clk and axi_clk."
+reason = "The removed cells are release 1.0's gates in the cones of u_axi_regs that the change rebuilt (the read-data multiplexer and its decode, the write response, the state register's next state), with two hold buffers and two load buffers on the read-data flops' inputs; no start cell is moved. The added clock-tree sinks are the 40 new flops of RESULT_FLAGS, its gathering stage and clear handshake, and the byte-1 strobe, hung on existing leaf nets of clk and axi_clk."
