@@ -232,8 +232,9 @@ run with ``+test=clusters``.
 Mutants left alive
 ------------------
 
-The last mutation runs of the tile and the top leave the mutants below
-alive. Each was also made by hand in a copy of the RTL and passed every
+The mutation runs of the tile and the top leave the mutants below alive
+(release 1.1, run 14, and the same draw in release 1.0 but for the
+``axi_regs`` one, which mutates code that release 1.1 added). Each was also made by hand in a copy of the RTL and passed every
 bench run. None changes a result, a register or a port that the
 specification defines, for the reason given, so no test can catch it.
 
@@ -274,6 +275,13 @@ specification defines, for the reason given, so no test can catch it.
        step, so the second cycle of a step loads the value it holds. Drain
        and sample cycles load zero, and nothing reads it before the next
        step's first cycle loads it again.
+   * - top
+     - ``axi_regs``: ``s_axi_bresp[1]`` inverted when a RESULT_FLAGS write
+       enters FLAGS_CLEAR (release 1.1)
+     - The response register is written again, with OKAY, in the cycle
+       that raises ``s_axi_bvalid``. The inverted bit shows on
+       ``s_axi_bresp`` only while ``s_axi_bvalid`` is low, when AXI4-Lite
+       gives the response no meaning, and nothing inside reads it.
    * - top
      - ``growth_lane``: ``own_act_q`` loaded when ``advance`` is low
      - Growth reads it only in the first cycle of a step, where it holds

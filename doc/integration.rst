@@ -200,7 +200,7 @@ released in either order. Either may also be asserted alone later:
   access during it answers SLVERR, and STATUS bit 16 reads 1.
 * ``axi_rst_n`` alone returns PHY_CTRL to its reset value, which keeps the
   link running, and abandons a tile register access in flight. The ``clk``
-  domain keeps decoding.
+  domain keeps decoding, and RESULT_FLAGS keeps its bits.
 
 No port accepts a transfer while the logic behind it is in reset. The reset
 benches (``make check-reset``) hold each reset for its minimum length.
@@ -221,21 +221,31 @@ There are 16 top chains, all shifted by the one ``scan_en``. In shift mode
      - tile chains
      - top flops
      - length
-   * - even c (0, 2, .. 14)
+   * - even c (0, 2, .. 12)
      - 1,408 + 1,408
      - 116
      - 2,932 flops, output not inverted
-   * - odd c (1, 3, .. 15)
+   * - 14
+     - 1,408 + 1,408
+     - 117
+     - 2,933 flops, output inverted
+   * - odd c other than 7
      - 1,408 + 1,409
      - 116
      - 2,933 flops, output inverted
+   * - 7
+     - 1,408 + 1,409
+     - 155
+     - 2,972 flops, output not inverted
 
 The scan flops have only QN, so every stage inverts and a chain of odd
-length inverts its data. The tile chain lengths come from the tile's scan
-stage log, the top segments (16 of 116 flops, 1,856 in all) from the top's
-placement log, and the totals from tracing run 12's final netlist
-(``make check-scan-top``), which then shifts 256 bits through each chain.
-The hand-off figures quote both scan logs (``tile scan``, ``top scan``).
+length inverts its data. Release 1.0's top segments held 116 flops each
+(1,856 in all). The ECO of release 1.1 put its 40 new flops behind the
+nearest chain flop of their own clock, 39 into chain 7 and one into chain
+14. The tile chain lengths come from the tile's scan stage log, and the
+totals from tracing the final netlist (``make check-scan-top``), which then
+shifts 256 bits through each chain. The hand-off figures quote the tile's
+scan log (``tile scan``) and that trace (``top scan``).
 
 Four of the top's flops have an asynchronous reset (the two reset
 synchronizers) and sit behind a scan mux, an AO22 selected by
@@ -256,7 +266,7 @@ gives every field.
    * - address
      - register
    * - 0x000
-     - ID, reads 0x4C44_0100
+     - ID, reads 0x4C44_0101 (0x4C44_0100 in release 1.0)
    * - 0x004
      - CTRL, tile enable mask
    * - 0x008
@@ -267,6 +277,9 @@ gives every field.
      - FRAMES, CRC_ERRORS, ALIGN_LOSSES and RESULTS counters
    * - 0x020
      - COUNT_CLEAR
+   * - 0x024
+     - RESULT_FLAGS, overflow and error seen for each tile, rw1c (release
+       1.1)
    * - 0x100 + 0x40 t + 4 a
      - register a of tile t
 
