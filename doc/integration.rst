@@ -10,7 +10,8 @@ the two resets, the supply bumps and the PHY's own layout and bumps.
 Figures marked as the plan's come from Top floorplan, clock and power plan.
 Figures that depend on the layout are printed by ``make handoff`` from the
 final run (see Hand-off views). The measured ones below come from the
-release run, run 12, and its hand-off figures.
+release run of 1.1, run 15, and its hand-off figures; release 1.0's run 12
+gave the same figures except where the table says so.
 
 Outline
 -------
@@ -121,20 +122,22 @@ between the top and the tiles.
 
    * - figure at SS
      - limit
-     - run 12
+     - run 15
    * - ``clk`` insertion, every clock pin of the die
      - 595 ps
-     - 399.1 to 448.1 ps over 46,738 flop, 40 SRAM and the PHY's clock
-       pins, the PHY's 110 ps included
+     - 399.2 to 448.1 ps over 46,776 flop, 40 SRAM and the PHY's clock
+       pins, the PHY's 110 ps included (run 12: 399.1 to 448.1 ps over
+       46,738 flops)
    * - ``clk`` skew
      - 100 ps
      - 49.0 ps (65.1 ps at FF)
    * - ``axi_clk`` insertion
      - 595 ps
-     - 410.7 to 418.6 ps over 182 flops
+     - 410.9 to 419.0 ps over 184 flops (run 12: 410.7 to 418.6 ps over
+       182)
    * - ``axi_clk`` skew
      - 100 ps
-     - 8.0 ps
+     - 8.1 ps (run 12: 8.0 ps)
    * - ``clk`` at the tiles' pins
      -
      - 202.7 to 229.0 ps (late)
@@ -142,7 +145,7 @@ between the top and the tiles.
      -
      - 324.1 ps (late), 434.1 ps with its own 110 ps
 
-These are the ``flat check`` and ``top report`` lines of run 12's hand-off
+These are the ``flat check`` and ``top report`` lines of run 15's hand-off
 figures: the flat check over both levels' netlists and parasitics, and the
 top's own report with the latency at each tile pin and at the PHY's pin. The top's Liberty model carries the insertion as
 clock tree paths at ``clk`` and ``axi_clk`` (the ``model ldec_top`` lines),

@@ -141,3 +141,43 @@ estimates.
      - 0
      - 0
      - 4,669 um2 tile, 11,345 cells top
+   * - :doc:`13_eco`
+     - top
+     - 1946047
+     - release 1.1's functional ECO on release 1.0's routed top (development build)
+     - +181.4 (flow)
+     - 0
+     - +18.4 (flow)
+     - 0
+     - 0
+     - 247 cells added, 51 removed, 0 resized or moved
+   * - :doc:`14_release`
+     - both
+     - 1946047
+     - clean rebuild of 1.1; every check passed but the tile's frozen (start byte for byte the final layout) and, after it, the top's levels
+     - +60.6 tile, +200.2 top, +69.2 flat
+     - 0
+     - +11.0 tile, +17.0 top, +11.0 flat
+     - 0
+     - 0
+     - 4,669 um2 tile, 11,541 cells top
+   * - :doc:`15_release`
+     - both
+     - 2377494
+     - clean rebuild, SIGNOFF PASS at both levels with frozen passing, own checks passed (release 1.1)
+     - +60.6 tile, +200.2 top, +69.2 flat
+     - 0
+     - +11.0 tile, +17.0 top, +11.0 flat
+     - 0
+     - 0
+     - 4,669 um2 tile, 11,541 cells top
+   * - :doc:`16_drc_draws`
+     - both
+     - 1946047 to 2377494 (same layouts)
+     - DRC draws with --seed on the 1.1 layouts: 12 on the tile, 4 on the top
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 0
+     - 59% of the tile's windows, 60% of the top's
