@@ -149,6 +149,35 @@ The new worst setup path runs from ``core_in_reset`` into
 ``u_axi_regs.s_axi_rdata[15]`` through the rebuilt read multiplexer, a
 ``clk`` to ``axi_clk`` path of one ``clk`` period.
 
+Sign-off's figures of the top, release 1.0 (run 12) against release 1.1
+(run 15), both from a clean clone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - setup slack, SS
+     - +225.5 ps
+     - +200.2 ps
+   * - hold slack, FF
+     - +19.2 ps
+     - +17.0 ps
+   * - static IR drop, VDD / VSS
+     - 1.23% / 1.39%
+     - 1.23% / 1.39%
+   * - IR drop at the PHY's pins, VDD / VSS (``check-phy-ir``)
+     - 0.66% / 1.39%
+     - 0.66% / 1.39%
+   * - power
+     - 362.05 mW
+     - 362.11 mW
+
+Sign-off's worst hold path of 1.1 runs from the port ``s_axi_wstrb[1]``
+into ``u_axi_regs.wstrb_byte1``, the flop that the change added behind the
+new port buffer, at +17.0 ps against the flow's hold margin of 15 ps.
+
 Equivalence
 -----------
 
