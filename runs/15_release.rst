@@ -157,6 +157,12 @@ After the run, on its build
 * ``runs/signoff.csv``: the tile's figures unchanged, the top's as the
   table above, the same as run 14's.
 
+CI
+--
+
+``.ci/run`` on a clean clone at 986a87c (2377494 with the hand-off fix and
+the records) with an empty HOME: ``22 passed, 0 failed`` in 12 min 38 s.
+
 Not checked here
 ----------------
 

@@ -200,8 +200,8 @@ the floorplan rules of both levels, the scan, reset, latency, SLVT, flat
 timing and PHY IR checks with their bad inputs, and ends with a line
 `N passed, N failed`. It reads release 1.1's sources, the tree's with the
 patches in `eco/` applied. On a clean checkout with an empty `build/` and
-an empty HOME it took 13 min 58 s (`.ci/run` at 63403dc, 22 passed, 0
-failed; the top's function check, 839 s, is the longest and runs beside the
+an empty HOME it took 12 min 38 s (`.ci/run` at 986a87c, 22 passed, 0
+failed; the top's function check, 757 s, is the longest and runs beside the
 rest).
 
 `make signoff` rebuilds everything from a clean checkout and runs the whole
