@@ -12,7 +12,7 @@ top_supply_layer = "M6"
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.142
+period_ns = 1.000
 uncertainty_ns = [0.008, 0.035]
 
 [[timing.clock]]

@@ -12,13 +12,13 @@ top_supply_layer = "M9"
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.142
+period_ns = 1.000
 uncertainty_ns = [0.008, 0.035]
 
 [[timing.clock]]
 name = "axi_clk"
 modes = ["func"]
-period_ns = 2.284
+period_ns = 2.000
 uncertainty_ns = [0.008, 0.035]
 
 [[timing.clock]]

@@ -656,6 +656,52 @@ module ldec_top (
                       tile_flagged != '0, tile_decoding};
   end
 
+  // RESULT FLAGS
+  // The overflow and error bits of each result taken are gathered over the
+  // same two cycles as the RESULTS count, so a flag is set at the edge at
+  // which its word is counted. A clear is applied only at such an edge, and
+  // a set at the same edge wins.
+  logic [2:0]  taken_tile;
+  logic [1:0]  taken_flags;          // error, overflow
+  logic [15:0] flag_event;
+  logic [15:0] flag_gather;
+  logic [15:0] result_flags;         // [7:0] overflow, [15:8] error
+  logic        flags_clear_req;
+  logic        flags_clear_ack;
+  logic [15:0] flags_clear_mask;
+
+  assign flag_event = {{8{taken_flags[1]}} & (8'h1 << taken_tile),
+                       {8{taken_flags[0]}} & (8'h1 << taken_tile)};
+
+  // res_data still holds the taken word while result_taken is high. The next
+  // fetch is granted in that cycle at the earliest and loads the port a cycle
+  // after it.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      taken_tile      <= '0;
+      taken_flags     <= '0;
+      flag_gather     <= '0;
+      result_flags    <= '0;
+      flags_clear_ack <= 1'b0;
+    end else begin
+      taken_tile  <= res_data[18:16];
+      taken_flags <= result_taken ? res_data[3:2] : 2'b00;
+      flag_gather <= hold_phase ? flag_gather | flag_event : flag_event;
+
+      if (!hold_phase) begin
+        if (flags_clear_req && !flags_clear_ack)
+          result_flags <= result_flags & ~flags_clear_mask | flag_gather;
+        else
+          result_flags <= result_flags | flag_gather;
+      end
+
+      if (!flags_clear_req)
+        flags_clear_ack <= 1'b0;
+      else if (!hold_phase)
+        flags_clear_ack <= 1'b1;
+    end
+  end
+
   // AXI REGISTERS
   axi_regs u_axi_regs (
     .axi_clk       (axi_clk),
@@ -684,9 +730,13 @@ module ldec_top (
     .align_losses  (count[2]),
     .results       (count[3]),
     .clear_ack     (clear_ack),
+    .result_flags  (result_flags),
+    .flags_clear_ack  (flags_clear_ack),
     .tile_enable   (tile_enable),
     .phy_ctrl      (phy_ctrl),
     .clear_req     (clear_req),
+    .flags_clear_req  (flags_clear_req),
+    .flags_clear_mask (flags_clear_mask),
     .tile_start    (bridge_start),
     .tile_write    (bridge_write),
     .tile_index    (bridge_tile),
