@@ -1,43 +1,43 @@
 {
   "top": "ldec_top",
   "files": [
-    "build/eco/src/rtl/common/reset_sync.sv",
-    "build/eco/src/rtl/common/sync_cell.sv",
-    "build/eco/src/rtl/common/clock_gate.sv",
-    "build/eco/src/rtl/tile/ldec_tile_pkg.sv",
-    "build/eco/src/rtl/tile/node_bank.sv",
-    "build/eco/src/rtl/tile/bank_xbar.sv",
-    "build/eco/src/rtl/tile/growth_lane.sv",
-    "build/eco/src/rtl/tile/root_table.sv",
-    "build/eco/src/rtl/tile/edge_log.sv",
-    "build/eco/src/rtl/tile/peel_unit.sv",
-    "build/eco/src/rtl/tile/tile_ingest.sv",
-    "build/eco/src/rtl/tile/tile_seq.sv",
-    "build/eco/src/rtl/tile/tile_regs.sv",
-    "build/eco/src/rtl/tile/ldec_tile.sv",
-    "build/eco/src/rtl/top/rx_capture.sv",
-    "build/eco/src/rtl/top/lane_align.sv",
-    "build/eco/src/rtl/top/lane_deskew.sv",
-    "build/eco/src/rtl/top/frame_check.sv",
-    "build/eco/src/rtl/top/tile_router.sv",
-    "build/eco/src/rtl/top/spine_stage.sv",
-    "build/eco/src/rtl/top/result_collect.sv",
-    "build/eco/src/rtl/top/axi_regs.sv",
-    "build/eco/src/rtl/top/tile_reg_bridge.sv",
-    "build/eco/src/rtl/top/rx_phy.sv",
-    "build/eco/src/rtl/top/ldec_top.sv"
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sync_cell.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/tile/ldec_tile_pkg.sv",
+    "rtl/tile/node_bank.sv",
+    "rtl/tile/bank_xbar.sv",
+    "rtl/tile/growth_lane.sv",
+    "rtl/tile/root_table.sv",
+    "rtl/tile/edge_log.sv",
+    "rtl/tile/peel_unit.sv",
+    "rtl/tile/tile_ingest.sv",
+    "rtl/tile/tile_seq.sv",
+    "rtl/tile/tile_regs.sv",
+    "rtl/tile/ldec_tile.sv",
+    "rtl/top/rx_capture.sv",
+    "rtl/top/lane_align.sv",
+    "rtl/top/lane_deskew.sv",
+    "rtl/top/frame_check.sv",
+    "rtl/top/tile_router.sv",
+    "rtl/top/spine_stage.sv",
+    "rtl/top/result_collect.sv",
+    "rtl/top/axi_regs.sv",
+    "rtl/top/tile_reg_bridge.sv",
+    "rtl/top/rx_phy.sv",
+    "rtl/top/ldec_top.sv"
   ],
   "inc": [],
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.142,
-      "target_ns": 1.142
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "axi_clk",
-      "period_ns": 2.284,
-      "target_ns": 2.284
+      "period_ns": 2.0,
+      "target_ns": 2.0
     }
   ],
   "reset": {
@@ -60,9 +60,9 @@
   "bench": {
     "top": "ldec_top_tb",
     "files": [
-      "build/eco/src/tb/ldec_model_pkg.sv",
-      "build/eco/src/tb/ldec_bench_pkg.sv",
-      "build/eco/src/tb/ldec_top_tb.sv"
+      "tb/ldec_model_pkg.sv",
+      "tb/ldec_bench_pkg.sv",
+      "tb/ldec_top_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -83,7 +83,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/eco/src/tb/ldec_model_pkg.sv",
+  "model": "tb/ldec_model_pkg.sv",
   "platform": "asap7",
   "flow": {
     "config": "flow/ldec_top/settings.tcl",

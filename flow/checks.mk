@@ -40,22 +40,21 @@ $(cell_models): scripts/cell_models.py
 	@mkdir -p $(@D)
 	scripts/cell_models.py $(ASAP7_DIR)/verilog/stdcell $@
 
-# A copy of the RTL with one patch from tests/cases applied, to the tree's RTL and to release 1.1's.
-patched_rtl = rm -rf $(1) && mkdir -p $(1)/$(ECO_SRC) && cp -r rtl $(1)/ && cp -r $(ECO_SRC)/rtl $(1)/$(ECO_SRC)/ \
-    && patch -s -d $(1) -p1 < $(2) && patch -s -d $(1)/$(ECO_SRC) -p1 < $(2)
+# A copy of the RTL that the checks read, with one patch from tests/cases applied.
+patched_rtl = rm -rf $(1) && mkdir -p $(1) && cp -r $(TOP_SOURCE_ROOT)/rtl $(1)/ && patch -s -d $(1) -p1 < $(2)
 
 # RESET
 # Both levels' RTL and the tile's synthesized netlist, from X, with each reset at its minimum length.
 TILE_SYNTH_NETLIST ?= build/ldec_tile/synth/ldec_tile.v
 
-check-reset: $(cell_models) $(TILE_SYNTH_NETLIST) $(ECO_SRC)/.done
+check-reset: $(cell_models) $(TILE_SYNTH_NETLIST) $(TOP_SOURCE_DONE)
 	@$(call bench_run,reset/tile_rtl,$(call rtl_files,ldec_tile,.),scripts/benches/tile_reset_tb.sv,tile_reset_tb) || failed=1; \
-	$(call bench_run,reset/top_rtl,$(call rtl_files,ldec_top,.),scripts/benches/phy_source.sv scripts/benches/top_reset_tb.sv,top_reset_tb) || failed=1; \
+	$(call bench_run,reset/top_rtl,$(call rtl_files,ldec_top,$(TOP_SOURCE_ROOT)),scripts/benches/phy_source.sv scripts/benches/top_reset_tb.sv,top_reset_tb) || failed=1; \
 	$(call bench_run,reset/tile_netlist,printf '%s\n' $(cell_models) tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv,$(TILE_SYNTH_NETLIST) scripts/benches/tile_reset_tb.sv,tile_reset_tb) || failed=1; \
 	test -z "$$failed"
 
 # The tile's acknowledge flop without its reset.
-check-reset-bad: $(ECO_SRC)/.done
+check-reset-bad: $(TOP_SOURCE_DONE)
 	@$(call patched_rtl,$(CHECKS)/reset_bad,tests/cases/reset_bad_tile.patch)
 	@$(call expect_fail,$(call bench_run,reset_bad/sim,$(call rtl_files,ldec_tile,$(CHECKS)/reset_bad),scripts/benches/tile_reset_tb.sv,tile_reset_tb),$(CHECKS)/reset_bad.log,'FAIL end of reset')
 
@@ -96,11 +95,11 @@ check-flat-timing:
 	@test -n "$(TOP_FLAT_NETLIST)" || { echo "no top netlist under $(TOP_BUILD)"; exit 1; }
 	@echo "top: $(TOP_FLAT_NETLIST), parasitics: $(or $(TOP_FLAT_SPEF),none)"
 	@echo "tile: $(TILE_FLAT_NETLIST), parasitics: $(call tile_flat_spef,CORNER)"
-	@mkdir -p $(CHECKS)/flat
-	@for run in func:SS func:FF shift:SS shift:FF; do \
+	@mkdir -p $(CHECKS)/flat; for run in func:SS func:FF shift:SS shift:FF; do \
 	    mode=$${run%:*}; corner=$${run#*:}; \
-	    $(MAKE) --no-print-directory flat-timing-run FLAT_MODE=$$mode FLAT_CORNER=$$corner || failed=1; \
-	done | tee $(CHECKS)/flat/report.txt; test -z "$$(grep -E '^(FAIL|Error)' $(CHECKS)/flat/report.txt)" \
+	    $(MAKE) --no-print-directory flat-timing-run FLAT_MODE=$$mode FLAT_CORNER=$$corner; \
+	done | tee $(CHECKS)/flat/report.txt
+	@test -z "$$(grep -E '^(FAIL|Error)' $(CHECKS)/flat/report.txt)" \
 	    && test $$(grep -c '^PASS flat timing' $(CHECKS)/flat/report.txt) -eq 4
 
 .PHONY: flat-timing-run
@@ -120,11 +119,11 @@ check-flat-timing-bad:
 	    FLAT_TILE_SPEF=$(CHECKS)/bad/tile_three_nets.spef CHECKS=$(CHECKS)/bad,$(CHECKS)/flat_bad_spef.log,'parasitics missing on')
 
 # PHY TO INGEST LATENCY
-check-latency: $(ECO_SRC)/.done
-	@$(call bench_run,latency,$(call rtl_files,ldec_top,.),scripts/benches/phy_source.sv scripts/benches/latency_tb.sv,latency_tb)
+check-latency: $(TOP_SOURCE_DONE)
+	@$(call bench_run,latency,$(call rtl_files,ldec_top,$(TOP_SOURCE_ROOT)),scripts/benches/phy_source.sv scripts/benches/latency_tb.sv,latency_tb)
 
 # One spine stage more on the way to tile 5.
-check-latency-bad: $(ECO_SRC)/.done
+check-latency-bad: $(TOP_SOURCE_DONE)
 	@$(call patched_rtl,$(CHECKS)/latency_bad,tests/cases/latency_bad_spine.patch)
 	@$(call expect_fail,$(call bench_run,latency_bad/sim,$(call rtl_files,ldec_top,$(CHECKS)/latency_bad),scripts/benches/phy_source.sv scripts/benches/latency_tb.sv,latency_tb),$(CHECKS)/latency_bad.log,'FAIL latency 8')
 

@@ -21,7 +21,7 @@ signoff_run = mkdir -p $(CI_BUILD); \
 ci-tile-function:
 	@$(call signoff_run,signoff/ldec_tile.toml --only $(SIGNOFF_FUNCTION),tile_function)
 
-ci-top-function: $(ECO_SRC)/.done
+ci-top-function:
 	@$(call signoff_run,signoff/ldec_top.toml --only $(SIGNOFF_FUNCTION),top_function)
 
 # PLACED TILE
@@ -73,8 +73,7 @@ CI_LANES     = "$(filter $(CI_CHECKS),$(CI_FLOW_LANE)) $(filter-out $(CI_FLOW_LA
                $(filter $(CI_CHECKS),$(CI_OWN_LANES))
 CI_TARGETS  := ci-summary
 
-# Release 1.1's sources are made once, before the lanes that read them start.
-ci-summary: $(ECO_SRC)/.done
+ci-summary:
 	@CI_LOGS=$(CI_BUILD)/logs scripts/ci_summary.sh $(CI_LANES)
 
 ci-list:

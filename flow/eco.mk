@@ -1,13 +1,14 @@
-# RELEASE 1.1
-# Release 1.1 is release 1.0's routed top with one functional change made on
-# its database, and the tiles as released. The change to the RTL and the
-# benches stands in eco/ as patches, which make applies to a copy.
-ECO_BUILD   = build/eco
-ECO_SRC     = $(ECO_BUILD)/src
+# FUNCTIONAL ECO
+# An ECO changes a released top on its routed database. ECO_BASE names the
+# commit of that release, and stays empty for a plain build. The change to the
+# RTL and the benches stands in eco/ as patches, which make applies to a copy.
+ECO_BASE    ?=
+ECO_BUILD    = build/eco
+ECO_SRC      = $(ECO_BUILD)/src
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 eco_created  = $(if $(ECO_PATCHES),$(shell sed -n '/^--- \/dev\/null/{n;s|^+++ b/||p}' $(ECO_PATCHES)))
 
-.PHONY: eco-src base-1.0 base-digest-bad tile-digest
+.PHONY: eco-src eco-base eco-base-missing
 
 eco-src: $(ECO_SRC)/.done
 
@@ -19,37 +20,51 @@ $(ECO_SRC)/.done: $(ECO_BUILD)/stamps/src
 	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
 	touch $@
 
-# RELEASE 1.0
-# Rebuilt from its own commit by its own make, and held to the checksums of
-# a plain build of that commit.
-BASE_COMMIT  = 50071ccda543e8cd95340d29ab2262bc0be20472
-BASE_BUILD   = build/base
-BASE_SRC     = $(BASE_BUILD)/src
-BASE_TILE    = $(BASE_SRC)/build/ldec_tile
-BASE_TOP     = $(BASE_SRC)/build/ldec_top
-BASE_SUMS    = runs/release_1_0.sha256
+# BASE RELEASE
+BASE_BUILD = build/base
+BASE_SRC   = $(BASE_BUILD)/src
+BASE_TILE  = $(BASE_SRC)/build/ldec_tile
+BASE_TOP   = $(BASE_SRC)/build/ldec_top
+
+eco-base-missing:
+	@echo "ECO_BASE is empty: name the commit of the release that the ECO starts from, as in make top-eco ECO_BASE=<commit>"
+	@exit 1
+
+ifeq ($(strip $(ECO_BASE)),)
+
+# Sources of the top and of its checks
+TOP_SOURCE_ROOT = .
+TOP_SOURCE_DONE =
+
+# Every target that needs the base fails on this one.
+ECO_BASE_STAMP = eco-base-missing
+
+else
+
+TOP_SOURCE_ROOT = $(ECO_SRC)
+TOP_SOURCE_DONE = $(ECO_SRC)/.done
+ECO_BASE_STAMP  = $(BASE_BUILD)/stamps/release
+eco_base_commit := $(shell git rev-parse --verify --quiet '$(ECO_BASE)^{commit}')
 base_layouts = $(BASE_TILE)/final/ldec_tile.def $(BASE_TILE)/final/ldec_tile.gds \
                $(BASE_TOP)/final/ldec_top.def $(BASE_TOP)/final/ldec_top.gds
 
-base-1.0: $(BASE_BUILD)/stamps/release
+# The sources are unpacked again only when ECO_BASE names another commit.
+$(BASE_BUILD)/commit: FORCE
+	@test -n "$(eco_base_commit)" || { echo "ECO_BASE=$(ECO_BASE) names no commit of this repository"; exit 1; }
+	@mkdir -p $(@D)
+	@echo $(eco_base_commit) | cmp -s - $@ || echo $(eco_base_commit) > $@
 
-$(BASE_SRC)/Makefile:
+# git archive dates every file to its commit, so the Makefile is touched after unpacking.
+$(BASE_SRC)/Makefile: $(BASE_BUILD)/commit
 	rm -rf $(BASE_SRC) && mkdir -p $(BASE_SRC)
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SRC)
+	git archive $(eco_base_commit) | tar -x -C $(BASE_SRC)
+	touch $@
 
+# The base is built by its own make, which must not see this build's ECO_BASE.
 $(BASE_BUILD)/stamps/release: $(BASE_SRC)/Makefile FORCE
-	$(MAKE) --no-print-directory -C $(BASE_SRC) tile-final tile-gds tile-views top-final top-gds top-report
-	python3 scripts/layout_digest.py --root $(BASE_SRC) --check $(BASE_SUMS) $(base_layouts:$(BASE_SRC)/%=%)
-	@$(call content_stamp,$(base_layouts),$(BASE_COMMIT))
+	$(MAKE) --no-print-directory -C $(BASE_SRC) ECO_BASE= tile-final tile-gds tile-views top-final top-gds top-report
+	@$(call content_stamp,$(base_layouts),$(eco_base_commit))
 
-# A GDS with one shape moved must not pass.
-base-digest-bad: $(BASE_BUILD)/stamps/release
-	@mkdir -p $(BASE_BUILD)/bad/build/ldec_tile/final
-	@python3 scripts/layout_digest.py --shift-first-boundary $(BASE_TILE)/final/ldec_tile.gds \
-	    $(BASE_BUILD)/bad/build/ldec_tile/final/ldec_tile.gds
-	@$(call expect_fail,python3 scripts/layout_digest.py --root $(BASE_BUILD)/bad --check $(BASE_SUMS) \
-	    build/ldec_tile/final/ldec_tile.gds,$(BASE_BUILD)/digest_bad.log,'^FAIL build/ldec_tile/final/ldec_tile.gds')
+endif
 
-# The tile of release 1.1 must be release 1.0's, byte for byte.
-tile-digest: $(T)/final/ldec_tile.gds
-	python3 scripts/layout_digest.py --check $(BASE_SUMS) $(T)/final/ldec_tile.def $(T)/final/ldec_tile.gds
+eco-base: $(ECO_BASE_STAMP)

@@ -148,13 +148,16 @@ ho_checks = $(foreach block,$(HANDOFF_BLOCKS),$(foreach corner,$(HANDOFF_CORNERS
     $(HO)/check/ldec_tile_gds.pass $(HO)/check/ldec_top_gds.pass \
     $(foreach block,ldec_tile ldec_top,$(foreach mode,$(ho_top_modes),$(HO)/check/$(block)_netlist_$(mode).pass))
 
-# The top's timing report gives the latency at each tile pin, which the clock share check needs.
+# The top's timing report gives the latency at each tile pin, which the clock share check needs. An ECO
+# keeps its base's grid, whose log is in the base's build.
+ho_grid_log = $(if $(strip $(ECO_BASE)),$(BASE_TOP),$(TB))/logs/2_2_pdn.log
+
 $(HO)/figures.txt: $(HO)/stamps/ldec_top $(ho_checks) $(TB)/reports/timing.txt scripts/handoff_facts.py
 	{ python3 scripts/handoff_facts.py figures --def $(TB)/final/ldec_top.def --lef $(TILE_LEF) $(PHY_LEF) \
 	    --place ldec_tile rx_phy --row-master ldec_tile \
 	    --report 'top report:$(TB)/reports/func_SS.log:^clock ' 'flat check:$(CHECKS)/flat/func_SS.log:^(insertion|skew) ' \
 	        'top scan:$(CHECKS)/scan_top/trace.log:^chain ' \
-	    --log 'tile scan:$(T)/logs/3_1_gpl_scan.log:^scan:' 'top grid:$(BASE_TOP)/logs/2_2_pdn.log:^(bumps|phy feed):' \
+	    --log 'tile scan:$(T)/logs/3_1_gpl_scan.log:^scan:' 'top grid:$(ho_grid_log):^(bumps|phy feed):' \
 	    && grep -h '^model' $(HO)/check/ldec_tile_views_SS.log $(HO)/check/ldec_top_views_SS.log; } > $@
 
 # CLOCK SHARES

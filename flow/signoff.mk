@@ -9,13 +9,12 @@ SIGNOFF_FLAGS ?=
 
 signoff: signoff-tile signoff-top signoff-checks
 
-# Release 1.1 freezes both levels against release 1.0, which is rebuilt first.
-signoff-tile: tile-final tile-gds tile-views base-1.0
+signoff-tile: tile-final tile-gds tile-views
 	signoff run signoff/ldec_tile.toml $(SIGNOFF_FLAGS) -j 4 --out $(SIGNOFF_OUT)/ldec_tile
 
-signoff-top: signoff-tile top-final top-gds top-eco-except-check
+signoff-top: signoff-tile top-final top-gds
 	signoff run signoff/ldec_top.toml $(SIGNOFF_FLAGS) -j 4 --out $(SIGNOFF_OUT)/ldec_top
 
 signoff-checks: signoff-top
 	$(MAKE) tile-check top-check check-scan-tile check-scan-top check-reset check-slvt check-flat-timing check-latency \
-	    check-phy-ir tile-digest eco-equiv
+	    check-phy-ir

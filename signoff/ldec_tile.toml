@@ -60,15 +60,3 @@ reason = "scan flops are swapped in after the floorplan and stitched after a fir
 [power]
 macro_mw.fakeram_256x128 = 3.5
 macro_mw.fakeram_256x64 = 0.5
-
-# Release 1.1 changes only the top, so the tile must be release 1.0's, cell
-# for cell and wire for wire. Sign-off refuses a start that is byte for byte
-# the final layout, which the tile's is, so the start is release 1.0's routed
-# tile before fill. make tile-digest holds the final DEF and GDS, fill
-# included, to release 1.0's checksums.
-[frozen]
-start = "build/base/src/build/ldec_tile/route/5_2_route.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-except = ["FILLER_*"]
-reason = "The start is release 1.0's routed tile before its final stage, whose only change is the fill cells (FILLER_*); the final DEF and GDS, fill included, are held to release 1.0's checksums by make tile-digest."

@@ -1,4 +1,4 @@
-include = ["signoff/ldec_top.limits.toml", "flow/ldec_top/power_sources.toml", "flow/ldec_top/eco_except.toml"]
+include = ["signoff/ldec_top.limits.toml", "flow/ldec_top/power_sources.toml"]
 design = "designs/ldec_top.json"
 patience = 4
 
@@ -100,10 +100,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after a first global placement"
-
-# Release 1.1 is a functional change on release 1.0's routed top. The
-# exceptions, which the ECO writes, are listed in eco_except.toml.
-[frozen]
-start = "build/base/src/build/ldec_top/final/ldec_top.def"
-keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "The removed cells are release 1.0's gates in the cones of u_axi_regs that the change rebuilt (the read-data multiplexer and its decode, the write response, the state register's next state), with two hold buffers and two load buffers on the read-data flops' inputs; no start cell is moved. The added clock-tree sinks are the 40 new flops of RESULT_FLAGS, its gathering stage and clear handshake, and the byte-1 strobe, hung on existing leaf nets of clk and axi_clk."

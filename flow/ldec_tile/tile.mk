@@ -125,12 +125,14 @@ $(T)/route/5_2_route.odb: $(T)/stamps/5_2_route
 	grep -E '^(slack|route violations)' $(T)/logs/5_2_route.log
 
 # FILL AND FINAL DATABASE
-$(T)/stamps/6_final: $(T)/route/5_2_route.odb FORCE
-	@$(call content_stamp,$(T)/route/5_2_route.def $(TILE_SCRIPTS) $(TILE_SDC) flow/common/final.tcl,$(PNR_RUN) $(TILE_VTS) $(TILE_DONT_USE))
+TILE_FINAL_IN ?= $(T)/route/5_2_route.odb
+
+$(T)/stamps/6_final: $(TILE_FINAL_IN) FORCE
+	@$(call content_stamp,$(TILE_FINAL_IN:.odb=.def) $(TILE_SCRIPTS) $(TILE_SDC) flow/common/final.tcl,$(PNR_RUN) $(TILE_VTS) $(TILE_DONT_USE))
 
 # A final database with empty sites, router violations or antenna faults is refused.
 $(T)/final/ldec_tile.odb: $(T)/stamps/6_final
-	@$(call pnr_stage,$(post_cts_env) TILE_DB_IN=$(T)/route/5_2_route.odb,flow/common/final.tcl)
+	@$(call pnr_stage,$(post_cts_env) TILE_DB_IN=$(TILE_FINAL_IN),flow/common/final.tcl)
 	grep -E '^(fill|route violations|antennas):' $(T)/logs/ldec_tile.log
 	! grep -qE '^(fill|route violations|antennas): [1-9]' $(T)/logs/ldec_tile.log
 

@@ -1,9 +1,13 @@
 # LDEC_TOP
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TOP_BUILD    ?= build/ldec_top
-# Release 1.1's RTL is the copy with the change applied.
+ifeq ($(strip $(ECO_BASE)),)
+TOP_RTL      ?= $(sort $(wildcard rtl/common/*.sv)) $(filter-out rtl/top/rx_phy.sv,$(sort $(wildcard rtl/top/*.sv)))
+else
+# An ECO's RTL is the patched copy, with any file that its patches create.
 TOP_RTL      ?= $(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/common/*.sv)) \
                 $(filter-out rtl/top/rx_phy.sv,$(sort $(wildcard rtl/top/*.sv) $(filter rtl/top/%.sv,$(eco_created)))))
+endif
 TOP_SDC      ?= constraints/ldec_top.sdc
 TOP_VTS      ?= LVT RVT SLVT
 # Full adders served the top only as 3-input XNOR gates in the CRC trees of frame_check, with no
@@ -53,7 +57,7 @@ top-route: $(TB)/route/5_2_route.odb
 top-final: $(TB)/final/ldec_top.odb
 top-gds: $(TB)/final/ldec_top.gds
 top-report: $(TB)/reports/timing.txt
-top-images: doc/images/ldec_top.png doc/images/ldec_top_eco.png
+top-images: doc/images/ldec_top.png $(if $(strip $(ECO_BASE)),doc/images/ldec_top_eco.png)
 
 # PHY VIEWS
 top-phy-views:
@@ -66,7 +70,7 @@ top-phy-views-check:
 	for view in $(notdir $(PHY_VIEWS)); do cmp views/rx_phy/$$view $(TB)/phy_views/$$view || exit 1; done
 
 # SYNTHESIS
-$(TB)/stamps/synth: $(ECO_SRC)/.done $(TILE_LIB) $(TILE_LEF) $(TILE_VIEWS)/ldec_tile_TT.lib $(TILE_VIEWS)/ldec_tile_FF.lib FORCE
+$(TB)/stamps/synth: $(TOP_SOURCE_DONE) $(TILE_LIB) $(TILE_LEF) $(TILE_VIEWS)/ldec_tile_TT.lib $(TILE_VIEWS)/ldec_tile_FF.lib FORCE
 	@$(call content_stamp,$(TOP_RTL) $(TOP_SDC) $(TOOL_FILES) $(TILE_LIB) $(PHY_LIB),$(TOP_RTL) $(top_libs) $(TOP_DONT_USE) $(TOOL_THREADS))
 
 $(TB)/synth/ldec_top.v: $(TB)/stamps/synth
@@ -147,11 +151,10 @@ $(TB)/route/5_2_route.odb: $(TB)/stamps/5_2_route
 	grep -E '^(slack|route violations)' $(TB)/logs/5_2_route.log
 
 # FUNCTIONAL ECO
-# Release 1.1 is not laid out anew: the new netlist, with release 1.0's scan
-# stitching, is made on the routed top of release 1.0.
+# The new netlist, with the base's scan stitching, is made on the base's final top.
 top-eco: $(TB)/eco/5_3_eco.odb
 
-$(TB)/stamps/eco_netlist: $(TB)/synth/ldec_top.v $(BASE_BUILD)/stamps/release FORCE
+$(TB)/stamps/eco_netlist: $(TB)/synth/ldec_top.v $(ECO_BASE_STAMP) FORCE
 	@$(call content_stamp,$< $(BASE_TOP)/final/ldec_top.v $(TILE_LEF) $(PHY_LEF) $(TOP_FLOW)/eco_netlist.py,)
 
 $(TB)/eco/eco_netlist.v: $(TB)/stamps/eco_netlist
@@ -169,7 +172,8 @@ $(TB)/eco/5_3_eco.odb: $(TB)/stamps/5_3_eco
 	    ECO_NEW_FLOPS=$(TB)/eco/new_flops.txt,$(TOP_FLOW)/eco.tcl)
 	grep -E '^(eco:|slack|route violations)' $(TB)/logs/5_3_eco.log | grep -v '^eco: removed'
 
-# The frozen check's exceptions are committed, and must be what the ECO wrote.
+# The frozen check's exceptions are committed, and must be what the ECO wrote. Each ECO writes
+# its own list with top-eco-except.
 TOP_ECO_EXCEPT = $(TOP_FLOW)/eco_except.toml
 
 .PHONY: top-eco-except top-eco-except-check top-eco-except-check-bad
@@ -186,12 +190,18 @@ top-eco-except-check-bad: $(TB)/eco/5_3_eco.odb
 	@$(call expect_fail,cmp $(TB)/eco/frozen_except.toml $(TB)/eco/except_bad.toml,$(TB)/eco/except_bad.log,differ)
 
 # FILL AND FINAL DATABASE
-$(TB)/stamps/6_final: $(TB)/eco/5_3_eco.odb FORCE
-	@$(call content_stamp,$(TB)/eco/5_3_eco.def $(TOP_SCRIPTS) $(TOP_SDC) flow/common/final.tcl,$(TOP_VTS))
+ifeq ($(strip $(ECO_BASE)),)
+TOP_FINAL_IN ?= $(TB)/route/5_2_route.odb
+else
+TOP_FINAL_IN ?= $(TB)/eco/5_3_eco.odb
+endif
+
+$(TB)/stamps/6_final: $(TOP_FINAL_IN) FORCE
+	@$(call content_stamp,$(TOP_FINAL_IN:.odb=.def) $(TOP_SCRIPTS) $(TOP_SDC) flow/common/final.tcl,$(TOP_VTS))
 
 # A final database with empty sites, router violations or antenna faults is refused.
 $(TB)/final/ldec_top.odb: $(TB)/stamps/6_final
-	@$(call top_layout_stage,$(top_post_cts_env) TOP_DB_IN=$(TB)/eco/5_3_eco.odb,flow/common/final.tcl)
+	@$(call top_layout_stage,$(top_post_cts_env) TOP_DB_IN=$(TOP_FINAL_IN),flow/common/final.tcl)
 	grep -E '^(fill|route violations|antennas):' $(TB)/logs/ldec_top.log
 	! grep -qE '^(fill|route violations|antennas): [1-9]' $(TB)/logs/ldec_top.log
 
@@ -256,12 +266,10 @@ doc/images/ldec_top_eco.png: $(PICTURES)/ldec_top_eco.png flow/common/shrink_ima
 top_check = CHECK_DEF=$(1) TILE_LEF=$(TILE_LEF) PHY_LEF=$(PHY_LEF) openroad -exit -no_splash scripts/check_top_floorplan.tcl 2>&1 \
     | grep -E '^(PASS|FAIL|Error)|passed, '
 
-# The outline, the tiles and the PHY are release 1.0's, so the final layout is checked.
 top-check: $(TB)/final/ldec_top.odb $(TILE_LEF)
 	$(call top_check,$(TB)/final/ldec_top.def); test $${PIPESTATUS[0]} -eq 0
 
-# CI checks the floorplan stage of the tree's own flow, which places the tiles, the PHY and the pins
-# as release 1.0 did and needs neither release 1.0's build nor the history it is rebuilt from.
+# CI checks the floorplan stage, the first that places the tiles, the PHY and the pins.
 top-check-floorplan: $(TB)/floorplan/2_1_floorplan.odb $(TILE_LEF)
 	$(call top_check,$(TB)/floorplan/2_1_floorplan.def); test $${PIPESTATUS[0]} -eq 0
 
