@@ -51,17 +51,16 @@ top-equiv-bad: $(TB)/place/3_2_place.odb $(TOP_EQUIV_JOB)
 	@$(call expect_fail,$(call equiv_run,$(TOP_EQUIV_BUILD)_bad),$(TOP_EQUIV_BUILD)_bad.log,\
 	    'Verdict: \(NOT-EQUIVALENT\|INCONCLUSIVE (exit 2): no-proof\)')
 
-# RELEASE 1.1
-# The final netlist of the functional ECO against release 1.1's RTL. Release 1.0's final netlist must
-# fail against that RTL.
+# FUNCTIONAL ECO
+# The ECO's final netlist against its RTL. The base's final netlist must fail against that RTL.
 ECO_EQUIV_BUILD ?= build/eco/equiv
 
 .PHONY: eco-equiv eco-equiv-bad
 
-eco-equiv: $(TB)/final/ldec_top.odb $(TOP_EQUIV_JOB)
+eco-equiv: $(ECO_BASE_STAMP) $(TB)/final/ldec_top.odb $(TOP_EQUIV_JOB)
 	$(call equiv_inputs,$(ECO_EQUIV_BUILD),ldec_top,$(top_libs),$(TOP_RTL),$(TB)/final/ldec_top.v,15:0,$(TB)/synth/stages,$(TOP_EQUIV_JOB))
 	@$(call equiv_run,$(ECO_EQUIV_BUILD))
 
-eco-equiv-bad: $(BASE_BUILD)/stamps/release $(TB)/synth/ldec_top.v $(TOP_EQUIV_JOB)
+eco-equiv-bad: $(ECO_BASE_STAMP) $(TB)/synth/ldec_top.v $(TOP_EQUIV_JOB)
 	$(call equiv_inputs,$(ECO_EQUIV_BUILD)_bad,ldec_top,$(top_libs),$(TOP_RTL),$(BASE_TOP)/final/ldec_top.v,15:0,$(TB)/synth/stages,$(TOP_EQUIV_JOB))
 	@$(call expect_fail,$(call equiv_run,$(ECO_EQUIV_BUILD)_bad),$(ECO_EQUIV_BUILD)_bad.log,'Verdict: NOT-EQUIVALENT')
