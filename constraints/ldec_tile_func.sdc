@@ -1,7 +1,8 @@
 set_units -time ps -capacitance fF
 
 # CLOCK
-create_clock -name clk -period 1142 [get_ports clk]
+set period 1000
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -37,23 +38,25 @@ set_load 4.0 [all_outputs]
 
 # PORT BUDGETS
 # Beats and register requests go from a top spine flop to a tile flop at the north edge, through
-# the register decode at most. The top keeps 600 ps for its flop, its skew to our mean arrival and
-# the wire, which leaves the tile about 500 ps. Results travel to the collector at the top's centre,
-# up to half the spine away, so outputs leave the top 700 ps.
+# the register decode at most. The top keeps 550 ps for its flop, its skew to our mean arrival and
+# the wire. Results travel to the collector at the top's centre, up to half the spine away, so
+# outputs leave the top 600 ps.
+set input_budget  550
+set output_budget 600
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 600 $data_inputs
+set_input_delay {*}$outside -max $input_budget $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
-set_output_delay {*}$outside -max 700 $data_outputs
+set_output_delay {*}$outside -max $output_budget $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
 
 # res_ready pops the result queue in the same cycle, so the tile needs most of the cycle after it.
 # The top must drive it from a flop beside the tile.
-set_input_delay {*}$outside -max 400 [get_ports res_ready]
+set_input_delay {*}$outside -max 350 [get_ports res_ready]
 set_input_delay {*}$outside -min 0 [get_ports res_ready]
 
 if {$flow_mode} {
-    set_input_delay {*}$outside -max 600 [get_ports scan_en]
+    set_input_delay {*}$outside -max $input_budget [get_ports scan_en]
     set_input_delay {*}$outside -min 0 [get_ports scan_en]
 }
 

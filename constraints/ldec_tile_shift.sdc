@@ -1,7 +1,8 @@
 set_units -time ps -capacitance fF
 
 # CLOCK
-create_clock -name clk -period 10000 [get_ports clk]
+set period 10000
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -35,11 +36,11 @@ set_load 4.0 [all_outputs]
 # to the next has the whole 10 ns cycle around it.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 600 $data_inputs
+set_input_delay {*}$outside -max 550 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
-set_input_delay {*}$outside -max 400 [get_ports res_ready]
+set_input_delay {*}$outside -max 350 [get_ports res_ready]
 set_input_delay {*}$outside -min 0 [get_ports res_ready]
-set_output_delay {*}$outside -max 700 $data_outputs
+set_output_delay {*}$outside -max 600 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
 
 # RESET

@@ -20,8 +20,8 @@ if {$sdc_mode eq "shift"} {
     set clk_period 10000
     set axi_period 10000
 } else {
-    set clk_period 1142
-    set axi_period 2284
+    set clk_period 1000
+    set axi_period 2000
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name axi_clk -period $axi_period [get_ports axi_clk]
@@ -96,10 +96,10 @@ set_output_delay {*}$clk_outside -min 0 $scan_outputs
 # domain within one edge of each other, and there is no hold relation to an
 # outside clock.
 set_input_delay 0 -clock clk [get_ports rst_n]
-set_max_delay 1142 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_input_delay 0 -clock axi_clk [get_ports axi_rst_n]
-set_max_delay 2284 -ignore_clock_latency -from [get_ports axi_rst_n]
+set_max_delay $axi_period -ignore_clock_latency -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports axi_rst_n]
 
 # PHY STATUS

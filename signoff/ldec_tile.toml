@@ -18,14 +18,14 @@ model = ["tb/models/fakeram_256x64.sv"]
 # tile, and res_ready pops the result queue in the same cycle inside the tile.
 [[timing.port]]
 name = "res_ready"
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.35]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.7]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
@@ -54,9 +54,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after a first global placement"
 
-# The SRAMs' Liberty gives each about 2.5 mW on the workload. These add up to
-# the specification's estimates of 6 mW for a 256x128 and 3 mW for a 256x64,
-# which the static drop limit is judged at.
+# At 1.0 GHz the SRAMs' Liberty gives each about 2.83 mW on the workload. These add up to the
+# specification's estimates of 6.86 mW for a 256x128 and 3.43 mW for a 256x64, which the static
+# drop limit is judged at.
 [power]
-macro_mw.fakeram_256x128 = 3.5
-macro_mw.fakeram_256x64 = 0.5
+macro_mw.fakeram_256x128 = 4.05
+macro_mw.fakeram_256x64 = 0.62

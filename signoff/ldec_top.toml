@@ -100,3 +100,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after a first global placement"
+
+# The PHY's Liberty carries the 60 mW of its 875 MHz figure as leakage. The
+# 1.0 GHz estimate is 68.6 mW, so the rest is added here.
+[power]
+macro_mw.rx_phy = 8.6
