@@ -9,6 +9,10 @@ handed off with the tile by ``make handoff``) carry the port budgets, and
 those figures are the ones that verification uses. The other figures are
 written here once.
 
+The figures are release 2.0's, at 1.0 GHz. Releases 1.0 and 1.1 keep the
+budgets they were signed off with at 875 MHz, which are given where they
+differ.
+
 Port budgets
 ------------
 
@@ -17,7 +21,7 @@ Port delays count from the mean clock arrival at the tile's own registers
 has. The top's share is the input or output delay of the tile's
 constraints. It covers the top's flop, its skew against the tile's mean
 arrival and the wire through the spine. The tile's share is what is left of
-the 1,142 ps cycle after the top's share and the 35 ps setup uncertainty.
+the 1,000 ps cycle after the top's share and the 35 ps setup uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -30,37 +34,37 @@ the 1,142 ps cycle after the top's share and the 35 ps setup uncertainty.
    * - beats
      - ``in_valid``, ``in_data``
      - in
-     - 600 ps
-     - 507 ps
+     - 550 ps
+     - 415 ps
    * - register requests
      - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - in
-     - 600 ps
-     - 507 ps
+     - 550 ps
+     - 415 ps
    * - result acknowledge
      - ``res_ready``
      - in
-     - 400 ps
-     - 707 ps
+     - 350 ps
+     - 615 ps
    * - results
      - ``res_valid``, ``res_data``
      - out
-     - 700 ps
-     - 407 ps
+     - 600 ps
+     - 365 ps
    * - beat ready and register answers
      - ``in_ready``, ``reg_ack``, ``reg_rdata``
      - out
-     - 700 ps
-     - 407 ps
+     - 600 ps
+     - 365 ps
    * - scan data
      - ``scan_in``, ``scan_out``
      - in, out
-     - 600 ps, 700 ps
-     - 507 ps, 407 ps
+     - 550 ps, 600 ps
+     - 415 ps, 365 ps
    * - reset
      - ``rst_n``
      - in
-     - 1,142 ps, port to every synchronizer
+     - 1,000 ps, port to every synchronizer
      - 500 ps, pin to its synchronizer
 
 Every minimum delay is 0, and every output carries 4 fF. ``res_ready`` gets
@@ -68,6 +72,15 @@ the smaller share because it pops the result queue and counts the result in
 the same cycle, so the top must drive it from a flop beside the tile.
 Results travel to the collector in the middle of the spine, which is why
 the outputs leave the top the larger share.
+
+At 875 MHz the top had 600 ps for inputs, 700 ps for outputs and 400 ps for
+``res_ready``. Kept at 1.0 GHz, the input budget would leave the tile
+365 ps. Release 1.1's tile timed at the new period (run 17) missed by
+81.4 ps, worst on a path from ``reg_addr[2]`` that spends about 110 ps in
+hold buffers, and the top's own paths were 58 ps clear. We therefore
+took 50 ps from the top's inputs and ``res_ready`` and 100 ps from its
+outputs. Run 18 met both sides, the tile's sign-off with +40.4 ps of setup
+slack and the top's, on the tile's models, with +68.3 ps.
 
 The reset is bounded rather than shared. ``rst_n`` is asserted
 asynchronously and released through each tile's own reset synchronizer. The
@@ -77,9 +90,9 @@ bounds the path from its ``rst_n`` port to every synchronizer of the
 release on the same edge. Neither level times hold on it.
 
 In scan shift the clock period is 10 ns and the same delays apply, so every
-share grows by 8,858 ps. ``scan_en`` is held at 0 in the functional mode and
+share grows by 9,000 ps. ``scan_en`` is held at 0 in the functional mode and
 at 1 in shift. The layout flow and the timing views leave it free with a
-600 ps input delay, so that shift paths get hold repair too.
+550 ps input delay, so that shift paths get hold repair too.
 
 Clock insertion
 ---------------
@@ -91,12 +104,15 @@ the ``clk`` port to each tile's clock pin, and the tile's own tree takes it
 on to the tile's registers and SRAMs.
 
 The plan (Top floorplan, clock and power plan, section Clock) gave the top's
-tree 330 ps, the tile's tree 200 ps and kept 65 ps of margin. The release
-layouts of run 12 did not fit that split. The tile's tree reaches 212.4 ps,
-over its 200 ps, while the top's tree reaches a tile pin by 229.0 ps, 101 ps
-under its 330 ps. The shares below are therefore derived from run 12's
-figures. Each is the level's worst figure plus at least 10%, rounded up to
-5 ps, and what is left of the 595 ps is margin.
+tree 330 ps, the tile's tree 200 ps and kept 65 ps of margin. The layouts
+of release 1.0 did not fit that split, so its shares were derived from its
+own figures (run 12) as 255 ps for the top, 235 ps for the tile and 105 ps
+of margin, and release 1.1 kept them. Release 2.0 synthesized and laid out
+both levels again (run 18). Its top reaches the latest tile pin at
+236.5 ps, which is within 255 ps but less than 10% under it, so the shares
+below are derived again from run 18.
+Each is the level's worst figure plus at least 10%, rounded up to 5 ps, and
+what is left of the 595 ps is margin.
 
 .. _clock-shares:
 
@@ -105,31 +121,33 @@ figures. Each is the level's worst figure plus at least 10%, rounded up to
 
    * - share
      - limit
-     - run 12
+     - run 18
      - kept
    * - ``ldec_top``, from the ``clk`` port to each tile's clock pin (late)
-     - 255 ps
-     - 202.7 to 229.0 ps
-     - 26.0 ps
+     - 265 ps
+     - 213.7 to 236.5 ps
+     - 28.5 ps
    * - ``ldec_tile``, from its clock pin to its registers and SRAMs, at
        40 ps input slew
      - 235 ps
-     - 182.9 to 212.4 ps
-     - 22.6 ps
+     - 182.6 to 209.1 ps
+     - 25.9 ps
    * - margin
-     - 105 ps
+     - 95 ps
      -
      -
    * - every clock pin of the die, flat
      - 595 ps
-     - 399.1 to 448.1 ps
-     - 146.9 ps
+     - 397.3 to 452.7 ps
+     - 142.3 ps
 
-The tile's figure is its Liberty model's clock tree path at 40 ps of input
-slew, the larger of the two slews at which the hand-off reads the model
-(174.4 to 203.9 ps at 0 ps). In the top's sign-off timing report of run 12
-the tile clock pins on the worst paths (``u_tile_0``, ``u_tile_4``) see 22
-to 24 ps of slew, so the 40 ps figure covers them.
+The top's worst figure is the pin of ``u_tile_4``, 236.5 ps, and with 10%
+added it is 260.2 ps, which rounds up to 265 ps. The tile's is 209.1 ps,
+and with 10% added it is 230.01 ps, which rounds up to 235 ps. The tile's figure is its Liberty
+model's clock tree path at 40 ps of input slew, the larger of the two slews
+at which the hand-off reads the model (174.0 to 200.5 ps at 0 ps). In the
+top's sign-off timing report of run 12 the tile clock pins on the worst
+paths saw 22 to 24 ps of slew, so the 40 ps figure covers them.
 
 ``make handoff`` compares the figures of the final layouts with the limit
 column of this table. For the top it takes the late latency at each tile's
@@ -138,9 +156,9 @@ path of its model at each slew. It fails when a figure is over its limit or
 missing.
 
 The shares bound only the way into the tiles. The top's own flops and the
-PHY's pin are held by the flat limit alone. In run 12 the latest pin is a
-top flop in ``u_spine_west_0`` at 448.1 ps, and the PHY's internal
-register is reached at 434.1 ps (324.1 ps at its pin and its own 110 ps).
+PHY's pin are held by the flat limit alone. In run 18 the PHY's pin is
+reached at 293.5 ps, so its internal register sees the edge at 403.5 ps
+with its own 110 ps. The flat skew is 55.4 ps at SS and 48.9 ps at FF.
 
 Static drop
 -----------
@@ -154,17 +172,64 @@ top keeps 2.0% from the bumps to the tile pins and its own cells.
 
    * - share
      - limit
-     - last measured
+     - release 1.1 at 875 MHz (run 15)
    * - tile, from its M6 pins
      - 1.0%
-     - 0.51%, the tile's sign-off, run 12
+     - 0.51% (VDD) in the tile's sign-off
    * - top, from the bumps
      - 2.0%
-     - 1.39%, the top's sign-off, run 12; 0.66% (VDD) and 1.39% (VSS)
-       at the PHY's supply pins (``check-phy-ir``)
+     - 1.39% (VSS) in the top's sign-off, and 0.66% (VDD) and 1.39%
+       (VSS) at the PHY's supply pins (``check-phy-ir``)
    * - total for each rail
      - 3.0%
      - 1.90% at most, adding the two levels' worst figures
 
-The top's run counts each tile at the tile's sign-off power, 37.5 mW with
-the SRAMs at the specification's 6 and 3 mW, and the PHY at its 60 mW.
+Release 2.0's drop is judged by the sign-off runs of its release build at
+the power estimates below, and no figure of it is recorded here yet.
+
+Power estimates
+---------------
+
+The kit's SRAM models and the PHY's views are stand-ins, so the power of
+the SRAMs and the PHY, and with it both levels' drop, rests on estimates.
+At 875 MHz the estimates were 6 mW for each 256x128 SRAM, 3 mW for the
+256x64 and 60 mW for the PHY. Their power is taken to follow the clock, so
+release 2.0 scales each by 1,000 / 875 = 8/7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - 875 MHz
+     - 1.0 GHz
+     - from its Liberty
+     - added by sign-off
+   * - ``fakeram_256x128``, four a tile
+     - 6 mW
+     - 6.86 mW
+     - about 2.83 mW
+     - 4.05 mW
+   * - ``fakeram_256x64``, one a tile
+     - 3 mW
+     - 3.43 mW
+     - about 2.83 mW
+     - 0.62 mW
+   * - ``rx_phy``
+     - 60 mW
+     - 68.6 mW
+     - 60 mW, as leakage
+     - 8.6 mW
+
+Release 1.1's sign-off power report (run 15) gives each SRAM 2.365 mW of
+internal power and 0.129 mW of leakage on the workload at 875 MHz. The
+internal power scales by 8/7 to 2.70 mW, so the Liberty gives about
+2.83 mW at 1.0 GHz. Sign-off adds the rest of each estimate to the macro
+(the ``[power]`` tables of the two sign-off configurations). With the
+adders rounded up, a 256x128 counts as about 6.88 mW and the 256x64 as
+about 3.45 mW. A tile's SRAMs then draw about 31 mW against 27 mW at
+875 MHz. The PHY's views were written from its 875 MHz figures and carry
+60 mW as leakage, which does not follow the clock, so the top's sign-off
+adds the other 8.6 mW.
+
+The top's run counts each tile at the tile's own sign-off power, with the
+SRAMs at these estimates, and the PHY at 68.6 mW.

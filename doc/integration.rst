@@ -9,9 +9,49 @@ the two resets, the supply bumps and the PHY's own layout and bumps.
 
 Figures marked as the plan's come from Top floorplan, clock and power plan.
 Figures that depend on the layout are printed by ``make handoff`` from the
-final run (see Hand-off views). The measured ones below come from the
-release run of 1.1, run 15, and its hand-off figures; release 1.0's run 12
-gave the same figures except where the table says so.
+final run (see Hand-off views). The measured ones below are release 2.0's,
+from its first layout at 1.0 GHz (run 18) and that run's hand-off. Where
+run 18 recorded no figure, the notes give release 1.1's (run 15) and say
+so.
+
+Releases
+--------
+
+Release 2.0 is the 1.0 GHz grade of release 1.1. Its function, registers
+and ID (0x4C44_0101) are release 1.1's, and its RTL is unchanged. Both
+levels were synthesized and laid out again at the new period on the same
+floorplans. The controller's next link generation runs the PHY's two lanes
+at 16 Gb/s, and the PHY's 16:1 deserializer gives the 1.0 GHz core clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - release 2.0
+     - releases 1.0 and 1.1
+   * - ``clk``
+     - 1.0 GHz (1.000 ns)
+     - 875 MHz (1.142 ns)
+   * - ``axi_clk``, 2:1 with rising edges aligned
+     - 500 MHz (2.000 ns)
+     - 437.5 MHz (2.284 ns)
+   * - both clocks in scan shift
+     - 100 MHz (10 ns)
+     - 100 MHz (10 ns)
+
+The PHY's views and timing figures (specification, section PHY) stay as
+they were, and this grade takes the PHY to hold them at 16 Gb/s. Its power
+estimate follows the clock to 68.6 mW.
+
+Release 2.0 is built by the plain flow of this tree. ``make signoff`` on a
+clean checkout, with ``ECO_BASE`` left empty, synthesizes and lays out both
+levels, runs the sign-off command on each and then the project's own
+checks.
+
+Releases 1.0 (commit 50071cc) and 1.1 (commit 2377494) stay the 875 MHz
+deliverables. To build one, check out its commit and run that commit's own
+``make signoff``. Release 1.1's make rebuilds release 1.0 from 50071cc as
+the base of its ECO, so it needs a clone with the repository's history.
 
 Outline
 -------
@@ -52,8 +92,10 @@ Pins
 
 Every signal pin is on M4, in the spine band on the west and east edges.
 The PHY's body blocks the west edge between its two strips. The plan gives
-each group a strip; the pins' runs below are the ``pins`` lines of the
-hand-off figures, read from run 12's final DEF.
+each group a strip. The pins' runs below are the ``pins`` lines of the
+hand-off figures, read from run 12's final DEF. Release 2.0 places the pins
+with the same floorplan script, and ``make handoff`` prints the runs of
+each build.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +124,8 @@ that edge with a few address and strobe bits, the middle one the result
 port and the rest of the AXI4-Lite slave.
 
 The port budgets at the block edge are in the top's constraints and count
-from the mean clock arrival at the top's registers:
+from the mean clock arrival at the top's registers. They are the same in
+every release, and only the period around them changed.
 
 .. list-table::
    :header-rows: 1
@@ -92,10 +135,10 @@ from the mean clock arrival at the top's registers:
      - outside the block, each direction
    * - ``res_valid``, ``res_ready``, ``res_data``
      - ``clk``
-     - 455 ps of 1,142 ps
+     - 455 ps of 1,000 ps
    * - ``s_axi_*``
      - ``axi_clk``
-     - 1,030 ps of 2,284 ps
+     - 1,030 ps of 2,000 ps
    * - ``scan_in``, ``scan_out``
      - ``clk``
      - 200 ps, and half the period in shift
@@ -103,10 +146,15 @@ from the mean clock arrival at the top's registers:
      - asynchronous
      - one period of their own clock to every synchronizer, no hold
 
+Inside the block, the tiles' port budgets toward the spine and the split
+of the clock insertion and the static drop between the levels are given in
+Tile budgets. Release 2.0 changed the tiles' port budgets and the clock
+shares.
+
 Clocks
 ------
 
-``clk`` (875 MHz) and ``axi_clk`` (437.5 MHz) enter on the west edge north
+``clk`` (1.0 GHz) and ``axi_clk`` (500 MHz) enter on the west edge north
 of the PHY. They must come from one source with rising edges aligned,
 because paths between them are timed as synchronous paths. The block
 balances both trees to about the same insertion, so the chip must deliver
@@ -122,32 +170,31 @@ between the top and the tiles.
 
    * - figure at SS
      - limit
-     - run 15
+     - run 18
    * - ``clk`` insertion, every clock pin of the die
      - 595 ps
-     - 399.2 to 448.1 ps over 46,776 flop, 40 SRAM and the PHY's clock
-       pins, the PHY's 110 ps included (run 12: 399.1 to 448.1 ps over
-       46,738 flops)
+     - 397.3 to 452.7 ps over 46,776 flop, 40 SRAM and the PHY's clock
+       pins, the PHY's 110 ps included
    * - ``clk`` skew
      - 100 ps
-     - 49.0 ps (65.1 ps at FF)
+     - 55.4 ps (48.9 ps at FF)
    * - ``axi_clk`` insertion
      - 595 ps
-     - 410.9 to 419.0 ps over 184 flops (run 12: 410.7 to 418.6 ps over
-       182)
+     - not recorded (release 1.1: 410.9 to 419.0 ps over 184 flops)
    * - ``axi_clk`` skew
      - 100 ps
-     - 8.1 ps (run 12: 8.0 ps)
+     - not recorded (release 1.1: 8.1 ps)
    * - ``clk`` at the tiles' pins
      -
-     - 202.7 to 229.0 ps (late)
+     - 213.7 to 236.5 ps (late), ``u_tile_4`` the latest
    * - ``clk`` at the PHY's pin
      -
-     - 324.1 ps (late), 434.1 ps with its own 110 ps
+     - 293.5 ps (late), 403.5 ps with its own 110 ps
 
-These are the ``flat check`` and ``top report`` lines of run 15's hand-off
-figures: the flat check over both levels' netlists and parasitics, and the
-top's own report with the latency at each tile pin and at the PHY's pin. The top's Liberty model carries the insertion as
+The insertion and skew come from the flat check over both levels' netlists
+and parasitics (``make check-flat-timing``), and the latencies at the tile
+pins and the PHY's pin from the top's own timing report, as the hand-off
+figures quote them. The top's Liberty model carries the insertion as
 clock tree paths at ``clk`` and ``axi_clk`` (the ``model ldec_top`` lines),
 but the PHY's 110 ps are in no view, so the model stops at the PHY's pin.
 
@@ -242,13 +289,17 @@ There are 16 top chains, all shifted by the one ``scan_en``. In shift mode
      - 2,972 flops, output not inverted
 
 The scan flops have only QN, so every stage inverts and a chain of odd
-length inverts its data. Release 1.0's top segments held 116 flops each
-(1,856 in all). The ECO of release 1.1 put its 40 new flops behind the
-nearest chain flop of their own clock, 39 into chain 7 and one into chain
-14. The tile chain lengths come from the tile's scan stage log, and the
-totals from tracing the final netlist (``make check-scan-top``), which then
-shifts 256 bits through each chain. The hand-off figures quote the tile's
-scan log (``tile scan``) and that trace (``top scan``).
+length inverts its data. The table is release 1.1's. Release 1.0's top
+segments held 116 flops each (1,856 in all), and the ECO of release 1.1 put
+its 40 new flops behind the nearest chain flop of their own clock, 39 into
+chain 7 and one into chain 14. Release 2.0 stitches all the top's flops
+afresh into 16 segments of nearly equal count, so its segment lengths, and
+with them which chains invert, can differ from the table. The
+tile chain lengths come from the tile's scan stage log, and the totals from
+tracing the final netlist (``make check-scan-top``), which then shifts 256
+bits through each chain. The hand-off figures quote the tile's scan log
+(``tile scan``) and that trace (``top scan``), and those of a release build
+are the ones to use.
 
 Four of the top's flops have an asynchronous reset (the two reset
 synchronizers) and sit behind a scan mux, an AO22 selected by
@@ -363,8 +414,50 @@ The readback checks:
 Liberty file, the FF library under the SS name, a truncated GDS, the tile's
 GDS in place of the top's and a SPEF cut after three nets, and fails unless
 each one is refused. ``make handoff-shares-bad`` gives the share check run
-12's figures with one tile pin over the top's share and the tile's model
-over its own, and fails unless both are refused. It needs no build.
+12's figures with one tile pin raised to 261.0 ps and the tile's model to
+241.3 ps, and fails unless both are refused. It needs no build, and it
+fails at present (Open points).
+
+Functional ECO
+--------------
+
+Release 2.0 is a plain build, but the ECO stage of release 1.1 stays in the
+flow for the next functional change to a released top. The change to the
+RTL and the benches goes into ``eco/`` as patches, and ``ECO_BASE`` names
+the commit of the release that the change is made on::
+
+    make top-eco ECO_BASE=<commit>
+    make top-final top-gds eco-equiv ECO_BASE=<commit>
+
+* ``make eco-base`` unpacks that commit under ``build/base/src`` with
+  ``git archive`` and builds its tile and top to GDS, views and the top's
+  timing report with the commit's own make, which is run with ``ECO_BASE``
+  cleared. It unpacks again only when ``ECO_BASE`` names another commit.
+* ``make eco-src`` copies ``rtl/`` and ``tb/`` to ``build/eco/src`` and
+  applies the patches in ``eco/`` there. With ``ECO_BASE`` set, the top's
+  synthesis and the RTL checks (reset, latency) read that copy, and a new
+  file that a patch creates joins the top's RTL. The top's design file
+  for sign-off names ``rtl/`` and ``tb/``, so for an ECO release it must
+  name the copy, as release 1.1's did.
+* ``make top-eco`` synthesizes the changed top, gives it the base's scan
+  stitching, takes it onto the base's final top, stitches the new flops
+  into the nearest chains, places only the new cells, repairs hold on the
+  changed nets and routes incrementally. ``top-final`` then fills that
+  database instead of the routed one.
+* ``make eco-equiv`` proves the final top against the patched RTL, and
+  ``make eco-equiv-bad`` must see the base's final top refused against it.
+  ``make top-eco-except`` writes the cells that the ECO removed and the new
+  clock sinks, which sign-off's frozen check needs if the release is to be
+  held to its base.
+
+Every target that needs the base stops with a message when ``ECO_BASE`` is
+empty. With it set, the hand-off reads the top's grid log from the base's
+build, because an ECO keeps its base's grid.
+
+The base's own make runs in the unpacked copy, outside the repository, so
+the base must build without the repository's history. Releases 1.0 and
+2.0 do. Release 1.1 cannot serve as a base this way, because its make
+rebuilds release 1.0 with ``git archive``.
 
 What rests on estimates
 -----------------------
@@ -373,14 +466,18 @@ What rests on estimates
   at the typical corner only. The tile's constraints derate them by 10%
   either way, so every path through an SRAM in the SS and FF models rests
   on that derate.
-* SRAM power is taken as 6 mW for each 256x128 and 3 mW for each 256x64,
-  27 mW a tile. The tile's sign-off power (37.5 mW) includes them, and the
-  top's power and drop count each tile at that figure and the PHY at
-  60 mW, so both levels' drop figures rest on them.
+* SRAM power is taken as 6.86 mW for each 256x128 and 3.43 mW for each
+  256x64 at 1.0 GHz, about 31 mW a tile, and the PHY's as 68.6 mW. These
+  are the 875 MHz estimates of 6, 3 and 60 mW scaled with the clock (Tile
+  budgets, section Power estimates). The tile's sign-off power includes
+  the SRAMs, and the top's power and drop count each tile at that figure
+  and the PHY at 68.6 mW, so both levels' drop figures rest on them.
 * The PHY's views are written from the SerDes figures in the specification
-  (section PHY). The TT valid time and the TT and FF insertion are
-  estimates. The SerDes team replaces the views with its own, with the same
-  cell and pin names.
+  (section PHY), which are those of the 875 MHz grade. Release 2.0 takes
+  them to hold at 16 Gb/s. Should the 16 Gb/s PHY have other figures, its
+  views must be written again and the interface timed again. The TT valid
+  time and the TT and FF insertion are estimates. The SerDes team replaces
+  the views with its own, with the same cell and pin names.
 * The SRAMs and the PHY have no layout in the kit. They stay empty cells in
   both GDS files, and sign-off treats them as black boxes, so the chip's
   merge must bring their layouts.
@@ -388,6 +485,12 @@ What rests on estimates
 Open points
 -----------
 
-* The top's model stops at the PHY's pin, so its clock tree path can read
-  lower than the flat insertion, whose latest pin is the PHY's with its
-  110 ps. The chip's spine should count on the flat figure.
+* The top's model stops at the PHY's pin and leaves out the PHY's own
+  110 ps, so its clock tree path can read lower than the flat insertion.
+  The chip's spine should count on the flat figure.
+* ``make handoff-shares-bad`` no longer sees its top case refused, because
+  its raised tile pin (261.0 ps) is within release 2.0's top share of
+  265 ps. Its tile case (241.3 ps against 235 ps) is still refused. The
+  case must be raised over the new share before the target passes again.
+* Run 18 recorded no ``axi_clk`` insertion or skew, no static drop and no
+  power at 1.0 GHz. Those figures come from release 2.0's sign-off run.

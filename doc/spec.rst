@@ -4,7 +4,7 @@ Logical-readout decoder specification
 The logical-readout decoder closes the Z-check history of eight distance-9
 surface-code patches at the end of an experiment and returns one corrected
 logical Z outcome per patch. It is one hardened block, ``ldec_top``, in ASAP7
-at 875 MHz. The top holds eight copies of the hardened tile ``ldec_tile`` (one
+at 1.0 GHz. The top holds eight copies of the hardened tile ``ldec_tile`` (one
 per patch, ``u_tile_0`` to ``u_tile_7``), the receive PHY ``u_phy`` and about
 13,000 cells of its own logic. Each tile is a union-find decoder with its own
 syndrome store, growth engine, root table and peeling unit.
@@ -28,9 +28,9 @@ Levels, clocks and modes
    * - levels
      - ``ldec_tile`` (hardened partition, eight instances), ``ldec_top``
    * - core clock
-     - ``clk``, 875 MHz (1.142 ns), rising edge
+     - ``clk``, 1.0 GHz (1.000 ns), rising edge
    * - register clock
-     - ``axi_clk``, 437.5 MHz (2.284 ns), generated outside from the same
+     - ``axi_clk``, 500 MHz (2.000 ns), generated outside from the same
        source as ``clk`` with rising edges aligned
    * - resets
      - ``rst_n`` (``clk`` domain), ``axi_rst_n`` (``axi_clk`` domain), both
@@ -641,7 +641,7 @@ same cycle; the write is done first.
    * - 0x000
      - ID
      - ro
-     - 0x4C44_0101 (release 1.1; 0x4C44_0100 in release 1.0)
+     - 0x4C44_0101 (releases 1.1 and 2.0; 0x4C44_0100 in release 1.0)
    * - 0x004
      - CTRL
      - rw
@@ -773,9 +773,15 @@ PHY
 ``rx_phy`` is a black box: 100 x 40 um, obstruction on M1 to M7, signal pins
 on its east edge on M4, supply on M7 stripes, 110 ps internal clock
 insertion, ``rx_data`` valid 260 ps after ``clk`` at SS and 120 ps at FF,
-control inputs with 80 ps setup and 40 ps hold, 60 mW from the core supply.
-``lock`` and ``lane_ok`` are asynchronous and each passes a 2-flop
+control inputs with 80 ps setup and 40 ps hold, 68.6 mW from the core
+supply. ``lock`` and ``lane_ok`` are asynchronous and each passes a 2-flop
 synchronizer.
+
+The PHY's two lanes run at 16 Gb/s, and its 16:1 deserializer gives the
+1.0 GHz core clock. The timing figures above are those of the 875 MHz grade,
+which the PHY is taken to hold at 16 Gb/s. Its power is the 875 MHz figure
+of 60 mW scaled with the clock by 8/7 (Tile budgets, section Power
+estimates).
 
 Sizing and RTL freeze
 ---------------------
@@ -812,7 +818,8 @@ Change history
      - change
      - reason
    * - 1.0
-     - first release, at the frozen RTL above
+     - first release, at the frozen RTL above, with ``clk`` at 875 MHz
+       (1.142 ns) and ``axi_clk`` at 437.5 MHz (2.284 ns)
      - 
    * - 1.1
      - top register RESULT_FLAGS at 0x024 (Result flags); ID reads
@@ -823,3 +830,16 @@ Change history
        only their OR. The change comes after the RTL freeze, and is made as
        a functional change on the routed top, with every tile left as
        released.
+   * - 2.0
+     - the 1.0 GHz grade of release 1.1, with its function and ID and no
+       change to the RTL. ``clk`` runs at 1.000 ns and ``axi_clk`` at
+       2.000 ns, and scan shift stays at 10 ns. The tile's port budgets
+       become 550 ps for inputs, 600 ps for outputs and 350 ps for
+       ``res_ready``, and the clock insertion shares 265 ps for the top and
+       235 ps for the tile (Tile budgets). The power estimates follow the
+       clock, 6.86 mW for each 256x128 SRAM, 3.43 mW for the 256x64 and
+       68.6 mW for the PHY. Both levels are synthesized and laid out again.
+     - the controller's next link generation runs the PHY's two lanes at
+       16 Gb/s, so the deserializer gives a 1.0 GHz core clock. Release
+       1.1's layouts miss at that period (run 17). Releases 1.0 and 1.1
+       stay the 875 MHz deliverables.

@@ -320,3 +320,63 @@ The final stage refuses a layout with empty row sites, router violations or ante
 layers, the M6 layer limit and four balanced scan chains, and fails on any miss.
 ``make tile-check-bad`` runs it on ``tests/cases/check_floorplan_bad.def``, which breaks every one of
 those rules, and fails unless each check reports a failure.
+
+Release 2.0
+-----------
+
+Release 2.0 runs the tile at 1.0 GHz with release 1.1's RTL. Timed at the
+new period, release 1.1's routed tile (run 17) missed setup by 81.4 ps at
+SS, with 254 of 11,773 endpoints failing. The misses spread over the
+register port, the sequencer, the root-table loop, the lanes into the root
+table and the SRAM address and data paths. Each is ordinary logic depth
+that the 875 MHz synthesis had no reason to shorten. No SRAM read path into
+the lanes failed, and none of the result port. The root-table loop is one
+cycle by the architecture, so it is closed by synthesis and cell choice
+rather than by a pipeline stage. The plan below follows from that run.
+
+* Threshold voltages. Synthesis and the repair stages choose among LVT,
+  RVT and SLVT cells by slack. Flops and clock buffers are chosen as
+  before. SLVT stays capped at 28% of the cells at each level and over the
+  chip (``check-slvt``). Release 1.1's tile used 1.9% SLVT (run 15), so
+  the cap leaves room.
+* Sizing. The flow is unchanged, and its repair stages size the cells
+  against the 1,000 ps constraints.
+* Port budgets. The top's input share falls to 550 ps, its output share to
+  600 ps and that of ``res_ready`` to 350 ps, which leaves the tile 415,
+  365 and 615 ps (Tile budgets, section Port budgets). The worst path of
+  run 17 ran from ``reg_addr[2]`` and had only 365 ps under the old input
+  budget.
+* Placement and floorplan. The outline, the macro row, the channels and
+  the pins stay as they are. No report of run 17 or run 18 showed the
+  outline, a channel or the macro row binding.
+* Clock tree. The tree is built as before, with SLVT buffers and a skew
+  target of 50 ps. Its share is now 235 ps at 40 ps of input slew (Tile
+  budgets, section Clock insertion).
+
+Run 18 synthesized and laid out the tile from its RTL at 1.0 GHz with the
+flow unchanged apart from the constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 timed at 1.0 GHz (run 17)
+     - run 18
+   * - setup, SS, sign-off
+     - -81.4 ps, 254 endpoints failing
+     - +40.4 ps
+   * - hold, FF, sign-off
+     - +11.0 ps
+     - +9.7 ps
+   * - placed cells
+     -
+     - 31,993 (LVT 4,046, RVT 26,233, SLVT 1,714, which is 5.4%)
+   * - model's clock tree path at 40 ps slew
+     -
+     - 182.6 to 209.1 ps (174.0 to 200.5 ps at 0 ps)
+   * - die
+     - 120.96 x 170.64 um
+     - 120.96 x 170.64 um, macro channels unchanged
+
+The re-implementation meets setup and hold on the same outline, with the
+SLVT share at a fifth of its cap.

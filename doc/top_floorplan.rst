@@ -588,3 +588,68 @@ release run (run 12):
   check now names ``u_phy/lane_ok[0]`` to its synchronizer as the worst
   setup path in shift mode, so the timer sees paths from these pins;
   whether the hold exception matches each of them was not looked at again.
+
+Release 2.0
+-----------
+
+Release 2.0 runs the top at 1.0 GHz (``clk`` 1.000 ns, ``axi_clk``
+2.000 ns) with release 1.1's RTL. Timed at the new period, release 1.1's
+routed top (run 17) met setup on its own paths by 58.2 ps and hold by
+17.0 ps. Its only miss was the minimum period of 1.085 ns that the 1.1
+tile's Liberty states for its clock pin, which is the tile's own worst
+path. The flat run missed by 72.8 ps on the same tile paths in all eight
+copies. The top therefore needs no change of its own beyond the new period
+and the new tile's views, and the plan keeps it as it was.
+
+* Threshold voltages. Synthesis and repair choose among LVT, RVT and SLVT
+  cells by slack, as in the tile. Flops and clock buffers are chosen as
+  before, and SLVT stays capped at 28% at each level and over the chip.
+* Sizing. The repair stages run against the 1,000 ps constraints with the
+  flow unchanged.
+* Placement and floorplan. The die (542.16 x 410.40 um), the tile rows,
+  the 11.664 um channels, the spine and the PHY stay where they are. No
+  report of run 17 or run 18 showed the outline or a channel binding.
+* Clock tree. The trunk, the drops, the ``axi_clk`` delay buffers and the
+  PHY's tap are built as before. The top's share to a tile pin is now
+  265 ps (Tile budgets, section Clock insertion).
+* PHY supply. The PHY's estimate rises to 68.6 mW. Scaled by 8/7, the hand
+  estimate of section PHY supply gives 11.7 mV, 1.7% of 0.70 V, against
+  the top's 2.0% share.
+
+Run 18 synthesized and laid out both levels at 1.0 GHz with the flow
+unchanged apart from the constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 timed at 1.0 GHz (run 17)
+     - run 18
+   * - top setup, SS, sign-off
+     - +58.2 ps on its own paths, -85.0 ps at the tiles' minimum period
+     - +68.3 ps
+   * - top hold, FF, sign-off
+     - +17.0 ps
+     - +18.9 ps
+   * - flat setup, SS / hold, FF
+     - -72.8 / +11.0 ps
+     - +46.2 / +10.3 ps
+   * - placed cells of the top
+     -
+     - 8,577 (LVT 15, RVT 8,558, SLVT 4)
+   * - ``clk`` at the tile pins, late
+     - 202.7 to 229.0 ps
+     - 213.7 to 236.5 ps, ``u_tile_4`` the latest
+   * - ``clk`` at the PHY's pin, late
+     - 324.1 ps
+     - 293.5 ps, 403.5 ps with its own 110 ps
+   * - insertion over every clock pin, SS
+     - 399.2 to 448.1 ps
+     - 397.3 to 452.7 ps over 46,776 flop, 40 SRAM and the PHY's pins
+   * - skew, SS (FF)
+     - 49.0 ps (65.1 ps)
+     - 55.4 ps (48.9 ps)
+
+``make handoff`` on run 18's layouts passed all 169 of its checks, the clock
+shares among them. The PHY's interface, the ``axi_clk`` tree and the static
+drop were not recorded in run 18 and are left to release 2.0's sign-off run.
