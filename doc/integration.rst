@@ -414,9 +414,8 @@ The readback checks:
 Liberty file, the FF library under the SS name, a truncated GDS, the tile's
 GDS in place of the top's and a SPEF cut after three nets, and fails unless
 each one is refused. ``make handoff-shares-bad`` gives the share check run
-12's figures with one tile pin raised to 261.0 ps and the tile's model to
-241.3 ps, and fails unless both are refused. It needs no build, and it
-fails at present (Open points).
+12's figures with one tile pin raised to 271.0 ps and the tile's model to
+241.3 ps, and fails unless both are refused. It needs no build.
 
 Functional ECO
 --------------
@@ -488,9 +487,5 @@ Open points
 * The top's model stops at the PHY's pin and leaves out the PHY's own
   110 ps, so its clock tree path can read lower than the flat insertion.
   The chip's spine should count on the flat figure.
-* ``make handoff-shares-bad`` no longer sees its top case refused, because
-  its raised tile pin (261.0 ps) is within release 2.0's top share of
-  265 ps. Its tile case (241.3 ps against 235 ps) is still refused. The
-  case must be raised over the new share before the target passes again.
 * Run 18 recorded no ``axi_clk`` insertion or skew, no static drop and no
   power at 1.0 GHz. Those figures come from release 2.0's sign-off run.
