@@ -23,7 +23,7 @@ expect_fail = if ( $(1) ) > $(2) 2>&1; then echo "check passed a bad input, see 
 
 .PHONY: check-slvt check-slvt-bad check-flat-timing check-flat-timing-bad check-reset check-reset-bad \
         check-latency check-latency-bad check-scan-tile check-scan-top check-scan-bad check-slvt-tile \
-        check-phy-ir check-phy-ir-bad
+        check-phy-ir check-phy-ir-bad check-bench-tile check-bench-tile-bad
 
 # BENCHES
 # A bench run passes on exit 0 with its PASS line. Arguments: run folder, file list command, bench
@@ -57,6 +57,31 @@ check-reset: $(cell_models) $(TILE_SYNTH_NETLIST) $(TOP_SOURCE_DONE)
 check-reset-bad: $(TOP_SOURCE_DONE)
 	@$(call patched_rtl,$(CHECKS)/reset_bad,tests/cases/reset_bad_tile.patch)
 	@$(call expect_fail,$(call bench_run,reset_bad/sim,$(call rtl_files,ldec_tile,$(CHECKS)/reset_bad),scripts/benches/tile_reset_tb.sv,tile_reset_tb),$(CHECKS)/reset_bad.log,'FAIL end of reset')
+
+# TILE BENCH
+# Sign-off's simulator runs the bench's delayed drives in initial blocks as blocking delays, so in
+# the run test=resets five drives in a row reach the next clock edge at 1.0 GHz and the tile takes a
+# beat twice. Here the simulator runs that test at the design's period on the RTL and on the
+# synthesized and final netlists, which start from X.
+tile_period = $(shell python3 -c 'import json; print(json.load(open("designs/ldec_tile.json"))["clocks"][0]["period_ns"])')
+tile_bench = mkdir -p $(CHECKS)/$(1); \
+    { $(2); printf '%s\n' tb/ldec_model_pkg.sv tb/ldec_bench_pkg.sv tb/ldec_tile_tb.sv +test=resets +period_ns=$(tile_period); } \
+        > $(CHECKS)/$(1)/files.f || exit 1; \
+    $(call sim_check,$(CHECKS)/$(1)/files.f,ldec_tile_tb) > $(CHECKS)/$(1)/sim.log 2>&1; status=$$?; \
+    { grep -E '^(ITEM|ERROR)' $(CHECKS)/$(1)/sim.log | head -6; grep -E '^BENCH ' $(CHECKS)/$(1)/sim.log | tail -1; } | sed 's|^|$(1): |'; \
+    test $$status -eq 0 && test "$$(grep -E '^BENCH ' $(CHECKS)/$(1)/sim.log | tail -1)" = "BENCH PASS"
+netlist_files = printf '%s\n' $(cell_models) tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv $(1)
+
+check-bench-tile: $(cell_models) $(TILE_SYNTH_NETLIST) $(TILE_FINAL)/ldec_tile.v
+	@$(call tile_bench,bench_tile/rtl,$(call rtl_files,ldec_tile,.)) || failed=1; \
+	$(call tile_bench,bench_tile/synth,$(call netlist_files,$(TILE_SYNTH_NETLIST))) || failed=1; \
+	$(call tile_bench,bench_tile/final,$(call netlist_files,$(TILE_FINAL)/ldec_tile.v)) || failed=1; \
+	test -z "$$failed"
+
+# The tile's acknowledge flop without its reset.
+check-bench-tile-bad: $(TOP_SOURCE_DONE)
+	@$(call patched_rtl,$(CHECKS)/bench_tile_bad,tests/cases/reset_bad_tile.patch)
+	@$(call expect_fail,$(call tile_bench,bench_tile_bad/sim,$(call rtl_files,ldec_tile,$(CHECKS)/bench_tile_bad)),$(CHECKS)/bench_tile_bad.log,'BENCH FAIL')
 
 # SLVT SHARE
 check-slvt:
@@ -185,4 +210,4 @@ check-phy-ir-bad:
 	@mkdir -p $(CHECKS)
 	@$(call expect_fail,scripts/phy_ir.py --ir tests/cases/phy_ir_bad --limit-pct $(PHY_IR_LIMIT_PCT),$(CHECKS)/phy_ir_bad.log,'^FAIL VDD')
 
-CI_TARGETS += check-phy-ir-bad
+CI_TARGETS += check-phy-ir-bad check-bench-tile-bad

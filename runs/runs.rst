@@ -181,3 +181,23 @@ estimates.
      - not routed again
      - 0
      - 59% of the tile's windows, 60% of the top's
+   * - :doc:`17_measure_1ghz`
+     - both
+     - 2377494 with the 2.0 limits and periods
+     - release 1.1's routed layouts timed at 1.0 GHz (sign-off timing and flat), no change
+     - -81.4 tile, +58.2 top (tile minimum period -85.0), -72.8 flat
+     - -7,352 tile, -60,092 flat
+     - +11.0 tile, +17.0 top, +11.0 flat
+     - as 15
+     - as 15
+     - as 15
+   * - :doc:`18_reimplement`
+     - both
+     - a532ca1
+     - both levels from synthesis at 1.0 GHz to GDS and views (development build), sign-off timing, flat and hand-off
+     - +40.4 tile, +68.3 top, +46.2 flat
+     - 0
+     - +9.7 tile, +18.9 top, +10.3 flat
+     - tile 2 gcell edges, top 0
+     - 0
+     - 29,505 synthesized cells tile, 6,528 top
