@@ -89,44 +89,48 @@ Top, hold at FF: +18.9 ps
 An AXI input with a 0 ps minimum input delay against the mean ``axi_clk``
 arrival. Hold repair stops at its margin.
 
-Flat, setup at SS: +46.2 ps
+Flat, setup at SS: +55.8 ps
 ---------------------------
 
 ::
 
-    Startpoint: u_tile_2/g_lane[0].u_lane.read_q[85]$_DFFE_PP_
-    Endpoint: u_tile_2/g_lane[3].u_lane.own_q[93]$_DFFE_PP_
-     431.2  431.2   clock network delay (propagated)
-     119.9  551.1 v u_tile_2/g_lane[0].u_lane.read_q[85]$_DFFE_PP_/QN
-      ...          26 gates: XOR and XNOR of the growth step, then AND/OR of the join
-      14.7 1293.4 ^ u_tile_2/_45418_/Y (OAI21x1_ASAP7_75t_R)
-           1293.4   data arrival time
-     366.2 1366.2   clock network delay (propagated)
-     -35.0 1331.2   clock uncertainty
-      44.3 1375.5   clock reconvergence pessimism
-     -35.9 1339.6   library setup time
-             46.2   slack (MET)
+    Startpoint: core_in_reset$_DFF_P_ (clk)
+    Endpoint: u_axi_regs.s_axi_rdata[10]$_SDFFE_PP0P_ (axi_clk)
+    1000.0 1000.0   clock clk (rise edge)
+     402.1 1402.1   clock network delay (propagated)
+      87.7 1489.8 v core_in_reset$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+       ...          hold5373, hold5242, hold2663, hold2664 (138 ps)
+       ...          read multiplexer, 10 gates
+      15.0 2129.4 ^ _07627_/Y (OAI21x1_ASAP7_75t_R)
+       ...          hold2637, hold2638, hold5274, hold5481 (136 ps)
+           2264.9   data arrival time
+    2000.0 2000.0   clock axi_clk (rise edge)
+     388.4 2388.4   clock network delay (propagated)
+     -35.0 2353.4   clock uncertainty
+     -32.7 2320.7   library setup time
+             55.8   slack (MET)
 
-Inside a tile: lane 0's read word into lane 3's owned-edge state, the
-growth and join logic of one word with the time edges between adjacent
-lanes. Limited by logic depth. The tile's own run times the same path with
-more slack, since its flat clock arrives 65 ps earlier at the start flop.
+The top's own worst path, the reset flag's read through the AXI register
+port into ``axi_clk``. It has 12.5 ps less slack here than in the top's own
+run (+68.3 ps); the cause of the difference was not traced. The next worst
+flat path lies inside a tile: ``u_tile_6/g_lane[0].u_lane.read_q[85]`` into
+``u_tile_6/g_lane[3].u_lane.own_q[93]`` at +56.0 ps.
 
-Flat, hold at FF: +10.3 ps
---------------------------
+Flat, hold at FF: +9.7 ps
+-------------------------
 
 ::
 
-    Startpoint: u_tile_0/u_table.act_q[56]$_DFFE_PP_
-    Endpoint: u_tile_0/u_table.contact_q[51]$_DFFE_PP_
-     254.0  254.0   clock network delay (propagated)
-      32.4  286.4 v u_tile_0/u_table.act_q[56]$_DFFE_PP_/QN
-       0.2  286.6 v u_tile_0/u_table.contact_q[51]$_DFFE_PP_/SI
-     293.0  293.0   clock network delay (propagated)
-       8.0  301.0   clock uncertainty
-     -32.3  268.7   clock reconvergence pessimism
-       7.6  276.3   library hold time
-             10.3   slack (MET)
+    Startpoint: u_tile_3/u_table.act_q[56]$_DFFE_PP_
+    Endpoint: u_tile_3/u_table.contact_q[51]$_DFFE_PP_
+     246.0  246.0   clock network delay (propagated)
+      31.7  277.8 v u_tile_3/u_table.act_q[56]$_DFFE_PP_/QN
+       0.2  277.9 v u_tile_3/u_table.contact_q[51]$_DFFE_PP_/SI
+     283.9  283.9   clock network delay (propagated)
+       8.0  291.9   clock uncertainty
+     -31.3  260.5   clock reconvergence pessimism
+       7.7  268.3   library hold time
+              9.7   slack (MET)
 
-The tile's own worst hold path, in ``u_tile_0``, 0.6 ps better than in the
-tile's run.
+The tile's own worst hold path, in ``u_tile_3``, with the same slack as in
+the tile's run.

@@ -63,8 +63,9 @@ the run wrote its figures to ``runs/signoff.csv``.
 
 A second sign-off on the same build without ``--record`` (each level with
 its own ``--out``) gave, for the tile, ``PASS record 17 of 17 items
-passed`` and ``SIGNOFF OPEN ldec_tile: 25 passed``; the top's is
-TOP_SECOND.
+passed`` and ``SIGNOFF OPEN ldec_tile: 25 passed``. The top's second run
+did not finish: the machine it ran on was replaced, and its build went
+with it, so no result of it is recorded.
 
 Own checks
 ----------
@@ -83,12 +84,15 @@ All ran inside the release run (``signoff-checks``) and passed:
   known from the end of the minimum resets.
 * ``check-slvt``: tile 6.3% (2,069 of 32,771 cells), top 6.6% (787 of
   11,901), chip 6.3% (17,339 of 274,069), against 28%.
-* ``check-flat-timing``: func and shift at SS and FF. Func: setup +46.2 ps
-  at SS, hold +10.3 ps at FF; shift: setup +262.2 ps at SS. ``clk``
-  insertion 397.3 to 452.7 ps at SS over 46,776 flop, 40 SRAM and the
-  PHY's clock pins (the PHY's 403.5 ps with its own 110 ps), skew 55.4 ps
-  (48.9 ps at FF); ``axi_clk`` 434.9 to 440.3 ps over 184 flops, skew
-  5.4 ps.
+* ``check-flat-timing``: func and shift at SS and FF, on sign-off's
+  extraction of both levels. Func: setup +55.8 ps at SS, hold +9.7 ps at
+  FF; shift: setup +262.2 ps at SS. ``clk`` insertion 397.3 to 452.2 ps at
+  SS over 46,776 flop, 40 SRAM and the PHY's clock pins (the PHY's
+  403.5 ps with its own 110 ps), skew 54.9 ps (49.0 ps at FF);
+  ``axi_clk`` 434.9 to 440.3 ps over 184 flops, skew 5.4 ps. Run 18's
+  flat figures (+46.2 ps, +10.3 ps) came from the same layouts with the
+  tile's parasitics from the flow's own extraction, since no tile sign-off
+  had run on that build; the release run reads sign-off's.
 * ``check-latency``: 7 cycles from W3 on ``rx_data`` to the ingest register.
 * ``check-phy-ir``: 5.32 mV (0.76%) on VDD and 11.12 mV (1.59%) on VSS at
   ``u_phy``, against 2.0%, with the PHY at 68.6 mW.
@@ -189,13 +193,13 @@ adds 8.6 mW as a macro figure).
      - 2.0
    * - setup, SS / hold, FF
      - +69.2 / +11.0 ps
-     - +46.2 / +10.3 ps
+     - +55.8 / +9.7 ps
    * - ``clk`` insertion, SS
      - 399.2 to 448.1 ps
-     - 397.3 to 452.7 ps
+     - 397.3 to 452.2 ps
    * - ``clk`` skew, SS / FF
      - 49.0 / 65.1 ps
-     - 55.4 / 48.9 ps
+     - 54.9 / 49.0 ps
    * - SLVT share of the chip
      - 2.1%
      - 6.3%

@@ -205,9 +205,9 @@ estimates.
      - both
      - e3c8423
      - clean rebuild of 2.0; SIGNOFF OPEN at both levels (tile: four tool items from the bench's resets run; top: levels), own checks passed
-     - +40.4 tile, +68.3 top, +46.2 flat
+     - +40.4 tile, +68.3 top, +55.8 flat
      - 0
-     - +9.7 tile, +18.9 top, +10.3 flat
+     - +9.7 tile, +18.9 top, +9.7 flat
      - tile 2 gcell edges, top 0
      - 0
      - 4,733 um2 tile, 11,901 cells top

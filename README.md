@@ -65,13 +65,13 @@ timing views, and the power and IR figures on the SRAM and PHY estimates.
 
 | target | limit | measured | source in run 19 |
 |---|---|---|---|
-| core clock 1.0 GHz, setup (tile / top / flat) | slack >= 0 | +40.4 / +68.3 / +46.2 ps | tile and top sign-off, `check-flat-timing` |
-| hold (tile / top / flat) | slack >= 0 | +9.7 / +18.9 / +10.3 ps | tile and top sign-off, `check-flat-timing` |
+| core clock 1.0 GHz, setup (tile / top / flat) | slack >= 0 | +40.4 / +68.3 / +55.8 ps | tile and top sign-off, `check-flat-timing` |
+| hold (tile / top / flat) | slack >= 0 | +9.7 / +18.9 / +9.7 ps | tile and top sign-off, `check-flat-timing` |
 | AXI4-Lite 500 MHz (2:1), scan shift 100 MHz | slack >= 0 | met in both modes at SS, TT and FF; flat shift setup +262.2 ps | top sign-off, slack; `check-flat-timing` |
 | uncertainty, OCV | 35 / 8 ps, 5% | in the SDC of both levels | sign-off sdc check |
 | result port / AXI4-Lite budgets | 455 / 1,030 ps | met | top sign-off, slack and sdc |
-| insertion to every flop and macro clock pin, PHY's 110 ps included | <= 595 ps | 397.3 to 452.7 ps over 46,776 flop, 40 SRAM and the PHY's pins (PHY 403.5 ps with its 110 ps) | `check-flat-timing`, SS |
-| skew | <= 100 ps | 55.4 ps (48.9 ps at FF); `axi_clk` 5.4 ps | `check-flat-timing` |
+| insertion to every flop and macro clock pin, PHY's 110 ps included | <= 595 ps | 397.3 to 452.2 ps over 46,776 flop, 40 SRAM and the PHY's pins (PHY 403.5 ps with its 110 ps) | `check-flat-timing`, SS |
+| skew | <= 100 ps | 54.9 ps (49.0 ps at FF); `axi_clk` 5.4 ps | `check-flat-timing` |
 | clock shares, top to a tile pin / inside a tile | 265 / 235 ps (Tile budgets) | 213.7 to 236.5 / up to 209.1 ps | `make handoff` |
 | SLVT share (tile / top / chip) | <= 28% | 6.3 / 6.6 / 6.3% | `check-slvt` |
 | tile utilization | 54% | 54.7% of the core, placed | `tile-check` |
@@ -93,15 +93,16 @@ the DRC draws on the 2.0 layouts.
 
 ## Open items
 
-`tb/pending` holds the tile's four `tool:` rows above. What else remains
+`tb/pending` holds the tile's five `tool:` rows for the four checks above. What else remains
 weak or rests on estimates:
 
 * The tile's coverage and mutants were not measured at 1.0 GHz, since
   sign-off judges them only when every bench run passes. The tile's RTL
   and bench are release 1.1's byte for byte, and in run 15 (at 1.142 ns)
   they reached the coverage bar and caught 29 of 30 and 19 of 20 mutants.
-* DRC, in each sign-off run, checks a fifth of the windows. The draws of
-  run 20 cover DRC_COVERAGE; the rest were not checked.
+* DRC, in each sign-off run, checks a fifth of the windows. The seeded
+  draws on the 2.0 layouts are not recorded yet; windows outside the
+  release run's draw were not checked.
 * The SRAMs have typical-only timing views, and the SRAM and PHY power
   figures are estimates (6.86, 3.43 and 68.6 mW, the 875 MHz figures
   scaled by 8/7), so the slack of SRAM paths, the power and the IR figures
