@@ -65,7 +65,9 @@ A second sign-off on the same build without ``--record`` (each level with
 its own ``--out``) gave, for the tile, ``PASS record 17 of 17 items
 passed`` and ``SIGNOFF OPEN ldec_tile: 25 passed``. The top's second run
 did not finish: the machine it ran on was replaced, and its build went
-with it, so no result of it is recorded.
+with it, so no result of it is recorded. Run 20 repeated the whole
+sign-off without ``--record`` on a new clean clone, and the record check
+passed there at both levels.
 
 Own checks
 ----------

@@ -211,3 +211,23 @@ estimates.
      - tile 2 gcell edges, top 0
      - 0
      - 4,733 um2 tile, 11,901 cells top
+   * - :doc:`20_record`
+     - both
+     - eaada19
+     - clean rebuild of 2.0 without --record; same verdicts as 19, record passed at both levels, own checks passed
+     - +40.4 tile, +68.3 top, flat as 19
+     - 0
+     - +9.7 tile, +18.9 top, flat as 19
+     - as 19
+     - 0
+     - as 19
+   * - :doc:`21_drc_draws`
+     - both
+     - eaada19 (run 20's build)
+     - DRC draws with --seed on the 2.0 layouts: 16 on the tile, 2 on the top
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 0
+     - 61.1% of the tile's windows, 43.1% of the top's

@@ -30,7 +30,10 @@ out again at the new period (specification, Change history; runs 17 to
 
 **Release 2.0 is not signed off.** One `make -j2 signoff
 SIGNOFF_FLAGS=--record` on a clean clone at e3c8423 with an empty `build/`
-(run 19, `runs/19_release.rst`) gave:
+(run 19, `runs/19_release.rst`) gave the verdicts below, and a second clean
+`make -j2 signoff` without `--record` at eaada19 (run 20,
+`runs/20_record.rst`, sign-off 1.6d) gave the same verdicts, with the
+record check passing at both levels (17 of 17 items each):
 
 * **Tile (`ldec_tile`): SIGNOFF OPEN**, 24 checks passed, open: bench,
   coverage, mutants and gatesim. All four rest on one run of the locked
@@ -44,7 +47,7 @@ SIGNOFF_FLAGS=--record` on a clean clone at e3c8423 with an empty `build/`
   standard, the run passes at 1.0 ns on the RTL and on the synthesized and
   final netlists (`make check-bench-tile`). The rows in `tb/pending` start
   with `tool:`. The bench is locked, so the fix belongs to its owners.
-* **Top (`ldec_top`): SIGNOFF OPEN**, 28 checks passed, open: levels,
+* **Top (`ldec_top`): SIGNOFF OPEN**, 28 checks passed (29 in run 20 with record), open: levels,
   which is open because the tile's run is. Every check of the top's own
   passed, its bench, coverage, mutants (93.3% / 90%) and gatesim among them.
 * **Own checks: all passed** in the same run, `check-bench-tile` among them.
@@ -88,8 +91,9 @@ timing views, and the power and IR figures on the SRAM and PHY estimates.
 | power (tile / top) | estimate | 42.9 / 414.5 mW | sign-off power |
 
 `runs/19_release.rst` holds release 1.1 at 875 MHz against release 2.0 at
-1.0 GHz, `runs/19_paths.rst` the worst paths, and `runs/20_drc_draws.rst`
-the DRC draws on the 2.0 layouts.
+1.0 GHz, `runs/19_paths.rst` the worst paths, `runs/20_record.rst` the
+second clean sign-off without `--record`, and `runs/21_drc_draws.rst` the
+DRC draws on the 2.0 layouts.
 
 ## Open items
 
@@ -100,9 +104,12 @@ weak or rests on estimates:
   sign-off judges them only when every bench run passes. The tile's RTL
   and bench are release 1.1's byte for byte, and in run 15 (at 1.142 ns)
   they reached the coverage bar and caught 29 of 30 and 19 of 20 mutants.
-* DRC, in each sign-off run, checks a fifth of the windows. The seeded
-  draws on the 2.0 layouts are not recorded yet; windows outside the
-  release run's draw were not checked.
+* DRC, in each sign-off run, checks a fifth of the windows. With the
+  seeded draws of run 21 (16 on the tile, 2 on the top, every one passed),
+  143 of the tile's 234 windows (61.1%) and 996 of the top's 2,310 (43.1%)
+  were drawn; coverage was still rising when the draws stopped, and the
+  rest were not checked. The tile's undrawn windows lie almost all over its
+  SRAMs, whose GDS cells are empty.
 * The SRAMs have typical-only timing views, and the SRAM and PHY power
   figures are estimates (6.86, 3.43 and 68.6 mW, the 875 MHz figures
   scaled by 8/7), so the slack of SRAM paths, the power and the IR figures
