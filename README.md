@@ -35,7 +35,7 @@ SIGNOFF_FLAGS=--record` on a clean clone at e3c8423 with an empty `build/`
 `runs/20_record.rst`, sign-off 1.6d) gave the same verdicts, with the
 record check passing at both levels (17 of 17 items each):
 
-* **Tile (`ldec_tile`): SIGNOFF OPEN**, 24 checks passed, open: bench,
+* **Tile (`ldec_tile`): SIGNOFF OPEN**, 24 checks passed (25 in run 20 with record), open: bench,
   coverage, mutants and gatesim. All four rest on one run of the locked
   bench, `+test=resets`, which sign-off's simulator fails at 1.0 ns: it runs
   the bench's delayed drives in initial blocks (`x <= #(drive_ns) v`) as
