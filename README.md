@@ -159,6 +159,8 @@ with a line `N passed, N failed`. A sign-off run in CI passes when it ends
 partial, or open on listed items only, and prints every open item. On a clean checkout with an empty `build/` and an
 empty HOME, `.ci/run` at e3c8423 took 13 min 12 s (23 passed, 0 failed;
 the top's function check, 792 s, is the longest and runs beside the rest).
+At d62c315 it passed again (23 passed, 0 failed) in 24 min 20 s, run at
+lower priority beside four DRC draws.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs
 the whole sign-off and the project's own scripts (floorplan rules, scan
