@@ -120,7 +120,7 @@ Covered windows of the tile (``#``), 13 columns by 18 rows of the
     ..#....##.#..
 
 Coverage still rose, by one to five windows a draw over the last eight,
-when the draws stopped for the session's time. As on release 1.1's
+when the last draw ended. As on release 1.1's
 layouts (run 16), the windows that no draw reached lie almost all in the
 south half, over the five SRAMs, whose GDS cells are empty, so those
 windows hold only the grid and the wires that pass over the macros. The
@@ -152,7 +152,27 @@ Top
    * - seed 2
      - 3,824 s
      - pass
-     - 996 of 2,310 (43.1%)
+     - 996
+   * - seed 3
+     - 4,129 s
+     - pass
+     - 1,181
+   * - seed 4
+     - 4,087 s
+     - pass
+     - 1,362
+   * - seed 5
+     - 3,996 s
+     - pass
+     - 1,512
+   * - seed 6
+     - 4,130 s
+     - pass
+     - 1,629 of 2,310 (70.5%)
 
-Coverage was still rising by about 230 to 300 windows a draw. The 1,314
-windows not drawn were not checked.
+Seeds 1 and 2 ran side by side from 11:47, seeds 3 to 6 side by side from
+14:19. The script names 461 windows in seed 5's draw and 459 in seed 6's,
+of 462 drawn: where two windows' small shapes have the same centre it
+counts them as one, so the count may be low by a few windows. Coverage was
+still rising, by 117 to 309 windows a draw, when the last draw ended. The
+681 windows not drawn were not checked.

@@ -224,10 +224,10 @@ estimates.
    * - :doc:`21_drc_draws`
      - both
      - eaada19 (run 20's build)
-     - DRC draws with --seed on the 2.0 layouts: 16 on the tile, 2 on the top
+     - DRC draws with --seed on the 2.0 layouts: 16 on the tile, 6 on the top
      - not timed
      - not timed
      - not timed
      - not routed again
      - 0
-     - 61.1% of the tile's windows, 43.1% of the top's
+     - 61.1% of the tile's windows, 70.5% of the top's

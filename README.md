@@ -105,8 +105,8 @@ weak or rests on estimates:
   and bench are release 1.1's byte for byte, and in run 15 (at 1.142 ns)
   they reached the coverage bar and caught 29 of 30 and 19 of 20 mutants.
 * DRC, in each sign-off run, checks a fifth of the windows. With the
-  seeded draws of run 21 (16 on the tile, 2 on the top, every one passed),
-  143 of the tile's 234 windows (61.1%) and 996 of the top's 2,310 (43.1%)
+  seeded draws of run 21 (16 on the tile, 6 on the top, every one passed),
+  143 of the tile's 234 windows (61.1%) and 1,629 of the top's 2,310 (70.5%)
   were drawn; coverage was still rising when the draws stopped, and the
   rest were not checked. The tile's undrawn windows lie almost all over its
   SRAMs, whose GDS cells are empty.
