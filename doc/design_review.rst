@@ -228,6 +228,23 @@ run with ``+test=clusters``.
      - minor
      - Each has its own request and acknowledge pair.
      - top axi/count_clear_keeps_flags, flags_clear_keeps_counters
+   * - P5
+     - Release 2.0. The tile bench drove its inputs with delayed
+       nonblocking assignments in tasks (``x <= #(drive_ns) v``), which
+       count on the standard's scheduling. Sign-off's simulator runs them as
+       blocking delays, so five drives in a row in item
+       ``access_first_cycle`` ended on the next clock edge at 1.0 ns, the
+       tile took round beat 0 twice, and ``+test=resets`` failed there
+       while it passed in the project's simulator (runs 18 to 20).
+     - serious
+     - The tests set bench variables with blocking assignments at the edge,
+       and delayed continuous assignments carry them to the tile's pins a
+       fifth of a period later; the checks read the pins (specification,
+       Change history). Only the drives changed: the tile's inputs at every
+       edge equal the old bench's in the project's simulator.
+     - every tile run at 0.8, 0.9, 1.0, 1.1, 1.142, 1.2 and 1.5 ns in both
+       simulators, and the old bench failing tile resets/access_first_cycle
+       in sign-off's simulator at 1.0 ns (run 22)
 
 Mutants left alive
 ------------------

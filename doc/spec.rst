@@ -843,3 +843,18 @@ Change history
        16 Gb/s, so the deserializer gives a 1.0 GHz core clock. Release
        1.1's layouts miss at that period (run 17). Releases 1.0 and 1.1
        stay the 875 MHz deliverables.
+   * - 2.0
+     - the tile bench drives each tile input through a delayed continuous
+       assignment from a bench variable that the tests set with a blocking
+       assignment at a rising edge, so every input takes its new value a
+       fifth of a period after the edge however many inputs a task sets in
+       a row. The checks read the pins. No item, shot, check, seed or run
+       changed, and the tile's inputs are the same at every edge as before
+       (run 22). The design does not change.
+     - the bench's drives, ``x <= #(drive_ns) v`` in tasks and initial
+       blocks, counted on the standard's scheduling of delayed nonblocking
+       assignments, which sign-off's simulator does not give: it runs them
+       as blocking delays, so the delays of a task's drives added up. At
+       1.0 ns five drives in a row in item ``access_first_cycle`` ended on
+       the next clock edge, the tile took round beat 0 twice, and the run
+       ``+test=resets`` failed (runs 18 to 20).

@@ -8,6 +8,15 @@ module ldec_tile_tb;
   // DUT
   // ---------------------------------------------------------------------------
 
+  function automatic real period_arg();
+    real value = 1.142;
+    void'($value$plusargs("period_ns=%f", value));
+    return value;
+  endfunction
+
+  real         period_ns = period_arg();
+  real         drive_ns = period_arg() / 5.0;   // inputs change this long after the rising edge
+
   logic        clk = 0;
   logic        rst_n = 0;
   logic        in_valid = 0;
@@ -26,31 +35,62 @@ module ldec_tile_tb;
   logic [3:0]  scan_in = '0;
   wire  [3:0]  scan_out;
 
+  // The tests set the inputs with blocking assignments at a rising edge, and
+  // the pins follow drive_ns later through delayed continuous assignments, so
+  // each input changes drive_ns after the edge however many inputs a task sets
+  // in a row, and in any simulator. The checks read the pins.
+  wire         rst_n_pin;
+  wire         in_valid_pin;
+  wire  [47:0] in_data_pin;
+  wire         res_ready_pin;
+  wire         reg_req_pin;
+  wire         reg_write_pin;
+  wire  [3:0]  reg_addr_pin;
+  wire  [31:0] reg_wdata_pin;
+  wire         scan_en_pin;
+  wire  [3:0]  scan_in_pin;
+
+  assign #(drive_ns) rst_n_pin     = rst_n;
+  assign #(drive_ns) in_valid_pin  = in_valid;
+  assign #(drive_ns) in_data_pin   = in_data;
+  assign #(drive_ns) res_ready_pin = res_ready;
+  assign #(drive_ns) reg_req_pin   = reg_req;
+  assign #(drive_ns) reg_write_pin = reg_write;
+  assign #(drive_ns) reg_addr_pin  = reg_addr;
+  assign #(drive_ns) reg_wdata_pin = reg_wdata;
+  assign #(drive_ns) scan_en_pin   = scan_en;
+  assign #(drive_ns) scan_in_pin   = scan_in;
+
   ldec_tile dut (
-    .clk, .rst_n,
-    .in_valid, .in_ready, .in_data,
-    .res_valid, .res_ready, .res_data,
-    .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata,
-    .scan_en, .scan_in, .scan_out
+    .clk,
+    .rst_n     (rst_n_pin),
+    .in_valid  (in_valid_pin),
+    .in_ready,
+    .in_data   (in_data_pin),
+    .res_valid,
+    .res_ready (res_ready_pin),
+    .res_data,
+    .reg_req   (reg_req_pin),
+    .reg_write (reg_write_pin),
+    .reg_addr  (reg_addr_pin),
+    .reg_wdata (reg_wdata_pin),
+    .reg_ack, .reg_rdata,
+    .scan_en   (scan_en_pin),
+    .scan_in   (scan_in_pin),
+    .scan_out
   );
 
   // ---------------------------------------------------------------------------
   // CLOCK, WATCHDOG, BOOKKEEPING
   // ---------------------------------------------------------------------------
 
-  real    period_ns = 1.142;
-  real    drive_ns = 0.2;        // inputs change this long after the rising edge
   longint cycle = 0;
   int     errors = 0;
   int     checked = 0;
   string  test_name = "decode";
   string  items [$];
 
-  initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
-    drive_ns = period_ns / 5.0;
-    forever #(period_ns / 2.0) clk = ~clk;
-  end
+  initial forever #(period_ns / 2.0) clk = ~clk;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -97,7 +137,7 @@ module ldec_tile_tb;
   shot       sent [$];
 
   always @(posedge clk) begin
-    if (rst_n && res_valid && res_ready) begin
+    if (rst_n_pin && res_valid && res_ready_pin) begin
       logic [15:0] expected;
       bit decoded;
       decoded = 0;
@@ -152,7 +192,7 @@ module ldec_tile_tb;
   always @(posedge clk) begin
     bit in_reset;
     bit settled;
-    if (rst_n) begin
+    if (rst_n_pin) begin
       high_edges++;
       low_edges = 0;
     end else begin
@@ -160,12 +200,12 @@ module ldec_tile_tb;
       high_edges = 0;
       if (low_edges >= 3) reset_seen = 1;
     end
-    req_low_edges = reg_req ? 0 : req_low_edges + 1;
-    in_reset = rst_n ? (high_edges <= 3) : (low_edges >= 3);
-    settled = reset_seen && rst_n && high_edges > 4;
+    req_low_edges = reg_req_pin ? 0 : req_low_edges + 1;
+    in_reset = rst_n_pin ? (high_edges <= 3) : (low_edges >= 3);
+    settled = reset_seen && rst_n_pin && high_edges > 4;
 
     if (reset_seen) begin
-      if (in_ready !== (rst_n && high_edges >= 3))
+      if (in_ready !== (rst_n_pin && high_edges >= 3))
         fail($sformatf("in_ready %b, %0d edges after reset at cycle %0d", in_ready, high_edges, cycle));
       if (in_reset && (res_valid !== 1'b0 || reg_ack !== 1'b0))
         fail($sformatf("res_valid %b reg_ack %b in reset at cycle %0d", res_valid, reg_ack, cycle));
@@ -175,7 +215,7 @@ module ldec_tile_tb;
       if (last_valid && !last_ready && (res_valid !== 1'b1 || res_data !== last_data))
         fail($sformatf("result %04h not held while res_ready low, now %b %04h at cycle %0d",
                        last_data, res_valid, res_data, cycle));
-      if (res_valid === 1'b1 && !res_ready && !model_only && !model.decoding && model.results.size() == 0)
+      if (res_valid === 1'b1 && !res_ready_pin && !model_only && !model.decoding && model.results.size() == 0)
         fail($sformatf("res_valid with no result due at cycle %0d", cycle));
       if (reg_ack && !last_ack && !last_req) fail($sformatf("reg_ack rose without reg_req at cycle %0d", cycle));
       if (!reg_ack && last_ack && last_req) fail($sformatf("reg_ack fell while reg_req high at cycle %0d", cycle));
@@ -185,12 +225,12 @@ module ldec_tile_tb;
     end
 
     last_valid = res_valid;
-    last_ready = res_ready;
+    last_ready = res_ready_pin;
     last_data  = res_data;
-    last_req   = reg_req;
+    last_req   = reg_req_pin;
     last_ack   = reg_ack;
     last_rdata = reg_rdata;
-    if (random_ready) res_ready <= #(drive_ns) ($urandom_range(0, 2) != 0);
+    if (random_ready) res_ready = ($urandom_range(0, 2) != 0);
   end
 
   // ---------------------------------------------------------------------------
@@ -198,8 +238,8 @@ module ldec_tile_tb;
   // ---------------------------------------------------------------------------
 
   task automatic send_beat(logic [47:0] beat);
-    in_valid <= #(drive_ns) 1;
-    in_data <= #(drive_ns) beat;
+    in_valid = 1;
+    in_data = beat;
     @(posedge clk);
     if (!in_ready) fail("in_ready low out of reset");
     model.beat(beat);
@@ -207,7 +247,7 @@ module ldec_tile_tb;
       readout_cycle = cycle;
       readout_decodes = 1;
     end
-    in_valid <= #(drive_ns) 0;
+    in_valid = 0;
     if (beat_gap != 0) idle(beat_gap);
   endtask
 
@@ -266,11 +306,11 @@ module ldec_tile_tb;
 
   task automatic reg_access(bit write, logic [3:0] addr, logic [31:0] wdata, output logic [31:0] rdata);
     int waited = 0;
-    reg_write <= #(drive_ns) write;
-    reg_addr <= #(drive_ns) addr;
-    reg_wdata <= #(drive_ns) wdata;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
     @(posedge clk);
-    reg_req <= #(drive_ns) 1;
+    reg_req = 1;
     do begin
       @(posedge clk);
       waited++;
@@ -278,7 +318,7 @@ module ldec_tile_tb;
     if (!reg_ack) fail($sformatf("no reg_ack for address %0d", addr));
     rdata = reg_rdata;
     if (write && rdata !== 32'd0) fail($sformatf("write to address %0d returned %08h", addr, rdata));
-    reg_req <= #(drive_ns) 0;
+    reg_req = 0;
     waited = 0;
     do begin
       @(posedge clk);
@@ -304,11 +344,11 @@ module ldec_tile_tb;
   endtask
 
   task automatic apply_reset(int cycles = 10);
-    rst_n <= #(drive_ns) 0;
-    in_valid <= #(drive_ns) 0;
-    reg_req <= #(drive_ns) 0;
+    rst_n = 0;
+    in_valid = 0;
+    reg_req = 0;
     repeat (cycles) @(posedge clk);
-    rst_n <= #(drive_ns) 1;
+    rst_n = 1;
     model.reset();
     readout_decodes = 0;
     next_tag = 3'd0;
@@ -766,10 +806,10 @@ module ldec_tile_tb;
     sh = random_shot(2, 1, 0, "disabled");
     sh.tag = next_tag;
     for (int i = 0; i < sh.beats(); i++) begin
-      in_valid <= #(drive_ns) 1;
-      in_data <= #(drive_ns) sh.beat(i);
+      in_valid = 1;
+      in_data = sh.beat(i);
       @(posedge clk);
-      in_valid <= #(drive_ns) 0;
+      in_valid = 0;
     end
     idle(50);
     if (res_valid) fail("a disabled tile returned a result");
@@ -778,7 +818,7 @@ module ldec_tile_tb;
     known_shot(random_shot(2, 1, 0, "enabled again"));
 
     item("result_backpressure");
-    res_ready <= #(drive_ns) 0;
+    res_ready = 0;
     sh = random_shot(2, 2, 0, "held");
     send_shot(sh, 0);
     idle(3000);
@@ -788,7 +828,7 @@ module ldec_tile_tb;
       @(posedge clk);
       if (!res_valid || res_data !== held) fail("result not held");
     end
-    res_ready <= #(drive_ns) 1;
+    res_ready = 1;
     drain();
   endtask
 
@@ -1034,7 +1074,7 @@ module ldec_tile_tb;
       int closes = 2 + (pass % 4);
       int waited = 0;
       bit lost;
-      res_ready <= #(drive_ns) 0;
+      res_ready = 0;
       for (int i = 0; i <= closes; i++) begin
         send_beat(round_beat(next_tag, 0, outcome_t'({$urandom, $urandom})));
         next_tag++;
@@ -1051,7 +1091,7 @@ module ldec_tile_tb;
         waited++;
       end
       random_ready = 0;
-      res_ready <= #(drive_ns) 1;
+      res_ready = 1;
       if (model.results.size() != 0) fail("results left in the queue");
       idle(2);
     end
@@ -1059,7 +1099,7 @@ module ldec_tile_tb;
     random_ready = 1;
     for (int i = 0; i < 6; i++) send_shot(dense_shot(2, 4, 12, "decoded behind random ready"));
     random_ready = 0;
-    res_ready <= #(drive_ns) 1;
+    res_ready = 1;
     idle(2);
   endtask
 
@@ -1093,35 +1133,35 @@ module ldec_tile_tb;
       sh = dense_shot(2 + i, 30, 60, "cut in decode");
       send_shot(sh, 0);
       if (i == 3) begin
-        res_ready <= #(drive_ns) 0;
+        res_ready = 0;
         send_beat(round_beat(next_tag, 0, '0));
         send_beat(round_beat(next_tag, 1, '0));
       end
       idle(i * 150 + $urandom_range(0, 100));
       apply_reset();
-      res_ready <= #(drive_ns) 1;
+      res_ready = 1;
       expect_reset_registers("reset in decode");
       send_shot(sh);
     end
 
     item("access_first_cycle");
-    rst_n <= #(drive_ns) 0;
+    rst_n = 0;
     idle(8);
     model.reset();
     readout_decodes = 0;
     next_tag = 3'd0;
-    rst_n <= #(drive_ns) 1;
+    rst_n = 1;
     idle(2);
     sh = dense_shot(4, 10, 30, "first beat after reset");
     sh.tag = next_tag;
     next_tag++;
-    reg_write <= #(drive_ns) 0;
-    reg_addr <= #(drive_ns) 4'd0;
-    reg_req <= #(drive_ns) 1;
+    reg_write = 0;
+    reg_addr = 4'd0;
+    reg_req = 1;
     send_beat(sh.beat(0));
     while (!reg_ack) @(posedge clk);
     if (reg_rdata !== 32'h0100_0001) fail($sformatf("CTRL reads %08h in the first access after reset", reg_rdata));
-    reg_req <= #(drive_ns) 0;
+    reg_req = 0;
     for (int i = 1; i < sh.beats(); i++) send_beat(sh.beat(i));
     drain();
     expect_reg(4'd3, '1, 32'd1, "SHOTS after the first shot");
@@ -1142,7 +1182,7 @@ module ldec_tile_tb;
 
     rst_n = 0;
     repeat (10) @(posedge clk);
-    rst_n <= #(drive_ns) 1;
+    rst_n = 1;
     repeat (4) @(posedge clk);
 
     reg_read(4'd8, params);
