@@ -23,7 +23,7 @@ expect_fail = if ( $(1) ) > $(2) 2>&1; then echo "check passed a bad input, see 
 
 .PHONY: check-slvt check-slvt-bad check-flat-timing check-flat-timing-bad check-reset check-reset-bad \
         check-latency check-latency-bad check-scan-tile check-scan-top check-scan-bad check-slvt-tile \
-        check-phy-ir check-phy-ir-bad check-bench-tile check-bench-tile-bad
+        check-phy-ir check-phy-ir-bad check-bench-tile check-bench-tile-bad bench-periods bench-periods-bad
 
 # BENCHES
 # A bench run passes on exit 0 with its PASS line. Arguments: run folder, file list command, bench
@@ -82,6 +82,41 @@ check-bench-tile: $(cell_models) $(TILE_SYNTH_NETLIST) $(TILE_FINAL)/ldec_tile.v
 check-bench-tile-bad: $(TOP_SOURCE_DONE)
 	@$(call patched_rtl,$(CHECKS)/bench_tile_bad,tests/cases/reset_bad_tile.patch)
 	@$(call expect_fail,$(call tile_bench,bench_tile_bad/sim,$(call rtl_files,ldec_tile,$(CHECKS)/bench_tile_bad)),$(CHECKS)/bench_tile_bad.log,'BENCH FAIL')
+
+# BENCH PERIODS
+# Every plusargs run of both designs on the RTL at each period, in the project's simulator and in
+# sign-off's (the run commands of a `signoff run --only bench`, replayed with +period_ns changed).
+# The tile's inputs are compared, run by run, with those that the tile bench of BENCH_AGAINST drove.
+# Outside make signoff; run 22 is its record. bench-periods-bad replays the bench of BENCH_AGAINST in
+# sign-off's simulator, which must fail.
+BENCH_PERIODS ?= 0.8 0.9 1.0 1.1 1.142 1.2 1.5
+BENCH_AGAINST ?= 3dc58c8
+BENCH_JOBS    ?= 6
+PERIODS_OUT   ?= $(CHECKS)/bench_periods
+against_tree   = rm -rf $(PERIODS_OUT)/against && mkdir -p $(PERIODS_OUT)/against && \
+    git archive $(BENCH_AGAINST) tb designs | tar -x -C $(PERIODS_OUT)/against
+
+bench-periods:
+	@mkdir -p $(PERIODS_OUT)
+	@$(against_tree)
+	@for d in ldec_tile ldec_top; do \
+	    signoff run signoff/$$d.toml --only bench -j $(BENCH_JOBS) --out $(PERIODS_OUT)/bench_$$d \
+	        > $(PERIODS_OUT)/bench_$$d.log 2>&1 || exit 1; tail -1 $(PERIODS_OUT)/bench_$$d.log; done
+	ASAP7_DIR=$(ASAP7_DIR) scripts/bench_periods.py --mode project --periods $(BENCH_PERIODS) \
+	    --sim "$(sim_bench_cmd)" --trace-against $(PERIODS_OUT)/against --jobs $(BENCH_JOBS) \
+	    --out $(PERIODS_OUT) || failed=1; \
+	scripts/bench_periods.py --mode signoff --periods $(BENCH_PERIODS) --jobs $(BENCH_JOBS) \
+	    --signoff-out ldec_tile=$(PERIODS_OUT)/bench_ldec_tile ldec_top=$(PERIODS_OUT)/bench_ldec_top \
+	    --out $(PERIODS_OUT) || failed=1; \
+	test -z "$$failed"
+
+bench-periods-bad:
+	@$(against_tree)
+	@cd $(PERIODS_OUT)/against && git -C $(CURDIR) archive $(BENCH_AGAINST) signoff rtl scripts | tar -x && \
+	    signoff run signoff/ldec_tile.toml --only bench -j $(BENCH_JOBS) --out $(CURDIR)/$(PERIODS_OUT)/bad_bench \
+	    > $(CURDIR)/$(PERIODS_OUT)/bad_bench.log 2>&1 || exit 1
+	@$(call expect_fail,scripts/bench_periods.py --mode signoff --designs ldec_tile --periods 1.0 \
+	    --signoff-out ldec_tile=$(PERIODS_OUT)/bad_bench --out $(PERIODS_OUT)/bad,$(PERIODS_OUT)/bad.log,'^FAIL .*test=resets')
 
 # SLVT SHARE
 check-slvt:
