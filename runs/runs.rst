@@ -231,3 +231,13 @@ estimates.
      - not routed again
      - 0
      - 61.1% of the tile's windows, 70.5% of the top's
+   * - :doc:`22_bench_drives`
+     - tile bench
+     - 18f5ace, f77c37d
+     - the tile bench's inputs through delayed continuous assignments: every bench run of both designs passes at seven periods from 0.8 to 1.5 ns in both simulators, the tile's inputs equal the old bench's; tile coverage and mutants pass at 1.0 ns
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - 0
+     - RTL unchanged
