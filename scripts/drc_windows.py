@@ -4,12 +4,17 @@
 Sign-off checks a die in windows of 10 um, centred on a grid of COLUMNS x ROWS cells of the die
 (pitch = die size / count, so a 120.96 um die in 13 columns has centres 9.305 um apart). Each
 drawn window is a GDS file in a run's drc folder with the die's outline and the shapes that touch
-the window, kept whole. A vertical wire (M3, M5, M7) is in it only if it lies over the window, so
+the window, kept whole. A vertical wire (M3, M5) is in it only if it lies over the window, so
 the x extent of those layers places the window's column; horizontal wires (M2, M4, M6) place its
-row. The window is the one grid cell whose box, widened by 0.6 um, holds both extents. A file
-that fits no cell or more than one, or two files of one run in the same cell, stop the count.
-Each window is also known by the exact extents of all its layers, and the two names must agree
-one to one over all runs.
+row. A window without them, over a black box, is placed by the power grid's vias and straps and
+then by the cells. Each layer whose shapes span at most 12 um along an axis leaves the grid cells
+whose box, widened by the layer's slack, holds its extent. Where that leaves more than one cell,
+cells taken by other windows of the same run, or named for the same window in another run, are
+struck out. A window still left with more than one is listed and counted as covering none of
+them, and so are two windows of one run that fit the same cell. A window that fits no cell stops
+the count. Each window is also known by the exact extents of all its layers; the count of
+distinct windows by those needs no placing. Where the two names do not agree one to one over the
+runs, the cells concerned are listed as doubtful and counted as not drawn.
 
 With --def, each window is also classed from the final layout: 'content' when its 10 um box
 touches a standard cell (fill and taps included) or a regular net's wire or via, else 'other'
@@ -27,18 +32,45 @@ import numpy as np
 # windows of the draws
 
 
-VERTICAL, HORIZONTAL, OUTLINE = (30, 50, 70), (20, 40, 60), 235
-MARGIN = 0.6
+# Layers in the order in which they place a window, each with the slack by which its shapes may
+# pass the window's 10 um box: signal wires, the power grid's vias V7 and V8, its M7 and M8
+# straps (kept whole where they touch), then the rest, cells, which come with a halo of about
+# 1.6 um. Only a layer whose shapes span at most 12 um along the axis says anything; each narrows
+# the candidates unless it would leave none.
+VERTICAL = [((30, 50), 0.8), ((75, 85), 0.8), ((70,), 1.2), (None, 1.8)]
+HORIZONTAL = [((20, 40, 60), 0.8), ((75, 85), 0.8), ((80,), 1.2), (None, 1.8)]
+OUTLINE, SKIP = 235, (31, 90, 235)
+SPAN = 12.0
 
 
-def fits(lo, hi, count, size):
+def fits(lo, hi, count, size, margin):
     pitch = size / count
     return [i for i in range(count)
-            if lo >= (i + 0.5) * pitch - 5 - MARGIN and hi <= (i + 0.5) * pitch + 5 + MARGIN]
+            if lo >= (i + 0.5) * pitch - 5 - margin and hi <= (i + 0.5) * pitch + 5 + margin]
+
+
+def place(boxes, tiers, axis, count, size):
+    listed = {layer for layers, _ in tiers if layers for layer in layers}
+    candidates, told = set(range(count)), False
+    for layers, margin in tiers:
+        for (layer, _), box in sorted(boxes.items()):
+            if layer in SKIP or (layers is not None and layer not in layers) or \
+                    (layers is None and layer in listed):
+                continue
+            lo, hi = (box.left, box.right) if axis == 0 else (box.bottom, box.top)
+            if hi - lo > SPAN:
+                continue
+            narrowed = candidates & set(fits(lo, hi, count, size, margin))
+            if narrowed:
+                candidates, told = narrowed, True
+        if told and len(candidates) == 1:
+            break
+    return candidates if told else set()
 
 
 def window(path, die, grid):
-    """Returns the window's grid cell and its identity (the exact extents of its layers)."""
+    """Returns the grid cells that the window may be, and its identity (the exact extents of its
+    layers)."""
     import klayout.db as db
 
     layout = db.Layout()
@@ -52,15 +84,32 @@ def window(path, die, grid):
             boxes[(info.layer, info.datatype)] = region.bbox().to_dtype(layout.dbu)
     identity = tuple(sorted((k, round(b.left, 4), round(b.bottom, 4), round(b.right, 4), round(b.top, 4))
                             for k, b in boxes.items() if k[0] != OUTLINE))
-    vertical = [b for k, b in boxes.items() if k[0] in VERTICAL]
-    horizontal = [b for k, b in boxes.items() if k[0] in HORIZONTAL]
-    if not vertical or not horizontal:
-        raise SystemExit(f"{path}: no wires to place the window by")
-    columns = fits(min(b.left for b in vertical), max(b.right for b in vertical), grid[0], die[0])
-    rows = fits(min(b.bottom for b in horizontal), max(b.top for b in horizontal), grid[1], die[1])
-    if len(columns) != 1 or len(rows) != 1:
-        raise SystemExit(f"{path}: fits columns {columns} and rows {rows}, not one window")
-    return (columns[0], rows[0]), identity
+    columns = place(boxes, VERTICAL, 0, grid[0], die[0])
+    rows = place(boxes, HORIZONTAL, 1, grid[1], die[1])
+    if not columns or not rows:
+        raise SystemExit(f"{path}: fits columns {sorted(columns)} and rows {sorted(rows)}, no window")
+    return {(c, r) for c in columns for r in rows}, identity
+
+
+def resolve(runs_windows, known):
+    """Settles windows that fit more than one cell: a cell taken by another window of the same
+    run, or named for the same identity in another run, is struck out, until each has one."""
+    changed = True
+    while changed:
+        changed = False
+        for files in runs_windows:
+            taken = {next(iter(c)) for _, c, _ in files if len(c) == 1}
+            for entry in files:
+                name, cells, identity = entry
+                if len(cells) == 1:
+                    continue
+                left = (cells & known[identity]) if known.get(identity) else cells - taken
+                if len(left) < len(cells) and left:
+                    cells.intersection_update(left)
+                    changed = True
+                if len(cells) == 1:
+                    known.setdefault(identity, set(cells))
+    return [(name, sorted(cells)) for files in runs_windows for name, cells, _ in files if len(cells) != 1]
 
 
 # ---------------------------------------------------------------------------------------------
@@ -188,24 +237,56 @@ def main():
     die, grid = tuple(args.die), tuple(args.grid)
     total = grid[0] * grid[1]
 
-    covered, history, names = set(), [], {}
+    runs_windows, known = [], {}
     for run in args.runs:
         files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
         if not files:
             raise SystemExit(f"{run}: no windows")
-        drawn = {}
+        entries = []
         for path in files:
-            cell, identity = window(path, die, grid)
-            if cell in drawn:
-                raise SystemExit(f"{run}: {os.path.basename(path)} and {drawn[cell]} both fit window {cell}")
-            drawn[cell] = os.path.basename(path)
+            cells, identity = window(path, die, grid)
+            entries.append((path, cells, identity))
+            if len(cells) == 1:
+                known.setdefault(identity, set(cells))
+        runs_windows.append(entries)
+    unsettled = resolve(runs_windows, known)
+
+    # Two windows of one run in one cell: neither is placed.
+    for entries in runs_windows:
+        seen = {}
+        for path, cells, _ in entries:
+            if len(cells) == 1:
+                seen.setdefault(next(iter(cells)), []).append(path)
+        for cell, paths in seen.items():
+            if len(paths) > 1:
+                for path in paths:
+                    unsettled.append((path, f"{cell}, with another window of its run"))
+                for path, cells, _ in entries:
+                    if path in paths:
+                        cells.clear()
+
+    covered, history, names, identities = set(), [], {}, set()
+    for run, entries in zip(args.runs, runs_windows):
+        drawn = set()
+        for path, cells, identity in entries:
+            identities.add(identity)
+            if len(cells) != 1:
+                continue
+            cell = next(iter(cells))
+            drawn.add(cell)
             names.setdefault(identity, set()).add(cell)
-        new = set(drawn) - covered
-        covered |= set(drawn)
-        history.append((run, len(drawn), len(new)))
-    cells_named = [c for v in names.values() for c in v]
-    if any(len(v) != 1 for v in names.values()) or len(cells_named) != len(set(cells_named)):
-        raise SystemExit("the windows' extents and their grid cells do not match one to one")
+        new = drawn - covered
+        covered |= drawn
+        history.append((run, len(entries), len(drawn), len(new)))
+    # A window placed in two cells over the runs, or a cell that two windows were placed in, is
+    # doubtful: those cells are counted as not drawn.
+    claims = {}
+    for identity, cells in names.items():
+        for cell in cells:
+            claims.setdefault(cell, set()).add(identity)
+    doubtful = {c for v in names.values() if len(v) > 1 for c in v}
+    doubtful |= {c for c, ids in claims.items() if len(ids) > 1}
+    covered -= doubtful
 
     content = None
     if args.def_file:
@@ -227,8 +308,13 @@ def main():
                 place_block(bitmap, inner[master], x, y, orient, units)
         content = classes(bitmap, die, grid)
 
-    for run, n, new in history:
-        print(f"{run}: {n} windows, {new} new")
+    for run, n, placed, new in history:
+        print(f"{run}: {n} windows, {placed} placed, {new} new")
+    for name, cells in unsettled:
+        print(f"not placed, counted as covering none: {name}, fits {cells}")
+    print(f"distinct windows drawn, by their exact extents: {len(identities)} of {total}")
+    for cell in sorted(doubtful):
+        print(f"doubtful, counted as not drawn: window {cell}")
     print(f"covered: {len(covered)} of {total} windows, {100.0 * len(covered) / total:.1f}%")
     if content is not None:
         cc = len(covered & content)
