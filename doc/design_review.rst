@@ -253,8 +253,9 @@ The mutation runs of the tile and the top leave the mutants below alive
 (release 1.1, run 14, and the same draw in release 1.0 but for the
 ``axi_regs`` one, which mutates code that release 1.1 added). Release
 2.0's top run (run 19) draws the same mutants from the same RTL and leaves
-the same four top mutants alive. Its tile run judges no mutant (Open
-items of the README), so the two tile rows are release 1.1's. Each was also made by hand in a copy of the RTL and passed every
+the same four top mutants alive. Its tile runs at 1.0 ns (run 22, with the
+tile bench's new drives) leave the same two tile mutants alive as release
+1.1's. Each was also made by hand in a copy of the RTL and passed every
 bench run. None changes a result, a register or a port that the
 specification defines, for the reason given, so no test can catch it.
 

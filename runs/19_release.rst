@@ -225,3 +225,16 @@ PHY interface slack in both modes at SS and FF: ``rx_data`` setup +638.5 ps
 
 DRC in each sign-off run covers a fifth of the windows; the further draws
 are in run 20.
+
+Note, after run 22
+------------------
+
+The account of the failing run above is corrected by run 22
+(``runs/22_bench_drives.rst``) and the release run 23
+(``runs/23_release.rst``): the fault was the bench's, not the sign-off
+command's. The bench's delayed nonblocking drives counted on the
+standard's scheduling, which sign-off's simulator, as its help names it,
+does not give. The tile bench now drives its inputs through delayed
+continuous assignments, its runs pass at every period in both
+simulators, and the ``tool:`` rows have left ``tb/pending``. The figures
+and verdicts above stand as they were measured.

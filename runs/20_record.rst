@@ -57,3 +57,16 @@ Own checks, all passed in the same run:
 
 The log stays on the build machine (``/var/cache/rel20b/signoff.log``)
 and is not committed.
+
+Note, after run 22
+------------------
+
+The account of the failing run above is corrected by run 22
+(``runs/22_bench_drives.rst``) and the release run 23
+(``runs/23_release.rst``): the fault was the bench's, not the sign-off
+command's. The bench's delayed nonblocking drives counted on the
+standard's scheduling, which sign-off's simulator, as its help names it,
+does not give. The tile bench now drives its inputs through delayed
+continuous assignments, its runs pass at every period in both
+simulators, and the ``tool:`` rows have left ``tb/pending``. The figures
+and verdicts above stand as they were measured.

@@ -241,3 +241,13 @@ estimates.
      - not routed
      - 0
      - RTL unchanged
+   * - :doc:`23_release`
+     - both
+     - f77c37d
+     - release run of 2.0 from a clean clone with --record: SIGNOFF PASS at both levels, own checks passed, layouts byte for byte run 20's
+     - +40.4 tile, +68.3 top, +55.8 flat
+     - 0
+     - +9.7 tile, +18.9 top, +9.7 flat
+     - 0
+     - 0
+     - 4,733 um2 tile, 11,901 cells top

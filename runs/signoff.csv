@@ -9,7 +9,7 @@ ldec_tile,exceptions,6
 ldec_tile,hold_slack_ns,0.009654
 ldec_tile,max_delays_ns,0.5
 ldec_tile,period_ns,1
-ldec_tile,power_mw,42.899
+ldec_tile,power_mw,42.8975
 ldec_tile,setup_slack_ns,0.04044
 ldec_tile,synth_cells,29500
 ldec_tile,timed_endpoints,23661
@@ -24,7 +24,7 @@ ldec_top,exceptions,8
 ldec_top,hold_slack_ns,0.018886
 ldec_top,max_delays_ns,13.3
 ldec_top,period_ns,1
-ldec_top,power_mw,414.457
+ldec_top,power_mw,414.445
 ldec_top,setup_slack_ns,0.06827
 ldec_top,synth_cells,6519
 ldec_top,timed_endpoints,9074
