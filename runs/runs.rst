@@ -251,3 +251,13 @@ estimates.
      - 0
      - 0
      - 4,733 um2 tile, 11,901 cells top
+   * - :doc:`24_record`
+     - both
+     - f77c37d (run 23's build)
+     - second sign-off of each level without --record: SIGNOFF PASS at both levels, record 17 of 17 at each; make handoff 169 passed
+     - as 23
+     - 0
+     - as 23
+     - as 23
+     - 0
+     - as 23
