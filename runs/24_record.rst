@@ -23,5 +23,5 @@ failed, 155 s), CI and DRC draws; the top ended at 19:10 with exit status
     SIGNOFF PASS ldec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Every other check passed again at both levels, with the same verdicts as
-run 23; the record check compared all 17 figures of each level with run
-23's and passed.
+run 23. The record check compared this run with the figures that run 23
+wrote to ``runs/signoff.csv``, in 17 items at each level, and passed.
