@@ -261,3 +261,13 @@ estimates.
      - as 23
      - 0
      - as 23
+   * - :doc:`25_drc_draws`
+     - both
+     - eaada19 (run 20's build, run 23's layouts)
+     - more DRC draws with --seed, every one passed: tile 53 draws in all, top 10; windows classed from the DEF
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 0
+     - tile 178 of 234 windows (content 176 of 231), top 1,962 placed of 2,310 (content 1,908 of 2,231)
