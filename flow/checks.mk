@@ -246,3 +246,34 @@ check-phy-ir-bad:
 	@$(call expect_fail,scripts/phy_ir.py --ir tests/cases/phy_ir_bad --limit-pct $(PHY_IR_LIMIT_PCT),$(CHECKS)/phy_ir_bad.log,'^FAIL VDD')
 
 CI_TARGETS += check-phy-ir-bad check-bench-tile-bad
+
+# SPARE CELLS
+# Every function flop within 30 um of a complete spare group, and every spare where the spare stage
+# fixed it, whole and tied low. Against the list that each level's spare stage wrote.
+SPARE_REACH_UM ?= 30
+spare_lefs = $(foreach tag,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+    $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram_256x64.lef
+spare_check = scripts/check_spares.py --name $(1) --def $(2) --placed $(3) --group flow/common/spare_group.tcl \
+    --reach $(SPARE_REACH_UM) --lef $(spare_lefs)
+
+.PHONY: check-spares check-spares-tile check-spares-bad
+
+check-spares:
+	@test -n "$(TOP_FLAT_DEF)" || { echo "no top layout under $(TOP_BUILD)"; exit 1; }
+	@$(call spare_check,ldec_tile,$(TILE_FINAL)/ldec_tile.def,$(T)/place/spares.csv) || failed=1; \
+	$(call spare_check,ldec_top,$(TOP_FLAT_DEF),$(TOP_BUILD)/place/spares.csv) || failed=1; \
+	test -z "$$failed"
+
+# The tile as placed, for CI.
+check-spares-tile: $(T)/place/3_2_place.odb
+	@$(call spare_check,ldec_tile,$(T)/place/3_2_place.def,$(T)/place/spares.csv)
+
+# A group without its AO22, a moved NAND2, a function net on a spare input and a flop 70 um away.
+check-spares-bad:
+	@mkdir -p $(CHECKS)
+	@$(call expect_fail,$(call spare_check,bad,tests/cases/spares_bad.def,tests/cases/spares_bad.csv),$(CHECKS)/spares_bad.log,'^FAIL distance')
+	@for check in groups placement ties; do \
+	    grep -q "^FAIL $$check:" $(CHECKS)/spares_bad.log || { echo "bad case not caught by $$check"; exit 1; }; \
+	done
+
+CI_TARGETS += check-spares-bad

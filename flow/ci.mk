@@ -63,11 +63,11 @@ ci-top-early: $(T)/views/ldec_tile_SS.lib $(T)/views/ldec_tile_TT.lib $(T)/views
 # function runs build nothing under build/ldec_*, so each takes a lane of its own beside the flow.
 # Every other target goes into the flow lane, in order, because two make calls on one stage would
 # race.
-CI_FLOW_LANE = tile-place tile-place-check tile-check tile-equiv ci-tile-early ci-top-early top-check-bad \
-               top-check-floorplan
+CI_FLOW_LANE = tile-place tile-place-check tile-check check-spares-tile tile-equiv ci-tile-early ci-top-early \
+               top-check-bad top-check-floorplan
 CI_OWN_LANES = ci-tile-function ci-top-function
-CI_TARGETS  += tile-place tile-place-check tile-place-check-bad tile-equiv ci-tile-early ci-top-early \
-               top-check-bad top-check-floorplan $(CI_OWN_LANES)
+CI_TARGETS  += tile-place tile-place-check tile-place-check-bad check-spares-tile tile-equiv ci-tile-early \
+               ci-top-early top-check-bad top-check-floorplan $(CI_OWN_LANES)
 CI_CHECKS   := $(CI_TARGETS)
 CI_LANES     = "$(filter $(CI_CHECKS),$(CI_FLOW_LANE)) $(filter-out $(CI_FLOW_LANE) $(CI_OWN_LANES),$(CI_CHECKS))" \
                $(filter $(CI_CHECKS),$(CI_OWN_LANES))

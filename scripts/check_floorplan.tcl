@@ -8,6 +8,7 @@ set max_layer          M6
 set macro_orients      {MY R0 MY R0 MY}
 set min_halo           0.5
 set chain_count        4
+set spare_prefix       spare_
 set sync_first_stage   {*meta*}
 
 # LAYOUT
@@ -37,7 +38,10 @@ set die [$block getDieArea]
 lassign [box_um $die] die_x0 die_y0 die_x1 die_y1
 
 # UTILIZATION
+# Spare cells count as cells, and the figure without them is given beside it.
 set cell_area 0.0
+set spare_area 0.0
+set spare_count 0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -45,12 +49,19 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} { lappend macros $inst }
     if {$type in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match DECAP* [$master getName]]
         || [string match FILL* [$master getName]]} continue
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match $spare_prefix* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spare_count
+    }
 }
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
+set bare_utilization [expr {100.0 * ($cell_area - $spare_area) / $core_area}]
 verdict [expr {abs($utilization - $target_utilization) <= $utilization_margin}] utilization \
-    [format "%.1f%% of %.0f um2 (target %.0f%% +- %.0f)" $utilization $core_area $target_utilization $utilization_margin]
+    [format "%.1f%% of %.0f um2 (target %.0f%% +- %.0f), %.1f%% without the %d spare cells (%.1f um2)" \
+        $utilization $core_area $target_utilization $utilization_margin $bare_utilization $spare_count $spare_area]
 
 # MACRO CHANNELS
 # Each macro's west, east and south sides face another macro or the core edge within the limit.

@@ -85,8 +85,9 @@ def mux_scan_input(instances, driver, flop, pins, output_net):
     return scan[0]
 
 
-def trace(instances, driver, output_net, tile_chains):
-    """Follow one chain back from a scan output to its scan input: (input net, flops, inversions)."""
+def trace(instances, driver, output_net, tile_chains, chained):
+    """Follow one chain back from a scan output to its scan input: (input net, flops, inversions).
+    Each flop passed is added to chained."""
     net, flops, inversions = output_net, 0, 0
     seen = set()
     while net in driver:
@@ -107,6 +108,7 @@ def trace(instances, driver, output_net, tile_chains):
             net = pins["A"]
         elif pin in ("Q", "QN"):
             flops += 1
+            chained.add(name)
             inversions += pin == "QN"
             if "SI" in pins:
                 net = pins["SI"]
@@ -124,13 +126,15 @@ def main():
     parser.add_argument("--tile-chains", help="JSON written by this script for the tile")
     parser.add_argument("--json", required=True, help="chains found, for the next level")
     parser.add_argument("--include", required=True, help="SystemVerilog parameters for the bench")
+    parser.add_argument("--spare-prefix", default="spare_", help="instance prefix of the spare cells")
     args = parser.parse_args()
 
     tile_chains = json.load(open(args.tile_chains)) if args.tile_chains else None
     instances, driver = parse(args.netlist)
     chains = []
+    chained = set()
     for chain in range(args.chains):
-        net, flops, inversions = trace(instances, driver, f"scan_out[{chain}]", tile_chains)
+        net, flops, inversions = trace(instances, driver, f"scan_out[{chain}]", tile_chains, chained)
         found = re.fullmatch(r"scan_in\[(\d+)\]", net)
         if not found:
             raise SystemExit(f"chain of scan_out[{chain}] starts at net {net}, not at a scan input")
@@ -139,6 +143,16 @@ def main():
               f"{'inverting' if inversions % 2 else 'not inverting'}")
     if sorted(c["input"] for c in chains) != list(range(args.chains)):
         raise SystemExit("scan inputs are not each used by exactly one chain")
+
+    # Spare flops stay out of the chains: their pins are tied low until a metal-only ECO takes one
+    # into use, and a chain through them would have to be rewired by that ECO.
+    flops = [name for name, (master, _) in instances.items() if master.startswith(("SDF", "DFF"))]
+    spares = [name for name in flops if name not in chained and name.lstrip("\\").startswith(args.spare_prefix)]
+    unchained = [name for name in flops if name not in chained and name not in spares]
+    if unchained:
+        raise SystemExit(f"{len(unchained)} flops on no chain, first {unchained[0]}")
+    print(f"excluded: {len(spares)} spare flops ({args.spare_prefix}*), not scanned, since their inputs are "
+          f"tied low until a metal-only ECO uses them")
 
     json.dump(chains, open(args.json, "w"), indent=1)
     with open(args.include, "w") as out:

@@ -77,3 +77,13 @@ set fill_cells {
     FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }
+
+# SPARE CELLS
+source [file join [file dirname [info script]] .. common spare_group.tcl]
+set spare_min_groups      40
+set spare_place_reach     22.0
+set spare_step            1.08
+set spare_row_step        4
+set spare_bin             2.16
+set spare_spacing         10.0
+set spare_macro_clearance 0.0

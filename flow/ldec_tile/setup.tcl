@@ -23,6 +23,13 @@ if {[info exists ::env(TILE_DB_IN)]} {
     link_design ldec_tile
 }
 
+# SPARE CELLS
+# Every stage that loads the spares keeps them dont_touch, whatever the database holds.
+if {[llength [get_cells -quiet $spare_prefix*]]} {
+    set_dont_touch [get_cells $spare_prefix*]
+    set_dont_touch [get_nets $spare_prefix*]
+}
+
 # CONSTRAINTS
 read_sdc $::env(TILE_SDC)
 source $platform/setRC.tcl

@@ -9,7 +9,7 @@ TILE_VTS     ?= LVT RVT SLVT
 TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
 
 TILE_FLOW    = flow/ldec_tile
-TILE_SCRIPTS = flow/common/stage.tcl flow/common/pins.tcl flow/common/scan.tcl \
+TILE_SCRIPTS = flow/common/stage.tcl flow/common/pins.tcl flow/common/scan.tcl flow/common/spare_group.tcl \
                $(TILE_FLOW)/settings.tcl $(TILE_FLOW)/setup.tcl tools/tools.mk $(PNR_HOOKS)
 T = $(TILE_BUILD)
 
@@ -33,12 +33,13 @@ pnr_stage = mkdir -p $(T)/logs $(@D); \
     $(pnr_env) TILE_RESULTS=$(@D) $(1) $(PNR_RUN) $(2) > $(T)/logs/$(notdir $(basename $@)).log 2>&1 \
     || { tail -20 $(T)/logs/$(notdir $(basename $@)).log; exit 1; }
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-hold tile-grt tile-route tile-final tile-gds tile-report tile-views tile-check tile-check-bad tile-early FORCE
+.PHONY: tile-synth tile-floorplan tile-spares tile-place tile-cts tile-hold tile-grt tile-route tile-final tile-gds tile-report tile-views tile-check tile-check-bad tile-early FORCE
 FORCE:
 .DELETE_ON_ERROR:
 
 tile-synth: $(T)/synth/ldec_tile.v
 tile-floorplan: $(T)/floorplan/2_2_pdn.odb
+tile-spares: $(T)/place/3_1_spares.odb
 tile-place: $(T)/place/3_2_place.odb
 tile-cts: $(T)/cts/4_cts.odb
 tile-hold: $(T)/cts/4_2_hold.odb
@@ -83,11 +84,20 @@ $(T)/place/3_1_gpl_scan.odb: $(T)/stamps/3_1_gpl_scan
 	@$(call pnr_stage,TILE_DB_IN=$(T)/floorplan/2_2_pdn.odb,$(TILE_FLOW)/place_global.tcl)
 	grep '^scan:' $(T)/logs/3_1_gpl_scan.log
 
-$(T)/stamps/3_2_place: $(T)/place/3_1_gpl_scan.odb FORCE
-	@$(call content_stamp,$(T)/place/3_1_gpl_scan.def $(TILE_SCRIPTS) $(TILE_SDC) $(TILE_FLOW)/place_detail.tcl,$(PNR_RUN) $(TILE_VTS) $(TILE_DONT_USE))
+# SPARE CELLS
+# Groups are placed fixed among the spread cells, before legalization and the clock tree.
+$(T)/stamps/3_1_spares: $(T)/place/3_1_gpl_scan.odb FORCE
+	@$(call content_stamp,$(T)/place/3_1_gpl_scan.def $(TILE_SCRIPTS) flow/common/spares.tcl,$(PNR_RUN) $(TILE_VTS) $(TILE_DONT_USE))
+
+$(T)/place/3_1_spares.odb: $(T)/stamps/3_1_spares
+	@$(call pnr_stage,TILE_DB_IN=$(T)/place/3_1_gpl_scan.odb,flow/common/spares.tcl)
+	grep '^spares:' $(T)/logs/3_1_spares.log
+
+$(T)/stamps/3_2_place: $(T)/place/3_1_spares.odb FORCE
+	@$(call content_stamp,$(T)/place/3_1_spares.def $(TILE_SCRIPTS) $(TILE_SDC) $(TILE_FLOW)/place_detail.tcl,$(PNR_RUN) $(TILE_VTS) $(TILE_DONT_USE))
 
 $(T)/place/3_2_place.odb: $(T)/stamps/3_2_place
-	@$(call pnr_stage,TILE_DB_IN=$(T)/place/3_1_gpl_scan.odb,$(TILE_FLOW)/place_detail.tcl)
+	@$(call pnr_stage,TILE_DB_IN=$(T)/place/3_1_spares.odb,$(TILE_FLOW)/place_detail.tcl)
 	grep -E '^(worst slack|tns|cells:)' $(T)/logs/3_2_place.log
 
 # CLOCK TREE

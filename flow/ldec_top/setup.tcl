@@ -30,6 +30,13 @@ if {[info exists ::env(TOP_DB_IN)]} {
     link_design ldec_top
 }
 
+# SPARE CELLS
+# Every stage that loads the spares keeps them dont_touch, whatever the database holds.
+if {[llength [get_cells -quiet $spare_prefix*]]} {
+    set_dont_touch [get_cells $spare_prefix*]
+    set_dont_touch [get_nets $spare_prefix*]
+}
+
 # CONSTRAINTS
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl

@@ -26,7 +26,7 @@ PHY_VIEWS     = views/rx_phy/rx_phy.lef views/rx_phy/rx_phy_ss.lib views/rx_phy/
 
 TOP_FLOW     = flow/ldec_top
 TOP_HOOKS    = tools/pnr_net_layers.tcl
-TOP_SCRIPTS  = flow/common/stage.tcl flow/common/scan.tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/setup.tcl \
+TOP_SCRIPTS  = flow/common/stage.tcl flow/common/scan.tcl flow/common/spare_group.tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/setup.tcl \
                tools/tools.mk $(PNR_HOOKS) $(TOP_HOOKS)
 TB = $(TOP_BUILD)
 
@@ -45,10 +45,11 @@ top_layout_stage = mkdir -p $(TB)/logs $(TB)/reports $(@D); \
     $(top_env) TOP_RESULTS=$(@D) $(1) $(PNR_RUN) $(2) > $(TB)/logs/$(notdir $(basename $@)).log 2>&1 \
     || { tail -20 $(TB)/logs/$(notdir $(basename $@)).log; exit 1; }
 
-.PHONY: top-eco top-check-floorplan top-synth top-floorplan top-power-sources top-power-sources-check top-place top-cts top-hold top-grt top-route top-final top-gds top-report top-flat top-images top-phy-views top-phy-views-check
+.PHONY: top-eco top-check-floorplan top-synth top-floorplan top-power-sources top-power-sources-check top-spares top-place top-cts top-hold top-grt top-route top-final top-gds top-report top-flat top-images top-phy-views top-phy-views-check
 
 top-synth: $(TB)/synth/ldec_top.v
 top-floorplan: $(TB)/floorplan/2_2_pdn.odb
+top-spares: $(TB)/place/3_1_spares.odb
 top-place: $(TB)/place/3_2_place.odb
 top-cts: $(TB)/cts/4_cts.odb
 top-hold: $(TB)/cts/4_2_hold.odb
@@ -108,12 +109,28 @@ top-power-sources-check: $(TB)/floorplan/2_2_pdn.odb
 	cmp $(TB)/floorplan/power_sources.toml $(TOP_POWER_SOURCES)
 
 # PLACEMENT
-$(TB)/stamps/3_2_place: $(TB)/floorplan/2_2_pdn.odb FORCE
+$(TB)/stamps/3_1_place_scan: $(TB)/floorplan/2_2_pdn.odb FORCE
 	@$(call content_stamp,$(TB)/floorplan/2_2_pdn.def $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_FLOW)/place.tcl,$(TOP_VTS))
 
-$(TB)/place/3_2_place.odb: $(TB)/stamps/3_2_place
+$(TB)/place/3_1_place_scan.odb: $(TB)/stamps/3_1_place_scan
 	@$(call top_layout_stage,TOP_DB_IN=$(TB)/floorplan/2_2_pdn.odb,$(TOP_FLOW)/place.tcl)
-	grep -E '^(wns|tns|scan|cells)|^Design area' $(TB)/logs/3_2_place.log
+	grep -E '^scan' $(TB)/logs/3_1_place_scan.log
+
+# SPARE CELLS
+# Groups are placed fixed along the spine among the spread cells, before legalization and the clock tree.
+$(TB)/stamps/3_1_spares: $(TB)/place/3_1_place_scan.odb FORCE
+	@$(call content_stamp,$(TB)/place/3_1_place_scan.def $(TOP_SCRIPTS) flow/common/spares.tcl,$(TOP_VTS))
+
+$(TB)/place/3_1_spares.odb: $(TB)/stamps/3_1_spares
+	@$(call top_layout_stage,TOP_DB_IN=$(TB)/place/3_1_place_scan.odb,flow/common/spares.tcl)
+	grep '^spares:' $(TB)/logs/3_1_spares.log
+
+$(TB)/stamps/3_2_place: $(TB)/place/3_1_spares.odb FORCE
+	@$(call content_stamp,$(TB)/place/3_1_spares.def $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_FLOW)/place_detail.tcl,$(TOP_VTS))
+
+$(TB)/place/3_2_place.odb: $(TB)/stamps/3_2_place
+	@$(call top_layout_stage,TOP_DB_IN=$(TB)/place/3_1_spares.odb,$(TOP_FLOW)/place_detail.tcl)
+	grep -E '^(wns|tns|cells)|^Design area' $(TB)/logs/3_2_place.log
 
 CI_TARGETS += top-phy-views-check
 
