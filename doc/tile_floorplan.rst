@@ -175,6 +175,116 @@ west to east. Each chain runs south through the west half of its strip and back 
 east half, so both ends lie near the pin edge. No chain ends on the first stage of a synchronizer.
 The scan flops have only QN, so the chains invert at every stage.
 
+Spare cells
+-----------
+
+Release 2.1 adds spare cells, so that a logic fix after tape-out can be made in the metal and via
+layers alone. Each spare belongs to a group, and a group holds what such fixes in this design need
+most. We took the contents from the use of cell functions in release 2.0's final netlists (run 23):
+
+.. list-table::
+   :header-rows: 1
+
+   * - member
+     - cell
+     - share of the tile's cells in 2.0
+     - share of the top's cells in 2.0
+   * - two inverters
+     - ``INVx1``
+     - 23.7% (all inverters), 6,930 of them ``INVx1``
+     - 15.8%
+   * - buffer
+     - ``BUFx2``
+     - 5.5%
+     - 45.2%, most of them repair buffers
+   * - 2-input NAND, 2-input NOR
+     - ``NAND2x1``, ``NOR2x1``
+     - 0.7%, 1.2%
+     - 0.7%, 0.5%
+   * - AND-OR
+     - ``AO32x1``
+     - 17.3%, the most used gate after the inverter
+     - 5.1%
+   * - OR-AND
+     - ``OA332x1``
+     - 4.3%, the most used OR-AND form
+     - 1.9%
+   * - exclusive OR
+     - ``XOR2x2``
+     - 1.0% (XNOR 0.6%)
+     - 2.0% (XNOR 0.4%), the CRC trees
+   * - 2:1 select
+     - ``AO22x1`` with one of the inverters
+     - 0.4%
+     - 
+   * - two scan flops
+     - ``SDFHx1``
+     - 17.2%, every state flop
+     - 15.9%
+   * - tie-low, tie-high
+     - ``TIELOx1``, ``TIEHIx1``
+     - 
+     - 
+
+The kit has no multiplexer cell, so the select takes the form that the scan muxes already use, an
+``AO22`` whose second select comes from an inverter. Each cell is the drive strength that the design
+uses most for its function, and all are RVT, the threshold of 83% of the tile's cells and 90% of the
+top's. A fix then gets the timing that the rest of the netlist has. A group is 13 cells, 11 of them
+spare functions, and it occupies two adjacent rows 3.19 um wide (the flops and the tie-low below, the
+other flop and the rest above), narrow enough for the 8 um between the endcaps of a pin channel.
+
+**Ties and outputs.** The group's tie-low holds every input of every member, 34 pins, including the
+flops' ``CLK``, ``D``, ``SE`` and ``SI``. No member input reaches a rail directly. The tie-high has
+no load. It is there for a fix that must hold an input of a used spare at one, for example to use the
+``AO32`` as a 3-input AND. Every output is left open, so no member drives or loads a function net.
+
+**Clock of the spare flops.** The spare flops' clock is held low by the tie and stays off the tree.
+Joined to the tree, the tile's 80 spare flops would add sinks that the tree builder balances with the
+function flops, and a dont_touch flop on a clock net stops the builder. The held clock costs nothing
+in insertion delay, skew or clock power. The cost comes at the fix: the metal ECO that uses a spare
+flop moves its ``CLK`` from the tie to a leaf clock net nearby and must time that leaf again. One
+more pin of about 0.6 fF moves that leaf's arrival by a few ps. Every group lies within the
+placement reach of function flops, so leaf nets of the tree pass close to it.
+
+**Scan.** Spare flops are not on the chains. Their ``SE`` and ``SI`` are tied low with the rest, and
+a chain through them would have to be rewired by every fix that uses one. The scan trace reports them
+as excluded.
+
+**Count.** The rule is that every function flop lies within 30 um (Manhattan) of a complete group,
+measured to the group's farthest member. The tile's 2.0 netlist has 32,771 standard cells (fill,
+taps and decaps not counted), so 1% to 2% is 328 to 655 cells, or 25 to 50 groups of 13. The rule
+alone needs fewer. A group reaches a diamond of 2r\ :sup:`2` at a reach r, and the tile's standard
+cells stand on about 13,200 um2 (the 20,015 um2 core less the macros and their keep-outs), so at
+r = 22 um at least 14 groups are needed, more at the core edges and in the three pin channels. The
+greedy cover below needed 22. We place 40 groups, 520 cells, which is 1.6% of the tile's cells, and
+the 18 beyond the rule spread over the standard-cell area.
+
+**Placement.** The stage ``3_1_spares`` runs after the first global placement and the scan stitch,
+on the spread cells, and before legalization, repair and the clock tree. Its script finds the rows,
+the macros, the placement blockages (the macro keep-outs), the fixed cells (taps and endcaps) and any
+exclusive region by query. A candidate place is a free two-row segment on every fourth row pair and a
+1.08 um grid in x. The function flops are binned on a 2.16 um grid. The script then covers the bins
+greedily, taking each time the candidate that reaches the most flops not yet reached within 22 um of
+its centre, and never a place within 10 um of a group already chosen. Once every flop is reached,
+further groups go where the distance to the nearest group is largest, among the places that reach a
+flop. The placement reach of 22 um leaves the 30 um rule room for the group's half size (1.9 um), the
+bin (up to 2.2 um) and the moves of flops in legalization and repair (run 26 saw 1.8 um of growth
+from 22 um).
+
+**Status.** Every member is placed ``FIXED`` (``FIRM`` in the database) in its row's orientation and
+marked dont_touch, with its tie net. Every later stage sets dont_touch again when it loads the
+database. The instances are named ``spare_gNN_ROLE`` (``spare_g07_nand2``), so the query
+``spare_*`` finds all of them and ``spare_g07_*`` one group. The stage writes the list of every spare
+with its cell, location and orientation to ``place/spares.csv``.
+
+**Later stages.** Legalization moves the spread cells off the groups and leaves the groups in place.
+Repair of slew, capacitance, setup and hold may not size, buffer, move or remove a spare, and finds no
+timing path through one, since all their inputs are constant. The clock tree sees no spare flop. The
+router routes the tie nets like any signal. Fill goes around the groups. ``make check-spares`` holds
+the final layout of each level to the stage's list (same cells, places, orientations and status),
+checks that every input is on its group's tie-low net and nothing else is, and measures the largest
+flop-to-group distance against 30 um.
+
 Hold
 ----
 

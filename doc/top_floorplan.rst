@@ -186,6 +186,29 @@ ends at the tile's chain input. A synchronizer's first stage never ends a
 segment. ``axi_clk`` flops share the chains with ``clk`` flops, which is
 safe because both clocks come from one source with aligned edges.
 
+Spare cells
+-----------
+
+The top holds spare cells for metal-only fixes in the same groups as the tile (Tile floorplan and
+budgets, section Spare cells): two inverters, a buffer, NAND2, NOR2, ``AO32``, ``OA332``, ``XOR2``,
+the ``AO22`` select and two scan flops, all RVT, with a tie-low that holds every input and a free
+tie-high. The same stage script places them, with the same naming (``spare_gNN_ROLE``), status,
+clocking and protection, after the top's global placement and scan stitch.
+
+**Count.** The top's own logic had 11,901 standard cells in 2.0 (run 23), so 1% to 2% is 119 to 238
+cells, or 9 to 18 groups. Here the distance rule needs more. The top's 1,896 function flops lie along
+494 um of the spine (x from 36 to 530 um) in a band 54 um high. A group reaches 22 um from its centre,
+less than the band's half height of 27 um, so where the flops are dense the band needs two groups
+across it, and the receive path, the spine stages west and east, the tile router, result collection
+and the AXI4-Lite registers each need groups of their own. The greedy cover needed 20 groups, 260
+cells, which is 2.2% of the top's cells. The rule wins, and the top gets those 20 and no more
+(``spare_min_groups`` is 14).
+
+**Placement.** Candidates are free two-row segments in the spine. The tiles and the PHY, with a
+clearance of 1 um, block the rows, and the inclusive regions of the capture flops and spine stages
+admit spares like any other cell. The spine is placed at a density of 0.35, so legalization moves
+flops little, and the largest flop-to-group distance in the final top of run 26 is 24.5 um.
+
 Clock
 -----
 

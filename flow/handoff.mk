@@ -141,12 +141,37 @@ $(HO)/check/$(1)_netlist_$(2).pass: $(ho_$(1)_netlist) $(ho_$(1)_views) $(ho_$(1
 endef
 $(foreach block,ldec_tile ldec_top,$(foreach mode,$(ho_top_modes),$(eval $(call ho_netlist_check,$(block),$(mode)))))
 
+# SPARE CELLS
+# Each level's spares (instance, cell, location, orientation) from its final DEF. The readback holds
+# the list to that layout and to the handed-off netlist.
+ho_spare_list = python3 scripts/check_spares.py --def $(2) --group flow/common/spare_group.tcl --lef $(spare_lefs) \
+    --write-list $(HO)/$(1)/$(1)_spares.csv
+
+$(HO)/ldec_tile/ldec_tile_spares.csv: $(HO)/stamps/ldec_tile scripts/check_spares.py flow/common/spare_group.tcl
+	@mkdir -p $(@D)
+	$(call ho_spare_list,ldec_tile,$(T)/final/ldec_tile.def)
+
+$(HO)/ldec_top/ldec_top_spares.csv: $(HO)/stamps/ldec_top scripts/check_spares.py flow/common/spare_group.tcl
+	@mkdir -p $(@D)
+	$(call ho_spare_list,ldec_top,$(TB)/final/ldec_top.def)
+
+$(HO)/check/ldec_tile_spares.pass: $(HO)/ldec_tile/ldec_tile_spares.csv $(ho_tile_files)
+	@$(call handoff_check,ldec_tile_spares,$(call spare_check,ldec_tile,$(T)/final/ldec_tile.def,$<) \
+	    --netlist $(HO)/ldec_tile/ldec_tile.v)
+	@touch $@
+
+$(HO)/check/ldec_top_spares.pass: $(HO)/ldec_top/ldec_top_spares.csv $(HO)/ldec_top/ldec_top.v
+	@$(call handoff_check,ldec_top_spares,$(call spare_check,ldec_top,$(TB)/final/ldec_top.def,$<) \
+	    --netlist $(HO)/ldec_top/ldec_top.v)
+	@touch $@
+
 # FIGURES
 # Layout figures for the integration notes: outline, blocks, pin runs, and the clock figures of the
 # reports written after this layout.
 ho_checks = $(foreach block,$(HANDOFF_BLOCKS),$(foreach corner,$(HANDOFF_CORNERS),$(HO)/check/$(block)_views_$(corner).pass)) \
     $(HO)/check/ldec_tile_gds.pass $(HO)/check/ldec_top_gds.pass \
-    $(foreach block,ldec_tile ldec_top,$(foreach mode,$(ho_top_modes),$(HO)/check/$(block)_netlist_$(mode).pass))
+    $(foreach block,ldec_tile ldec_top,$(foreach mode,$(ho_top_modes),$(HO)/check/$(block)_netlist_$(mode).pass)) \
+    $(HO)/check/ldec_tile_spares.pass $(HO)/check/ldec_top_spares.pass
 
 # The top's timing report gives the latency at each tile pin, which the clock share check needs. An ECO
 # keeps its base's grid, whose log is in the base's build.
@@ -182,6 +207,7 @@ ho_bad_view = VIEW_FACTS=$(HO)/check/ldec_top.json TECH_LEF=$(handoff_tech_lef) 
     openroad -exit -no_splash scripts/check_views.tcl
 
 handoff-check-bad: $(HO)/check/ldec_top.json $(HO)/ldec_top/ldec_top_SS.lib $(HO)/ldec_top/ldec_top_FF.lib \
+        $(HO)/ldec_top/ldec_top_spares.csv \
         $(HO)/ldec_top/ldec_top.gds $(HO)/ldec_tile/ldec_tile.gds $(HO)/ldec_top/ldec_top.spef \
         $(HO)/ldec_top/ldec_top_func.sdc $(ho_ldec_top_views)
 	@rm -rf $(ho_bad) && mkdir -p $(ho_bad)
@@ -196,6 +222,9 @@ handoff-check-bad: $(HO)/check/ldec_top.json $(HO)/ldec_top/ldec_top_SS.lib $(HO
 	@$(call expect_fail,$(PYTHON_EXE) scripts/check_gds.py $(HO)/ldec_tile/ldec_tile.gds --facts $(HO)/check/ldec_top.json,$(ho_bad)/gds_wrong.log,'^FAIL gds top cell')
 	@awk '/^\*D_NET/ { nets++ } nets > 3 { exit } { print }' $(HO)/ldec_top/ldec_top.spef > $(ho_bad)/ldec_top.spef
 	@$(call expect_fail,$(call ho_netlist_run,ldec_top,$(ho_bad)/ldec_top.spef,func),$(ho_bad)/spef_cut.log,'^FAIL spef annotation')
+	@awk -F, -v OFS=, 'NR == 2 { $$3 += 5.4 } { print }' $(HO)/ldec_top/ldec_top_spares.csv > $(ho_bad)/ldec_top_spares.csv
+	@$(call expect_fail,$(call spare_check,ldec_top,$(TB)/final/ldec_top.def,$(ho_bad)/ldec_top_spares.csv) \
+	    --netlist $(HO)/ldec_top/ldec_top.v,$(ho_bad)/spares_moved.log,'^FAIL placement')
 
 # Run 12's figures with one tile pin over the top's share and the tile's model over its own. Needs no
 # build.
