@@ -245,6 +245,53 @@ run with ``+test=clusters``.
      - every tile run at 0.8, 0.9, 1.0, 1.1, 1.142, 1.2 and 1.5 ns in both
        simulators, and the old bench failing tile resets/access_first_cycle
        in sign-off's simulator at 1.0 ns (run 22)
+   * - S1
+     - Release 2.1, spare cells. ``make top-eco`` with a 2.1 base: the
+       netlist step traced every ``SDFH`` cell's ``SI``, reached a spare
+       flop's tie-low and stopped (``scan net spare_g00_low is driven by
+       TIELOx1``). Had it gone on, the new netlist held no spare, and the
+       netlist update would have removed all 260 top spares.
+     - serious
+     - The netlist step passes over spares in the chain trace and carries
+       every spare with its tie net into the new netlist. ``eco.tcl`` stops
+       if any spare is removed, resized or moved (Tile floorplan and
+       budgets, section Spare cells).
+     - ``make top-eco`` on a 2.1 base with no patch, and ``check-spares``
+       on its result (run 26)
+   * - S2
+     - Spending one group. In the top 15 of the 20 groups are the only one
+       within 30 um of some flop. With ``g17`` spent, a flop lies 67.9 um
+       from a complete group. In the tile 3 of 40 groups are, up to
+       37.9 um.
+     - moderate
+     - Not changed: meeting the rule twice over takes about twice the
+       groups, over 2% of the cells. The plan states that the rule holds
+       for the first fix near each flop, and the check prints the distance
+       with the nearest group spent.
+     - ``check-spares``, line ``one group spent``
+   * - S3
+     - The channel east of the log SRAM (x from 109 to 121 um, y under
+       44 um) got no group. Its cells, the SRAM's input buffers, lay up to
+       49.6 um from one, because the spread step took only places that
+       reach a flop.
+     - minor
+     - In the tile, spread groups may go to any free place, the farthest
+       from every group first.
+     - the tile's spare stage and picture (run 26)
+   * - S4
+     - The plan gave the tie-high's use as making the ``AO32`` a 3-input
+       AND. That needs B1 or B2 low, which the tie-low already gives.
+     - minor
+     - The examples are the ``OA332`` as a 3-input OR and the ``AO32`` as
+       a 2-input AND.
+     - documents only
+   * - S5
+     - The plan put candidates on every fourth row pair and the flops
+       together in the lower row. The script takes every fourth row and
+       puts one flop in each row.
+     - minor
+     - The plan now says what the script does.
+     - documents only
 
 Mutants left alive
 ------------------

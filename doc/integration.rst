@@ -364,6 +364,10 @@ read fails the target. Nothing under ``build`` is committed.
      - GDS with the eight tiles merged, LEF abstract, Liberty at SS, TT and
        FF, netlist, SPEF, SDC for ``func`` and ``shift``
      - the top's final database, its constraints
+   * - ``ldec_tile``, ``ldec_top``
+     - ``ldec_tile_spares.csv``, ``ldec_top_spares.csv``: every spare cell
+       with its cell, location in um and orientation
+     - each level's final DEF
    * - ``rx_phy``
      - LEF, Liberty at SS, TT and FF, ``rx_phy_figures.txt``
      - the committed PHY views and the figures they were written from
@@ -405,6 +409,11 @@ The readback checks:
   cells and the views inside it, each SPEF leaves no driven net without
   wires, and each mode's SDC reads with its clocks. The worst slack is
   printed for comparison with the layout's own report.
+* Spare lists, against the level's final DEF and the handed-off netlist:
+  every group complete, every listed spare at its listed place, fixed and
+  in the netlist with its cell, no other spare in the netlist, every spare
+  input on its group's tie-low, and every function flop within 30 um of a
+  group (see Spare cells and metal-only ECOs).
 * The PHY's views against the figures of ``scripts/gen_phy_views.py``.
 * The clock insertion shares, from the hand-off figures: the top's late
   latency at every tile's clock pin and the tile model's clock tree path,
@@ -412,8 +421,8 @@ The readback checks:
 
 ``make handoff-check-bad`` gives the readback a truncated LEF, a truncated
 Liberty file, the FF library under the SS name, a truncated GDS, the tile's
-GDS in place of the top's and a SPEF cut after three nets, and fails unless
-each one is refused. ``make handoff-shares-bad`` gives the share check run
+GDS in place of the top's, a SPEF cut after three nets and a spare list
+with one cell moved, and fails unless each one is refused. ``make handoff-shares-bad`` gives the share check run
 12's figures with one tile pin raised to 271.0 ps and the tile's model to
 241.3 ps, and fails unless both are refused. It needs no build.
 
@@ -449,6 +458,13 @@ the commit of the release that the change is made on::
   clock sinks, which sign-off's frozen check needs if the release is to be
   held to its base.
 
+On a base that holds spare cells (release 2.1 and later), the new netlist
+takes every spare with its tie net as the base has it, the chain trace
+passes over them, and ``top-eco`` stops if the netlist update removed,
+resized or moved any of them. ``check-spares`` then reads the base's spare
+list. A functional ECO places new cells rather than using spares. A
+metal-only fix uses them (Spare cells and metal-only ECOs).
+
 Every target that needs the base stops with a message when ``ECO_BASE`` is
 empty. With it set, the hand-off reads the top's grid log from the base's
 build, because an ECO keeps its base's grid.
@@ -457,6 +473,67 @@ The base's own make runs in the unpacked copy, outside the repository, so
 the base must build without the repository's history. Releases 1.0 and
 2.0 do. Release 1.1 cannot serve as a base this way, because its make
 rebuilds release 1.0 with ``git archive``.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+From release 2.1 both levels hold spare cells, so that a logic fix after
+tape-out can be made in the metal and via layers alone. A group has 13
+cells in two adjacent rows, about 3.2 x 0.54 um: two ``INVx1``, ``BUFx2``,
+``NAND2x1``, ``NOR2x1``, ``AO32x1``, ``OA332x1``, ``XOR2x2``, ``AO22x1``
+(the 2:1 select, with one of the inverters), two ``SDFHx1`` scan flops, a
+``TIELOx1`` that holds every input and a ``TIEHIx1`` with no load. All are
+RVT. Every output is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spare cells
+     - where
+   * - ``ldec_tile``, in each of the eight copies
+     - 40
+     - 520, 1.6% of the tile's cells
+     - over the whole standard-cell area, the pin channels between the
+       SRAMs included
+   * - ``ldec_top``
+     - 20
+     - 260, 2.2% of the top's own cells
+     - along the spine: receive path, spine stages, tile router, result
+       collection and AXI4-Lite registers
+
+Every function flop of a level lies within 30 um (Manhattan) of a complete
+group of that level. The instances are named ``spare_gNN_ROLE``, for example
+``spare_g07_nand2`` and ``spare_g07_flop_1``, so ``get_cells spare_*``
+finds all of a level's spares and ``spare_g07_*`` one group. Inside the top
+the tile's spares are ``u_tile_N/spare_*``. The hand-off lists them with
+their places (Hand-off views), and the layout pictures draw them in
+magenta.
+
+A metal-only ECO may change M1 to M9 and the vias between them. It leaves
+every base layer, and so every cell's place, orientation and master, as it
+is. A fix takes these steps:
+
+* Pick spares in the group nearest the logic to change.
+* Move each input that the fix needs from the group's tie-low net
+  (``spare_gNN_low``) to the function nets. Inputs that the fix does not
+  use stay on the tie-low, or go to the tie-high where the function needs
+  a one (an ``OA332`` as a 3-input OR, for example).
+* Connect the outputs, which are open in the base.
+* A spare flop's ``CLK`` is held low by the tie and is not on the clock
+  tree. To use one, connect its ``CLK`` to the leaf clock net of a function
+  flop nearby, which is never more than 30 um from the group, and time that
+  leaf again. One more ``CLK`` pin moves the leaf's arrival by a few ps.
+  Its ``SE`` and ``SI`` stay on the tie-low, so a used spare flop is not
+  scanned.
+* Route the changed nets incrementally, extract, and sign off again.
+
+The spare flops were kept off the tree because joined to it they would add
+80 sinks to each tile and 40 to the top, which the tree builder would
+balance with the function flops at a cost in insertion, skew and clock
+power, and because a dont_touch flop on a clock net stops the tree builder.
+Held low they cost nothing in insertion, skew or clock power.
 
 What rests on estimates
 -----------------------

@@ -858,3 +858,14 @@ Change history
        1.0 ns five drives in a row in item ``access_first_cycle`` ended on
        the next clock edge, the tile took round beat 0 twice, and the run
        ``+test=resets`` failed (runs 18 to 20).
+   * - 2.1
+     - spare cells in both levels for metal-only fixes: 40 groups of 13
+       cells in each tile and 20 in the top, each group with two
+       inverters, a buffer, NAND2, NOR2, AND-OR, OR-AND, XOR, a 2:1 select
+       and two scan flops, held by a tie-low, with every function flop
+       within 30 um of a group (Tile floorplan and budgets, section Spare
+       cells). Function, RTL, bench, constraints, clocks, outlines, macros
+       and pins are release 2.0's. Both levels are laid out again with the
+       spare stage.
+     - release 2.0 holds no spare cell, so no logic fix after tape-out
+       could be made in the metal layers alone.

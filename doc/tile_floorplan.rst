@@ -230,13 +230,16 @@ The kit has no multiplexer cell, so the select takes the form that the scan muxe
 ``AO22`` whose second select comes from an inverter. Each cell is the drive strength that the design
 uses most for its function, and all are RVT, the threshold of 83% of the tile's cells and 90% of the
 top's. A fix then gets the timing that the rest of the netlist has. A group is 13 cells, 11 of them
-spare functions, and it occupies two adjacent rows 3.19 um wide (the flops and the tie-low below, the
-other flop and the rest above), narrow enough for the 8 um between the endcaps of a pin channel.
+spare functions, and it occupies two adjacent rows 3.19 um wide, narrow enough for the 8 um between
+the endcaps of a pin channel. The lower row holds one flop, the tie-low, both inverters, the buffer,
+NAND2, NOR2 and ``AO32``, and the upper row the other flop, ``OA332``, ``XOR2``, ``AO22`` and the
+tie-high.
 
 **Ties and outputs.** The group's tie-low holds every input of every member, 34 pins, including the
 flops' ``CLK``, ``D``, ``SE`` and ``SI``. No member input reaches a rail directly. The tie-high has
 no load. It is there for a fix that must hold an input of a used spare at one, for example to use the
-``AO32`` as a 3-input AND. Every output is left open, so no member drives or loads a function net.
+``OA332`` as a 3-input OR (its B and C inputs high) or the ``AO32`` as a 2-input AND (A3 high). Every
+output is left open, so no member drives or loads a function net.
 
 **Clock of the spare flops.** The spare flops' clock is held low by the tie and stays off the tree.
 Joined to the tree, the tile's 80 spare flops would add sinks that the tree builder balances with the
@@ -257,17 +260,24 @@ alone needs fewer. A group reaches a diamond of 2r\ :sup:`2` at a reach r, and t
 cells stand on about 13,200 um2 (the 20,015 um2 core less the macros and their keep-outs), so at
 r = 22 um at least 14 groups are needed, more at the core edges and in the three pin channels. The
 greedy cover below needed 22. We place 40 groups, 520 cells, which is 1.6% of the tile's cells, and
-the 18 beyond the rule spread over the standard-cell area.
+the 18 beyond the rule spread over the whole standard-cell area, the channel east of the log SRAM
+included, where no flop stands but its input buffers do.
+
+The rule holds for the first fix near each flop. A fix that takes a cell of a group leaves that group
+incomplete, and the flops that only it reached then fall back on the next group. ``check-spares``
+prints that distance. In the tile of run 26 three of the 40 groups were the only one within 30 um of
+some flop, and the next group lay up to 37.9 um away. Meeting the rule twice over would take about
+twice the groups, beyond 2% of the cells, so we do not.
 
 **Placement.** The stage ``3_1_spares`` runs after the first global placement and the scan stitch,
 on the spread cells, and before legalization, repair and the clock tree. Its script finds the rows,
 the macros, the placement blockages (the macro keep-outs), the fixed cells (taps and endcaps) and any
-exclusive region by query. A candidate place is a free two-row segment on every fourth row pair and a
-1.08 um grid in x. The function flops are binned on a 2.16 um grid. The script then covers the bins
+exclusive region by query. A candidate place is a free two-row segment that starts on every fourth
+row (every second row pair, 1.08 um apart) at a 1.08 um grid in x. The function flops are binned on a 2.16 um grid. The script then covers the bins
 greedily, taking each time the candidate that reaches the most flops not yet reached within 22 um of
 its centre, and never a place within 10 um of a group already chosen. Once every flop is reached,
-further groups go where the distance to the nearest group is largest, among the places that reach a
-flop. The placement reach of 22 um leaves the 30 um rule room for the group's half size (1.9 um), the
+further groups go where the distance to the nearest group is largest. In the tile any free place
+counts, so they fill the corners and channels that the cover left. The placement reach of 22 um leaves the 30 um rule room for the group's half size (1.9 um), the
 bin (up to 2.2 um) and the moves of flops in legalization and repair (run 26 saw 1.8 um of growth
 from 22 um).
 
@@ -280,7 +290,10 @@ with its cell, location and orientation to ``place/spares.csv``.
 **Later stages.** Legalization moves the spread cells off the groups and leaves the groups in place.
 Repair of slew, capacitance, setup and hold may not size, buffer, move or remove a spare, and finds no
 timing path through one, since all their inputs are constant. The clock tree sees no spare flop. The
-router routes the tie nets like any signal. Fill goes around the groups. ``make check-spares`` holds
+router routes the tie nets like any signal. Fill goes around the groups. A functional ECO on a
+released top (Integration notes, section Functional ECO) passes the spares into its new netlist as
+they are, leaves them out of the chain trace, and stops if any spare is removed, resized or moved.
+``make check-spares`` holds
 the final layout of each level to the stage's list (same cells, places, orientations and status),
 checks that every input is on its group's tie-low net and nothing else is, and measures the largest
 flop-to-group distance against 30 um.

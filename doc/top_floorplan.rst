@@ -202,7 +202,11 @@ less than the band's half height of 27 um, so where the flops are dense the band
 across it, and the receive path, the spine stages west and east, the tile router, result collection
 and the AXI4-Lite registers each need groups of their own. The greedy cover needed 20 groups, 260
 cells, which is 2.2% of the top's cells. The rule wins, and the top gets those 20 and no more
-(``spare_min_groups`` is 14).
+(``spare_min_groups`` is 14), all of them among the spine logic.
+
+With so few groups for the rule, 15 of the 20 are the only group within 30 um of some flop. After a
+fix has spent one of them, a second fix nearby reaches up to 68 um to the next complete group (run
+26), or takes the cells that the first fix left in the spent group.
 
 **Placement.** Candidates are free two-row segments in the spine. The tiles and the PHY, with a
 clearance of 1 um, block the rows, and the inclusive regions of the capture flops and spine stages

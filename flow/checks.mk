@@ -251,6 +251,8 @@ CI_TARGETS += check-phy-ir-bad check-bench-tile-bad
 # Every function flop within 30 um of a complete spare group, and every spare where the spare stage
 # fixed it, whole and tied low. Against the list that each level's spare stage wrote.
 SPARE_REACH_UM ?= 30
+# A functional ECO keeps the spares of its base, whose spare stage wrote the list.
+TOP_SPARE_LIST = $(if $(strip $(ECO_BASE)),$(BASE_TOP),$(TOP_BUILD))/place/spares.csv
 spare_lefs = $(foreach tag,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
     $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram_256x64.lef
 spare_check = scripts/check_spares.py --name $(1) --def $(2) --placed $(3) --group flow/common/spare_group.tcl \
@@ -261,7 +263,7 @@ spare_check = scripts/check_spares.py --name $(1) --def $(2) --placed $(3) --gro
 check-spares:
 	@test -n "$(TOP_FLAT_DEF)" || { echo "no top layout under $(TOP_BUILD)"; exit 1; }
 	@$(call spare_check,ldec_tile,$(TILE_FINAL)/ldec_tile.def,$(T)/place/spares.csv) || failed=1; \
-	$(call spare_check,ldec_top,$(TOP_FLAT_DEF),$(TOP_BUILD)/place/spares.csv) || failed=1; \
+	$(call spare_check,ldec_top,$(TOP_FLAT_DEF),$(TOP_SPARE_LIST)) || failed=1; \
 	test -z "$$failed"
 
 # The tile as placed, for CI.

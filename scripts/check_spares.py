@@ -217,21 +217,30 @@ def main():
     flops = [name for name, (master, *_rest) in components.items()
              if not name.startswith(prefix) and any(fnmatch.fnmatch(master, p) for p in flop_patterns)]
     worst = (0.0, None, None)
+    worst_spent = (0.0, None, None)
+    sole = set()
     for flop in flops:
         fx, fy = centre(flop)
-        best = (float("inf"), None)
-        for group, points in group_points.items():
-            distance = max(abs(px - fx) + abs(py - fy) for px, py in points)
-            if distance < best[0]:
-                best = (distance, group)
-        if best[0] > worst[0]:
-            worst = (best[0], flop, best[1])
+        distances = sorted((max(abs(px - fx) + abs(py - fy) for px, py in points), group)
+                           for group, points in group_points.items())
+        if distances[0][0] > worst[0]:
+            worst = (distances[0][0], flop, distances[0][1])
+        # With the nearest group spent by a fix, the flop falls back on the next one.
+        second = distances[1][0] if len(distances) > 1 else float("inf")
+        if second > worst_spent[0]:
+            worst_spent = (second, flop, distances[0][1])
+        if second > args.reach:
+            sole.add(distances[0][1])
     if not flops or not group_points:
         verdict(False, "distance", f"{len(flops)} function flops, {len(group_points)} complete groups")
     else:
         verdict(worst[0] <= args.reach, "distance",
                 f"largest flop-to-group distance {worst[0]:.2f} um (limit {args.reach:.0f}) over {len(flops)} "
                 f"function flops, at {worst[1]} to group {worst[2]}")
+
+        print(f"one group spent: largest distance to the next complete group {worst_spent[0]:.2f} um, at "
+              f"{worst_spent[1]} with {worst_spent[2]} spent; {len(sole)} of {len(group_points)} groups are the "
+              f"only one within {args.reach:.0f} um of some flop")
 
     # COUNTS
     cells = Counter()

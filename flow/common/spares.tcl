@@ -161,14 +161,15 @@ while {[dict size $open]} {
 set covering [llength $chosen]
 
 # SPREAD
-# Groups beyond those the rule needs go where the distance to the nearest group is largest, among the
-# candidates that reach some flop, so they follow the logic.
+# Groups beyond those the rule needs go where the distance to the nearest group is largest. With
+# spare_spread_near_flops they keep to the candidates that reach some flop, so they follow the logic,
+# and without it they may go to any free place, channels without flops included.
 while {[llength $chosen] < $spare_min_groups} {
     set best -1
     set best_distance -1
     set index 0
     foreach candidate $candidates list $covers {
-        if {[llength $list] && $index ni $chosen} {
+        if {([llength $list] || !$spare_spread_near_flops) && $index ni $chosen} {
             lassign $candidate gx gy
             set nearest inf
             foreach other $chosen {

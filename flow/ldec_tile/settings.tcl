@@ -86,4 +86,6 @@ set spare_step            1.08
 set spare_row_step        4
 set spare_bin             2.16
 set spare_spacing         10.0
+# Spread groups may go anywhere in the standard-cell area.
+set spare_spread_near_flops 0
 set spare_macro_clearance 0.0

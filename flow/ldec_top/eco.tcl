@@ -182,6 +182,21 @@ global_connect
 check_placement -verbose
 puts "route violations: [route_violations $results/5_3_eco_drc.rpt]"
 
+# SPARE CELLS
+# The change must leave every spare of the release where it was, with its master, for later
+# metal-only fixes.
+set spare_faults {}
+dict for {name start} $start_cells {
+    if {![string match $spare_prefix* $name]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        lappend spare_faults "$name removed"
+    } elseif {[list [[$inst getMaster] getName] {*}[$inst getLocation]] ne $start} {
+        lappend spare_faults "$name changed"
+    }
+}
+if {[llength $spare_faults]} { error "eco: [join [lrange $spare_faults 0 5] {, }]" }
+
 save_stage $results 5_3_eco
 
 # FIGURES

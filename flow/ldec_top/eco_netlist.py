@@ -5,6 +5,8 @@ import sys
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[^\s]")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
+# Spare cells are not on the chains and pass into the new netlist untouched.
+SPARE_PREFIX = "spare_"
 
 
 # NETLIST
@@ -300,6 +302,8 @@ def scan_sinks(routed, driver, mux_suffix):
     sinks = []
     for name in routed.order:
         cell, pins = routed.instances[name]
+        if name.lstrip("\\").startswith(SPARE_PREFIX):
+            continue
         if cell.startswith("SDFH"):
             sinks.append((("si", name), scan_source(routed, driver, pins["SI"][0])))
         elif cell.startswith("DFFASRHQN"):
@@ -413,11 +417,20 @@ def main():
             synth.order.append(buffer)
         stitched += 1
 
+    # SPARE CELLS
+    # The release's spares, with their tie nets, pass into the new netlist as they are, so the netlist
+    # update keeps them.
+    spares = [name for name in routed.order if name.lstrip("\\").startswith(SPARE_PREFIX)]
+    for name in spares:
+        cell, pins = routed.instances[name]
+        synth.instances[name] = [cell, {pin: list(bits) for pin, bits in pins.items()}]
+        synth.order.append(name)
+
     write(synth, args.out)
     with open(args.new_flops, "w") as handle:
         handle.write("".join(name.lstrip("\\") + "\n" for name in new_flops))
     print(f"eco netlist: {len(synth.order)} cells, {stitched} scan pins stitched as routed, "
-          f"{len(muxed)} scan muxes, {len(new_flops)} new flops")
+          f"{len(muxed)} scan muxes, {len(new_flops)} new flops, {len(spares)} spare cells kept")
 
 
 if __name__ == "__main__":

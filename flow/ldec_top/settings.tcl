@@ -131,4 +131,6 @@ set spare_step            1.08
 set spare_row_step        4
 set spare_bin             2.16
 set spare_spacing         10.0
+# Spread groups keep to the spine logic.
+set spare_spread_near_flops 1
 set spare_macro_clearance 1.0
