@@ -270,16 +270,19 @@ some flop, and the next group lay up to 37.9 um away. Meeting the rule twice ove
 twice the groups, beyond 2% of the cells, so we do not.
 
 **Placement.** The stage ``3_1_spares`` runs after the first global placement and the scan stitch,
-on the spread cells, and before legalization, repair and the clock tree. Its script finds the rows,
-the macros, the placement blockages (the macro keep-outs), the fixed cells (taps and endcaps) and any
-exclusive region by query. A candidate place is a free two-row segment that starts on every fourth
-row (every second row pair, 1.08 um apart) at a 1.08 um grid in x. The function flops are binned on a 2.16 um grid. The script then covers the bins
-greedily, taking each time the candidate that reaches the most flops not yet reached within 22 um of
-its centre, and never a place within 10 um of a group already chosen. Once every flop is reached,
-further groups go where the distance to the nearest group is largest. In the tile any free place
-counts, so they fill the corners and channels that the cover left. The placement reach of 22 um leaves the 30 um rule room for the group's half size (1.9 um), the
-bin (up to 2.2 um) and the moves of flops in legalization and repair (run 26 saw 1.8 um of growth
-from 22 um).
+and before repair and the clock tree. It first legalizes the placement. The placer leaves some cells
+over macros and outside their regions, and legalization can move them tens of um (a spine stage
+flop of the top by 17.5 um in run 26), so the groups are chosen from the flops' legal places, and
+the next stage legalizes again around the groups. The script finds the rows, the macros, the
+placement blockages (the macro keep-outs), the fixed cells (taps and endcaps) and any exclusive
+region by query. A candidate place is a free two-row segment that starts on every fourth row (every
+second row pair, 1.08 um apart) at a 1.08 um grid in x. The function flops are binned on a 2.16 um
+grid. The script then covers the bins greedily, taking each time the candidate that reaches the
+most flops not yet reached within 22 um of its centre, and never a place within 10 um of a group
+already chosen. Once every flop is reached, further groups go where the distance to the nearest
+group is largest. In the tile any free place counts, so they fill the corners and channels that the
+cover left. The placement reach of 22 um leaves the 30 um rule room for the group's half size
+(1.9 um), the bin (up to 2.2 um) and the moves of flops in the second legalization and in repair.
 
 **Status.** Every member is placed ``FIXED`` (``FIRM`` in the database) in its row's orientation and
 marked dont_touch, with its tie net. Every later stage sets dont_touch again when it loads the

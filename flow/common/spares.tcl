@@ -19,9 +19,15 @@ foreach {role master_name row} $spare_cells {
 set group_width [tcl::mathfunc::max {*}$row_width]
 puts [format "spares: groups of %d cells in two rows, %.3f um wide" [expr {[llength $spare_cells] / 3}] [um $group_width]]
 
+# LEGALIZE
+# The placer leaves cells over macros and out of their regions, and legalization can move them tens
+# of um. Legal places are where the flops will stay, so the groups are chosen from them, and the next
+# stage legalizes again around the groups.
+detailed_placement
+
 # ROWS AND OBSTACLES
-# Macros with their keep-outs, taps and any fixed cell block a row segment. Cells that the placer has
-# spread are not obstacles, since legalization moves them off the groups.
+# Macros with their keep-outs, taps and any fixed cell block a row segment. Placed cells do not, since
+# the next legalization moves them off the groups.
 set obstacles {}
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
