@@ -50,12 +50,41 @@ verdict [expr {![llength $unmatched]}] sdc_objects \
 # ENDPOINTS
 set setup_log $log_dir/check_place_setup.log
 check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay > $setup_log
-set loose {}
+set warnings {}
 foreach line [read_lines $setup_log] {
-    if {[regexp {^Warning: (.*)$} $line -> summary]} { lappend loose $summary }
+    if {[regexp {^Warning: (.*)$} $line -> summary]} {
+        lappend warnings [list $summary]
+    } elseif {[regexp {^\s+(\S+)$} $line -> pin] && [llength $warnings]} {
+        lset warnings end [concat [lindex $warnings end] [list $pin]]
+    } elseif {[string trim $line] ne ""} {
+        lappend warnings [list "unread line: [string trim $line]"]
+    }
 }
-verdict [expr {![llength $loose] && [file size $setup_log] == 0}] constrained \
-    [expr {[llength $loose] ? [join $loose { }] : "every endpoint, register and port constrained"}]
+
+# A spare flop's clock is held low by its group's tie-low until a metal-only fix uses the flop, so
+# those clock pins are the only unclocked ones allowed.
+proc held_spare_clock {pin} {
+    if {![regexp {^(spare_g\d+)_\w+/CLK$} $pin -> group]} { return 0 }
+    set inst [[ord::get_db_block] findInst [lindex [split $pin /] 0]]
+    if {$inst eq "NULL"} { return 0 }
+    set net [[$inst findITerm CLK] getNet]
+    return [expr {$net ne "NULL" && [$net getName] eq "${group}_low"}]
+}
+set loose {}
+set spare_clocks 0
+foreach warning $warnings {
+    set pins [lrange $warning 1 end]
+    if {[string match *unclocked* [lindex $warning 0]]} {
+        set others {}
+        foreach pin $pins { if {![held_spare_clock $pin]} { lappend others $pin } }
+        incr spare_clocks [expr {[llength $pins] - [llength $others]}]
+        if {[llength $others]} { lappend loose "[llength $others] unclocked register/latch pins, such as [lindex $others 0]." }
+    } else {
+        lappend loose [lindex $warning 0]
+    }
+}
+verdict [expr {![llength $loose]}] constrained \
+    [expr {[llength $loose] ? [join $loose { }] : "every endpoint, register and port constrained, but the $spare_clocks clock pins of spare flops, held low"}]
 
 # MACROS
 set core [$block getCoreArea]

@@ -219,7 +219,7 @@ def main():
     worst = (0.0, None, None)
     worst_spent = (0.0, None, None)
     sole = set()
-    for flop in flops:
+    for flop in flops if group_points else []:
         fx, fy = centre(flop)
         distances = sorted((max(abs(px - fx) + abs(py - fy) for px, py in points), group)
                            for group, points in group_points.items())
