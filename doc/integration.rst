@@ -17,6 +17,13 @@ so.
 Releases
 --------
 
+Release 2.1 (commit 790d402) is release 2.0 with spare cells in both
+levels for metal-only fixes (Spare cells and metal-only ECOs). Its
+function, registers, ID, constraints, clocks, outline, macros and pins are
+release 2.0's, and the notes below hold for both. The clock figures give
+release 2.1's beside release 2.0's (section Clocks), and the README's
+table gives all of release 2.1's from its release run (run 28).
+
 Release 2.0 is the 1.0 GHz grade of release 1.1. Its function, registers
 and ID (0x4C44_0101) are release 1.1's, and its RTL is unchanged. Both
 levels were synthesized and laid out again at the new period on the same
@@ -43,10 +50,11 @@ The PHY's views and timing figures (specification, section PHY) stay as
 they were, and this grade takes the PHY to hold them at 16 Gb/s. Its power
 estimate follows the clock to 68.6 mW.
 
-Release 2.0 is built by the plain flow of this tree. ``make signoff`` on a
+Release 2.1 is built by the plain flow of this tree. ``make signoff`` on a
 clean checkout, with ``ECO_BASE`` left empty, synthesizes and lays out both
 levels, runs the sign-off command on each and then the project's own
-checks.
+checks. Release 2.0 (commit f77c37d) is built the same way from its own
+commit.
 
 Releases 1.0 (commit 50071cc) and 1.1 (commit 2377494) stay the 875 MHz
 deliverables. To build one, check out its commit and run that commit's own
@@ -170,26 +178,35 @@ between the top and the tiles.
 
    * - figure at SS
      - limit
-     - run 18
+     - run 18 (release 2.0)
+     - run 28 (release 2.1)
    * - ``clk`` insertion, every clock pin of the die
      - 595 ps
      - 397.3 to 452.7 ps over 46,776 flop, 40 SRAM and the PHY's clock
        pins, the PHY's 110 ps included
+     - 388.4 to 433.8 ps over the same pins
    * - ``clk`` skew
      - 100 ps
      - 55.4 ps (48.9 ps at FF)
+     - 45.4 ps (69.1 ps at FF, the PHY's pin the latest)
    * - ``axi_clk`` insertion
      - 595 ps
      - not recorded (release 1.1: 410.9 to 419.0 ps over 184 flops)
+     - 403.4 to 412.0 ps over 184 flops
    * - ``axi_clk`` skew
      - 100 ps
      - not recorded (release 1.1: 8.1 ps)
+     - 8.6 ps
    * - ``clk`` at the tiles' pins
      -
      - 213.7 to 236.5 ps (late), ``u_tile_4`` the latest
+     - 189.6 to 215.1 ps (late), ``u_tile_7`` the latest
    * - ``clk`` at the PHY's pin
      -
      - 293.5 ps (late), 403.5 ps with its own 110 ps
+     - 323.8 ps (late), 433.8 ps with its own 110 ps
+
+The spare flops' clock pins are held low and count in neither column.
 
 The insertion and skew come from the flat check over both levels' netlists
 and parasitics (``make check-flat-timing``), and the latencies at the tile
@@ -498,8 +515,8 @@ RVT. Every output is open.
      - over the whole standard-cell area, the pin channels between the
        SRAMs included
    * - ``ldec_top``
-     - 20
-     - 260, 2.2% of the top's own cells
+     - 18
+     - 234, 2.0% of the top's own cells
      - along the spine: receive path, spine stages, tile router, result
        collection and AXI4-Lite registers
 
@@ -530,7 +547,7 @@ is. A fix takes these steps:
 * Route the changed nets incrementally, extract, and sign off again.
 
 The spare flops were kept off the tree because joined to it they would add
-80 sinks to each tile and 40 to the top, which the tree builder would
+80 sinks to each tile and 36 to the top, which the tree builder would
 balance with the function flops at a cost in insertion, skew and clock
 power, and because a dont_touch flop on a clock net stops the tree builder.
 Held low they cost nothing in insertion, skew or clock power.

@@ -860,7 +860,7 @@ Change history
        ``+test=resets`` failed (runs 18 to 20).
    * - 2.1
      - spare cells in both levels for metal-only fixes: 40 groups of 13
-       cells in each tile and 20 in the top, each group with two
+       cells in each tile and 18 in the top, each group with two
        inverters, a buffer, NAND2, NOR2, AND-OR, OR-AND, XOR, a 2:1 select
        and two scan flops, held by a tie-low, with every function flop
        within 30 um of a group (Tile floorplan and budgets, section Spare

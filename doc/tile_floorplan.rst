@@ -259,14 +259,14 @@ taps and decaps not counted), so 1% to 2% is 328 to 655 cells, or 25 to 50 group
 alone needs fewer. A group reaches a diamond of 2r\ :sup:`2` at a reach r, and the tile's standard
 cells stand on about 13,200 um2 (the 20,015 um2 core less the macros and their keep-outs), so at
 r = 22 um at least 14 groups are needed, more at the core edges and in the three pin channels. The
-greedy cover below needed 22. We place 40 groups, 520 cells, which is 1.6% of the tile's cells, and
+greedy cover below needed 25. We place 40 groups, 520 cells, which is 1.6% of the tile's cells, and
 the 18 beyond the rule spread over the whole standard-cell area, the channel east of the log SRAM
 included, where no flop stands but its input buffers do.
 
 The rule holds for the first fix near each flop. A fix that takes a cell of a group leaves that group
 incomplete, and the flops that only it reached then fall back on the next group. ``check-spares``
-prints that distance. In the tile of run 26 three of the 40 groups were the only one within 30 um of
-some flop, and the next group lay up to 37.9 um away. Meeting the rule twice over would take about
+prints that distance. In the tile of run 27 four of the 40 groups are the only one within 30 um of
+some flop, and the next group lies up to 37.9 um away. Meeting the rule twice over would take about
 twice the groups, beyond 2% of the cells, so we do not.
 
 **Placement.** The stage ``3_1_spares`` runs after the first global placement and the scan stitch,
@@ -506,3 +506,39 @@ flow unchanged apart from the constraints:
 
 The re-implementation meets setup and hold on the same outline, with the
 SLVT share at a fifth of its cap.
+
+Release 2.1
+-----------
+
+Release 2.1 adds the spare stage (section Spare cells) and changes nothing
+else in the tile's flow. The outline, the macro row, the pins, the grid and
+the clock tree settings are 2.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (run 23)
+     - release 2.1 (run 28)
+   * - setup, SS, sign-off
+     - +40.4 ps
+     - +43.3 ps
+   * - hold, FF, sign-off
+     - +9.7 ps
+     - +10.4 ps
+   * - placed cells, sign-off
+     - 32,771
+     - 33,185, of them 520 spares
+   * - utilization of the core, placed
+     - 54.7%
+     - 55.1%, 54.8% without spares
+   * - static drop, VDD and VSS
+     - 0.35%, 0.28%
+     - 0.45%, 0.36%
+   * - largest flop-to-group distance
+     -
+     - 24.33 um
+
+The drop rose by 0.7 mV at a leaf clock buffer at the north mouth of
+channel A, where the groups and the legalization moved the cells around
+it; the tile's share is 1.0%.

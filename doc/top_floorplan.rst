@@ -196,22 +196,26 @@ tie-high. The same stage script places them, with the same naming (``spare_gNN_R
 clocking and protection, after the top's global placement and scan stitch.
 
 **Count.** The top's own logic had 11,901 standard cells in 2.0 (run 23), so 1% to 2% is 119 to 238
-cells, or 9 to 18 groups. Here the distance rule needs more. The top's 1,896 function flops lie along
-494 um of the spine (x from 36 to 530 um) in a band 54 um high. A group reaches 22 um from its centre,
-less than the band's half height of 27 um, so where the flops are dense the band needs two groups
-across it, and the receive path, the spine stages west and east, the tile router, result collection
-and the AXI4-Lite registers each need groups of their own. The greedy cover needed 20 groups, 260
-cells, which is 2.2% of the top's cells. The rule wins, and the top gets those 20 and no more
-(``spare_min_groups`` is 14), all of them among the spine logic.
+cells, or 9 to 18 groups. The top's 1,896 function flops lie along 494 um of the spine (x from 36 to
+530 um) in a band 54 um high, and the capture flops stand in the strips north and south of the PHY.
+A group reaches 22 um from its centre, less than the band's half height of 27 um, so where the flops
+are dense the band needs two groups across it, and the receive path, the spine stages west and east,
+the tile router, result collection and the AXI4-Lite registers each need groups of their own. The
+greedy cover needed 18 groups, 234 cells, which is 1.97% of the top's 11,866 cells in run 27. That is
+the top of the 1% to 2% range, and the top gets those 18 and no more (``spare_min_groups`` is 14),
+all of them among the spine logic. An earlier layout (run 26), whose groups were chosen before
+legalization, needed 20.
 
-With so few groups for the rule, 15 of the 20 are the only group within 30 um of some flop. After a
-fix has spent one of them, a second fix nearby reaches up to 68 um to the next complete group (run
-26), or takes the cells that the first fix left in the spent group.
+With so few groups for the rule, 16 of the 18 are the only group within 30 um of some flop. After a
+fix has spent one of them, a second fix nearby reaches up to 100 um to the next complete group (the
+AXI4-Lite registers at the east edge have one group), or takes the cells that the first fix left in
+the spent group.
 
 **Placement.** Candidates are free two-row segments in the spine. The tiles and the PHY, with a
 clearance of 1 um, block the rows, and the inclusive regions of the capture flops and spine stages
-admit spares like any other cell. The spine is placed at a density of 0.35, so legalization moves
-flops little, and the largest flop-to-group distance in the final top of run 26 is 24.5 um.
+admit spares like any other cell. The spine is placed at a density of 0.35, so the second
+legalization moves flops little, and the largest flop-to-group distance in the final top of run 27
+is 24.4 um.
 
 Clock
 -----
@@ -680,3 +684,48 @@ unchanged apart from the constraints:
 ``make handoff`` on run 18's layouts passed all 169 of its checks, the clock
 shares among them. The PHY's interface, the ``axi_clk`` tree and the static
 drop were not recorded in run 18 and are left to release 2.0's sign-off run.
+
+Release 2.1
+-----------
+
+Release 2.1 adds the spare stage (section Spare cells). To make room for
+it, the placement stage is split in two: ``place.tcl`` places and stitches
+the scan chains (``3_1_place_scan``), the spare stage fixes the groups
+(``3_1_spares``), and ``place_detail.tcl`` buffers the ports, repairs and
+legalizes (``3_2_place``), as the one stage did before. The floorplan, the
+grid, the clock tree and the routing are 2.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (run 23)
+     - release 2.1 (run 28)
+   * - setup, SS, sign-off
+     - +68.3 ps
+     - +149.9 ps
+   * - hold, FF, sign-off
+     - +18.9 ps
+     - +19.1 ps
+   * - flat setup, SS / hold, FF
+     - +55.8 / +9.7 ps
+     - +49.7 / +10.4 ps
+   * - placed cells, sign-off
+     - 11,901
+     - 11,866, of them 234 spares
+   * - static drop, VDD and VSS
+     - 1.41%, 1.59%
+     - 1.42%, 1.59%
+   * - largest flop-to-group distance
+     -
+     - 24.41 um
+
+The top synthesized to 6,535 cells rather than 6,519, because it reads the
+new tile's views. The flat setup figure lost 6.1 ps. Its worst path lies
+inside ``u_tile_5``, from the sequencer's round counter to the read base,
+whose launch clock arrives 50 ps after its capture clock in the re-placed
+tile. The tile alone gained 2.9 ps. The top's own worst path in 2.0, from
+``core_in_reset`` to the AXI4-Lite read data (``clk`` to ``axi_clk``,
++68.3 ps), reads +193.4 ps in 2.1, where the new placement put its ends
+closer. The top's worst is now the result collector's ready to
+``u_tile_4`` at +149.9 ps (+95.5 ps in 2.0).
