@@ -14,10 +14,11 @@ include flow/handoff.mk
 ci: $(CI_TARGETS)
 
 help:
-	@echo "tile-synth ... tile-place   tile synthesis, floorplan and grid, placement with scan"
+	@echo "tile-synth ... tile-place   tile synthesis, floorplan and grid, placement with scan and spare cells"
 	@echo "tile-cts tile-hold tile-grt tile-route tile-final tile-gds tile-views tile-report tile-images"
 	@echo "                            tile clock tree to GDS, hand-off views and timing report"
-	@echo "top-synth ... top-route     top synthesis, floorplan and grid, placement, clock tree, hold and routing"
+	@echo "top-synth ... top-route     top synthesis, floorplan and grid, placement with scan and spare cells,"
+	@echo "                            clock tree, hold and routing"
 	@echo "top-final top-gds top-report top-flat top-images"
 	@echo "                            fill, checks and GDS of the top, reports and pictures"
 	@echo "eco-base                    the release named by ECO_BASE, rebuilt from its commit for an ECO"
@@ -25,7 +26,7 @@ help:
 	@echo "top-eco                     the ECO on the base's final top, which top-final then fills (needs ECO_BASE)"
 	@echo "eco-equiv                   the ECO's final top proved against its RTL (needs ECO_BASE)"
 	@echo "tile-check tile-place-check tile-equiv top-check top-equiv check-scan-tile check-scan-top"
-	@echo "check-reset check-slvt check-flat-timing check-latency check-phy-ir"
+	@echo "check-reset check-slvt check-flat-timing check-latency check-phy-ir check-spares"
 	@echo "                            the project's own checks (each has a -bad twin that must fail)"
 	@echo "ci                          every target that CI runs, ending with a passed/failed count"
 	@echo "signoff                     both levels to GDS, the sign-off command on each, the own checks"

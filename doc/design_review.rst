@@ -267,7 +267,7 @@ run with ``+test=clusters``.
      - Not changed: meeting the rule twice over takes about twice the
        groups, over 2% of the cells. The plan states that the rule holds
        for the first fix near each flop, and the check prints the distance
-       with the nearest group spent. In the release layout (run 27) 4 of
+       with the nearest group spent. In the release layout (run 28) 4 of
        the tile's 40 groups and 16 of the top's 18 are such groups.
      - ``check-spares``, line ``one group spent``
    * - S3

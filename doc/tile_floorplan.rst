@@ -265,7 +265,7 @@ included, where no flop stands but its input buffers do.
 
 The rule holds for the first fix near each flop. A fix that takes a cell of a group leaves that group
 incomplete, and the flops that only it reached then fall back on the next group. ``check-spares``
-prints that distance. In the tile of run 27 four of the 40 groups are the only one within 30 um of
+prints that distance. In the tile of run 28 four of the 40 groups are the only one within 30 um of
 some flop, and the next group lies up to 37.9 um away. Meeting the rule twice over would take about
 twice the groups, beyond 2% of the cells, so we do not.
 
@@ -296,10 +296,9 @@ timing path through one, since all their inputs are constant. The clock tree see
 router routes the tie nets like any signal. Fill goes around the groups. A functional ECO on a
 released top (Integration notes, section Functional ECO) passes the spares into its new netlist as
 they are, leaves them out of the chain trace, and stops if any spare is removed, resized or moved.
-``make check-spares`` holds
-the final layout of each level to the stage's list (same cells, places, orientations and status),
-checks that every input is on its group's tie-low net and nothing else is, and measures the largest
-flop-to-group distance against 30 um.
+``make check-spares`` holds the final layout of each level to the stage's list (same cells, places,
+orientations and status), checks that every input is on its group's tie-low net and nothing else is,
+and measures the largest flop-to-group distance against 30 um.
 
 Hold
 ----

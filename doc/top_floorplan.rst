@@ -201,7 +201,7 @@ cells, or 9 to 18 groups. The top's 1,896 function flops lie along 494 um of the
 A group reaches 22 um from its centre, less than the band's half height of 27 um, so where the flops
 are dense the band needs two groups across it, and the receive path, the spine stages west and east,
 the tile router, result collection and the AXI4-Lite registers each need groups of their own. The
-greedy cover needed 18 groups, 234 cells, which is 1.97% of the top's 11,866 cells in run 27. That is
+greedy cover needed 18 groups, 234 cells, which is 1.97% of the top's 11,866 cells in run 28. That is
 the top of the 1% to 2% range, and the top gets those 18 and no more (``spare_min_groups`` is 14),
 all of them among the spine logic. An earlier layout (run 26), whose groups were chosen before
 legalization, needed 20.
@@ -214,7 +214,7 @@ the spent group.
 **Placement.** Candidates are free two-row segments in the spine. The tiles and the PHY, with a
 clearance of 1 um, block the rows, and the inclusive regions of the capture flops and spine stages
 admit spares like any other cell. The spine is placed at a density of 0.35, so the second
-legalization moves flops little, and the largest flop-to-group distance in the final top of run 27
+legalization moves flops little, and the largest flop-to-group distance in the final top of run 28
 is 24.4 um.
 
 Clock

@@ -271,3 +271,33 @@ estimates.
      - not routed again
      - 0
      - tile 178 of 234 windows (content 176 of 231), top 1,962 placed of 2,310 (content 1,908 of 2,231)
+   * - :doc:`26_spares`
+     - both
+     - a2f1da4 to 4111b2e (development build)
+     - routed, filled, GDS, at each change of the spare stage; sign-off timing, equivalence and placement on the first layouts
+     - +42.6 tile, +143.4 top (first layouts)
+     - 0
+     - +10.6 tile, +18.6 top (first layouts)
+     - 1 gcell edge over capacity after repair (tile), detailed routes clean
+     - 0
+     - tile 40 groups, top 20 then 18 groups
+   * - :doc:`27_release`
+     - both
+     - 4111b2e
+     - first release run of 2.1 from a clean clone with --record: SIGNOFF PASS at both levels, own checks passed; CI at that commit failed on two own checks
+     - +43.3 tile, +149.9 top, +49.7 flat
+     - 0
+     - +10.4 tile, +19.1 top, +10.4 flat
+     - 0
+     - 0
+     - 4,796 um2 tile (33,185 cells, 520 spares), 11,866 cells top (234 spares)
+   * - :doc:`28_release`
+     - both
+     - 790d402
+     - release run of 2.1 from a clean clone with --record: SIGNOFF PASS at both levels, own checks passed, layouts byte for byte run 27's; CI passed at that commit
+     - +43.3 tile, +149.9 top, +49.7 flat
+     - 0
+     - +10.4 tile, +19.1 top, +10.4 flat
+     - 0
+     - 0
+     - 4,796 um2 tile (33,185 cells, 520 spares), 11,866 cells top (234 spares)
