@@ -180,7 +180,7 @@ folder under `/var/cache`, so that a clean checkout starts empty.
 
 `make handoff` collects the chip's views of both levels from their final
 layouts into `build/handoff`, each level's spare list among them, and reads
-each one back (run 28's build: @HANDOFF@ passed, 0 failed). The integration
+each one back (run 28's build: 179 passed, 0 failed). The integration
 notes describe them.
 
 `make bench-periods` runs every bench run of both designs at seven periods
