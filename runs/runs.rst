@@ -301,3 +301,23 @@ estimates.
      - 0
      - 0
      - 4,796 um2 tile (33,185 cells, 520 spares), 11,866 cells top (234 spares)
+   * - :doc:`29_record`
+     - both
+     - 790d402 (run 28's build)
+     - second sign-off of each level without --record: SIGNOFF PASS at both levels, record 17 of 17 at each; the top's first try stopped when the disk filled
+     - as 28
+     - 0
+     - as 28
+     - as 28
+     - 0
+     - as 28
+   * - :doc:`30_drc_draws`
+     - both
+     - 4111b2e (run 27's build, run 28's layouts)
+     - DRC draws with --seed on the 2.1 layouts: 22 tile draws passed; the seeded top draws were lost when the disk filled
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 0
+     - tile 153 of 234 windows (content 153 of 230), top 462 of 2,310 (content 452 of 2,236)

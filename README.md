@@ -54,7 +54,8 @@ with an empty `build/` (run 28, `runs/28_release.rst`) gave:
 
 A second sign-off of each level on that build without `--record`, each
 with its own `--out` (run 29, `runs/29_record.rst`), passed the record
-check at both levels. `tb/pending` holds no row, and `tb/` equals the lock.
+check at both levels. `tb/` equals the lock but for `tb/pending`, which
+holds no row.
 
 ## Targets and results
 
@@ -96,10 +97,13 @@ views, and the power and IR figures on the SRAM and PHY estimates.
 `tb/pending` holds no row: nothing is open in sign-off. What remains weak
 or rests on estimates:
 
-* DRC, in each sign-off run, checks a fifth of the windows. Run 30's
-  seeded draws on the 2.1 layouts are counted in `runs/30_drc_draws.rst`,
-  with the windows that hold content and were **not drawn and not
-  checked**.
+* DRC, in each sign-off run, checks a fifth of the windows. On the 2.1
+  layouts, run 28's draw and 22 seeded tile draws (run 30, every one
+  passed) reached 153 of the tile's 234 windows; the top has only run 28's
+  draw, 462 of 2,310. Of the windows that hold standard cells or routing,
+  **77 of the tile's 230 and 1,784 of the top's 2,236 were not drawn and
+  not checked**. The seeded top draws were lost when the disk filled
+  (run 30), and the tile's count was still rising.
 * The spare rule holds for the first fix near each flop. In the top 16 of
   the 18 groups are the only group within 30 um of some flop, so after a
   fix has spent one, a second fix nearby may reach up to 100 um (4 of 40
