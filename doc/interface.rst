@@ -271,6 +271,42 @@ section Result flags. D is ``s_axi_wdata`` [15:0], S is
      - read returns F; a clearing write waits for the acknowledge of an
        abandoned clear to fall, then clears as usual
 
+ID and STATUS [17] (release 2.2)
+--------------------------------
+
+ID (0x000) reads 0x4C44_0102 in release 2.2. Earlier releases read
+0x4C44_0100 (1.0) and 0x4C44_0101 (1.1, 2.0 and 2.1).
+
+STATUS [17] ALIGN_LOST, from the specification, section Alignment lost. L
+is ALIGN_LOSSES (0x018). The bit lives in the ``clk`` domain beside the link
+counters, resets to 0 with ``rst_n``, and is read by the ``axi_clk``
+read-data flops on a path timed as a synchronous path; there is no new
+crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - STATUS [17]
+   * - after ``rst_n``, or while it is low
+     - 0
+   * - an alignment loss on lane 0 or lane 1 (64 cycles without K at the
+       locked offset, or the PHY's ``lock`` or ``lane_ok`` low while locked)
+     - 1 from the ``clk`` edge at which L counts it
+   * - further losses
+     - stays 1
+   * - COUNT_CLEAR written, ``s_axi_wdata`` [0] = 1, ``s_axi_wstrb`` [0] = 1
+     - 0 at the edge at which L becomes 0
+   * - COUNT_CLEAR written with ``s_axi_wdata`` [0] = 0, or with
+       ``s_axi_wstrb`` [0] = 0
+     - unchanged, as L
+   * - a loss counted at the edge at which the counters clear
+     - 0, as L ends 0
+   * - ``axi_rst_n`` low alone
+     - unchanged
+   * - any read of STATUS and of ALIGN_LOSSES with no loss or clear between
+     - [17] = (L != 0); after L wraps to 0 the bit stays 1
+
 PHY pins
 --------
 

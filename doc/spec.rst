@@ -641,7 +641,8 @@ same cycle; the write is done first.
    * - 0x000
      - ID
      - ro
-     - 0x4C44_0101 (releases 1.1 and 2.0; 0x4C44_0100 in release 1.0)
+     - 0x4C44_0102 in release 2.2; 0x4C44_0101 in releases 1.1, 2.0 and
+       2.1; 0x4C44_0100 in release 1.0
    * - 0x004
      - CTRL
      - rw
@@ -651,7 +652,9 @@ same cycle; the write is done first.
      - ro
      - [7:0] tile decoding, [8] sticky error (OR of the tiles' sticky
        flags), [10:9] lane locked, [11] deskewed, [13:12] PHY lock,
-       [15:14] PHY lane_ok, [16] ``clk`` domain in reset
+       [15:14] PHY lane_ok, [16] ``clk`` domain in reset, [17]
+       ALIGN_LOST (release 2.2; reads 0 in earlier releases), see Alignment
+       lost
    * - 0x00C
      - PHY_CTRL
      - rw
@@ -690,6 +693,40 @@ same cycle; the write is done first.
 A tile register access answers SLVERR while the ``clk`` domain is in reset.
 The link counters, RESULT_FLAGS and STATUS bits live in the ``clk`` domain and are read
 directly by ``axi_clk`` flops; those paths are timed as synchronous paths.
+
+Alignment lost
+~~~~~~~~~~~~~~
+
+STATUS [17] ALIGN_LOST (release 2.2, read-only) tells firmware in the one
+STATUS read it already makes whether the link has lost alignment since the
+link counters were last cleared.
+
+* Set. ALIGN_LOST becomes 1 at the ``clk`` edge at which ALIGN_LOSSES counts
+  an alignment loss of either lane (Receive path: 64 cycles without K at the
+  locked offset, or the PHY's ``lock`` or ``lane_ok`` bit low while locked),
+  and reads 1 from the cycle after that edge. Further losses keep it 1.
+* Clear. It returns to 0 when the link counters are cleared: a COUNT_CLEAR
+  write with bit 0 set and ``s_axi_wstrb[0]`` = 1, taken while the ``clk``
+  domain is out of reset, at the ``clk`` edge at which the counters become
+  0. A COUNT_CLEAR write with bit 0 clear or with ``s_axi_wstrb[0]`` = 0
+  leaves it, as it leaves the counters.
+* A loss and a clear that meet. Where a loss would be counted at the edge at
+  which the counters are cleared, the clear wins for both: ALIGN_LOSSES ends
+  0 and ALIGN_LOST ends 0. ALIGN_LOST is therefore 1 exactly when
+  ALIGN_LOSSES is non-zero, except after ALIGN_LOSSES wraps from
+  0xFFFF_FFFF to 0, when ALIGN_LOST stays 1.
+* Reset. ``rst_n`` clears it to 0 and holds it at 0 for the length of the
+  reset, with the link counters. ``axi_rst_n`` alone leaves it.
+* Clock domain and crossing. ALIGN_LOST is one flop in the ``clk`` domain
+  beside the link counters, and changes only at the edges at which the
+  counters may change. It is read directly by the ``axi_clk`` read-data
+  flops like the rest of STATUS, on a path timed as a synchronous path
+  between the related clocks; it adds no crossing and no synchronizer.
+* Read. A read of STATUS returns ALIGN_LOST as it stands just before the
+  ``axi_clk`` edge at which ``s_axi_rvalid`` rises, the edge that samples
+  the other STATUS bits. A read of STATUS and a read of ALIGN_LOSSES with no
+  loss and no clear between their edges agree: bit 17 is 1 exactly when the
+  count is non-zero, wrap aside.
 
 Result flags
 ~~~~~~~~~~~~
@@ -869,3 +906,13 @@ Change history
        spare stage.
      - release 2.0 holds no spare cell, so no logic fix after tape-out
        could be made in the metal layers alone.
+   * - 2.2
+     - STATUS [17] ALIGN_LOST, 1 while ALIGN_LOSSES is non-zero (Alignment
+       lost); ID reads 0x4C44_0102. Made as a metal-only change on release
+       2.1's routed top from its spare cells: the base layers of both
+       levels and every tile layer stay release 2.1's, and only metal and
+       via layers of the top change.
+     - firmware checks link health in each STATUS read it makes, and
+       reading ALIGN_LOSSES for that costs a second read. The change is the
+       first use of the spare cells of release 2.1, made as a fix after
+       tape-out would be.

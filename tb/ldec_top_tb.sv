@@ -318,7 +318,7 @@ module ldec_top_tb;
   // RESULT_FLAGS MODEL
   // ---------------------------------------------------------------------------
 
-  localparam logic [31:0] ID_VALUE     = 32'h4C44_0101;
+  localparam logic [31:0] ID_VALUE     = 32'h4C44_0102;
   localparam logic [11:0] RESULT_FLAGS = 12'h024;
   localparam int          FLAG_COMBINATIONS = 4096;   // most that a read may leave open
 
@@ -1114,14 +1114,14 @@ module ldec_top_tb;
     phy_skew = '{0, 0};
 
     item("alignment_lost_lock_pin");
-    read_reg(12'h018, losses);
+    read_align("before the lock pin drops", status, losses);
     phy_lock[1] = 0;
     idle(10);
     read_reg(12'h008, status);
     if (status[10]) fail("lane 1 still locked with PHY lock low");
     phy_lock[1] = 1;
     link_up();
-    read_reg(12'h018, now);
+    read_align("after the lock pin", status, now);
     if (now != losses + 1) fail($sformatf("ALIGN_LOSSES %0d after one loss from %0d", now, losses));
     check_after_link("after lock pin");
 
@@ -1131,7 +1131,7 @@ module ldec_top_tb;
     idle(10);
     phy_lane_ok[0] = 1;
     link_up();
-    read_reg(12'h018, now);
+    read_align("after lane_ok low", status, now);
     if (now != losses + 1) fail($sformatf("ALIGN_LOSSES %0d after lane_ok low from %0d", now, losses));
     check_after_link("after lane_ok");
 
@@ -1141,7 +1141,7 @@ module ldec_top_tb;
     idle(100);
     phy_stuck = 0;
     link_up();
-    read_reg(12'h018, now);
+    read_align("after both lanes lost K", status, now);
     if (now != losses + 2) fail($sformatf("ALIGN_LOSSES %0d after both lanes lost K, from %0d", now, losses));
     check_after_link("after stuck lanes");
 
@@ -1172,7 +1172,7 @@ module ldec_top_tb;
   endtask
 
   task automatic test_axi();
-    logic [31:0] data, frames, results;
+    logic [31:0] data, frames, results, losses;
     logic [1:0] resp;
 
     item("top_registers");
@@ -1180,6 +1180,7 @@ module ldec_top_tb;
     expect_reg(12'h004, 32'hFF, 32'hFF, "CTRL reset");
     expect_reg(12'h00C, 32'h3F, 32'h03, "PHY_CTRL reset");
     expect_reg(12'h008, 32'h1_FFFF, 32'h0_FE00, "STATUS idle");
+    read_align("STATUS idle", data, losses);
     for (int a = 12'h028; a < 12'h100; a += 4) begin
       write_reg(12'(a), 32'hFFFF_FFFF);
       expect_reg(12'(a), '1, 32'h0, "unused address");
@@ -1207,7 +1208,7 @@ module ldec_top_tb;
     write_reg(12'h020, 32'h1);
     expect_reg(12'h010, '1, 32'h0, "FRAMES cleared");
     expect_reg(12'h014, '1, 32'h0, "CRC_ERRORS cleared");
-    expect_reg(12'h018, '1, 32'h0, "ALIGN_LOSSES cleared");
+    expect_align("ALIGN_LOSSES cleared", 0);
     expect_reg(12'h01C, '1, 32'h0, "RESULTS cleared");
 
     item("tile_enable_mask");
@@ -2362,6 +2363,218 @@ module ldec_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // ALIGNMENT LOST
+  // ---------------------------------------------------------------------------
+
+  // The caller must make sure that no loss and no clear can land between the
+  // two reads, since STATUS[17] and ALIGN_LOSSES must then agree.
+  task automatic read_align(string what, output logic [31:0] status, output logic [31:0] losses);
+    read_reg(12'h008, status);
+    read_reg(12'h018, losses);
+    if (status[17] !== (losses != 0))
+      fail($sformatf("%s: STATUS %08h has ALIGN_LOST %b with ALIGN_LOSSES %0d", what, status, status[17], losses));
+  endtask
+
+  task automatic expect_align(string what, logic [31:0] losses);
+    logic [31:0] status, count;
+    read_align(what, status, count);
+    if (count !== losses) fail($sformatf("%s: ALIGN_LOSSES %0d, expected %0d", what, count, losses));
+  endtask
+
+  function automatic string cause_name(int cause);
+    case (cause)
+      0: return "without K";
+      1: return "PHY lock low";
+      2: return "PHY lane_ok low";
+      default: return "both lanes without K";
+    endcase
+  endfunction
+
+  // One alignment loss on the lane, or two for cause 3. The lane stays down
+  // for causes 1 and 2 until restore_lanes.
+  task automatic lose_lane(int lane, int cause);
+    case (cause)
+      0: begin
+        for (int i = 0; i < 100; i++) push_word(lane == 0 ? {SYM_K, 16'h0} : {16'h0, SYM_K});
+        wait_sent();
+      end
+      1: begin
+        phy_lock[lane] = 0;
+        idle(12);
+      end
+      2: begin
+        phy_lane_ok[lane] = 0;
+        idle(12);
+      end
+      default: begin
+        phy_stuck = 1;
+        idle(100);
+        phy_stuck = 0;
+      end
+    endcase
+  endtask
+
+  task automatic restore_lanes();
+    phy_lock = '{1, 1};
+    phy_lane_ok = '{1, 1};
+    link_up();
+  endtask
+
+  task automatic lose_and_check(int lane, int cause, logic [31:0] losses);
+    string what = (cause == 3) ? cause_name(cause) : $sformatf("lane %0d %s", lane, cause_name(cause));
+    lose_lane(lane, cause);
+    expect_align({what, ", after the loss"}, losses);
+    restore_lanes();
+    expect_align({what, ", link up again"}, losses);
+  endtask
+
+  // A COUNT_CLEAR write races a PHY lock drop on lane 1, the drop moving one
+  // cycle at a time from before the write to well after its answer. Losses
+  // and clears land only on the edges on which the link counters change,
+  // every second edge, so the last drop whose loss is cleared, one cycle
+  // before the first whose loss survives, is counted on the clear edge.
+  // With from_lost set, lane 0 has already lost alignment once.
+  task automatic align_race(bit from_lost, string name);
+    int offsets [$];
+    bit kept [$];
+    int last_cleared = -1;
+    int first_kept = -1;
+    bit ordered = 1;
+
+    for (int delay = 0; delay <= 30; delay++) begin
+      logic [31:0] status, losses;
+      string what = $sformatf("%s: lock drop %0d cycles on", name, delay);
+
+      write_reg(12'h020, 32'h1);
+      if (from_lost) begin
+        lose_lane(0, 2);
+        restore_lanes();
+      end
+      expect_align({what, ", before the race"}, 32'(from_lost));
+
+      // race
+      @(posedge axi_clk);
+      fork
+        begin
+          idle(8);
+          write_reg(12'h020, 32'h1);
+        end
+        begin
+          idle(delay);
+          phy_lock[1] = 0;
+        end
+      join
+      idle(20);
+      read_align(what, status, losses);
+      if (status[10]) fail($sformatf("%s: lane 1 still locked, STATUS %08h", what, status));
+      if (losses > 1) fail($sformatf("%s: ALIGN_LOSSES %0d after one loss and a clear", what, losses));
+      offsets.push_back(delay);
+      kept.push_back(losses != 0);
+      if (trace) $display("%s: ALIGN_LOSSES %0d, STATUS %08h", what, losses, status);
+      restore_lanes();
+    end
+
+    // outcomes in order of the drop
+    foreach (kept[i])
+      if (kept[i]) begin
+        if (first_kept < 0) first_kept = offsets[i];
+      end else begin
+        if (first_kept >= 0) ordered = 0;
+        last_cleared = offsets[i];
+      end
+    if (!ordered)
+      fail($sformatf("%s: a loss from a drop %0d cycles on was cleared after one from %0d survived", name, last_cleared, first_kept));
+    else if (first_kept < 0 || last_cleared < 0)
+      fail($sformatf("%s: the sweep never crossed the clear (first loss kept at %0d, last cleared at %0d)", name, first_kept, last_cleared));
+    else begin
+      $display("%s: the loss from a drop %0d cycles on met the clear edge", name, last_cleared);
+      item({name, "_met"});
+    end
+  endtask
+
+  task automatic test_align_lost();
+    logic [31:0] status, losses;
+    int lanes [4] = '{0, 1, 1, 0};
+    int causes [4] = '{0, 0, 1, 2};
+    string labels [4] = '{"no_idles", "no_idles", "lock", "lane_ok"};
+
+    item("align_lost_id");
+    expect_reg(12'h000, '1, ID_VALUE, "ID");
+
+    item("align_lost_after_reset");
+    expect_align("after reset", 0);
+
+    for (int i = 0; i < 4; i++) begin
+      item($sformatf("align_lost_lane%0d_%s", lanes[i], labels[i]));
+      write_reg(12'h020, 32'h1);
+      expect_align($sformatf("lane %0d %s, counters cleared", lanes[i], cause_name(causes[i])), 0);
+      lose_and_check(lanes[i], causes[i], 1);
+    end
+    check_after_link("after alignment losses");
+
+    item("align_lost_further_losses");
+    lose_and_check(0, 1, 2);
+    lose_and_check(1, 2, 3);
+    lose_and_check(0, 3, 5);
+
+    item("align_lost_kept_by_other_writes");
+    write_reg(12'h020, 32'hFFFF_FFFE);
+    expect_align("COUNT_CLEAR with bit 0 clear", 5);
+    write_reg(12'h020, 32'h1, 4'b1110);
+    expect_align("COUNT_CLEAR without strobe 0", 5);
+    write_reg(12'h020, 32'hFFFF_FFFF, 4'b0000);
+    expect_align("COUNT_CLEAR without strobes", 5);
+    write_reg(RESULT_FLAGS, 32'hFFFF_FFFF);
+    expect_align("RESULT_FLAGS write", 5);
+
+    item("align_lost_cleared");
+    write_reg(12'h020, 32'h1, 4'b0001);
+    expect_align("COUNT_CLEAR of byte 0", 0);
+    lose_and_check(1, 1, 1);
+    write_reg(12'h020, 32'hFFFF_FFFF);
+    expect_align("COUNT_CLEAR of every bit", 0);
+
+    item("align_lost_core_reset");
+    lose_and_check(0, 2, 1);
+    rst_n <= 0;
+    idle(1);
+    forget_traffic();
+    read_align("first reads in core reset", status, losses);
+    if (status[17:16] !== 2'b01 || losses !== 0)
+      fail($sformatf("first reads in core reset: STATUS %08h, ALIGN_LOSSES %0d", status, losses));
+    idle(8);
+    expect_reg(12'h008, 32'h3_0000, 32'h1_0000, "STATUS late in core reset");
+    rst_n <= 1;
+    idle(6);
+    link_up();
+    expect_align("after core reset", 0);
+
+    item("align_lost_axi_reset");
+    lose_and_check(1, 1, 1);
+    @(posedge axi_clk);
+    axi_rst_n <= 0;
+    repeat (4) @(posedge axi_clk);
+    axi_rst_n <= 1;
+    expect_align("after an AXI reset", 1);
+
+    // loss inside an AXI reset
+    write_reg(12'h020, 32'h1);
+    @(posedge axi_clk);
+    axi_rst_n <= 0;
+    lose_lane(0, 1);
+    repeat (4) @(posedge axi_clk);
+    axi_rst_n <= 1;
+    expect_align("loss during an AXI reset", 1);
+    restore_lanes();
+    check_after_link("after resets");
+
+    item("align_lost_meets_clear");
+    align_race(0, "race_from_clear");
+    align_race(1, "race_from_lost");
+    check_after_link("after the races");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // MAIN
   // ---------------------------------------------------------------------------
 
@@ -2424,6 +2637,7 @@ module ldec_top_tb;
       "flags_resets":   test_flags_resets();
       "flags_strobes":  test_flags_strobes();
       "flags_counters": test_flags_counters();
+      "align_lost":     test_align_lost();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
