@@ -79,8 +79,7 @@
       "+test=resets",
       "+test=dense",
       "+test=patterns",
-      "+test=tiles",
-      "+test=align_lost"
+      "+test=tiles"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2610,7 +2610,12 @@ module ldec_top_tb;
         test_decode_end();
       end
       "crc":      test_crc();
-      "link":     test_link();
+      "link": begin
+        test_link();
+        reset_both(10, 5);
+        link_up();
+        test_align_lost();
+      end
       "axi": begin
         test_flags_tiles();
         test_flags_strobes();
