@@ -40,8 +40,11 @@ $(cell_models): scripts/cell_models.py
 	@mkdir -p $(@D)
 	scripts/cell_models.py $(ASAP7_DIR)/verilog/stdcell $@
 
-# A copy of the RTL that the checks read, with one patch from tests/cases applied.
-patched_rtl = rm -rf $(1) && mkdir -p $(1) && cp -r $(TOP_SOURCE_ROOT)/rtl $(1)/ && patch -s -d $(1) -p1 < $(2)
+# A copy of the RTL that the checks read, with one patch from tests/cases applied. An ECO's design
+# files name the patched copy under $(ECO_SRC), so that copy is made and patched as well.
+patched_rtl = rm -rf $(1) && mkdir -p $(1)/$(TOP_SOURCE_ROOT) && cp -r rtl $(1)/ && patch -s -d $(1) -p1 < $(2) \
+    && { test "$(TOP_SOURCE_ROOT)" = . || { cp -r $(TOP_SOURCE_ROOT)/rtl $(1)/$(TOP_SOURCE_ROOT)/ \
+        && patch -s -d $(1)/$(TOP_SOURCE_ROOT) -p1 < $(2); }; }
 
 # RESET
 # Both levels' RTL and the tile's synthesized netlist, from X, with each reset at its minimum length.
@@ -49,7 +52,7 @@ TILE_SYNTH_NETLIST ?= build/ldec_tile/synth/ldec_tile.v
 
 check-reset: $(cell_models) $(TILE_SYNTH_NETLIST) $(TOP_SOURCE_DONE)
 	@$(call bench_run,reset/tile_rtl,$(call rtl_files,ldec_tile,.),scripts/benches/tile_reset_tb.sv,tile_reset_tb) || failed=1; \
-	$(call bench_run,reset/top_rtl,$(call rtl_files,ldec_top,$(TOP_SOURCE_ROOT)),scripts/benches/phy_source.sv scripts/benches/top_reset_tb.sv,top_reset_tb) || failed=1; \
+	$(call bench_run,reset/top_rtl,$(call rtl_files,ldec_top,.),scripts/benches/phy_source.sv scripts/benches/top_reset_tb.sv,top_reset_tb) || failed=1; \
 	$(call bench_run,reset/tile_netlist,printf '%s\n' $(cell_models) tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv,$(TILE_SYNTH_NETLIST) scripts/benches/tile_reset_tb.sv,tile_reset_tb) || failed=1; \
 	test -z "$$failed"
 
@@ -180,7 +183,7 @@ check-flat-timing-bad:
 
 # PHY TO INGEST LATENCY
 check-latency: $(TOP_SOURCE_DONE)
-	@$(call bench_run,latency,$(call rtl_files,ldec_top,$(TOP_SOURCE_ROOT)),scripts/benches/phy_source.sv scripts/benches/latency_tb.sv,latency_tb)
+	@$(call bench_run,latency,$(call rtl_files,ldec_top,.),scripts/benches/phy_source.sv scripts/benches/latency_tb.sv,latency_tb)
 
 # One spine stage more on the way to tile 5.
 check-latency-bad: $(TOP_SOURCE_DONE)
@@ -260,10 +263,15 @@ spare_check = scripts/check_spares.py --name $(1) --def $(2) --placed $(3) --gro
 
 .PHONY: check-spares check-spares-tile check-spares-bad
 
-check-spares:
+# After a metal-only ECO the base top is held to the rule, and the ECO's top names the spares of the
+# patch table as used and measures the distance to the groups left complete.
+TOP_SPARE_USED = $(if $(and $(strip $(ECO_BASE)),$(filter metal,$(ECO_KIND))),--used $(ECO_PATCH))
+
+check-spares: $(ECO_BASE_STAMP)
 	@test -n "$(TOP_FLAT_DEF)" || { echo "no top layout under $(TOP_BUILD)"; exit 1; }
 	@$(call spare_check,ldec_tile,$(TILE_FINAL)/ldec_tile.def,$(T)/place/spares.csv) || failed=1; \
-	$(call spare_check,ldec_top,$(TOP_FLAT_DEF),$(TOP_SPARE_LIST)) || failed=1; \
+	$(if $(strip $(ECO_BASE)),$(call spare_check,ldec_top_base,$(BASE_TOP)/final/ldec_top.def,$(TOP_SPARE_LIST)) || failed=1;) \
+	$(call spare_check,ldec_top,$(TOP_FLAT_DEF),$(TOP_SPARE_LIST)) $(TOP_SPARE_USED) || failed=1; \
 	test -z "$$failed"
 
 # The tile as placed, for CI.

@@ -2,7 +2,11 @@
 # An ECO changes a released top on its routed database. ECO_BASE names the
 # commit of that release, and stays empty for a plain build. The change to the
 # RTL and the benches stands in eco/ as patches, which make applies to a copy.
-ECO_BASE    ?=
+# Release 2.2 is a metal-only ECO on release 2.1's routed top.
+ECO_BASE    ?= 790d40229aaadb4ee376f6b243fc3d3ba68e8c3e
+# A netlist ECO (release 1.1) takes a new synthesis into the routed top; a metal ECO reconnects spare
+# cells by the table in eco/.
+ECO_KIND    ?= metal
 ECO_BUILD    = build/eco
 ECO_SRC      = $(ECO_BUILD)/src
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
@@ -68,3 +72,24 @@ $(BASE_BUILD)/stamps/release: $(BASE_SRC)/Makefile FORCE
 endif
 
 eco-base: $(ECO_BASE_STAMP)
+
+# BASE DIGESTS
+# An ECO release keeps the base's tile: its final DEF, netlist and GDS here, and those of the base
+# build, must equal the digests recorded for the base release. So must the base's top, the start of
+# the frozen check.
+ECO_BASE_DIGESTS ?= runs/release_2_1.sha256
+tile_layouts = build/ldec_tile/final/ldec_tile.def build/ldec_tile/final/ldec_tile.gds build/ldec_tile/final/ldec_tile.v
+top_layouts  = build/ldec_top/final/ldec_top.def build/ldec_top/final/ldec_top.gds build/ldec_top/final/ldec_top.v
+digest_check = python3 scripts/layout_digest.py --check $(1) $(tile_layouts) \
+    && python3 scripts/layout_digest.py --check $(1) --root $(BASE_SRC) $(tile_layouts) $(top_layouts)
+
+.PHONY: base-digests base-digests-bad
+
+base-digests: $(ECO_BASE_STAMP) $(T)/final/ldec_tile.gds
+	@$(call digest_check,$(ECO_BASE_DIGESTS))
+
+# One digest of the record changed must fail.
+base-digests-bad: $(ECO_BASE_STAMP) $(T)/final/ldec_tile.gds
+	@mkdir -p $(ECO_BUILD)
+	@sed '/ldec_tile.v$$/s/^./0/;/ldec_tile.v$$/s/^00/01/' $(ECO_BASE_DIGESTS) > $(ECO_BUILD)/digests_bad.sha256
+	@$(call expect_fail,$(call digest_check,$(ECO_BUILD)/digests_bad.sha256),$(ECO_BUILD)/digests_bad.log,'differs from the recorded')

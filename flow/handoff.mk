@@ -142,8 +142,9 @@ endef
 $(foreach block,ldec_tile ldec_top,$(foreach mode,$(ho_top_modes),$(eval $(call ho_netlist_check,$(block),$(mode)))))
 
 # SPARE CELLS
-# Each level's spares (instance, cell, location, orientation) from its final DEF. The readback holds
-# the list to that layout and to the handed-off netlist.
+# Each level's spares (instance, cell, location, orientation, used or free) from its final DEF. The
+# readback holds the list to that layout, to the patch table of a metal-only ECO and to the handed-off
+# netlist.
 ho_spare_list = python3 scripts/check_spares.py --def $(2) --group flow/common/spare_group.tcl --lef $(spare_lefs) \
     --write-list $(HO)/$(1)/$(1)_spares.csv
 
@@ -153,7 +154,7 @@ $(HO)/ldec_tile/ldec_tile_spares.csv: $(HO)/stamps/ldec_tile scripts/check_spare
 
 $(HO)/ldec_top/ldec_top_spares.csv: $(HO)/stamps/ldec_top scripts/check_spares.py flow/common/spare_group.tcl
 	@mkdir -p $(@D)
-	$(call ho_spare_list,ldec_top,$(TB)/final/ldec_top.def)
+	$(call ho_spare_list,ldec_top,$(TB)/final/ldec_top.def) $(TOP_SPARE_USED)
 
 $(HO)/check/ldec_tile_spares.pass: $(HO)/ldec_tile/ldec_tile_spares.csv $(ho_tile_files)
 	@$(call handoff_check,ldec_tile_spares,$(call spare_check,ldec_tile,$(T)/final/ldec_tile.def,$<) \
@@ -162,7 +163,7 @@ $(HO)/check/ldec_tile_spares.pass: $(HO)/ldec_tile/ldec_tile_spares.csv $(ho_til
 
 $(HO)/check/ldec_top_spares.pass: $(HO)/ldec_top/ldec_top_spares.csv $(HO)/ldec_top/ldec_top.v
 	@$(call handoff_check,ldec_top_spares,$(call spare_check,ldec_top,$(TB)/final/ldec_top.def,$<) \
-	    --netlist $(HO)/ldec_top/ldec_top.v)
+	    $(TOP_SPARE_USED) --netlist $(HO)/ldec_top/ldec_top.v)
 	@touch $@
 
 # FIGURES
@@ -225,6 +226,9 @@ handoff-check-bad: $(HO)/check/ldec_top.json $(HO)/ldec_top/ldec_top_SS.lib $(HO
 	@awk -F, -v OFS=, 'NR == 2 { $$3 += 5.4 } { print }' $(HO)/ldec_top/ldec_top_spares.csv > $(ho_bad)/ldec_top_spares.csv
 	@$(call expect_fail,$(call spare_check,ldec_top,$(TB)/final/ldec_top.def,$(ho_bad)/ldec_top_spares.csv) \
 	    --netlist $(HO)/ldec_top/ldec_top.v,$(ho_bad)/spares_moved.log,'^FAIL placement')
+	$(if $(TOP_SPARE_USED),@sed 's/,used$$/,free/' $(HO)/ldec_top/ldec_top_spares.csv > $(ho_bad)/ldec_top_spares_free.csv)
+	$(if $(TOP_SPARE_USED),@$(call expect_fail,$(call spare_check,ldec_top,$(TB)/final/ldec_top.def,$(ho_bad)/ldec_top_spares_free.csv) \
+	    $(TOP_SPARE_USED) --netlist $(HO)/ldec_top/ldec_top.v,$(ho_bad)/spares_free.log,'is listed free'))
 
 # Run 12's figures with one tile pin over the top's share and the tile's model over its own. Needs no
 # build.

@@ -17,4 +17,5 @@ signoff-top: signoff-tile top-final top-gds
 
 signoff-checks: signoff-top
 	$(MAKE) tile-check top-check check-scan-tile check-scan-top check-reset check-slvt check-flat-timing check-latency \
-	    check-phy-ir check-bench-tile check-spares
+	    check-phy-ir check-bench-tile check-spares $(if $(strip $(ECO_BASE)),base-digests) \
+	    $(if $(and $(strip $(ECO_BASE)),$(filter metal,$(ECO_KIND))),top-eco-changes)

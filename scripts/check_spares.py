@@ -87,6 +87,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files with the cells' sizes")
     parser.add_argument("--reach", type=float, default=30.0, help="largest flop-to-group distance in um")
     parser.add_argument("--name", default="level", help="level named in the report")
+    parser.add_argument("--used", help="patch table of a metal-only ECO: the spares it names are in use")
     args = parser.parse_args()
 
     prefix, tie_role, roles, flop_patterns = read_group(args.group)
@@ -94,13 +95,26 @@ def main():
     components, pins = read_def(args.def_file)
     results = []
 
+    used = set()
+    if args.used:
+        with open(args.used) as handle:
+            for line in handle:
+                words = line.split("#")[0].split()
+                if len(words) == 3 and words[0].startswith(prefix):
+                    used.add(words[0])
+                elif words and len(words) != 3:
+                    raise SystemExit(f"{args.used}: unread row {line.strip()}")
+        if not used:
+            raise SystemExit(f"{args.used} names no spare")
+
     if args.write_list:
         orients = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
         with open(args.write_list, "w") as out:
-            out.write("instance,cell,x_um,y_um,orientation\n")
+            out.write("instance,cell,x_um,y_um,orientation,use\n")
             for name, (master, status, x, y, orient) in sorted(components.items()):
                 if name.startswith(prefix):
-                    out.write(f"{name},{master},{x:.3f},{y:.3f},{orients.get(orient, orient)}\n")
+                    use = "used" if name in used else "free"
+                    out.write(f"{name},{master},{x:.3f},{y:.3f},{orients.get(orient, orient)},{use}\n")
         return 0
     if not args.placed:
         raise SystemExit("--placed is needed unless --write-list is given")
@@ -155,6 +169,8 @@ def main():
         want = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}.get(row["orientation"], row["orientation"])
         if orient != want:
             faults.append(f"{name} turned to {orient}")
+        if row.get("use") and row["use"] != ("used" if name in used else "free"):
+            faults.append(f"{name} is listed {row['use']}")
     for group, members in groups.items():
         for name in members.values():
             if name not in placed:
@@ -196,11 +212,26 @@ def main():
         for role, name in members.items():
             if role == tie_role:
                 continue
-            for pin, net in pins.get(name, []):
-                if net != tie_net:
-                    faults.append(f"{name}/{pin} is on {net}")
-    verdict(not faults, "ties", "every spare input on its group's tie-low, every output open"
+            off_tie = [(pin, net) for pin, net in pins.get(name, []) if net != tie_net]
+            if name in used and not off_tie:
+                faults.append(f"{name} is in the patch table but still tied")
+            elif name not in used:
+                faults += [f"{name}/{pin} is on {net}" for pin, net in off_tie]
+    missing = sorted(name for name in used if name not in components)
+    faults += [f"{name} in the patch table is no spare of this layout" for name in missing]
+    tied_text = "every spare input on its group's tie-low, every output open"
+    if used:
+        tied_text = f"every spare but the {len(used)} of the patch table on its group's tie-low, outputs open"
+    verdict(not faults, "ties", tied_text
             if not faults else "; ".join(faults[:6]) + (f" and {len(faults) - 6} more" if len(faults) > 6 else ""))
+    if used:
+        spent = defaultdict(list)
+        for name in sorted(used):
+            match = re.fullmatch(re.escape(prefix) + r"(g\d+)_(\w+)", name)
+            if match:
+                spent[match.group(1)].append(match.group(2))
+        print("used: " + "; ".join(f"{group}: {', '.join(roles_used)}" for group, roles_used in sorted(spent.items()))
+              + f" ({len(used)} cells in {len(spent)} groups)")
 
     # DISTANCE
     # Manhattan distance from a flop's centre to the farthest member of a group, at the nearest group.
@@ -211,9 +242,9 @@ def main():
         width, height = sizes[master]
         return x + width / 2, y + height / 2
 
-    # Only complete groups count.
+    # Only complete groups count, and a group with a cell in use is no longer complete.
     group_points = {group: [centre(name) for name in members.values()] for group, members in groups.items()
-                    if set(members) == set(roles)}
+                    if set(members) == set(roles) and not used & set(members.values())}
     flops = [name for name, (master, *_rest) in components.items()
              if not name.startswith(prefix) and any(fnmatch.fnmatch(master, p) for p in flop_patterns)]
     worst = (0.0, None, None)
@@ -236,7 +267,7 @@ def main():
     else:
         verdict(worst[0] <= args.reach, "distance",
                 f"largest flop-to-group distance {worst[0]:.2f} um (limit {args.reach:.0f}) over {len(flops)} "
-                f"function flops, at {worst[1]} to group {worst[2]}")
+                f"function flops, at {worst[1]} to group {worst[2]}, {len(group_points)} complete groups")
 
         print(f"one group spent: largest distance to the next complete group {worst_spent[0]:.2f} um, at "
               f"{worst_spent[1]} with {worst_spent[2]} spent; {len(sole)} of {len(group_points)} groups are the "

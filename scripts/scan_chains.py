@@ -151,8 +151,13 @@ def main():
     unchained = [name for name in flops if name not in chained and name not in spares]
     if unchained:
         raise SystemExit(f"{len(unchained)} flops on no chain, first {unchained[0]}")
+    # A spare flop whose clock has left its group's tie-low serves the function since a metal-only ECO.
+    used = [name for name in spares if not instances[name][1].get("CLK", "").lstrip("\\").startswith(args.spare_prefix)]
     print(f"excluded: {len(spares)} spare flops ({args.spare_prefix}*), not scanned, since their inputs are "
           f"tied low until a metal-only ECO uses them")
+    if used:
+        print(f"excluded: {len(used)} of them used by a metal-only ECO and holding function state without scan: "
+              + ", ".join(name.lstrip("\\") for name in sorted(used)))
 
     json.dump(chains, open(args.json, "w"), indent=1)
     with open(args.include, "w") as out:

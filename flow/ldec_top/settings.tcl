@@ -134,3 +134,7 @@ set spare_spacing         10.0
 # Spread groups keep to the spine logic.
 set spare_spread_near_flops 1
 set spare_macro_clearance 1.0
+
+# METAL-ONLY ECO
+# Changed nets are routed no higher than M4, so the masks of M5 and up stay.
+set eco_max_layer M4

@@ -59,6 +59,11 @@ top-final: $(TB)/final/ldec_top.odb
 top-gds: $(TB)/final/ldec_top.gds
 top-report: $(TB)/reports/timing.txt
 top-images: doc/images/ldec_top.png $(if $(strip $(ECO_BASE)),doc/images/ldec_top_eco.png)
+ifeq ($(ECO_KIND),metal)
+ECO_IMAGE_SCRIPT = $(TOP_FLOW)/eco_metal_image.tcl
+else
+ECO_IMAGE_SCRIPT = $(TOP_FLOW)/eco_image.tcl
+endif
 
 # PHY VIEWS
 top-phy-views:
@@ -189,6 +194,43 @@ $(TB)/eco/5_3_eco.odb: $(TB)/stamps/5_3_eco
 	    ECO_NEW_FLOPS=$(TB)/eco/new_flops.txt,$(TOP_FLOW)/eco.tcl)
 	grep -E '^(eco:|slack|route violations)' $(TB)/logs/5_3_eco.log | grep -v '^eco: removed'
 
+# METAL-ONLY ECO
+# Spare-cell pins of the base's final top are reconnected by the table in eco/, and only the changed
+# nets are routed. The stage adds, moves, resizes and removes no cell.
+ECO_PATCH ?= $(sort $(wildcard eco/*_spares.txt))
+
+.PHONY: top-eco-metal top-eco-metal-bad top-eco-changes
+
+top-eco-metal: $(TB)/eco/5_4_metal.odb
+
+$(TB)/stamps/5_4_metal: $(ECO_BASE_STAMP) $(TILE_LEF) $(TILE_LIB) $(TILE_VIEWS)/ldec_tile_FF.lib FORCE
+	@$(call content_stamp,$(ECO_PATCH) $(BASE_TOP)/final/ldec_top.def $(BASE_TOP)/final/ldec_top.spef \
+	    $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_FLOW)/eco_metal.tcl,$(TOP_VTS))
+
+$(TB)/eco/5_4_metal.odb: $(TB)/stamps/5_4_metal
+	@test -n "$(ECO_PATCH)" || { echo "no patch table eco/*_spares.txt"; exit 1; }
+	@$(call top_layout_stage,$(top_post_cts_env) TOP_DB_IN=$(BASE_TOP)/final/ldec_top.odb \
+	    TOP_SPEF_IN=$(BASE_TOP)/final/ldec_top.spef ECO_PATCH=$(ECO_PATCH),$(TOP_FLOW)/eco_metal.tcl)
+	grep -E '^(eco:|slack|route violations)' $(TB)/logs/5_4_metal.log | grep -v ' -> '
+
+# The cells, nets and layers that the change touched, from the base's final DEF and this one: the
+# layers named are the masks to make again.
+top-eco-changes: $(TB)/final/ldec_top.def $(ECO_BASE_STAMP)
+	python3 scripts/eco_changes.py --base $(BASE_TOP)/final/ldec_top.def --eco $< --nets $(TB)/eco/rerouted.txt \
+	    | tee $(TB)/eco/changes.txt
+
+# A table with a spent spare, a net that does not exist and a function pin left open must be
+# refused before any edit.
+# It runs as a second ECO on this one's result, whose spares are spent.
+top-eco-metal-bad: $(TB)/eco/5_4_metal.odb
+	@mkdir -p $(TB)/eco_bad
+	@$(call expect_fail,$(top_env) $(top_post_cts_env) TOP_RESULTS=$(TB)/eco_bad TOP_DB_IN=$(TB)/eco/5_4_metal.odb \
+	    TOP_SPEF_IN=$(TB)/eco/5_4_metal.spef ECO_PATCH=tests/cases/eco_patch_bad.txt \
+	    $(PNR_RUN) $(TOP_FLOW)/eco_metal.tcl,$(TB)/eco_bad/run.log,'patch refused')
+	@for fault in 'is not free' 'does not exist' 'left floating'; do \
+	    grep -q "$$fault" $(TB)/eco_bad/run.log || { echo "bad patch not refused for: $$fault"; exit 1; }; \
+	done
+
 # The frozen check's exceptions are committed, and must be what the ECO wrote. Each ECO writes
 # its own list with top-eco-except.
 TOP_ECO_EXCEPT = $(TOP_FLOW)/eco_except.toml
@@ -209,8 +251,10 @@ top-eco-except-check-bad: $(TB)/eco/5_3_eco.odb
 # FILL AND FINAL DATABASE
 ifeq ($(strip $(ECO_BASE)),)
 TOP_FINAL_IN ?= $(TB)/route/5_2_route.odb
-else
+else ifeq ($(ECO_KIND),netlist)
 TOP_FINAL_IN ?= $(TB)/eco/5_3_eco.odb
+else
+TOP_FINAL_IN ?= $(TB)/eco/5_4_metal.odb
 endif
 
 $(TB)/stamps/6_final: $(TOP_FINAL_IN) FORCE
@@ -270,11 +314,16 @@ $(PICTURES)/ldec_top.png: $(TB)/final/ldec_top.def $(TOP_FLOW)/image.tcl flow/co
 doc/images/ldec_top.png: $(PICTURES)/ldec_top.png flow/common/shrink_image.py
 	$(shrink_image)
 
-# The box that holds every cell that the ECO added or resized, those cells highlighted.
+# A netlist ECO: the box that holds every cell that it added or resized, those cells highlighted. A
+# metal ECO: the box that holds the pins of every rerouted net, with those nets, the used spares and
+# the free ones.
 $(PICTURES)/ldec_top_eco.png: export ECO_CELLS = $(TB)/eco/eco_cells.txt
 $(PICTURES)/ldec_top_eco.png: export ECO_BOX = $(TB)/eco/eco_box.txt
-$(PICTURES)/ldec_top_eco.png: $(TB)/final/ldec_top.def $(TOP_FLOW)/eco_image.tcl flow/common/image.tcl
-	@$(call picture_run,$(top_image_lefs),$(TOP_FLOW)/eco_image.tcl)
+$(PICTURES)/ldec_top_eco.png: export ECO_NETS = $(TB)/eco/rerouted.txt
+$(PICTURES)/ldec_top_eco.png: export ECO_PATCH := $(ECO_PATCH)
+$(PICTURES)/ldec_top_eco.png: $(TB)/final/ldec_top.def $(ECO_IMAGE_SCRIPT) flow/common/image.tcl \
+        $(if $(filter metal,$(ECO_KIND)),top-eco-changes)
+	@$(call picture_run,$(top_image_lefs),$(ECO_IMAGE_SCRIPT))
 
 doc/images/ldec_top_eco.png: $(PICTURES)/ldec_top_eco.png flow/common/shrink_image.py
 	$(shrink_image)
