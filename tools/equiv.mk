@@ -57,10 +57,16 @@ ECO_EQUIV_BUILD ?= build/eco/equiv
 
 .PHONY: eco-equiv eco-equiv-bad
 
-eco-equiv: $(ECO_BASE_STAMP) $(TB)/final/ldec_top.odb $(TOP_EQUIV_JOB)
-	$(call equiv_inputs,$(ECO_EQUIV_BUILD),ldec_top,$(top_libs),$(TOP_RTL),$(TB)/final/ldec_top.v,15:0,$(TB)/synth/stages,$(TOP_EQUIV_JOB))
+# A metal ECO's netlist comes from the base's synthesis and its RTL from the patched one, so neither
+# synthesis's stages name both sides: its job has no hints (with the new synthesis's, the proof ended
+# with no relation found).
+ECO_EQUIV_STAGES = $(TB)/synth/stages
+ECO_EQUIV_JOB    = $(if $(filter metal,$(ECO_KIND)),tools/ldec_top_eco_equiv.yaml,$(TOP_EQUIV_JOB))
+
+eco-equiv: $(ECO_BASE_STAMP) $(TB)/final/ldec_top.odb $(ECO_EQUIV_JOB)
+	$(call equiv_inputs,$(ECO_EQUIV_BUILD),ldec_top,$(top_libs),$(TOP_RTL),$(TB)/final/ldec_top.v,15:0,$(ECO_EQUIV_STAGES),$(ECO_EQUIV_JOB))
 	@$(call equiv_run,$(ECO_EQUIV_BUILD))
 
 eco-equiv-bad: $(ECO_BASE_STAMP) $(TB)/synth/ldec_top.v $(TOP_EQUIV_JOB)
-	$(call equiv_inputs,$(ECO_EQUIV_BUILD)_bad,ldec_top,$(top_libs),$(TOP_RTL),$(BASE_TOP)/final/ldec_top.v,15:0,$(TB)/synth/stages,$(TOP_EQUIV_JOB))
+	$(call equiv_inputs,$(ECO_EQUIV_BUILD)_bad,ldec_top,$(top_libs),$(TOP_RTL),$(BASE_TOP)/final/ldec_top.v,15:0,$(ECO_EQUIV_STAGES),$(ECO_EQUIV_JOB))
 	@$(call expect_fail,$(call equiv_run,$(ECO_EQUIV_BUILD)_bad),$(ECO_EQUIV_BUILD)_bad.log,'Verdict: NOT-EQUIVALENT')
