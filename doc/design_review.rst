@@ -293,6 +293,46 @@ run with ``+test=clusters``.
      - minor
      - The plan now says what the script does.
      - documents only
+   * - M1
+     - Release 2.2, metal-only ECO. The first patch table used group
+       ``g16`` and tapped ``clknet_leaf_53_clk``, ``_02966_`` and
+       ``_02973_``, whose base wire reaches M5 and M6. The router wires a
+       changed net again whole, so the M5 and M6 masks would have changed
+       (seen in a trial layout).
+     - moderate
+     - The table taps only nets whose base wire lies on M4 and below, and
+       uses ``g04``, whose loss keeps every flop within 30 um of a complete
+       group. The stage keeps new and changed nets on M2 to M4.
+     - ``top-eco-changes`` (layers changed M1 to M4, V1 to V3) and
+       sign-off's ``frozen`` on V4 to Pad (runs 31 and 32)
+   * - M2
+     - The change history gave STATUS [17] as 1 while ALIGN_LOSSES is
+       non-zero, without the wrap that the section Alignment lost allows.
+     - minor
+     - The row gives the wrap.
+     - documents only
+   * - M3
+     - The interface notes' clearing row left out that a COUNT_CLEAR write
+       clears only while the ``clk`` domain is out of reset.
+     - minor
+     - The row gives the condition, as the specification does.
+     - documents only
+   * - M4
+     - The patch table called STATUS [17]'s read path setup-critical. It
+       had 256.6 ps of slack in release 2.1. The detour to ``g04`` makes
+       it the top's worst path.
+     - minor
+     - The comment says so, and the run record gives the path's figures.
+     - run 31, flow timing of the ECO stage
+   * - M5
+     - The ALIGN_LOST flop is a spare scan flop whose ``SE`` and ``SI``
+       now carry function nets, and it is on no chain, so scan can neither
+       load nor observe it.
+     - minor
+     - Not changed, since a metal-only fix cannot rewire the chains without
+       moving every later flop's scan input. Its fault coverage is lost,
+       one flop of 1,897.
+     - ``check-scan-top`` names the flop as used and not scanned
 
 Mutants left alive
 ------------------

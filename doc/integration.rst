@@ -17,6 +17,16 @@ so.
 Releases
 --------
 
+Release 2.2 is release 2.1 with STATUS [17] ALIGN_LOST and ID 0x4C44_0102
+(specification, section Alignment lost), made as a metal-only ECO on
+release 2.1's routed top from its spare cells. Five cells of the top's
+spare group ``g04`` are used and 14 nets are routed again, on M1 to M4
+with vias V1 to V3 only. Every other layer of the top, and every layer of
+the tiles, is release 2.1's, so a die of release 2.1 becomes one of
+release 2.2 with new masks for M1 to M4 and V1 to V3 alone. The tile,
+constraints, clocks, outline, macros and pins are release 2.1's, and the
+notes below hold for both except where they name release 2.2.
+
 Release 2.1 (commit 790d402) is release 2.0 with spare cells in both
 levels for metal-only fixes (Spare cells and metal-only ECOs). Its
 function, registers, ID, constraints, clocks, outline, macros and pins are
@@ -50,11 +60,14 @@ The PHY's views and timing figures (specification, section PHY) stay as
 they were, and this grade takes the PHY to hold them at 16 Gb/s. Its power
 estimate follows the clock to 68.6 mW.
 
-Release 2.1 is built by the plain flow of this tree. ``make signoff`` on a
-clean checkout, with ``ECO_BASE`` left empty, synthesizes and lays out both
-levels, runs the sign-off command on each and then the project's own
-checks. Release 2.0 (commit f77c37d) is built the same way from its own
-commit.
+Release 2.2 is built by ``make signoff`` on a clean clone with the
+repository's history. It rebuilds release 2.1 from commit 790d402 as the
+base, builds the tile by the tree's own flow and checks it against release
+2.1's digests, synthesizes the patched RTL, makes the metal-only change on
+the base's final top, and runs the sign-off command on each level and then
+the project's own checks. Release 2.1 (commit 790d402) and release 2.0
+(commit f77c37d) are built by their own commit's ``make signoff``, which
+lays out both levels by the plain flow.
 
 Releases 1.0 (commit 50071cc) and 1.1 (commit 2377494) stay the 875 MHz
 deliverables. To build one, check out its commit and run that commit's own
@@ -530,21 +543,59 @@ magenta.
 
 A metal-only ECO may change M1 to M9 and the vias between them. It leaves
 every base layer, and so every cell's place, orientation and master, as it
-is. A fix takes these steps:
+is. Release 2.2 is the first such change (section Release 2.2 below), and
+the steps are those it ran:
 
-* Pick spares in the group nearest the logic to change.
-* Move each input that the fix needs from the group's tie-low net
-  (``spare_gNN_low``) to the function nets. Inputs that the fix does not
-  use stay on the tie-low, or go to the tie-high where the function needs
-  a one (an ``OA332`` as a 3-input OR, for example).
-* Connect the outputs, which are open in the base.
-* A spare flop's ``CLK`` is held low by the tie and is not on the clock
-  tree. To use one, connect its ``CLK`` to the leaf clock net of a function
-  flop nearby, which is never more than 30 um from the group, and time that
-  leaf again. One more ``CLK`` pin moves the leaf's arrival by a few ps.
-  Its ``SE`` and ``SI`` stay on the tie-low, so a used spare flop is not
-  scanned.
-* Route the changed nets incrementally, extract, and sign off again.
+* Build the base from its commit (``make eco-base``, with ``ECO_BASE`` at the
+  release's commit, the default in release 2.2) and check its final DEF,
+  netlist and GDS against the release's digests (``make base-digests``).
+  For release 2.1 this took 4.5 minutes.
+* Synthesize the patched RTL and read the cones of the registers that the
+  change touches in the base's final netlist. No tool computes a patch: it
+  is written by hand as a gate-level change in the base's names and then
+  as a table of pins in ``eco/`` (instance, pin, net, with ``new:`` for a
+  net that the change makes).
+* Pick the group by the spare rule first: with the group spent, every
+  function flop should still lie within 30 um of a complete group. Then
+  pick nets near that group whose base wire lies on the target layers only.
+* Run the stage (``make top-eco-metal``). It checks the whole table against
+  the base before any edit and refuses a spare that is not free, a net
+  that does not exist and a pin that would be left floating. It moves the
+  pins, wires again the nets that lose a pin, keeps the changed nets on M2
+  to M4 and checks that no cell was added, moved, resized or removed. It
+  takes about 10 seconds.
+* Fill, check and extract as any final stage (``make top-final top-gds``,
+  about a minute), then list the rerouted nets and the changed layers
+  (``make top-eco-changes``), report the new clock sink
+  (``make top-eco-clock``) and sign off with the ``[frozen]`` table.
+* The spare flop's ``CLK`` goes from the tie-low to a leaf clock net of a
+  function flop nearby. One more sink moved the leaf's arrivals by under
+  2 ps in release 2.2.
+
+What release 2.2 taught:
+
+* Every net whose pins change is routed again whole, even one that only
+  gains a pin. A net with base wire above the target layers then changes
+  those masks too, so tap only nets whose wire lies on M4 and below, or
+  count their layers in. In release 2.2 the leaf of ``count_step[2]`` and
+  one address decode had a jog on M5 and were left alone.
+* Lowering ``detailed_route``'s top layer below the base's routes every
+  net that has wire above it again (2,978 nets in a trial). Keep the
+  base's layer range and restrict only the changed nets.
+* The functional ECO's session takes the fill out, which a metal-only
+  change must not do. The metal stage uses the plain incremental global
+  route instead.
+* The group nearest the logic is not always the one to use: in the top
+  16 of 18 groups are the only complete group within 30 um of some flop.
+  The group that kept the rule lay about 35 um from the read-data logic,
+  and the detour cost 67 ps of setup on STATUS [17]'s read path, against
+  11 ps with the nearest group. An AND-OR (two-high stacks) on that path
+  was 17 ps faster than an ``OA332``.
+* The spare scan flop's multiplexer is a free 2:1 select: with ``SE`` and
+  ``SI`` taken from function nets the flop needs only one inverter beside
+  it. Such a flop keeps its function while the chains shift, so sign-off
+  then searches the shift mode for crossings, and the resets need an entry
+  for that mode (``signoff/ldec_top.toml``).
 
 The spare flops were kept off the tree because joined to it they would add
 80 sinks to each tile and 36 to the top, which the tree builder would

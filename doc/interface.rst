@@ -295,7 +295,8 @@ crossing.
      - 1 from the ``clk`` edge at which L counts it
    * - further losses
      - stays 1
-   * - COUNT_CLEAR written, ``s_axi_wdata`` [0] = 1, ``s_axi_wstrb`` [0] = 1
+   * - COUNT_CLEAR written, ``s_axi_wdata`` [0] = 1, ``s_axi_wstrb`` [0] = 1,
+       while the ``clk`` domain is out of reset
      - 0 at the edge at which L becomes 0
    * - COUNT_CLEAR written with ``s_axi_wdata`` [0] = 0, or with
        ``s_axi_wstrb`` [0] = 0

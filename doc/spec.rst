@@ -907,8 +907,8 @@ Change history
      - release 2.0 holds no spare cell, so no logic fix after tape-out
        could be made in the metal layers alone.
    * - 2.2
-     - STATUS [17] ALIGN_LOST, 1 while ALIGN_LOSSES is non-zero (Alignment
-       lost); ID reads 0x4C44_0102. Made as a metal-only change on release
+     - STATUS [17] ALIGN_LOST, 1 while ALIGN_LOSSES is non-zero, and kept
+       at 1 if the count wraps to 0 (Alignment lost); ID reads 0x4C44_0102. Made as a metal-only change on release
        2.1's routed top from its spare cells: the base layers of both
        levels and every tile layer stay release 2.1's, and only metal and
        via layers of the top change.

@@ -10,7 +10,8 @@
 #   STATUS _03016_  !(read load & word_addr == STATUS)
 #   ID     _03049_  !(read load & word_addr == ID)
 #   bit 17  B of _07669_ (NAND2 into the read-data flop) takes _03046_ & (_03016_ | !align_lost),
-#           as an AND-OR, the fastest spare for this setup-critical read path
+#           as an AND-OR, the faster of the two spares that can; the detour to g04 makes this
+#           read path the top's worst
 #   bit 1   C of _07595_ takes _02972_ & _03049_, which adds the ID term to the read load of bit 1
 #   bit 0   the read-data input before hold buffer hold2578 takes _02969_ & _03049_
 #

@@ -63,17 +63,21 @@ ci-top-early: $(T)/views/ldec_tile_SS.lib $(T)/views/ldec_tile_TT.lib $(T)/views
 # function runs build nothing under build/ldec_*, so each takes a lane of its own beside the flow.
 # Every other target goes into the flow lane, in order, because two make calls on one stage would
 # race.
+# A metal ECO release also rebuilds its base, makes its change and proves the final top against the
+# patched RTL.
+CI_ECO_TARGETS = $(if $(and $(strip $(ECO_BASE)),$(filter metal,$(ECO_KIND))),base-digests-bad top-eco-metal-bad eco-equiv eco-equiv-bad)
 CI_FLOW_LANE = tile-place tile-place-check tile-check check-spares-tile tile-equiv ci-tile-early ci-top-early \
-               top-check-bad top-check-floorplan
+               top-check-bad top-check-floorplan $(CI_ECO_TARGETS)
 CI_OWN_LANES = ci-tile-function ci-top-function
 CI_TARGETS  += tile-place tile-place-check tile-place-check-bad check-spares-tile tile-equiv ci-tile-early \
-               ci-top-early top-check-bad top-check-floorplan $(CI_OWN_LANES)
+               ci-top-early top-check-bad top-check-floorplan $(CI_ECO_TARGETS) $(CI_OWN_LANES)
 CI_CHECKS   := $(CI_TARGETS)
 CI_LANES     = "$(filter $(CI_CHECKS),$(CI_FLOW_LANE)) $(filter-out $(CI_FLOW_LANE) $(CI_OWN_LANES),$(CI_CHECKS))" \
                $(filter $(CI_CHECKS),$(CI_OWN_LANES))
 CI_TARGETS  := ci-summary
 
-ci-summary:
+# The design files of an ECO name its patched sources, which are made once before the lanes start.
+ci-summary: $(TOP_SOURCE_DONE)
 	@CI_LOGS=$(CI_BUILD)/logs scripts/ci_summary.sh $(CI_LANES)
 
 ci-list:

@@ -195,6 +195,44 @@ def read_def(path, sizes):
     return die, units, blocks, bitmap, cells, shapes
 
 
+def net_bitmap(path, names, shape):
+    """A 1 um bitmap of the wires and vias of the named nets."""
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    bitmap = np.zeros(shape, dtype=bool)
+    nets = text[text.index("\nNETS"):text.index("\nEND NETS")]
+    found, shapes, inside = set(), 0, False
+    for line in nets.splitlines():
+        line = line.strip()
+        start = re.match(r"^-\s+(\S+)", line)
+        if start:
+            inside = start.group(1).replace("\\", "") in names
+            if inside:
+                found.add(start.group(1).replace("\\", ""))
+        if not inside:
+            continue
+        m = re.match(r"^(?:\+\s+ROUTED|NEW)\s+(\S+)\s+(.*)$", line)
+        if not m:
+            continue
+        points, last = [], None
+        for px, py in POINT_RE.findall(m.group(2)):
+            x = last[0] if px == "*" else int(px)
+            y = last[1] if py == "*" else int(py)
+            last = (x, y)
+            points.append(last)
+        if points:
+            (x0, y0), (x1, y1) = points[0], points[-1]
+            bitmap[int(min(y0, y1) // units):int(max(y0, y1) // units) + 1,
+                   int(min(x0, x1) // units):int(max(x0, x1) // units) + 1] = True
+            shapes += 1
+    missing = names - found
+    if missing:
+        raise SystemExit(f"{path}: no net {sorted(missing)[0]}")
+    if shapes == 0:
+        raise SystemExit(f"{path}: no wire of the listed nets")
+    return bitmap, shapes
+
+
 def place_block(bitmap, inner, x, y, orient, units):
     """ORs a block's bitmap into the parent's at its DEF placement (lower left after orienting)."""
     transforms = {"N": lambda a: a, "S": lambda a: a[::-1, ::-1], "FN": lambda a: a[:, ::-1],
@@ -233,6 +271,8 @@ def main():
     ap.add_argument("--lef", nargs="*", default=[], help="LEF files with every master's size")
     ap.add_argument("--macro-def", nargs="*", default=[], help="NAME=DEF of a hardened block")
     ap.add_argument("--map", action="store_true", help="print the windows on the grid, north at the top")
+    ap.add_argument("--nets", help="file of net names, one a line: count the windows that hold their wires "
+                                   "(needs --def)")
     args = ap.parse_args()
     die, grid = tuple(args.die), tuple(args.grid)
     total = grid[0] * grid[1]
@@ -307,6 +347,15 @@ def main():
             if master in inner:
                 place_block(bitmap, inner[master], x, y, orient, units)
         content = classes(bitmap, die, grid)
+        if args.nets:
+            names = set(open(args.nets).read().split())
+            if not names:
+                raise SystemExit(f"{args.nets}: no net")
+            wires, nshapes = net_bitmap(args.def_file, names, bitmap.shape)
+            listed = classes(wires, die, grid)
+            print(f"{args.nets}: {len(names)} nets, {nshapes} wires and vias read")
+    elif args.nets:
+        raise SystemExit("--nets needs --def")
 
     for run, n, placed, new in history:
         print(f"{run}: {n} windows, {placed} placed, {new} new")
@@ -322,6 +371,10 @@ def main():
         other = total - len(content)
         oc = len(covered - content)
         print(f"other windows: {oc} of {other} covered, {other - oc} not drawn")
+    if args.nets:
+        lc = len(covered & listed)
+        print(f"windows with wires of the listed nets: {lc} of {len(listed)} covered, {len(listed) - lc} not drawn")
+        print("not drawn (column, row): " + (" ".join(f"({i}, {j})" for i, j in sorted(listed - covered)) or "none"))
     if args.map:
         for j in reversed(range(grid[1])):
             row = ""

@@ -95,6 +95,15 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "each domain's reset passes its own reset synchronizer"
 
+# Shift mode is searched since release 2.2, because the spare flop that holds ALIGN_LOST is on no
+# chain and keeps its function while the chains shift. There the first chain flop behind each reset
+# synchronizer takes its output at SI, which the reset scheme does not allow.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "both resets are held inactive while the chains shift; they pass the same synchronizers as in func, where the reset scheme checks them, and a chain reads a synchronizer's last stage only as shift data"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_phy/lock*", "u_phy/lane_ok*"]

@@ -199,7 +199,7 @@ $(TB)/eco/5_3_eco.odb: $(TB)/stamps/5_3_eco
 # nets are routed. The stage adds, moves, resizes and removes no cell.
 ECO_PATCH ?= $(sort $(wildcard eco/*_spares.txt))
 
-.PHONY: top-eco-metal top-eco-metal-bad top-eco-changes
+.PHONY: top-eco-metal top-eco-metal-bad top-eco-changes top-eco-clock
 
 top-eco-metal: $(TB)/eco/5_4_metal.odb
 
@@ -218,6 +218,18 @@ $(TB)/eco/5_4_metal.odb: $(TB)/stamps/5_4_metal
 top-eco-changes: $(TB)/final/ldec_top.def $(ECO_BASE_STAMP)
 	python3 scripts/eco_changes.py --base $(BASE_TOP)/final/ldec_top.def --eco $< --nets $(TB)/eco/rerouted.txt \
 	    | tee $(TB)/eco/changes.txt
+
+# The leaf that takes the new clock sink, before and after the change, at SS and FF.
+top-eco-clock: $(TB)/final/ldec_top.spef $(ECO_BASE_STAMP)
+	@for corner in SS FF; do \
+	    for side in base eco; do \
+	        if [ $$side = base ]; then folder=$(BASE_TOP)/final; else folder=$(TB)/final; fi; \
+	        $(top_env) SDC_MODE=func TOP_CORNERS=$$corner TOP_SPEF=$$folder/ldec_top.spef TOP_DB_IN=$$folder/ldec_top.odb \
+	            TOP_RESULTS=$(TB)/eco ECO_PATCH=$(ECO_PATCH) $(PNR_RUN) $(TOP_FLOW)/eco_clock.tcl > $(TB)/eco/clock_$${side}_$$corner.log 2>&1 \
+	            || { tail -20 $(TB)/eco/clock_$${side}_$$corner.log; exit 1; }; \
+	        echo "$$side:"; grep -E '^(leaf|sink) |^clk .*skew|skew' $(TB)/eco/clock_$${side}_$$corner.log; \
+	    done; \
+	done | tee $(TB)/eco/clock.txt
 
 # A table with a spent spare, a net that does not exist and a function pin left open must be
 # refused before any edit.
