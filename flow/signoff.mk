@@ -12,7 +12,9 @@ signoff: signoff-tile signoff-top signoff-checks
 signoff-tile: tile-final tile-gds tile-views
 	signoff run signoff/ldec_tile.toml $(SIGNOFF_FLAGS) -j 4 --out $(SIGNOFF_OUT)/ldec_tile
 
-signoff-top: signoff-tile top-final top-gds
+# Sign-off reads the top's synthesis (files.synth) and the design's RTL, which for an ECO is the
+# patched copy; a metal ECO's layout needs neither, so both are named here.
+signoff-top: signoff-tile top-final top-gds $(TB)/synth/ldec_top.v $(TOP_SOURCE_DONE)
 	signoff run signoff/ldec_top.toml $(SIGNOFF_FLAGS) -j 4 --out $(SIGNOFF_OUT)/ldec_top
 
 signoff-checks: signoff-top
