@@ -321,3 +321,13 @@ estimates.
      - not routed again
      - 0
      - tile 153 of 234 windows (content 153 of 230), top 462 of 2,310 (content 452 of 2,236)
+   * - :doc:`31_metal_eco`
+     - top
+     - 137f52d to a8bbd3a
+     - release 2.2's metal-only ECO on release 2.1's routed top, four trial patch tables, and a trial sign-off of the top (design and crossings failed, both mended)
+     - +82.5 top (flow)
+     - 0
+     - +19.3 top (flow)
+     - 0 router violations, 14 nets rerouted
+     - 0
+     - 0 cells added, moved, resized or removed; 5 spares used

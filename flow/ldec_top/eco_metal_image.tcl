@@ -25,7 +25,7 @@ foreach name $nets {
 set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 
 # SPARE CELLS
-# Used spares in red, the rest of their groups and every other spare in magenta.
+# Used spares in green, the rest of their groups and every other spare in magenta.
 set handle [open $::env(ECO_PATCH)]
 set used {}
 foreach line [split [read $handle] "\n"] {
@@ -40,6 +40,13 @@ foreach inst [$block getInsts] {
     } elseif {[string match spare_* $name]} {
         gui::highlight_inst $name 6
     }
+}
+
+# LABELS
+set groups [lsort -unique [lmap name $used { regsub {_[a-z0-9]+_?[0-9]*$} $name {} }]]
+foreach group $groups {
+    set tie [[$block findInst ${group}_tielo] getBBox]
+    gui::add_label [expr {[$tie xMin] / $dbu}] [expr {[$tie yMin] / $dbu - 1.5}] "$group: used spares green, free spares magenta, changed nets cyan"
 }
 
 # PICTURE

@@ -8,9 +8,10 @@ controller. It is one hardened block in ASAP7 holding eight copies of the
 hardened tile `ldec_tile` (one per patch: four 256x128 node banks, a
 256x64 merge log, four growth lanes and a one-cycle root table), the top's
 own receive path, spine, result collection and AXI4-Lite registers, and a
-black-box receive PHY. Release 2.1 is the 1.0 GHz grade with spare cells
-for metal-only fixes; release 2.0 is the same grade without them, and
-releases 1.0 and 1.1 are the 875 MHz deliverables.
+black-box receive PHY. Release 2.2 adds STATUS [17] ALIGN_LOST to release
+2.1 as a metal-only change from its spare cells; release 2.1 is the
+1.0 GHz grade with spare cells for such fixes, release 2.0 the same grade
+without them, and releases 1.0 and 1.1 are the 875 MHz deliverables.
 
 ![ldec_top layout](doc/images/ldec_top.png)
 
