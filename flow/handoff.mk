@@ -225,10 +225,14 @@ handoff-check-bad: $(HO)/check/ldec_top.json $(HO)/ldec_top/ldec_top_SS.lib $(HO
 	@$(call expect_fail,$(call ho_netlist_run,ldec_top,$(ho_bad)/ldec_top.spef,func),$(ho_bad)/spef_cut.log,'^FAIL spef annotation')
 	@awk -F, -v OFS=, 'NR == 2 { $$3 += 5.4 } { print }' $(HO)/ldec_top/ldec_top_spares.csv > $(ho_bad)/ldec_top_spares.csv
 	@$(call expect_fail,$(call spare_check,ldec_top,$(TB)/final/ldec_top.def,$(ho_bad)/ldec_top_spares.csv) \
-	    --netlist $(HO)/ldec_top/ldec_top.v,$(ho_bad)/spares_moved.log,'^FAIL placement')
-	$(if $(TOP_SPARE_USED),@sed 's/,used$$/,free/' $(HO)/ldec_top/ldec_top_spares.csv > $(ho_bad)/ldec_top_spares_free.csv)
-	$(if $(TOP_SPARE_USED),@$(call expect_fail,$(call spare_check,ldec_top,$(TB)/final/ldec_top.def,$(ho_bad)/ldec_top_spares_free.csv) \
-	    $(TOP_SPARE_USED) --netlist $(HO)/ldec_top/ldec_top.v,$(ho_bad)/spares_free.log,'is listed free'))
+	    $(TOP_SPARE_USED) --netlist $(HO)/ldec_top/ldec_top.v,$(ho_bad)/spares_moved.log,'^FAIL placement')
+	@grep -q ',used$$' $(HO)/ldec_top/ldec_top_spares.csv || test -z "$(TOP_SPARE_USED)" \
+	    || { echo "no spare listed used after a metal ECO"; exit 1; }
+	@sed 's/,used$$/,free/' $(HO)/ldec_top/ldec_top_spares.csv > $(ho_bad)/ldec_top_spares_free.csv
+	@if [ -n "$(TOP_SPARE_USED)" ]; then \
+	    $(call expect_fail,$(call spare_check,ldec_top,$(TB)/final/ldec_top.def,$(ho_bad)/ldec_top_spares_free.csv) \
+	        $(TOP_SPARE_USED) --netlist $(HO)/ldec_top/ldec_top.v,$(ho_bad)/spares_free.log,'is listed free'); \
+	fi
 
 # Run 12's figures with one tile pin over the top's share and the tile's model over its own. Needs no
 # build.
