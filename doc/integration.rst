@@ -396,7 +396,8 @@ read fails the target. Nothing under ``build`` is committed.
      - the top's final database, its constraints
    * - ``ldec_tile``, ``ldec_top``
      - ``ldec_tile_spares.csv``, ``ldec_top_spares.csv``: every spare cell
-       with its cell, location in um and orientation
+       with its cell, location in um, orientation and use (``used`` by a
+       metal-only ECO, as the five of ``g04`` in release 2.2, or ``free``)
      - each level's final DEF
    * - ``rx_phy``
      - LEF, Liberty at SS, TT and FF, ``rx_phy_figures.txt``

@@ -729,3 +729,34 @@ tile. The tile alone gained 2.9 ps. The top's own worst path in 2.0, from
 +68.3 ps), reads +193.4 ps in 2.1, where the new placement put its ends
 closer. The top's worst is now the result collector's ready to
 ``u_tile_4`` at +149.9 ps (+95.5 ps in 2.0).
+
+Release 2.2
+-----------
+
+Release 2.2 changes the top in its metal and via layers only
+(integration notes, section Spare cells and metal-only ECOs). Five cells
+of group ``g04``, at x = 369 to 372 um and y = 195.5 um in the spine, take
+the new STATUS [17] logic and its flop, and 14 nets are routed again on
+M1 to M4. Every cell, the floorplan, the grid, the clock tree and the
+routing above M4 are release 2.1's. The group lies about 35 um from the
+read-data logic, chosen because with it spent every function flop still
+lies within 30 um of a complete group (24.76 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1 (run 28)
+     - release 2.2 (run 32)
+   * - setup, SS, sign-off
+     - +149.9 ps
+     - +105.3 ps, on STATUS [17]'s read path through ``g04``
+   * - hold, FF, sign-off
+     - +19.1 ps
+     - +19.1 ps
+   * - flat setup, SS / hold, FF
+     - +49.7 / +10.4 ps
+     - +49.7 / +10.4 ps
+   * - complete spare groups, largest flop distance
+     - 18, 24.41 um
+     - 17, 24.76 um

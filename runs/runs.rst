@@ -331,3 +331,13 @@ estimates.
      - 0 router violations, 14 nets rerouted
      - 0
      - 0 cells added, moved, resized or removed; 5 spares used
+   * - :doc:`32_release`
+     - both
+     - d1be17d
+     - release run of 2.2 from a clean clone with --record: SIGNOFF PASS at both levels, frozen 21 of 21 on the top, own checks passed; 89 min 13 s
+     - +43.3 tile, +105.3 top, +49.7 flat
+     - 0
+     - +10.4 tile, +19.1 top, +10.4 flat
+     - 0 router violations, 14 nets rerouted
+     - 0
+     - as 28; 0 cells changed, 5 spares used

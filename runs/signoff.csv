@@ -24,8 +24,8 @@ ldec_top,exceptions,8
 ldec_top,hold_slack_ns,0.019054
 ldec_top,max_delays_ns,13.3
 ldec_top,period_ns,1
-ldec_top,power_mw,416.313
-ldec_top,setup_slack_ns,0.149932
-ldec_top,synth_cells,6535
-ldec_top,timed_endpoints,9074
-ldec_top,wire_length_um,197034
+ldec_top,power_mw,416.315
+ldec_top,setup_slack_ns,0.105266
+ldec_top,synth_cells,6525
+ldec_top,timed_endpoints,9080
+ldec_top,wire_length_um,197435
