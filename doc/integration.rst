@@ -220,6 +220,9 @@ between the top and the tiles.
      - 323.8 ps (late), 433.8 ps with its own 110 ps
 
 The spare flops' clock pins are held low and count in neither column.
+Release 2.2 (run 32) gives every figure of run 28's column, with one more
+flop pin (46,777): the ALIGN_LOST flop, on ``clknet_leaf_52_clk`` at
+407.8 ps, whose other sinks moved by at most 1.3 ps.
 
 The insertion and skew come from the flat check over both levels' netlists
 and parasitics (``make check-flat-timing``), and the latencies at the tile
@@ -592,6 +595,10 @@ What release 2.2 taught:
   and the detour cost 67 ps of setup on STATUS [17]'s read path, against
   11 ps with the nearest group. An AND-OR (two-high stacks) on that path
   was 17 ps faster than an ``OA332``.
+* The layout of a metal-only change needs neither the patched RTL nor its
+  synthesis, but sign-off reads both (the design files and
+  ``files.synth``). ``make signoff`` builds them before the top's sign-off;
+  the first release run of 2.2 had not and stopped with errors (run 32).
 * The spare scan flop's multiplexer is a free 2:1 select: with ``SE`` and
   ``SI`` taken from function nets the flop needs only one inverter beside
   it. Such a flop keeps its function while the chains shift, so sign-off

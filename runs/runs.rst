@@ -341,3 +341,23 @@ estimates.
      - 0 router violations, 14 nets rerouted
      - 0
      - as 28; 0 cells changed, 5 spares used
+   * - :doc:`33_record`
+     - both
+     - d1be17d (run 32's build)
+     - second sign-off of each level without --record: SIGNOFF PASS at both levels, record 17 of 17 at each, frozen 21 of 21 on the top
+     - as 32
+     - 0
+     - as 32
+     - as 32
+     - 0
+     - as 32
+   * - :doc:`34_drc_draws`
+     - top
+     - a8bbd3a (run 31's build, run 32's layouts)
+     - DRC draws with --seed picked to reach every window of the rerouted nets: 4 seeded draws and run 32's own, every one passed; 22 of 22 such windows drawn
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 0
+     - top 1,362 of 2,310 windows (content 1,328 of 2,236)

@@ -20,75 +20,105 @@ the spine of top logic (yellow), the north row mirrored, the PHY (red) at
 the spine's west end, and the top's 18 spare groups (magenta markers).
 Written by `make top-images` from run 28's final layout, and the tile's
 picture `doc/images/ldec_tile.png`, with its 40 spare groups in magenta, by
-`make tile-images`.
+`make tile-images`. Release 2.2 changes none of the cells that these show.
 
-## Release 2.1
+![release 2.2 metal-only ECO](doc/images/ldec_top_eco.png)
 
-Release 2.1 is commit 790d402, **signed off at 1.0 GHz at both levels**.
-It is release 2.0 with spare cells designed into the base layers of both
-levels, so that a logic fix after tape-out can be made in the metal and
-via layers alone. Function, RTL, benches, constraints, clock plan, outlines,
-macros and pins are 2.0's; both levels were laid out again with a new
-spare-cell stage after global placement (specification, Change history).
+Release 2.2's change, over the box that holds every pin of the 14
+rerouted nets: those nets in cyan, the five used spares of group `g04` in
+green, other spares in magenta. Written by `make top-images` from the final
+layout of run 31, which run 32's equals byte for byte.
 
-* A group is 13 cells in two rows: two `INVx1`, `BUFx2`, `NAND2x1`,
-  `NOR2x1`, `AO32x1`, `OA332x1`, `XOR2x2`, `AO22x1` (the 2:1 select), two
-  `SDFHx1` scan flops, a `TIELOx1` that holds every input and a free
-  `TIEHIx1`, all RVT, outputs open, fixed and dont_touch, named
-  `spare_gNN_ROLE`. The spare flops' clock is held low and stays off the
-  tree, and they are not scanned.
-* Each tile holds 40 groups (520 cells, 1.57% of its cells) and the top 18
-  (234 cells, 1.97% of its own). Every function flop lies within 30 um of
-  a complete group of its level: 24.33 um at most in the tile and 24.41 um
-  in the top (`make check-spares`).
-* The plan is in the tile and top floorplan notes (section Spare cells),
-  the metal-only ECO procedure in the integration notes (section Spare
-  cells and metal-only ECOs), and `make handoff` writes each level's spare
-  list as a hand-off view.
+## Release 2.2
 
-One `make -j2 signoff SIGNOFF_FLAGS=--record` on a clean clone at 790d402
-with an empty `build/` (run 28, `runs/28_release.rst`) gave:
+Release 2.2 is commit d1be17d, **signed off at 1.0 GHz at both levels**,
+with ID 0x4C44_0102. It adds STATUS [17] ALIGN_LOST, which is 1 while
+ALIGN_LOSSES is non-zero (specification, section Alignment lost), as a
+**metal-only ECO on release 2.1's routed top**: the base layers of both
+levels and every layer of the tiles are release 2.1's, and only **M1, M2,
+M3 and M4 and the vias V1, V2 and V3** of the top changed, so those seven
+masks are the ones to make again.
+
+* The RTL change is a patch in `eco/` that make applies to a copy; `rtl/`
+  stays release 2.1's. The gate-level change is the pin table
+  `eco/release_2_2_spares.txt`, derived by hand from release 2.1's final
+  netlist: 22 pins moved, 5 nets made, 5 cells of spare group `g04` used
+  (the scan flop that holds ALIGN_LOST, with its scan multiplexer as the
+  hold and load select, an inverter, `AO22`, `AO32`, `OA332`), no cell
+  added, moved, resized or removed.
+* `make top-eco-metal` (flow/ldec_top/eco_metal.tcl) runs on release 2.1's
+  final top, which make rebuilds from 790d402 and holds to its digests. It
+  refuses a spent spare, a missing net or a floating pin before any edit,
+  wires again only the 14 nets whose pins changed, on M2 to M4, and keeps
+  the fill. The integration notes (section Spare cells and metal-only
+  ECOs) give the steps as run.
+* Every function flop still lies within 30 um of a complete spare group
+  (24.76 um, against 24.41 um in 2.1); `g04` was chosen for that.
+* Sign-off's `frozen` check holds the top to release 2.1's final DEF:
+  ports, placement, base layers, clock tree (the new sink excepted), pins,
+  pin order, outline, and the layers V0 and V4 to Pad.
+
+One `make -j2 signoff SIGNOFF_FLAGS=--record` on a clean clone at d1be17d
+with an empty `build/` (run 32, `runs/32_release.rst`) took 89 min 13 s
+and gave:
 
 * **Tile (`ldec_tile`): SIGNOFF PASS**, 28 checks passed, 6 not applicable.
-* **Top (`ldec_top`): SIGNOFF PASS**, 29 checks passed, 5 not applicable.
-* **Own checks: all passed** in the same run, the spare check among them.
+  Its final DEF, netlist and GDS equal release 2.1's digests.
+* **Top (`ldec_top`): SIGNOFF PASS**, 30 checks passed, 4 not applicable,
+  with **frozen passing** (21 of 21 items: base layers, placement, ports,
+  pins, outline, clock tree but the new sink, layers V0 and V4 to Pad;
+  0 cells added, removed, resized or moved; 14 nets rerouted).
+* **Own checks: all passed** in the same run, among them the base's
+  digests, the changed layers, the spare check and flat timing.
 
 A second sign-off of each level on that build without `--record`, each
-with its own `--out` (run 29, `runs/29_record.rst`), passed the record
-check at both levels. `tb/` equals the lock but for `tb/pending`, which
-holds no row.
+with its own `--out` (run 33, `runs/33_record.rst`), gave SIGNOFF PASS at
+both levels (tile 29, top 31 checks passed) with record 17 of 17 at each,
+frozen 21 of 21 again on the top.
+
+Commits after d1be17d change only documents, run records, runs/signoff.csv,
+the layout digests, make's help text and the hand-off's bad cases
+(`flow/handoff.mk`, which `make signoff` does not run).
+
+The patched RTL's synthesis and the ECO netlist pass sign-off's
+equivalence, and CI's proof of the ECO netlist against the patched RTL
+(`make eco-equiv`) passes while the base's netlist is refused. A review of
+the change by a fresh reviewer found no serious fault (rows M1 to M5 of
+the design review). `tb/` equals the lock where the lock holds it, and
+`tb/pending` holds no row.
 
 ## Targets and results
 
-Figures are from run 28 (release 2.1, 790d402), at SS (0.63 V, 100 C) for
+Figures are from run 32 (release 2.2, d1be17d), at SS (0.63 V, 100 C) for
 setup and FF for hold, with the 35 ps and 8 ps uncertainties and 5%
 derates. Paths that touch the SRAMs rest on their typical-only timing
 views, and the power and IR figures on the SRAM and PHY estimates.
-`runs/28_release.rst` sets each figure against release 2.0's (run 23).
+`runs/32_release.rst` sets the figures that the change can move against
+release 2.1's (run 28).
 
-| target | limit | measured | source in run 28 |
+| target | limit | measured | source in run 32 |
 |---|---|---|---|
-| core clock 1.0 GHz, setup (tile / top / flat) | slack >= 0 | +43.3 / +149.9 / +49.7 ps | tile and top sign-off, `check-flat-timing` |
+| core clock 1.0 GHz, setup (tile / top / flat) | slack >= 0 | +43.3 / +105.3 / +49.7 ps | tile and top sign-off, `check-flat-timing` |
 | hold (tile / top / flat) | slack >= 0 | +10.4 / +19.1 / +10.4 ps | tile and top sign-off, `check-flat-timing` |
 | AXI4-Lite 500 MHz (2:1), scan shift 100 MHz | slack >= 0 | met in both modes at SS, TT and FF; flat shift setup +257.0 ps | top sign-off, slack; `check-flat-timing` |
 | uncertainty, OCV | 35 / 8 ps, 5% | in the SDC of both levels | sign-off sdc check |
 | result port / AXI4-Lite budgets | 455 / 1,030 ps | met | top sign-off, slack and sdc |
-| insertion to every flop and macro clock pin, PHY's 110 ps included | <= 595 ps | 388.4 to 433.8 ps over 46,776 flop, 40 SRAM and the PHY's pins (PHY 433.8 ps with its 110 ps) | `check-flat-timing`, SS |
+| insertion to every flop and macro clock pin, PHY's 110 ps included | <= 595 ps | 388.4 to 433.8 ps over 46,777 flop, 40 SRAM and the PHY's pins | `check-flat-timing`, SS |
 | skew | <= 100 ps | 45.4 ps (69.1 ps at FF); `axi_clk` 8.6 ps | `check-flat-timing` |
-| clock shares, top to a tile pin / inside a tile | 265 / 235 ps (Tile budgets) | 189.6 to 215.1 / up to 209.1 ps | `make handoff` |
+| new clock sink (ALIGN_LOST flop) | on a leaf of `clk` | 407.8 ps at SS; its leaf's other sinks 405.9 to 407.4 ps (405.2 to 406.1 in 2.1) | `make top-eco-clock` (run 31's build) |
+| metal-only change | base layers of both levels kept | 0 cells added, removed, resized or moved; 14 nets rerouted; M1 to M4, V1 to V3 changed | sign-off frozen, `top-eco-changes` |
 | SLVT share (tile / top / chip), spares counted | <= 28% | 5.4 / 6.1 / 5.5% | `check-slvt` |
 | tile utilization | 54% | 55.1% of the core placed, 54.8% without spares | `tile-check` |
 | channels (tile macros / top) | <= 12 um | 10.71 / 11.66 um | `tile-check`, `top-check` |
 | outline | about 4:3 | 542.16 x 410.40 um, 1.321:1 | `top-check` |
 | die area (tile / top) | <= 20,800 / 225,000 um2 | 20,641 / 222,502 um2 | sign-off goals |
 | routing layers | tile M1-M6, top M1-M7, M8/M9 power | held | sign-off routing |
-| static IR (tile / top / PHY pins) | 1.0 / 2.0 / 2.0% | 0.45% VDD, 0.36% VSS / 1.42% VDD, 1.59% VSS / 0.76% VDD, 1.59% VSS | tile and top sign-off, `check-phy-ir` |
+| static IR (tile / top / PHY pins) | 1.0 / 2.0 / 2.0% | 0.45% / 1.59% / 0.76% VDD, 1.59% VSS | tile and top sign-off, `check-phy-ir` |
 | readout cycles, worst pattern | <= 6,000 | 4,653 tile, 4,664 top | sign-off bench |
 | PHY to ingest | 7 cycles | 7 | `check-latency` |
-| PHY interface slack, both modes, SS and FF | >= 0 | rx_data setup +647.3, hold +51.5 ps; controls setup +437.3, hold +72.7 ps | `make top-report` |
-| scan chains (tile / top) | shift through every chain | 4 of 1,408 to 1,409 / 16 of 2,934 to 2,936 flops; 80 / 36 spare flops excluded | `check-scan-tile`, `check-scan-top` |
-| spare cells, 1% to 2% of cells (tile / top) | the rule wins | 520, 1.57% / 234, 1.97% | `check-spares` |
-| function flop to a complete spare group (tile / top) | <= 30 um | 24.33 / 24.41 um | `check-spares` |
+| scan chains (tile / top) | shift through every chain | 4 of 1,408 to 1,409 / 16 of 2,934 to 2,936 flops; 80 / 36 spare flops excluded, one of the top's used by the ECO | `check-scan-tile`, `check-scan-top` |
+| spare cells, 1% to 2% of cells (tile / top) | the rule wins | 520, 1.57% / 234, 1.97%; 5 used | `check-spares` |
+| function flop to a complete spare group (tile / top) | <= 30 um | 24.33 / 24.76 um (24.41 before the change) | `check-spares` |
 | mutants caught, all / control (tile / top) | >= 85 / 70% | 96.7 / 95% / 93.3 / 90% | sign-off mutants |
 | coverage, lines / branches (tile / top) | >= 90 / 90% | 99.7 / 98.9% / 98.5 / 95.6% | sign-off coverage |
 | power (tile / top) | estimate | 43.1 / 416.3 mW | sign-off power |
@@ -98,19 +128,26 @@ views, and the power and IR figures on the SRAM and PHY estimates.
 `tb/pending` holds no row: nothing is open in sign-off. What remains weak
 or rests on estimates:
 
-* DRC, in each sign-off run, checks a fifth of the windows. On the 2.1
-  layouts, run 28's draw and 22 seeded tile draws (run 30, every one
-  passed) reached 153 of the tile's 234 windows; the top has only run 28's
-  draw, 462 of 2,310. Of the windows that hold standard cells or routing,
-  **77 of the tile's 230 and 1,784 of the top's 2,236 were not drawn and
-  not checked**. The seeded top draws were lost when the disk filled
-  (run 30), and the tile's count was still rising.
-* The spare rule holds for the first fix near each flop. In the top 16 of
-  the 18 groups are the only group within 30 um of some flop, so after a
-  fix has spent one, a second fix nearby may reach up to 100 um (4 of 40
-  groups and 37.9 um in the tile). No metal-only fix has been made on
-  these layouts, and the functional ECO path was tried only without a
-  patch (run 27).
+* DRC, in each sign-off run, checks a fifth of the windows, and seeded
+  draws add others (run 34). All 22 top windows that hold wires of the
+  rerouted nets were drawn and passed. Of the windows that hold standard
+  cells or routing, **908 of the top's 2,236 and 77 of the tile's 230 were
+  not drawn and are not checked** (runs 34 and 30).
+* The spare rule holds after this fix: every function flop lies within
+  24.76 um of a complete group. A second fix near the read logic would
+  find the nearest complete group up to 100 um away, as release 2.1's
+  review found (row S2).
+* The ALIGN_LOST flop is a spare scan flop on no chain, and its scan
+  inputs carry function nets, so scan neither loads nor observes it (review
+  row M5). Sign-off searches the shift mode for crossings because of it,
+  and the resets' entry for that mode is listed with its reason, not
+  verified.
+* The detour to group `g04` makes STATUS [17]'s read path the top's worst
+  (setup +105.3 ps, 44.6 ps below release 2.1's +149.9 ps); the nearest
+  group would have cost about 11 ps but broken the spare rule (run 31).
+* The project's own equivalence proof of a metal ECO runs without hints,
+  since neither synthesis names both sides; it passes in about two
+  minutes.
 * The SRAMs have typical-only timing views, and the SRAM and PHY power
   figures are estimates (6.86, 3.43 and 68.6 mW), so the slack of SRAM
   paths, the power and the IR figures are estimates too. The PHY's timing
@@ -124,21 +161,24 @@ or rests on estimates:
 * The top's own logic is about 6,500 cells, half the early estimate of
   13,000; nothing was added to reach a size.
 
-## Earlier releases
+## Releases
 
-| release | commit | grade | signed off in |
-|---|---|---|---|
-| 2.0 | f77c37d | 1.0 GHz, no spare cells | run 23 |
-| 1.1 | 2377494 | 875 MHz, RESULT_FLAGS | run 15 |
-| 1.0 | 50071cc | 875 MHz | run 12 |
+| release | commit | grade | ID | signed off in |
+|---|---|---|---|---|
+| 2.2 | d1be17d | 1.0 GHz, STATUS [17] ALIGN_LOST, metal-only ECO on 2.1 (M1 to M4, V1 to V3) | 0x4C44_0102 | run 32 |
+| 2.1 | 790d402 | 1.0 GHz, spare cells | 0x4C44_0101 | run 28 |
+| 2.0 | f77c37d | 1.0 GHz, no spare cells | 0x4C44_0101 | run 23 |
+| 1.1 | 2377494 | 875 MHz, RESULT_FLAGS | 0x4C44_0101 | run 15 |
+| 1.0 | 50071cc | 875 MHz | 0x4C44_0100 | run 12 |
 
 To build one, check out its commit into a clone that has the repository's
 history and run that commit's own `make signoff` with an empty `build/`.
-Release 1.1's make rebuilds release 1.0 from its commit first, since 1.1
-is a functional ECO on 1.0's routed top. In this tree, a later functional
-ECO names its base in one variable, `make top-eco ECO_BASE=<commit>`
-(integration notes, section Functional ECO); on a 2.1 base it keeps the
-spare cells.
+Releases 1.1 and 2.2 rebuild their base from its commit first (1.0 and
+2.1), since each is an ECO on its base's routed top; releases 2.0 and 2.1
+are laid out by the plain flow. In this tree `ECO_BASE` names the base
+(790d402 by default) and `ECO_KIND` the kind of change (`metal`, or
+`netlist` for a functional ECO as in release 1.1; integration notes,
+section Functional ECO).
 
 ## Layout of the repository
 
@@ -146,7 +186,7 @@ spare cells.
 |---|---|
 | `doc/` | specification (`spec.rst`), port tables (`interface.rst`), tile budgets, integration notes, design review, tile and top floorplan notes |
 | `rtl/` | SystemVerilog RTL: `tile/`, `top/`, and the wrappers in `common/` |
-| `eco/` | the patches of a functional ECO, applied by make to a copy (empty in releases 2.0 and 2.1) |
+| `eco/` | an ECO's RTL patch, which make applies to a copy, and a metal-only ECO's pin table (release 2.2's) |
 | `tb/` | reference model, stimulus package, tile and top benches, PHY and SRAM simulation models, and the pending list |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Tcl flow library and make includes, by level |
@@ -163,25 +203,31 @@ The test command is `make ci`. It runs sign-off's function checks on both
 levels, the tile flow through placement with its spare groups and its own
 checks (placement, floorplan rules, spare cells), the equivalence proof of
 that netlist with the spares in, sign-off's early checks on both levels,
-the floorplan rules of both levels, the scan, reset, latency, SLVT, PHY IR,
-spare and tile bench checks with their bad inputs, and ends with a line
-`N passed, N failed`. A sign-off run in CI passes when it ends partial, or
-open on listed items only, and prints every open item; with `tb/pending`
-empty, any bench run that fails in sign-off's simulator fails CI. On a
-clean checkout at 790d402 with an empty `build/` and an empty HOME,
-`.ci/run` took 15 min 9 s (25 passed, 0 failed; the top's function check,
-about 900 s, is the longest and runs beside the rest), beside the release
-run 28 and DRC draws.
+the floorplan rules of both levels, release 2.1 rebuilt as the base with
+its digests checked on a bad record, the metal-only ECO with a bad patch
+table that must be refused, the equivalence proof of the ECO's final top
+against the patched RTL and of the base's against it (which must fail),
+the scan, reset, latency, SLVT, PHY IR, spare and tile bench checks with
+their bad inputs, and ends with a line `N passed, N failed`. A sign-off
+run in CI passes when it ends partial, or open on listed items only, and
+prints every open item; with `tb/pending` empty, any bench run that fails
+in sign-off's simulator fails CI. On a clean checkout at d1be17d with an
+empty `build/` and an empty HOME, `.ci/run` took 13 min 17 s (29 passed,
+0 failed), beside the release run 32.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS and runs
-the whole sign-off and the project's own scripts (floorplan rules, scan
-shift through every chain, four-state reset, SLVT share, flat timing with
-insertion and skew, PHY latency, IR at the PHY's pins, the tile bench in
-the project's simulator and the spare cells). `make -j2 signoff` lets the
-tile's sign-off run beside the top's layout; the release run (run 28) took
-102 min 4 s, most of it in the two sign-off runs. `make help` lists the stages. Every stage writes
-under `build/`, which on a development machine is a link made by hand to a
-folder under `/var/cache`, so that a clean checkout starts empty.
+`make signoff` builds the release from a clean checkout: release 2.1 from
+its commit as the base (`ECO_BASE`), the tile to GDS and views, the
+patched RTL's synthesis, the metal-only ECO on the base's final top, fill
+and GDS, then the whole sign-off of each level and the project's own
+scripts (floorplan rules, scan shift through every chain, four-state
+reset, SLVT share, flat timing with insertion and skew, PHY latency, IR at
+the PHY's pins, the tile bench in the project's simulator, the spare
+cells, the base's digests and the changed layers). `make -j2 signoff`
+lets the tile's sign-off run beside the top's layout; the release run
+(run 32) took 89 min 13 s, most of it in the two sign-off runs. `make help`
+lists the stages. Every stage writes under `build/`, which on a
+development machine is a link made by hand to a folder under `/var/cache`,
+so that a clean checkout starts empty.
 
 `make handoff` collects the chip's views of both levels from their final
 layouts into `build/handoff`, each level's spare list among them, and reads
