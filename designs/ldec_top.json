@@ -1,31 +1,31 @@
 {
   "top": "ldec_top",
   "files": [
-    "build/eco/src/rtl/common/reset_sync.sv",
-    "build/eco/src/rtl/common/sync_cell.sv",
-    "build/eco/src/rtl/common/clock_gate.sv",
-    "build/eco/src/rtl/tile/ldec_tile_pkg.sv",
-    "build/eco/src/rtl/tile/node_bank.sv",
-    "build/eco/src/rtl/tile/bank_xbar.sv",
-    "build/eco/src/rtl/tile/growth_lane.sv",
-    "build/eco/src/rtl/tile/root_table.sv",
-    "build/eco/src/rtl/tile/edge_log.sv",
-    "build/eco/src/rtl/tile/peel_unit.sv",
-    "build/eco/src/rtl/tile/tile_ingest.sv",
-    "build/eco/src/rtl/tile/tile_seq.sv",
-    "build/eco/src/rtl/tile/tile_regs.sv",
-    "build/eco/src/rtl/tile/ldec_tile.sv",
-    "build/eco/src/rtl/top/rx_capture.sv",
-    "build/eco/src/rtl/top/lane_align.sv",
-    "build/eco/src/rtl/top/lane_deskew.sv",
-    "build/eco/src/rtl/top/frame_check.sv",
-    "build/eco/src/rtl/top/tile_router.sv",
-    "build/eco/src/rtl/top/spine_stage.sv",
-    "build/eco/src/rtl/top/result_collect.sv",
-    "build/eco/src/rtl/top/axi_regs.sv",
-    "build/eco/src/rtl/top/tile_reg_bridge.sv",
-    "build/eco/src/rtl/top/rx_phy.sv",
-    "build/eco/src/rtl/top/ldec_top.sv"
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sync_cell.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/tile/ldec_tile_pkg.sv",
+    "rtl/tile/node_bank.sv",
+    "rtl/tile/bank_xbar.sv",
+    "rtl/tile/growth_lane.sv",
+    "rtl/tile/root_table.sv",
+    "rtl/tile/edge_log.sv",
+    "rtl/tile/peel_unit.sv",
+    "rtl/tile/tile_ingest.sv",
+    "rtl/tile/tile_seq.sv",
+    "rtl/tile/tile_regs.sv",
+    "rtl/tile/ldec_tile.sv",
+    "rtl/top/rx_capture.sv",
+    "rtl/top/lane_align.sv",
+    "rtl/top/lane_deskew.sv",
+    "rtl/top/frame_check.sv",
+    "rtl/top/tile_router.sv",
+    "rtl/top/spine_stage.sv",
+    "rtl/top/result_collect.sv",
+    "rtl/top/axi_regs.sv",
+    "rtl/top/tile_reg_bridge.sv",
+    "rtl/top/rx_phy.sv",
+    "rtl/top/ldec_top.sv"
   ],
   "inc": [],
   "clocks": [

@@ -11,16 +11,6 @@ synth = "build/ldec_top/synth/ldec_top.v"
 def = "build/ldec_top/final/ldec_top.def"
 gds = "build/ldec_top/final/ldec_top.gds"
 
-# Release 2.2 is a metal-only change on release 2.1's final top, rebuilt by make from its commit.
-# Only M1 to M4 and V1 to V3 may change. The added clock-tree sink is the spare flop that holds
-# ALIGN_LOST, hung on an existing leaf net of clk.
-[frozen]
-start = "build/base/src/build/ldec_top/final/ldec_top.def"
-keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-except = ["spare_g04_flop_0"]
-reason = "spare_g04_flop_0 is the spare scan flop of group 4 that release 2.2 uses for STATUS[17] ALIGN_LOST; its clock pin moves from the group's tie-low to clknet_leaf_52_clk, so it joins the clock tree as a sink, with no cell of the tree added, moved or resized"
-
 [[macro]]
 name = "ldec_tile"
 lef = "build/ldec_tile/views/ldec_tile.lef"
@@ -94,15 +84,6 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "each domain's reset passes its own reset synchronizer"
-
-# Shift mode is searched since release 2.2, because the spare flop that holds ALIGN_LOST is on no
-# chain and keeps its function while the chains shift. There the first chain flop behind each reset
-# synchronizer takes its output at SI, which the reset scheme does not allow.
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "both resets are held inactive while the chains shift; they pass the same synchronizers as in func, where the reset scheme checks them, and a chain reads a synchronizer's last stage only as shift data"
 
 [[crossing]]
 scheme = "synchroniser"

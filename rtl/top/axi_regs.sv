@@ -25,6 +25,7 @@ module axi_regs (
   // clk domain, read directly
   input  logic        core_in_reset,
   input  logic [15:0] core_status,
+  input  logic        align_lost,
   input  logic [31:0] frames,
   input  logic [31:0] crc_errors,
   input  logic [31:0] align_losses,
@@ -51,7 +52,7 @@ module axi_regs (
   input  logic [31:0] tile_rdata
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4C44_0101;
+  localparam logic [31:0] ID_VALUE = 32'h4C44_0102;
   localparam logic [1:0]  OKAY     = 2'b00;
   localparam logic [1:0]  SLVERR   = 2'b10;
 
@@ -103,7 +104,7 @@ module axi_regs (
     case (word_addr)
       REG_ID:           read_value = ID_VALUE;
       REG_CTRL:         read_value = {24'h0, tile_enable};
-      REG_STATUS:       read_value = {15'h0, core_in_reset, core_status};
+      REG_STATUS:       read_value = {14'h0, align_lost, core_in_reset, core_status};
       REG_PHY_CTRL:     read_value = {26'h0, phy_ctrl};
       REG_FRAMES:       read_value = frames;
       REG_CRC_ERRORS:   read_value = crc_errors;

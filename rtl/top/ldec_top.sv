@@ -585,6 +585,7 @@ module ldec_top (
   logic [1:0]  count_step [4];
   logic [31:0] count [4];
   logic [15:0] core_status;
+  logic        align_lost;           // STATUS[17]: ALIGN_LOSSES counted a loss since the last clear
   logic        clear_req;
   logic        clear_ack;
   logic        clear_now;
@@ -620,6 +621,7 @@ module ldec_top (
       hold_phase <= 1'b1;
       clear_ack  <= 1'b0;
       clear_now  <= 1'b0;
+      align_lost <= 1'b0;
       for (int i = 0; i < 4; i++) begin
         count[i]         <= '0;
         count_event[i]   <= '0;
@@ -637,6 +639,13 @@ module ldec_top (
       count_event[1] <= 2'(frame_bad) + 2'(deskew_lone_start);
       count_event[2] <= 2'(lock_lost[0]) + 2'(lock_lost[1]);
       count_event[3] <= 2'(result_taken);
+      // ALIGN_LOST follows ALIGN_LOSSES: set at the edge that counts a loss,
+      // cleared at the edge that clears the counters, which wins as it does
+      // for the count.
+      if (clear_now)
+        align_lost <= 1'b0;
+      else if (count_step[2] != '0)
+        align_lost <= 1'b1;
       for (int i = 0; i < 4; i++) begin
         count_pending[i] <= hold_phase ? 2'd0 : count_event[i];
         count_step[i]    <= hold_phase ? count_pending[i] + count_event[i] : 2'd0;
@@ -725,6 +734,7 @@ module ldec_top (
     .s_axi_rready  (s_axi_rready),
     .core_in_reset (core_in_reset),
     .core_status   (core_status),
+    .align_lost    (align_lost),
     .frames        (count[0]),
     .crc_errors    (count[1]),
     .align_losses  (count[2]),
