@@ -4,6 +4,7 @@ module edge_log
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        clear,
 
   input  logic        wr_valid,
@@ -49,8 +50,18 @@ module edge_log
     end
   end
 
+  // The clock stops in cycles without an access, as in the node banks.
+  logic ram_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ram_ce),
+    .test_enable (test_enable),
+    .gclk        (ram_clk)
+  );
+
   fakeram_256x64 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ram_ce),
     .we_in   (ram_we),
     .addr_in (ram_addr),

@@ -408,12 +408,13 @@ module ldec_tile
 
   for (genvar b = 0; b < LANES; b++) begin : g_bank
     node_bank u_bank (
-      .clk   (clk),
-      .ce    (bank_ce[b]),
-      .we    (bank_we[b]),
-      .addr  (bank_addr[b]),
-      .wdata (bank_wdata[b]),
-      .rdata (bank_rdata[b])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .ce          (bank_ce[b]),
+      .we          (bank_we[b]),
+      .addr        (bank_addr[b]),
+      .wdata       (bank_wdata[b]),
+      .rdata       (bank_rdata[b])
     );
   end
 
@@ -428,6 +429,7 @@ module ldec_tile
   edge_log u_log (
     .clk          (clk),
     .rst_n        (rst_sync_n),
+    .test_enable  (scan_en),
     .clear        (table_init),
     .wr_valid     (log_valid & bank_own),
     .wr_rec       (log_rec),
