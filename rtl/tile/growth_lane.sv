@@ -5,15 +5,16 @@ module growth_lane
   parameter int ROOT_ENTRIES = 64
 ) (
   input  logic                          clk,
+  input  logic                          read_clk,    // gated by rd_capture
+  input  logic                          stage_clk,   // gated by stage_en
+  input  logic                          window_clk,  // gated by advance
   input  logic                          rst_n,
 
-  input  logic                          stage_en,
   input  logic                          advance,
   input  logic [2:0]                    column,
   input  logic                          own_valid,
   input  logic [1:0]                    down_mode,
   input  logic                          load_valid,
-  input  logic                          rd_capture,
   input  logic [127:0]                  rd_data,
   input  logic [ROOT_ENTRIES-1:0]       act,
 
@@ -57,10 +58,8 @@ module growth_lane
   assign own_word = own_q;
   assign own_act  = own_act_q;
 
-  always_ff @(posedge clk) begin
-    if (rd_capture) begin
-      read_q <= col_t'(rd_data[SLOTS*22-1:0]);
-    end
+  always_ff @(posedge read_clk) begin
+    read_q <= col_t'(rd_data[SLOTS*22-1:0]);
   end
 
   logic [127:0] act_wide;
@@ -229,21 +228,19 @@ module growth_lane
   logic [SLOTS-1:0][SEED_W-1:0] east_seed_q;
   logic [SLOTS-1:0]             east_path_q;
 
-  always_ff @(posedge clk) begin
-    if (stage_en) begin
-      growth_q    <= growth_next;
-      full_q      <= full_next;
-      own_join_q  <= own_join_next;
-      own_seed_q  <= own_seed_next;
-      own_path_q  <= own_path_next;
-      own_code_q  <= own_code_next;
-      east_join_q <= east_join_next;
-      east_seed_q <= east_seed_next;
-      east_path_q <= east_path_next;
-      down_join   <= down_join_next;
-      down_seed   <= down_seed_next;
-      down_path   <= down_path_next;
-    end
+  always_ff @(posedge stage_clk) begin
+    growth_q    <= growth_next;
+    full_q      <= full_next;
+    own_join_q  <= own_join_next;
+    own_seed_q  <= own_seed_next;
+    own_path_q  <= own_path_next;
+    own_code_q  <= own_code_next;
+    east_join_q <= east_join_next;
+    east_seed_q <= east_seed_next;
+    east_path_q <= east_path_next;
+    down_join   <= down_join_next;
+    down_seed   <= down_seed_next;
+    down_path   <= down_path_next;
   end
 
   // JOIN RESOLUTION
@@ -311,25 +308,23 @@ module growth_lane
   logic [REQS-1:0] req_rest;
   logic [REQS-1:0] req_second;
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      done_word    <= own_post;
-      req_column_q <= column;
-      req_bound_q  <= down_mode == DOWN_BOUNDARY;
-      if (column == 3'd7) begin
-        own_q     <= next_seeded;
-        own_act_q <= east_act_q;
-      end else begin
-        own_q     <= east_post;
-        own_act_q <= east_act_q;
-      end
-      if (load_valid) begin
-        east_q     <= read_seeded;
-        east_act_q <= read_act;
-      end else begin
-        east_q     <= '0;
-        east_act_q <= '0;
-      end
+  always_ff @(posedge window_clk) begin
+    done_word    <= own_post;
+    req_column_q <= column;
+    req_bound_q  <= down_mode == DOWN_BOUNDARY;
+    if (column == 3'd7) begin
+      own_q     <= next_seeded;
+      own_act_q <= east_act_q;
+    end else begin
+      own_q     <= east_post;
+      own_act_q <= east_act_q;
+    end
+    if (load_valid) begin
+      east_q     <= read_seeded;
+      east_act_q <= read_act;
+    end else begin
+      east_q     <= '0;
+      east_act_q <= '0;
     end
   end
 

@@ -87,6 +87,7 @@ module ldec_tile
   tile_ingest u_ingest (
     .clk          (clk),
     .rst_n        (rst_sync_n),
+    .test_enable  (scan_en),
     .in_valid     (in_valid),
     .in_data      (in_data),
     .beat_valid   (beat_valid),
@@ -236,6 +237,7 @@ module ldec_tile
   ) u_table (
     .clk          (table_clk),
     .rst_n        (rst_sync_n),
+    .test_enable  (scan_en),
     .init         (table_init),
     .sample       (sample),
     .act          (act),
@@ -270,11 +272,33 @@ module ldec_tile
   logic [LANES-1:0][127:0]               lane_rdata;
   logic [LANES-1:0][127:0]               lane_wdata;
 
+  // STEP CLOCKS
+  // Each register group of the lanes loads in one phase of the two-cycle
+  // step, so its clock runs only in that phase.
+  logic             stage_clk;
+  logic             window_clk;
+  logic [LANES-1:0] read_clk;
+
+  clock_gate u_gate_stage (
+    .clk         (lane_clk),
+    .enable      (stage_en),
+    .test_enable (scan_en),
+    .gclk        (stage_clk)
+  );
+
+  clock_gate u_gate_window (
+    .clk         (lane_clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gclk        (window_clk)
+  );
+
   // CARRY BUFFER
   col_t [WORDS-1:0]                      carry_q;
   logic [WORDS-1:0][SLOTS-1:0]           carry_act_q;
   col_t                                  carry_post;
   col_t                                  carry_done_q;
+  logic [WORDS-1:0]                      carry_clk;
 
   always_comb begin
     carry_post = carry_q[column];
@@ -289,13 +313,22 @@ module ldec_tile
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    if (advance) begin
-      carry_done_q <= carry_post;
-      if (carry_write) begin
-        carry_q[column]     <= own_post[3];
-        carry_act_q[column] <= own_act[3];
-      end
+  always_ff @(posedge window_clk) begin
+    carry_done_q <= carry_post;
+  end
+
+  // one clock per held word, running only for its write
+  for (genvar w = 0; w < WORDS; w++) begin : g_carry
+    clock_gate u_gate_carry (
+      .clk         (lane_clk),
+      .enable      (carry_write && column == 3'(w)),
+      .test_enable (scan_en),
+      .gclk        (carry_clk[w])
+    );
+
+    always_ff @(posedge carry_clk[w]) begin
+      carry_q[w]     <= own_post[3];
+      carry_act_q[w] <= own_act[3];
     end
   end
 
@@ -340,18 +373,26 @@ module ldec_tile
   end
 
   for (genvar j = 0; j < LANES; j++) begin : g_lane
+    clock_gate u_gate_read (
+      .clk         (lane_clk),
+      .enable      (rd_capture[j]),
+      .test_enable (scan_en),
+      .gclk        (read_clk[j])
+    );
+
     growth_lane #(
       .ROOT_ENTRIES (ROOT_ENTRIES)
     ) u_lane (
       .clk        (lane_clk),
+      .read_clk   (read_clk[j]),
+      .stage_clk  (stage_clk),
+      .window_clk (window_clk),
       .rst_n      (rst_sync_n & ~table_init),
-      .stage_en   (stage_en),
       .advance    (advance),
       .column     (column),
       .own_valid  (own_valid[j]),
       .down_mode  (down_mode[j]),
       .load_valid (load_valid[j]),
-      .rd_capture (rd_capture[j]),
       .rd_data    (lane_rdata[j]),
       .act        (act),
       .next_free  (next_free[j]),

@@ -6,6 +6,7 @@ module root_table
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_enable,
 
   input  logic                      init,
   input  logic                      sample,
@@ -94,8 +95,21 @@ module root_table
     end
   end
 
+  // The decoded request is read only in the cycle after a pick.
+  logic select_clk;
+
+  clock_gate u_gate_select (
+    .clk         (clk),
+    .enable      (pick_valid_q),
+    .test_enable (test_enable),
+    .gclk        (select_clk)
+  );
+
   always_ff @(posedge clk) begin
-    pick_q        <= lane_pick;
+    pick_q <= lane_pick;
+  end
+
+  always_ff @(posedge select_clk) begin
     req_contact_q <= pick_q.contact;
     req_flip_q    <= pick_q.flip;
     for (int e = 0; e < ROOT_ENTRIES; e++) begin
@@ -186,7 +200,17 @@ module root_table
   assign merged_term    = contact_winner ? term_winner : (term_loser ^ crossing);
 
   // REPOINT
-  always_ff @(posedge clk) begin
+  // Entries change only at init and on a registered request.
+  logic entry_clk;
+
+  clock_gate u_gate_entries (
+    .clk         (clk),
+    .enable      (init || req_valid_q),
+    .test_enable (test_enable),
+    .gclk        (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     for (int e = 0; e < ROOT_ENTRIES; e++) begin
       if (init) begin
         root_q[e]    <= INDEX_W'(e);
@@ -212,10 +236,19 @@ module root_table
   end
 
   // ACTIVE BITS OF THE ROUND
-  always_ff @(posedge clk) begin
+  logic act_clk;
+
+  clock_gate u_gate_act (
+    .clk         (clk),
+    .enable      (init || sample),
+    .test_enable (test_enable),
+    .gclk        (act_clk)
+  );
+
+  always_ff @(posedge act_clk) begin
     if (init) begin
       act_q <= '1;
-    end else if (sample) begin
+    end else begin
       act_q <= par_q & ~contact_q;
     end
   end

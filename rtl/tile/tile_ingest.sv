@@ -4,6 +4,7 @@ module tile_ingest
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_enable,
 
   input  logic                     in_valid,
   input  logic [47:0]              in_data,
@@ -35,6 +36,28 @@ module tile_ingest
   output logic [LANES-1:0][127:0]  bank_wdata
 );
 
+  // CLOCK GATES
+  logic beat_clk;
+  logic round_clk;
+  logic round_clk_enable;
+
+  clock_gate u_gate_beat (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (test_enable),
+    .gclk        (beat_clk)
+  );
+
+  // runs in reset, which clears the round registers synchronously
+  assign round_clk_enable = !rst_n || shot_start || take_round || take_readout;
+
+  clock_gate u_gate_round (
+    .clk         (clk),
+    .enable      (round_clk_enable),
+    .test_enable (test_enable),
+    .gclk        (round_clk)
+  );
+
   // INGEST REGISTER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -44,10 +67,8 @@ module tile_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      beat <= in_data;
-    end
+  always_ff @(posedge beat_clk) begin
+    beat <= in_data;
   end
 
   // ROUNDS AND DATA BITS
@@ -61,7 +82,7 @@ module tile_ingest
   assign prev_now = shot_start ? '0 : prev_q;
   assign data_now = shot_start ? '0 : data_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge round_clk) begin
     if (!rst_n) begin
       prev_q <= '0;
       data_q <= '0;
@@ -108,13 +129,22 @@ module tile_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic derive_clk;
+
+  clock_gate u_gate_derive (
+    .clk         (clk),
+    .enable      (derive || derive_q),
+    .test_enable (test_enable),
+    .gclk        (derive_clk)
+  );
+
+  always_ff @(posedge derive_clk) begin
     if (derive_q) begin
       derived_events_q <= values ^ prev_q;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge derive_clk) begin
     if (derive) begin
       derive_slot_q <= layer_slot;
     end
@@ -190,7 +220,16 @@ module tile_ingest
   end
 
   // read data registered before it is used
-  always_ff @(posedge clk) begin
+  logic expand_clk;
+
+  clock_gate u_gate_expand (
+    .clk         (clk),
+    .enable      (stage_re || read_issued_q || read_valid_q),
+    .test_enable (test_enable),
+    .gclk        (expand_clk)
+  );
+
+  always_ff @(posedge expand_clk) begin
     if (stage_re) begin
       read_slot_q <= expand_slot_q;
     end
@@ -216,11 +255,18 @@ module tile_ingest
         buf_valid[b] <= 1'b0;
       end
       if (read_valid_q && layer_slot_q[1:0] == 2'(b)) begin
-        buf_events[b] <= layer_events_q;
-        buf_row[b]    <= layer_slot_q[6:2];
-        buf_word[b]   <= '0;
+        buf_word[b] <= '0;
       end else if (buf_valid[b]) begin
         buf_word[b] <= buf_word[b] + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge expand_clk) begin
+    for (int b = 0; b < LANES; b++) begin
+      if (read_valid_q && layer_slot_q[1:0] == 2'(b)) begin
+        buf_events[b] <= layer_events_q;
+        buf_row[b]    <= layer_slot_q[6:2];
       end
     end
   end
