@@ -37,6 +37,7 @@ module growth_lane
   output logic [SLOTS-1:0]              down_path,
 
   output col_t                          own_post,
+  output logic                          post_dirty,  // own_post differs from the stored word
   output col_t                          done_word,
 
   input  col_t                          low_done,
@@ -274,6 +275,22 @@ module growth_lane
     end
   end
 
+  // CHANGED WORDS
+  // A word is written back only if seeding, a join or growth changed it since
+  // it was read, so these flags follow the word through the window.
+  logic own_dirty_q;
+  logic east_dirty_q;
+  logic growth_moved;
+
+  always_comb begin
+    growth_moved = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      growth_moved = growth_moved | (growth_q[s] != own_q[s].growth);
+    end
+  end
+
+  assign post_dirty = own_dirty_q | (|own_join_q) | (|up_join) | growth_moved;
+
   // SEEDED LOADS
   col_t next_seeded;
   col_t read_seeded;
@@ -313,18 +330,22 @@ module growth_lane
     req_column_q <= column;
     req_bound_q  <= down_mode == DOWN_BOUNDARY;
     if (column == 3'd7) begin
-      own_q     <= next_seeded;
-      own_act_q <= east_act_q;
+      own_q       <= next_seeded;
+      own_act_q   <= east_act_q;
+      own_dirty_q <= east_dirty_q | (|next_alloc);
     end else begin
-      own_q     <= east_post;
-      own_act_q <= east_act_q;
+      own_q       <= east_post;
+      own_act_q   <= east_act_q;
+      own_dirty_q <= east_dirty_q | (|east_join_q);
     end
     if (load_valid) begin
-      east_q     <= read_seeded;
-      east_act_q <= read_act;
+      east_q       <= read_seeded;
+      east_act_q   <= read_act;
+      east_dirty_q <= |read_alloc;
     end else begin
-      east_q     <= '0;
-      east_act_q <= '0;
+      east_q       <= '0;
+      east_act_q   <= '0;
+      east_dirty_q <= 1'b0;
     end
   end
 

@@ -142,6 +142,7 @@ module ldec_tile
   logic [LANES-1:0][SLOTS-1:0]            read_alloc;
   logic [LANES-1:0][SLOTS-1:0][SEED_W-1:0] read_seed;
   logic                                   carry_write;
+  logic [LANES-1:0]                       write_dirty;
   logic [LANES-1:0]                       port_ce;
   logic [LANES-1:0]                       port_we;
   logic [LANES-1:0][7:0]                  port_addr;
@@ -203,6 +204,7 @@ module ldec_tile
     .read_alloc      (read_alloc),
     .read_seed       (read_seed),
     .carry_write     (carry_write),
+    .write_dirty     (write_dirty),
     .port_ce         (port_ce),
     .port_we         (port_we),
     .port_addr       (port_addr),
@@ -299,6 +301,8 @@ module ldec_tile
   col_t                                  carry_post;
   col_t                                  carry_done_q;
   logic [WORDS-1:0]                      carry_clk;
+  logic [WORDS-1:0]                      carry_dirty_q;
+  logic [LANES-1:0]                      post_dirty;
 
   always_comb begin
     carry_post = carry_q[column];
@@ -327,9 +331,16 @@ module ldec_tile
     );
 
     always_ff @(posedge carry_clk[w]) begin
-      carry_q[w]     <= own_post[3];
-      carry_act_q[w] <= own_act[3];
+      carry_q[w]       <= own_post[3];
+      carry_act_q[w]   <= own_act[3];
+      carry_dirty_q[w] <= post_dirty[3];
     end
+  end
+
+  // Lane 3 writes the held word, with the joins from lane 0 of this group.
+  always_comb begin
+    write_dirty[LANES-2:0] = post_dirty[LANES-2:0];
+    write_dirty[LANES-1]   = carry_dirty_q[column] | (|down_join[0]);
   end
 
   always_comb begin
@@ -412,6 +423,7 @@ module ldec_tile
       .down_seed  (down_seed[j]),
       .down_path  (down_path[j]),
       .own_post   (own_post[j]),
+      .post_dirty (post_dirty[j]),
       .done_word  (done_word[j]),
       .low_done   (low_done[j]),
       .req_valid  (req_valid[j]),

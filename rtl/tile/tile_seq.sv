@@ -54,6 +54,7 @@ module tile_seq
   output logic [LANES-1:0][SLOTS-1:0][SEED_W-1:0] read_seed,
   output logic                                carry_write,
 
+  input  logic [LANES-1:0]                    write_dirty,
   output logic [LANES-1:0]                    port_ce,
   output logic [LANES-1:0]                    port_we,
   output logic [LANES-1:0][7:0]               port_addr,
@@ -569,9 +570,9 @@ module tile_seq
       end
       if (advance) begin
         for (int j = 0; j < LANES - 1; j++) begin
-          wr_en_q[j] <= own_valid[j];
+          wr_en_q[j] <= own_valid[j] && write_dirty[j];
         end
-        wr_en_q[3] <= carry_here_q;
+        wr_en_q[3] <= carry_here_q && write_dirty[3];
       end
     end
     if (advance) begin
