@@ -1,10 +1,14 @@
 include = "signoff/ldec_tile.limits.toml"
 design = "designs/ldec_tile.json"
 
+# A trial build is judged with -D tile_build=FOLDER.
+[vars]
+tile_build = "build/ldec_tile"
+
 [files]
-synth = "build/ldec_tile/synth/ldec_tile.v"
-def = "build/ldec_tile/final/ldec_tile.def"
-gds = "build/ldec_tile/final/ldec_tile.gds"
+synth = "$tile_build/synth/ldec_tile.v"
+def = "$tile_build/final/ldec_tile.def"
+gds = "$tile_build/final/ldec_tile.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -4,12 +4,14 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # OUTLINE
+set area [expr {[design_area] + [scan_swap_area $scan_swaps $scan_mux_flops $scan_mux_master]}]
 if {$die_height eq {}} {
-    set area [expr {[design_area] + [scan_swap_area $scan_swaps $scan_mux_flops $scan_mux_master]}]
     set core_height [expr {$area / $target_utilization / ($die_width - 2 * $core_margin)}]
     set die_height [expr {ceil($core_height / 2.16) * 2.16 + 2 * $core_margin}]
-    puts [format "outline: %.0f um2 of cells and macros after scan, die %.2f x %.2f um" $area $die_width $die_height]
 }
+set core_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
+puts [format "outline: %.0f um2 of cells and macros after scan, die %.2f x %.2f um, %.1f%% of the core" \
+    $area $die_width $die_height [expr {100.0 * $area / $core_area}]]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

@@ -1,7 +1,9 @@
 # OUTLINE
 # The height follows from the netlist's area after scan at the target utilization, unless it is given.
+# It is given since release 3.0, whose clock gates took out the enable multiplexers: the outline of
+# releases 2.0 to 2.2 stays, and so does the top's floorplan.
 set die_width          120.96
-set die_height         {}
+set die_height         170.64
 set core_margin        1.08
 set target_utilization 0.54
 

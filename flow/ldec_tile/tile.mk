@@ -1,9 +1,11 @@
 # LDEC_TILE
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TILE_BUILD   ?= build/ldec_tile
-TILE_RTL     ?= $(sort $(wildcard rtl/tile/*_pkg.sv)) \
-                $(filter-out %_pkg.sv,$(sort $(wildcard rtl/tile/*.sv))) \
-                $(sort $(wildcard rtl/common/*.sv))
+# A trial of a change builds from its own copy of rtl/ into its own TILE_BUILD.
+TILE_RTL_DIR ?= rtl
+TILE_RTL     ?= $(sort $(wildcard $(TILE_RTL_DIR)/tile/*_pkg.sv)) \
+                $(filter-out %_pkg.sv,$(sort $(wildcard $(TILE_RTL_DIR)/tile/*.sv))) \
+                $(sort $(wildcard $(TILE_RTL_DIR)/common/*.sv))
 TILE_SDC     ?= constraints/ldec_tile_func.sdc
 TILE_VTS     ?= LVT RVT SLVT
 TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
