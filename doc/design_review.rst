@@ -332,7 +332,64 @@ run with ``+test=clusters``.
      - Not changed, since a metal-only fix cannot rewire the chains without
        moving every later flop's scan input. Its fault coverage is lost,
        one flop of 1,897.
-     - ``check-scan-top`` names the flop as used and not scanned
+     - ``check-scan-top`` names the flop as used and not scanned.
+       Closed in release 3.0, where the flop is an ordinary flop on a
+       chain (``check-scan-top``, run 37).
+   * - P1
+     - Release 3.0, SRAM clock gates. A lane reads a word in the second
+       cycle of a step and captures it a cycle later, with the bank's
+       clock stopped between. A gate on any enable but ``ce_in`` would
+       lose an access or let the output change before the capture.
+     - moderate
+     - Each wrapper gates with its own ``ce``, so every access gets its
+       edge and the output holds to the next access (Memories).
+     - probe ``bank_gate`` (gate on ``we``): 11 of 12 tile runs fail;
+       every decode against the model, gatesim on both netlists
+   * - P2
+     - Release 3.0, register gates. A gated flop must load in the cycle
+       its enable rises, for example the root table's entries at init and
+       on the first request, the decoded selects in the cycle after a
+       pick, or the derived layer in the cycle after ``derive``. An enable
+       one cycle late loses that load.
+     - moderate
+     - Each gate's enable is exactly the old load condition (Clock
+       gating), and the ICG samples it while the clock is low.
+     - probes ``entry_gate_init``, ``act_gate_init``, ``select_gate``,
+       ``derive_gate``: each fails 5 to 11 tile runs
+   * - P3
+     - Release 3.0. A reset while every functional enable is low must
+       still clear the flops that reset synchronously behind a gate
+       (ingest's previous round and data bits).
+     - minor
+     - Their gate opens in reset. The lanes' request list and the table's
+       queue flags sit behind ``u_gate_lanes`` and ``u_gate_table``,
+       which open in reset too.
+     - tile resets, ``check-reset``. Probe ``round_gate_reset`` (reset
+       term taken out) passes every run, because shot start clears both
+       registers before any use, so the bench cannot see this reset.
+       Listed as a weakness.
+   * - P4
+     - Release 3.0. In shift mode with every functional enable low, a
+       gate whose test enable is not ``scan_en`` stops its flops, and the
+       chain breaks.
+     - moderate
+     - Every gate's test enable is ``scan_en``.
+     - ``check-scan-tile`` and ``check-scan-top``: every flop of every
+       chain shifts with the tile idle and out of reset (run 37)
+   * - P5
+     - Release 3.0, write-back of changed words only. A word changed only
+       by a down join from lane 0 into lane 3's held copy, by a join from
+       the lane above, by an east join, by growth alone, or by seeding,
+       must still be written, or a later round reads the old word.
+     - serious
+     - A changed flag follows each word through the window and the carry
+       buffer, and each of these sets it (Decoding, Round structure).
+     - probes ``carry_down_join`` and ``up_join`` (tile clusters, dense
+       fail), ``east_join`` (7 runs fail), ``growth`` (8 runs fail).
+       Probes ``next_seed``, ``read_seed`` and ``own_join`` pass every
+       run: a seeded node is active in round 1 and grows an edge in the
+       same step, and a join fills an edge of the joining node, so growth
+       sets the flag in each case. The three terms are kept as a guard.
 
 Mutants left alive
 ------------------

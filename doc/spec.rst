@@ -297,6 +297,13 @@ same step p. The buffer is flushed at the end of the round.
 Time-edge growth between groups therefore always happens in the later group's
 step, and the fresh bit of a lane-3 node still counts there.
 
+Write-back. A word is written back only if it changed since it was read in
+this round: a node of it was seeded, joined, or grew one of its edges. An
+unchanged word keeps its contents in the bank, which equal what the write
+would have stored, because fresh bits and the 18 spare bits are never stored
+as 1. The lanes carry a changed flag with each word through the window and,
+for lane 3, the carry buffer, where a down join from lane 0 also sets it.
+
 End of growth
 ~~~~~~~~~~~~~
 
@@ -410,6 +417,67 @@ and read data is valid in the cycle after the read and holds until the next
 access. The kit's model ORs each write into the old word and reads X while
 ``ce_in`` is low, which breaks every read-modify-write. Read data is always
 registered in the cycle after the read before it reaches logic.
+
+Each wrapper gates its macro's clock with the access enable, so a macro sees
+a clock edge only in a cycle with ``ce_in`` high. Its read data then holds
+until the next access, as the model states.
+
+Clock gating
+~~~~~~~~~~~~
+
+Registers that load in few cycles take a gated clock from the ``clock_gate``
+wrapper (the kit's ICG), and load whenever that clock rises. Every gate's test
+enable is ``scan_en``, so every flop shifts in shift mode whatever the
+enables. The gates and their enables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enable
+     - registers
+   * - ``u_gate_lanes``, ``u_gate_table``
+     - decoding, or the tile's reset
+     - the lanes, the carry buffer and the root table (parents of the
+       gates below)
+   * - ``u_gate_stage``
+     - ``stage_en`` (first cycle of a step)
+     - the lanes' growth and join registers
+   * - ``u_gate_window``
+     - ``advance`` (second cycle of a step, queue not full)
+     - the lanes' window words, the carry buffer's output word
+   * - ``g_lane[j].u_gate_read``
+     - read data of lane j arrives
+     - lane j's read register
+   * - ``g_carry[w].u_gate_carry``
+     - lane 3 holds word w in this step
+     - word w of the carry buffer
+   * - ``u_table.u_gate_entries``
+     - init, or a registered request
+     - the root table's entries
+   * - ``u_table.u_gate_select``
+     - a request was picked in the cycle before
+     - the decoded seed selects of the request
+   * - ``u_table.u_gate_act``
+     - init or sample
+     - the active bits
+   * - ``u_ingest.u_gate_beat``
+     - ``in_valid``
+     - the beat register
+   * - ``u_ingest.u_gate_round``
+     - reset, shot start, round or readout beat
+     - the previous round and the data bits
+   * - ``u_ingest.u_gate_derive``, ``u_ingest.u_gate_expand``
+     - the derived layer is made; a staged layer is read
+     - the derived layer; the expansion registers and bank buffers
+   * - ``g_bank[b].u_bank.u_clock_gate``, ``u_log.u_clock_gate``
+     - the SRAM's ``ce_in``
+     - the SRAM
+
+Flops with a synchronous reset sit behind a gate only where the reset opens
+it, so a reset with every functional enable low still clears them. Every
+enable is decoded from flops, but the beat gate's, which is the port
+``in_valid`` and is timed against its input budget.
 
 Beats
 ~~~~~
@@ -916,3 +984,13 @@ Change history
        reading ALIGN_LOSSES for that costs a second read. The change is the
        first use of the spare cells of release 2.1, made as a fix after
        tape-out would be.
+   * - 3.0
+     - release 2.2's function with its ID, in the RTL, with the ALIGN_LOST
+       flop on a scan chain. The tile gates the clocks of its SRAMs and of
+       register groups that load in few cycles (Clock gating), and writes
+       back only words that changed (Decoding, section Round structure).
+       Both levels are synthesized and laid out again in release 2.2's
+       outline. Nothing changes at the ports or in the cycle counts.
+     - the tile drew 43.14 mW on the sign-off workload, and the power
+       breakdown (Power, section Activity the function does not need) showed most of it in clock edges that load
+       nothing: SRAM clocks without an access and flops that hold.

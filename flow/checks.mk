@@ -23,7 +23,8 @@ expect_fail = if ( $(1) ) > $(2) 2>&1; then echo "check passed a bad input, see 
 
 .PHONY: check-slvt check-slvt-bad check-flat-timing check-flat-timing-bad check-reset check-reset-bad \
         check-latency check-latency-bad check-scan-tile check-scan-top check-scan-bad check-slvt-tile \
-        check-phy-ir check-phy-ir-bad check-bench-tile check-bench-tile-bad bench-periods bench-periods-bad
+        check-phy-ir check-phy-ir-bad check-bench-tile check-bench-tile-bad bench-periods bench-periods-bad \
+        power-probes
 
 # BENCHES
 # A bench run passes on exit 0 with its PASS line. Arguments: run folder, file list command, bench
@@ -120,6 +121,35 @@ bench-periods-bad:
 	    > $(CURDIR)/$(PERIODS_OUT)/bad_bench.log 2>&1 || exit 1
 	@$(call expect_fail,scripts/bench_periods.py --mode signoff --designs ldec_tile --periods 1.0 \
 	    --signoff-out ldec_tile=$(PERIODS_OUT)/bad_bench --out $(PERIODS_OUT)/bad,$(PERIODS_OUT)/bad.log,'^FAIL .*test=resets')
+
+# POWER PROBES
+# Each patch in tests/cases/power_probes takes one term out of a clock-gate enable or a write-back
+# flag of release 3.0, and the tile bench runs on the changed RTL. The caught ones must fail it. The
+# others change nothing the bench can see, for the reasons in the design review (rows P3 and P5),
+# and must still pass, so that a change to the design or the bench shows here. Outside make signoff.
+POWER_PROBES_CAUGHT = bank_gate derive_gate entry_gate_init act_gate_init select_gate \
+                      carry_down_join up_join east_join growth
+POWER_PROBES_ALIVE  = next_seed read_seed own_join round_gate_reset
+PROBES_OUT ?= $(CHECKS)/power_probes
+
+.PHONY: power-probes
+
+power-probes:
+	@for probe in $(POWER_PROBES_CAUGHT) $(POWER_PROBES_ALIVE); do \
+	    tree=$(PROBES_OUT)/$$probe; rm -rf $$tree && mkdir -p $$tree; \
+	    git archive HEAD signoff designs tb rtl | tar -x -C $$tree; \
+	    git diff --cached --quiet HEAD -- rtl tb && git diff --quiet -- rtl tb \
+	        || { echo "power-probes runs on the committed rtl/ and tb/: commit or stash first"; exit 1; }; \
+	    patch -s -d $$tree -p1 < tests/cases/power_probes/$$probe.patch || exit 1; \
+	    (cd $$tree && signoff run signoff/ldec_tile.toml --only bench -j $(BENCH_JOBS) --out $(CURDIR)/$$tree/out \
+	        > $(CURDIR)/$$tree/bench.log 2>&1); \
+	    verdict=$$(grep -E '^(PASS|FAIL|ERROR) +bench' $$tree/bench.log | cut -c1-60); \
+	    echo "$$probe: $$verdict"; \
+	    case " $(POWER_PROBES_CAUGHT) " in \
+	        *" $$probe "*) echo "$$verdict" | grep -q '^FAIL' || failed=1 ;; \
+	        *) echo "$$verdict" | grep -q '^PASS' || failed=1 ;; \
+	    esac; \
+	done; test -z "$$failed"
 
 # SLVT SHARE
 check-slvt:
