@@ -163,3 +163,22 @@ that need a load, about 4.3 mW of it would not be drawn, before the cost of the 
 
 Changes in release 3.0
 ----------------------
+
+Each change answers one line above, and was measured alone on a routed tile with sign-off's
+power check before it was combined (run 36). The tile's function, cycle counts and ports do not
+change.
+
+* SRAM clock gates, for the SRAM clock edges without an access. ``node_bank`` and ``edge_log``
+  gate their macro's clock with ``ce``, so a macro sees an edge only when it is accessed. Alone,
+  43.14 to 38.23 mW.
+* Register clock gates, for the registers clocked in every cycle and their enable nets. The lanes'
+  read, stage and window registers, each word of the carry buffer, the root table's entries,
+  selects and active bits, and ingest's staging registers take a gated clock whose enable is the
+  old load condition, and lose their enable multiplexers (about 5,000 cells). Alone, 43.14 to
+  35.40 mW; with the SRAM gates, 30.79 mW.
+* Write-back of changed words only, for the SRAM writes of unchanged words. A lane writes a word
+  back only if seeding, a join or growth changed it. On top of both gates, 30.79 to 26.86 mW.
+
+We left the rest as it was. Swapping the tile's SLVT cells would save about 0.02 mW at TT, the
+top's own logic draws 2.6 mW of its 71.2 mW, and the clock tree shrank with the gates. The
+fixed SRAM and PHY adders, 16.82 mW a tile and 8.6 mW, stay as the estimates give them.

@@ -361,3 +361,23 @@ estimates.
      - not routed again
      - 0
      - top 1,362 of 2,310 windows (content 1,328 of 2,236)
+   * - :doc:`35_power_breakdown`
+     - both
+     - d1be17d (rebuilt, equal to its digests)
+     - power check only on release 2.2's final layouts: tile 43.138 mW, top 71.208 mW without its tiles
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not run
+     - as 32
+   * - :doc:`36_power_trials`
+     - tile
+     - d11732d to d631999 (trial copies)
+     - routed trial tiles of each power change, power check on each: 38.226 (SRAM gates), 35.397 (register gates), 30.789 (both), 26.864 mW (with write-back of changed words)
+     - +29.2, +28.6, +24.6, +30.8 at the router
+     - 0
+     - +11.0, +13.2, +10.5, +13.6 at the router
+     - 0 router violations
+     - not run
+     - 32,422, 29,552, 29,012, 29,904 final cells

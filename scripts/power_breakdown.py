@@ -76,7 +76,8 @@ def read_instances(path):
                 if len(fields) != 6 or not fields[0] or not fields[1]:
                     raise ValueError
                 watts = [float(field) for field in fields[2:]]
-                if not all(math.isfinite(value) and value >= 0 for value in watts):
+                # Liberty's internal power tables may hold small negative values.
+                if not all(math.isfinite(value) for value in watts) or min(watts[1:3]) < 0:
                     raise ValueError
             except ValueError:
                 raise Failure(f"{path}:{number}: cannot parse {line.rstrip()!r}") from None
