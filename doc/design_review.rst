@@ -352,8 +352,9 @@ run with ``+test=clusters``.
        pick, or the derived layer in the cycle after ``derive``. An enable
        one cycle late loses that load.
      - moderate
-     - Each gate's enable is exactly the old load condition (Clock
-       gating), and the ICG samples it while the clock is low.
+     - Each gate opens in every cycle in which a register behind it must
+       load (Clock gating), and the ICG samples its enable while the clock
+       is low.
      - probes ``entry_gate_init``, ``act_gate_init``, ``select_gate``,
        ``derive_gate``: each fails 5 to 11 tile runs
    * - P3
@@ -390,6 +391,36 @@ run with ``+test=clusters``.
        run: a seeded node is active in round 1 and grows an edge in the
        same step, and a join fills an edge of the joining node, so growth
        sets the flag in each case. The three terms are kept as a guard.
+       ``check-writeback`` compares every skipped word with a shadow of
+       the banks in all 12 tile runs (about 450,000 skipped words), and
+       refuses the ``carry_down_join`` probe.
+   * - Q1
+     - Release 3.0 review. The specification said that a macro sees a clock
+       edge only with ``ce_in`` high. In shift mode the SRAM gates' test
+       enable opens them, so the macros see every edge and may be written
+       from shifting flops, as in release 2.2.
+     - minor
+     - The specification says so (Memories). The gates keep ``scan_en`` as
+       their test enable, like every other gate.
+     - documents only
+   * - Q2
+     - Release 3.0 review. The table of gates called ``u_gate_lanes`` and
+       ``u_gate_table`` the parents of every gate below, though the ingest
+       and SRAM gates take ``clk``, and gave ``advance`` as "queue not
+       full" where it means at most two requests waiting.
+     - minor
+     - The table gives both as the RTL has them.
+     - documents only
+   * - Q3
+     - Release 3.0 review. Row P2 said that every gate's enable is exactly
+       the old load condition. The selects loaded in every cycle before,
+       the round registers held through a multiplexer, and the derive and
+       expansion gates open for the union of several registers' loads.
+     - minor
+     - Row P2 and the specification say that a gate opens in every cycle
+       in which a register behind it must load. Nothing reads the selects
+       outside the cycle after a pick.
+     - documents only
 
 Mutants left alive
 ------------------

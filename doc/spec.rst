@@ -418,15 +418,20 @@ access. The kit's model ORs each write into the old word and reads X while
 ``ce_in`` is low, which breaks every read-modify-write. Read data is always
 registered in the cycle after the read before it reaches logic.
 
-Each wrapper gates its macro's clock with the access enable, so a macro sees
-a clock edge only in a cycle with ``ce_in`` high. Its read data then holds
-until the next access, as the model states.
+Each wrapper gates its macro's clock with the access enable, so in function
+a macro sees a clock edge only in a cycle with ``ce_in`` high. Its read data
+then holds until the next access, as the model states. In shift mode the test
+enable opens these gates too, so the SRAMs see every edge while the chains
+shift, as in earlier releases, and may be written from shifting flops.
 
 Clock gating
 ~~~~~~~~~~~~
 
 Registers that load in few cycles take a gated clock from the ``clock_gate``
-wrapper (the kit's ICG), and load whenever that clock rises. Every gate's test
+wrapper (the kit's ICG), and load whenever that clock rises. A gate opens in
+every cycle in which a register behind it must load. Registers that release
+2.2 loaded in every cycle but read only after a given event (the table's
+decoded selects) now load only in the cycle before that read. Every gate's test
 enable is ``scan_en``, so every flop shifts in shift mode whatever the
 enables. The gates and their enables:
 
@@ -438,13 +443,15 @@ enables. The gates and their enables:
      - registers
    * - ``u_gate_lanes``, ``u_gate_table``
      - decoding, or the tile's reset
-     - the lanes, the carry buffer and the root table (parents of the
-       gates below)
+     - the lanes, the carry buffer and the root table, and the lane,
+       carry and table gates below. The ingest and SRAM gates take
+       ``clk`` itself.
    * - ``u_gate_stage``
      - ``stage_en`` (first cycle of a step)
      - the lanes' growth and join registers
    * - ``u_gate_window``
-     - ``advance`` (second cycle of a step, queue not full)
+     - ``advance`` (second cycle of a step, with at most two requests
+       waiting in the lanes' lists)
      - the lanes' window words, the carry buffer's output word
    * - ``g_lane[j].u_gate_read``
      - read data of lane j arrives

@@ -24,7 +24,7 @@ expect_fail = if ( $(1) ) > $(2) 2>&1; then echo "check passed a bad input, see 
 .PHONY: check-slvt check-slvt-bad check-flat-timing check-flat-timing-bad check-reset check-reset-bad \
         check-latency check-latency-bad check-scan-tile check-scan-top check-scan-bad check-slvt-tile \
         check-phy-ir check-phy-ir-bad check-bench-tile check-bench-tile-bad bench-periods bench-periods-bad \
-        power-probes
+        power-probes check-writeback check-writeback-bad
 
 # BENCHES
 # A bench run passes on exit 0 with its PASS line. Arguments: run folder, file list command, bench
@@ -122,6 +122,30 @@ bench-periods-bad:
 	@$(call expect_fail,scripts/bench_periods.py --mode signoff --designs ldec_tile --periods 1.0 \
 	    --signoff-out ldec_tile=$(PERIODS_OUT)/bad_bench --out $(PERIODS_OUT)/bad,$(PERIODS_OUT)/bad.log,'^FAIL .*test=resets')
 
+# WRITE-BACK
+# Every tile bench run in the project's simulator, with a check bound into the tile that compares
+# each word a lane does not write back with a shadow of the banks. The bad twin drops the down join
+# from lane 3's changed flag.
+TILE_BENCH_RUNS = workload decode decode:seed=2 clusters long protocol registers latency random random:seed=3 \
+                  dense resets
+writeback_run = for run in $(TILE_BENCH_RUNS); do \
+        folder=$(CHECKS)/$(1)/$${run/:/_}; mkdir -p $$folder; \
+        { $(2); printf '%s\n' tb/ldec_model_pkg.sv tb/ldec_bench_pkg.sv tb/ldec_tile_tb.sv scripts/benches/writeback_check.sv \
+            +test=$${run%%:*} $$(test "$${run\#*:}" = "$$run" || echo +$${run\#*:}) +period_ns=$(tile_period); } > $$folder/files.f; \
+        $(call sim_check,$$folder/files.f,ldec_tile_tb) > $$folder/sim.log 2>&1; status=$$?; \
+        echo "$$run: $$(grep -E '^BENCH ' $$folder/sim.log | tail -1), $$(grep -m1 -E 'writeback:' $$folder/sim.log)"; \
+        test $$status -eq 0 && grep -q '^BENCH PASS' $$folder/sim.log || failed=1; \
+    done; test -z "$$failed"
+
+.PHONY: check-writeback check-writeback-bad
+
+check-writeback:
+	@$(call writeback_run,writeback,$(call rtl_files,ldec_tile,.))
+
+check-writeback-bad:
+	@$(call patched_rtl,$(CHECKS)/writeback_bad,tests/cases/power_probes/carry_down_join.patch)
+	@$(call expect_fail,$(call writeback_run,writeback_bad/sim,$(call rtl_files,ldec_tile,$(CHECKS)/writeback_bad)),$(CHECKS)/writeback_bad.log,'which holds')
+
 # POWER PROBES
 # Each patch in tests/cases/power_probes takes one term out of a clock-gate enable or a write-back
 # flag of release 3.0, and the tile bench runs on the changed RTL. The caught ones must fail it. The
@@ -189,7 +213,7 @@ check-flat-timing:
 	@echo "top: $(TOP_FLAT_NETLIST), parasitics: $(or $(TOP_FLAT_SPEF),none)"
 	@echo "tile: $(TILE_FLAT_NETLIST), parasitics: $(call tile_flat_spef,CORNER)"
 	@mkdir -p $(CHECKS)/flat; for run in func:SS func:FF shift:SS shift:FF; do \
-	    mode=$${run%:*}; corner=$${run#*:}; \
+	    mode=$${run%:*}; corner=$${run\#*:}; \
 	    $(MAKE) --no-print-directory flat-timing-run FLAT_MODE=$$mode FLAT_CORNER=$$corner; \
 	done | tee $(CHECKS)/flat/report.txt
 	@test -z "$$(grep -E '^(FAIL|Error)' $(CHECKS)/flat/report.txt)" \
@@ -262,7 +286,7 @@ check-scan-bad: check-scan-tile
 # The tile's checks and every bad twin that needs no top layout. The routed tile's views are built
 # for the top's early run in CI already.
 CI_TARGETS += check-reset check-reset-bad check-latency check-latency-bad check-slvt-tile check-slvt-bad \
-              check-scan-tile check-scan-bad
+              check-scan-tile check-scan-bad check-writeback check-writeback-bad
 
 # IR AT THE PHY
 # The top's share of the drop (2% of 3% per rail) also holds at the PHY's own supply pins, which sit

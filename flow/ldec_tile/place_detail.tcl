@@ -12,6 +12,22 @@ report_tns
 # Legalization moves cells after the repair, so it keeps a little slack in hand.
 repair_timing -setup -setup_margin 20
 
+# BARE INPUTS
+# buffer_ports skips an input that synthesis has buffered already, and repair may then take that
+# buffer out, as it did on rst_n in the first layout of release 3.0. Sign-off wants a buffer behind
+# every port, so a bare input gets one here, kept from later repair.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk" || $net eq "NULL"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} continue
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set name [regsub -all {\W} [$bterm getName] _]
+    insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net [$net getName] -buffer_name input_$name -net_name input_$name
+    set_dont_touch [get_cells input_${name}*]
+    puts "port buffer: added on [$bterm getName]"
+}
+
 # LEGALIZE
 detailed_placement
 optimize_mirroring
