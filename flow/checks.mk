@@ -213,7 +213,7 @@ check-flat-timing:
 	@echo "top: $(TOP_FLAT_NETLIST), parasitics: $(or $(TOP_FLAT_SPEF),none)"
 	@echo "tile: $(TILE_FLAT_NETLIST), parasitics: $(call tile_flat_spef,CORNER)"
 	@mkdir -p $(CHECKS)/flat; for run in func:SS func:FF shift:SS shift:FF; do \
-	    mode=$${run%:*}; corner=$${run\#*:}; \
+	    mode=$${run%:*}; corner=$${run#*:}; \
 	    $(MAKE) --no-print-directory flat-timing-run FLAT_MODE=$$mode FLAT_CORNER=$$corner; \
 	done | tee $(CHECKS)/flat/report.txt
 	@test -z "$$(grep -E '^(FAIL|Error)' $(CHECKS)/flat/report.txt)" \
