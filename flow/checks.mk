@@ -321,7 +321,7 @@ spare_check = scripts/check_spares.py --name $(1) --def $(2) --placed $(3) --gro
 # patch table as used and measures the distance to the groups left complete.
 TOP_SPARE_USED = $(if $(and $(strip $(ECO_BASE)),$(filter metal,$(ECO_KIND))),--used $(ECO_PATCH))
 
-check-spares: $(ECO_BASE_STAMP)
+check-spares: $(if $(strip $(ECO_BASE)),$(ECO_BASE_STAMP))
 	@test -n "$(TOP_FLAT_DEF)" || { echo "no top layout under $(TOP_BUILD)"; exit 1; }
 	@$(call spare_check,ldec_tile,$(TILE_FINAL)/ldec_tile.def,$(T)/place/spares.csv) || failed=1; \
 	$(if $(strip $(ECO_BASE)),$(call spare_check,ldec_top_base,$(BASE_TOP)/final/ldec_top.def,$(TOP_SPARE_LIST)) || failed=1;) \

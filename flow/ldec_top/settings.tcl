@@ -126,7 +126,9 @@ set fill_cells {
 # The spine is placed at a low density, so the groups can sit closer than in the tile.
 source [file join [file dirname [info script]] .. common spare_group.tcl]
 set spare_min_groups      14
-set spare_place_reach     22.0
+# At 22 um release 3.0's placement needed 19 groups, 2.09% of the cells. At 24 um 18 groups reach
+# every flop (largest distance 26.1 um, under the 30 um rule) and keep the share under 2%.
+set spare_place_reach     24.0
 set spare_step            1.08
 set spare_row_step        4
 set spare_bin             2.16
