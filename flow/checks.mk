@@ -24,7 +24,7 @@ expect_fail = if ( $(1) ) > $(2) 2>&1; then echo "check passed a bad input, see 
 .PHONY: check-slvt check-slvt-bad check-flat-timing check-flat-timing-bad check-reset check-reset-bad \
         check-latency check-latency-bad check-scan-tile check-scan-top check-scan-bad check-slvt-tile \
         check-phy-ir check-phy-ir-bad check-bench-tile check-bench-tile-bad bench-periods bench-periods-bad \
-        power-probes check-writeback check-writeback-bad
+        power-probes check-writeback check-writeback-bad check-carry-path check-carry-path-bad
 
 # BENCHES
 # A bench run passes on exit 0 with its PASS line. Arguments: run folder, file list command, bench
@@ -145,6 +145,18 @@ check-writeback:
 check-writeback-bad:
 	@$(call patched_rtl,$(CHECKS)/writeback_bad,tests/cases/power_probes/carry_down_join.patch)
 	@$(call expect_fail,$(call writeback_run,writeback_bad/sim,$(call rtl_files,ldec_tile,$(CHECKS)/writeback_bad)),$(CHECKS)/writeback_bad.log,'which holds')
+
+# CARRY PATH
+# Shots that the tile bench lacks, each decoded wrongly when lane 3 loses a path bit in the carry
+# buffer. The bad twin holds the path bit of word 6, slot 3 at 0.
+carry_path_files = tb/ldec_model_pkg.sv tb/ldec_bench_pkg.sv scripts/benches/tile_carry_path_tb.sv
+
+check-carry-path:
+	@$(call bench_run,carry_path,$(call rtl_files,ldec_tile,.),$(carry_path_files),tile_carry_path_tb)
+
+check-carry-path-bad: $(TOP_SOURCE_DONE)
+	@$(call patched_rtl,$(CHECKS)/carry_path_bad,tests/cases/carry_path_bad.patch)
+	@$(call expect_fail,$(call bench_run,carry_path_bad/sim,$(call rtl_files,ldec_tile,$(CHECKS)/carry_path_bad),$(carry_path_files),tile_carry_path_tb),$(CHECKS)/carry_path_bad.log,'FAIL carry path')
 
 # POWER PROBES
 # Each patch in tests/cases/power_probes takes one term out of a clock-gate enable or a write-back
@@ -286,7 +298,8 @@ check-scan-bad: check-scan-tile
 # The tile's checks and every bad twin that needs no top layout. The routed tile's views are built
 # for the top's early run in CI already.
 CI_TARGETS += check-reset check-reset-bad check-latency check-latency-bad check-slvt-tile check-slvt-bad \
-              check-scan-tile check-scan-bad check-writeback check-writeback-bad
+              check-scan-tile check-scan-bad check-writeback check-writeback-bad check-carry-path \
+              check-carry-path-bad
 
 # IR AT THE PHY
 # The top's share of the drop (2% of 3% per rail) also holds at the PHY's own supply pins, which sit
