@@ -110,9 +110,13 @@ own figures (run 12) as 255 ps for the top, 235 ps for the tile and 105 ps
 of margin, and release 1.1 kept them. Release 2.0 synthesized and laid out
 both levels again (run 18). Its top reaches the latest tile pin at
 236.5 ps, which is within 255 ps but less than 10% under it, so the shares
-below are derived again from run 18.
-Each is the level's worst figure plus at least 10%, rounded up to 5 ps, and
-what is left of the 595 ps is margin.
+below were derived again from run 18, and releases 2.1 and 2.2 kept them.
+Release 3.0 puts clock gates two deep in the tile's tree, which takes the
+tile's model to 249.1 ps, over its 235 ps share, while the top reaches its
+latest tile pin at 223.7 ps. The shares below are therefore derived again
+from release 3.0's layouts (run 37). Each is the level's worst figure plus
+at least 10%, rounded up to 5 ps, and what is left of the 595 ps is
+margin.
 
 .. _clock-shares:
 
@@ -121,31 +125,34 @@ what is left of the 595 ps is margin.
 
    * - share
      - limit
-     - run 18
+     - run 37
      - kept
    * - ``ldec_top``, from the ``clk`` port to each tile's clock pin (late)
-     - 265 ps
-     - 213.7 to 236.5 ps
-     - 28.5 ps
+     - 250 ps
+     - 205.7 to 223.7 ps
+     - 26.3 ps
    * - ``ldec_tile``, from its clock pin to its registers and SRAMs, at
        40 ps input slew
-     - 235 ps
-     - 182.6 to 209.1 ps
+     - 275 ps
+     - 208.3 to 249.1 ps
      - 25.9 ps
    * - margin
-     - 95 ps
+     - 70 ps
      -
      -
    * - every clock pin of the die, flat
      - 595 ps
-     - 397.3 to 452.7 ps
-     - 142.3 ps
+     - 435.8 to 492.3 ps (397.3 to 452.7 ps in run 18)
+     - 102.7 ps
 
-The top's worst figure is the pin of ``u_tile_4``, 236.5 ps, and with 10%
-added it is 260.2 ps, which rounds up to 265 ps. The tile's is 209.1 ps,
-and with 10% added it is 230.01 ps, which rounds up to 235 ps. The tile's figure is its Liberty
+The top's worst figure is the pin of ``u_tile_0``, 223.7 ps, and with 10%
+added it is 246.1 ps, which rounds up to 250 ps. The tile's is 249.1 ps,
+and with 10% added it is 274.0 ps, which rounds up to 275 ps. In run 18
+the same rule gave 265 and 235 ps, with 95 ps of margin, which releases 2.0
+to 2.2 kept. The tile's figure is its Liberty
 model's clock tree path at 40 ps of input slew, the larger of the two slews
-at which the hand-off reads the model (174.0 to 200.5 ps at 0 ps). In the
+at which the hand-off reads the model (201.0 to 241.9 ps at 0 ps in run
+37). In the
 top's sign-off timing report of run 12 the tile clock pins on the worst
 paths saw 22 to 24 ps of slew, so the 40 ps figure covers them.
 

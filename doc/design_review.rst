@@ -486,6 +486,67 @@ specification defines, for the reason given, so no test can catch it.
        the word that is now the own word. It differs only in cycles in
        which nothing reads it.
 
+Release 3.0 changes the text of the lanes, the carry buffer, the root
+table and the ingest registers, so its runs draw new mutants there. The
+tile run leaves the two tile mutants above alive and the first two below.
+The top run leaves the ``tile_ingest`` and ``axi_regs`` mutants above and
+the last two below; the two lane mutants above are no longer drawn, since
+their enables became clock gates (run 37). Each new one was made by hand in
+a copy of the RTL and passed every run of the bench that left it alive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - run
+     - mutant
+     - reason
+   * - tile
+     - ``ldec_tile``: ``carry_q[747]`` stuck at 0, the path bit of slot 3
+       in word 6 of the carry buffer
+     - This one can change a result, and the tile bench, which is locked
+       in this release, builds no shot that shows it. The held copy gives
+       lane 0's down edges their path parity and is the word written back,
+       and the bit can be 1 only once a cluster seeded west of the logical
+       column reaches column 6, in round 7 or 8. A shot with four errors on
+       data row 7 from the west edge before round 3 and one at its east
+       end before round 4 makes that node's edge the first merge of two odd
+       clusters, and decodes 0200 for the model's 0201.
+       ``check-carry-path`` runs that shot and ten mirrored ones against
+       the model and fails on this mutant. It also catches 27 of the 40
+       path bits of the buffer when each is held at 0, but not those of
+       words 0 and 7 or slot 4 of words 2, 4, 5 and 6.
+   * - tile
+     - ``growth_lane``: lane 1's ``growth_q[37]`` stuck at 0, the high
+       growth bit of slot 4's ED edge
+     - The join or merge request of the step in which the edge fills
+       comes from ``full_next``, not from the stored growth, so it is still
+       made. Only the stored growth falls back, and the edge fills again in
+       a later round, which can only repeat a request that the lane or the
+       table drops because both seeds share a root. No result, register or
+       port changes. A decode can take a cycle longer (two of 40 dense
+       shots), and the specification bounds the cycle count, not its exact
+       value.
+   * - top
+     - ``root_table``: in tile 5, the term update of entry 34 forced on
+       in every cycle with a registered request that is not a merge
+     - This one can change a result. Entry 34's copy of its root's term
+       is rewritten by every contact request, dropped ones included, and
+       every dropped merge request. It matters only in a window of 35
+       events or more, where that entry's cluster already has contact and
+       its copy is read later, as an odd contacted root at the end of
+       growth or through a later merge. The top bench builds no such shot
+       for tile 5. The tile bench catches the same mutant in its ``dense``
+       run, where two shots decode wrongly.
+   * - top
+     - ``growth_lane``: in tile 6, lane 1's ``east_dirty_q`` stuck at 0
+     - The flag records that seeding changed the word as it was loaded,
+       which happens only in round 1. The seeded node then grows one of its
+       present edges in its own step, since it is a member, not fresh, and
+       active, so growth sets the changed flag in that step anyway. The
+       write enables, and with them every result and the power, stay the
+       same (review row P5). The tile bench does not catch it either.
+
 Some faults of single root-table entries cannot change a result either:
 entries 62 and 63 can never be the root of an odd cluster with term 1, and
 entries 61 to 63 leave no seed for a later merge through them. The tile bench

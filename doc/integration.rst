@@ -17,6 +17,17 @@ so.
 Releases
 --------
 
+Release 3.0 is release 2.2's function and ID (0x4C44_0102) in the RTL, laid
+out again at both levels in release 2.2's outline, with the same pins,
+macros, constraints, clocks and supply. It recovers power in the tile: the
+SRAMs' clocks stop in cycles without an access, register groups that load
+in few cycles take gated clocks, and a lane writes back only words that
+changed (specification, sections Clock gating and Round structure). The
+ports, registers and cycle counts do not change. On the sign-off workload
+the tile draws 26.9 mW and the block «TOP_POWER» mW, against 43.1 and
+416.3 mW in release 2.2 (run 37, and the power notes). The clock gates add
+about 40 ps of insertion inside each tile (section Clocks).
+
 Release 2.2 is release 2.1 with STATUS [17] ALIGN_LOST and ID 0x4C44_0102
 (specification, section Alignment lost), made as a metal-only ECO on
 release 2.1's routed top from its spare cells. Five cells of the top's
@@ -60,14 +71,15 @@ The PHY's views and timing figures (specification, section PHY) stay as
 they were, and this grade takes the PHY to hold them at 16 Gb/s. Its power
 estimate follows the clock to 68.6 mW.
 
-Release 2.2 is built by ``make signoff`` on a clean clone with the
-repository's history. It rebuilds release 2.1 from commit 790d402 as the
-base, builds the tile by the tree's own flow and checks it against release
-2.1's digests, synthesizes the patched RTL, makes the metal-only change on
-the base's final top, and runs the sign-off command on each level and then
-the project's own checks. Release 2.1 (commit 790d402) and release 2.0
-(commit f77c37d) are built by their own commit's ``make signoff``, which
-lays out both levels by the plain flow.
+Release 3.0 is built by ``make signoff`` on a clean clone, which lays out
+both levels by the plain flow and runs the sign-off command on each level
+and then the project's own checks. Release 2.2 (commit d1be17d) is built by
+its own commit's ``make signoff`` on a clone with the repository's history:
+it rebuilds release 2.1 from commit 790d402 as the base, checks the tile
+against release 2.1's digests, synthesizes the patched RTL and makes the
+metal-only change on the base's final top. Release 2.1 (commit 790d402) and
+release 2.0 (commit f77c37d) are built by their own commit's ``make
+signoff``, which lays out both levels by the plain flow.
 
 Releases 1.0 (commit 50071cc) and 1.1 (commit 2377494) stay the 875 MHz
 deliverables. To build one, check out its commit and run that commit's own
@@ -458,7 +470,8 @@ Liberty file, the FF library under the SS name, a truncated GDS, the tile's
 GDS in place of the top's, a SPEF cut after three nets and a spare list
 with one cell moved, and fails unless each one is refused. ``make handoff-shares-bad`` gives the share check run
 12's figures with one tile pin raised to 271.0 ps and the tile's model to
-241.3 ps, and fails unless both are refused. It needs no build.
+281.3 ps, over release 3.0's shares of 250 and 275 ps, and fails unless
+both are refused. It needs no build.
 
 Functional ECO
 --------------
@@ -528,12 +541,14 @@ RVT. Every output is open.
      - where
    * - ``ldec_tile``, in each of the eight copies
      - 40
-     - 520, 1.6% of the tile's cells
+     - 520, 1.7% of the tile's 30,224 cells in release 3.0 (1.6% in
+       release 2.1)
      - over the whole standard-cell area, the pin channels between the
        SRAMs included
    * - ``ldec_top``
      - 18
-     - 234, 2.0% of the top's own cells
+     - 234, 1.9% of the top's own 12,240 cells in release 3.0 (2.0% in
+       release 2.1)
      - along the spine: receive path, spine stages, tile router, result
        collection and AXI4-Lite registers
 
@@ -603,7 +618,13 @@ What release 2.2 taught:
   ``SI`` taken from function nets the flop needs only one inverter beside
   it. Such a flop keeps its function while the chains shift, so sign-off
   then searches the shift mode for crossings, and the resets need an entry
-  for that mode (``signoff/ldec_top.toml``).
+  for that mode (release 2.2's ``signoff/ldec_top.toml``). Release 3.0
+  has ALIGN_LOST in the RTL, so its flop is an ordinary chain flop and the
+  entry is gone.
+* The spare stage covers the flops greedily, so the number of groups
+  follows the placement. Release 3.0's top needed 19 groups (2.09% of its
+  cells) at the stage's reach of 22 um, and 18 at 24 um, with every flop
+  within 26.1 um of a group.
 
 The spare flops were kept off the tree because joined to it they would add
 80 sinks to each tile and 36 to the top, which the tree builder would
@@ -618,12 +639,17 @@ What rests on estimates
   at the typical corner only. The tile's constraints derate them by 10%
   either way, so every path through an SRAM in the SS and FF models rests
   on that derate.
-* SRAM power is taken as 6.86 mW for each 256x128 and 3.43 mW for each
-  256x64 at 1.0 GHz, about 31 mW a tile, and the PHY's as 68.6 mW. These
-  are the 875 MHz estimates of 6, 3 and 60 mW scaled with the clock (Tile
-  budgets, section Power estimates). The tile's sign-off power includes
-  the SRAMs, and the top's power and drop count each tile at that figure
-  and the PHY at 68.6 mW, so both levels' drop figures rest on them.
+* SRAM power is the SRAMs' Liberty power on the workload plus fixed
+  adders of 4.05 mW for each 256x128 and 0.62 mW for the 256x64, and the
+  PHY's is 68.6 mW. With a clock edge in every cycle the SRAM figures are
+  6.86 and 3.43 mW at 1.0 GHz, the 875 MHz estimates of 6 and 3 mW scaled
+  with the clock (Tile budgets, section Power estimates). Since release
+  3.0 the SRAM clocks stop in cycles without an access, so the Liberty
+  part follows the accesses: 22.4 mW for a tile's five SRAMs in run 37,
+  against 31.0 mW in release 2.2. The Liberty of these macros charges each
+  clock edge, not each access, which a real SRAM may not do. The top's
+  power and drop count each tile at its own figure and the PHY at 68.6 mW,
+  so both levels' drop figures rest on these estimates.
 * The PHY's views are written from the SerDes figures in the specification
   (section PHY), which are those of the 875 MHz grade. Release 2.0 takes
   them to hold at 16 Gb/s. Should the 16 Gb/s PHY have other figures, its

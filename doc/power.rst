@@ -182,3 +182,52 @@ change.
 We left the rest as it was. Swapping the tile's SLVT cells would save about 0.02 mW at TT, the
 top's own logic draws 2.6 mW of its 71.2 mW, and the clock tree shrank with the gates. The
 fixed SRAM and PHY adders, 16.82 mW a tile and 8.6 mW, stay as the estimates give them.
+
+Release 3.0
+-----------
+
+The release run (run 37) measured the tile at 26.91 mW, 37.6% below release 2.2, in the same
+workload of 21,908.5 ns. The release keeps release 2.2's outline, so its figure differs from
+the last trial's (26.86 mW on a shorter die) by the longer wires.
+
+.. table:: Tile power by class, runs 35 and 37 (mW)
+
+   ==========================  =======  =======
+   class                       2.2      3.0
+   ==========================  =======  =======
+   internal                    21.876    8.076
+   switching                    3.763    1.333
+   leakage                      0.679    0.685
+   clock                        3.442    1.450
+   sequential                   6.710    2.453
+   combinational                2.014    0.575
+   macro                       30.972   22.436
+   fixed adders, inside macro  16.820   16.820
+   total                       43.138   26.914
+   energy of the workload, nJ  945.1    589.6
+   ==========================  =======  =======
+
+.. table:: Tile power by unit, runs 35 and 37 (mW)
+
+   ============  ======  ======
+   unit          2.2     3.0
+   ============  ======  ======
+   tile_ingest    0.592   0.072
+   node banks    27.532  21.462
+   bank_xbar      0.127   0.117
+   growth lanes   6.158   1.874
+   root table     1.028   0.097
+   edge log       3.453   0.987
+   peel           0.018   0.018
+   sequencer      0.497   0.536
+   registers      0.289   0.288
+   clock tree     3.442   1.460
+   total         43.138  26.914
+   ============  ======  ======
+
+Of the 26.91 mW, 16.82 mW are the fixed SRAM adders. The banks' Liberty part fell from 11.3 to
+5.3 mW, since a bank now sees an edge only for the reads of a sweep and the few writes that
+change a word, and the log's from 2.8 to 0.4 mW. The lanes keep 1.6 mW of flops that load in
+half the cycles of a decode, and the tree 1.5 mW, now 349 cells with 28 clock gates, 26 of them
+new.
+
