@@ -142,7 +142,7 @@ margin.
      -
    * - every clock pin of the die, flat
      - 595 ps
-     - 435.8 to 492.3 ps (397.3 to 452.7 ps in run 18)
+     - 436.6 to 492.3 ps (397.3 to 452.7 ps in run 18)
      - 102.7 ps
 
 The top's worst figure is the pin of ``u_tile_0``, 223.7 ps, and with 10%

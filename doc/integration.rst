@@ -24,7 +24,7 @@ SRAMs' clocks stop in cycles without an access, register groups that load
 in few cycles take gated clocks, and a lane writes back only words that
 changed (specification, sections Clock gating and Round structure). The
 ports, registers and cycle counts do not change. On the sign-off workload
-the tile draws 26.9 mW and the block «TOP_POWER» mW, against 43.1 and
+the tile draws 26.9 mW and the block 286.6 mW, against 43.1 and
 416.3 mW in release 2.2 (run 37, and the power notes). The clock gates add
 about 40 ps of insertion inside each tile (section Clocks).
 
@@ -205,33 +205,44 @@ between the top and the tiles.
      - limit
      - run 18 (release 2.0)
      - run 28 (release 2.1)
+     - run 37 (release 3.0)
    * - ``clk`` insertion, every clock pin of the die
      - 595 ps
      - 397.3 to 452.7 ps over 46,776 flop, 40 SRAM and the PHY's clock
        pins, the PHY's 110 ps included
      - 388.4 to 433.8 ps over the same pins
+     - 436.6 to 492.3 ps over 46,905 flop, 40 SRAM and the PHY's pins
    * - ``clk`` skew
      - 100 ps
      - 55.4 ps (48.9 ps at FF)
      - 45.4 ps (69.1 ps at FF, the PHY's pin the latest)
+     - 55.7 ps (77.8 ps at FF)
    * - ``axi_clk`` insertion
      - 595 ps
      - not recorded (release 1.1: 410.9 to 419.0 ps over 184 flops)
      - 403.4 to 412.0 ps over 184 flops
+     - 461.5 to 467.6 ps over 184 flops
    * - ``axi_clk`` skew
      - 100 ps
      - not recorded (release 1.1: 8.1 ps)
      - 8.6 ps
+     - 6.1 ps
    * - ``clk`` at the tiles' pins
      -
      - 213.7 to 236.5 ps (late), ``u_tile_4`` the latest
      - 189.6 to 215.1 ps (late), ``u_tile_7`` the latest
+     - 205.7 to 223.7 ps (late), ``u_tile_0`` the latest
    * - ``clk`` at the PHY's pin
      -
      - 293.5 ps (late), 403.5 ps with its own 110 ps
      - 323.8 ps (late), 433.8 ps with its own 110 ps
+     - 368.0 ps (late), 478.0 ps with its own 110 ps
 
-The spare flops' clock pins are held low and count in neither column.
+The spare flops' clock pins are held low and count in no column. In
+release 3.0 the tile's clock gates stand two deep, and its tree reaches its
+registers at up to 249.1 ps at 40 ps of input slew (209.1 ps before), so
+the top's tree balances its own flops later too. The shares between the
+levels were derived again (Tile budgets, section Clock insertion).
 Release 2.2 (run 32) gives every figure of run 28's column, with one more
 flop pin (46,777): the ALIGN_LOST flop, on ``clknet_leaf_52_clk`` at
 407.8 ps, whose other sinks moved by at most 1.3 ps.
@@ -344,7 +355,9 @@ tile chain lengths come from the tile's scan stage log, and the totals from
 tracing the final netlist (``make check-scan-top``), which then shifts 256
 bits through each chain. The hand-off figures quote the tile's scan log
 (``tile scan``) and that trace (``top scan``), and those of a release build
-are the ones to use.
+are the ones to use. In release 3.0 the tile's chains hold 1,412 and
+1,413 flops and the top's 2,942 to 2,944 (run 37); the ALIGN_LOST flop is
+on a chain again.
 
 Four of the top's flops have an asynchronous reset (the two reset
 synchronizers) and sit behind a scan mux, an AO22 selected by

@@ -231,3 +231,28 @@ change a word, and the log's from 2.8 to 0.4 mW. The lanes keep 1.6 mW of flops 
 half the cycles of a decode, and the tree 1.5 mW, now 349 cells with 28 clock gates, 26 of them
 new.
 
+The top draws 286.57 mW in run 37, 31.2% below release 2.2's 416.3 mW, almost all of the
+drop from its eight tiles (215.31 mW against 345.11 mW). Its own logic did not change and draws
+2.66 mW against 2.60 mW. Its clock tree draws 1.10 mW against 1.05 mW, since it now balances
+the tiles' later clock pins.
+
+.. table:: Top power by class with the tiles at their own run, runs 32 and 37 (mW)
+
+   ==========================  =======  =======
+   class                       2.2      3.0
+   ==========================  =======  =======
+   internal                     1.800    1.846
+   switching                    0.794    0.801
+   leakage                     60.014   60.016
+   clock                        1.045    1.100
+   sequential                   1.261    1.262
+   combinational                0.293    0.295
+   macro (tiles and PHY)      413.715  283.918
+   fixed PHY adder              8.600    8.600
+   total                      416.315  286.574
+   energy of the workload, nJ 5,733.7  3,946.8
+   ==========================  =======  =======
+
+Release 2.2's class figures are run 35's for the top's own cells, which a full run (run 32)
+counts alike, and its energy is its power over the 13,772.5 ns workload.
+

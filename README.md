@@ -8,120 +8,117 @@ controller. It is one hardened block in ASAP7 holding eight copies of the
 hardened tile `ldec_tile` (one per patch: four 256x128 node banks, a
 256x64 merge log, four growth lanes and a one-cycle root table), the top's
 own receive path, spine, result collection and AXI4-Lite registers, and a
-black-box receive PHY. Release 2.2 adds STATUS [17] ALIGN_LOST to release
-2.1 as a metal-only change from its spare cells; release 2.1 is the
-1.0 GHz grade with spare cells for such fixes, release 2.0 the same grade
-without them, and releases 1.0 and 1.1 are the 875 MHz deliverables.
+black-box receive PHY. Release 3.0 is the power-recovery release of the
+1.0 GHz grade: release 2.2's function, laid out again with clock gates on
+the tile's SRAMs and register groups and a write-back of changed words
+only. Releases 2.0 to 2.2 are the earlier 1.0 GHz releases, and 1.0 and
+1.1 the 875 MHz deliverables.
 
 ![ldec_top layout](doc/images/ldec_top.png)
 
 The top, 542.16 x 410.40 um (1.32:1): eight tiles (green) in two rows facing
 the spine of top logic (yellow), the north row mirrored, the PHY (red) at
 the spine's west end, and the top's 18 spare groups (magenta markers).
-Written by `make top-images` from run 28's final layout, and the tile's
-picture `doc/images/ldec_tile.png`, with its 40 spare groups in magenta, by
-`make tile-images`. Release 2.2 changes none of the cells that these show.
+Written by `make top-images` from the final layout of run 37, and the
+tile's picture `doc/images/ldec_tile.png`, with its 40 spare groups in
+magenta, by `make tile-images` from the same run.
 
-![release 2.2 metal-only ECO](doc/images/ldec_top_eco.png)
+## Release 3.0
 
-Release 2.2's change, over the box that holds every pin of the 14
-rerouted nets: those nets in cyan, the five used spares of group `g04` in
-green, other spares in magenta. Written by `make top-images` from the final
-layout of run 31, which run 32's equals byte for byte.
+Release 3.0 is commit 7c19abb, **signed off at 1.0 GHz at both levels**, with ID
+0x4C44_0102 and release 2.2's registers, ports and cycle counts. Both
+levels are synthesized and laid out again in release 2.2's outline, pins
+and floorplan.
 
-## Release 2.2
+| figure (TT, sign-off workload, 1.000 ns) | release 2.2 (run 32) | release 3.0 (run 37) | target |
+|---|---|---|---|
+| tile `power_mw` | 43.14 mW | **26.91 mW** (-37.6%) | <= 38.8 mW |
+| top `power_mw` (eight tiles, PHY, own logic) | 416.3 mW | **286.57 mW** (-31.2%) | <= 382 mW |
+| tile `workload_energy_nj` / `workload_ns` | 945.1 nJ / 21,908.5 ns | 589.6 nJ / 21,908.5 ns | workload unchanged |
+| top `workload_energy_nj` / `workload_ns` | 5,733.7 nJ / 13,772.5 ns | 3,946.8 nJ / 13,772.5 ns | workload unchanged |
+| tile internal / switching / leakage | 21.88 / 3.76 / 0.68 mW | 8.08 / 1.33 / 0.68 mW | |
+| tile clock / sequential / combinational | 3.44 / 6.71 / 2.01 mW | 1.45 / 2.45 / 0.58 mW | |
+| tile macro (fixed adders 16.82 mW inside) | 30.97 mW | 22.44 mW | adders unchanged |
+| top internal / switching / leakage | 1.80 / 0.79 / 60.01 mW | 1.85 / 0.80 / 60.02 mW | |
+| top clock / sequential / combinational | 1.05 / 1.26 / 0.29 mW | 1.10 / 1.26 / 0.29 mW | |
+| top macro (tiles, PHY with its 8.6 mW adder) | 413.7 mW | 283.9 mW | adder unchanged |
 
-Release 2.2 is commit d1be17d, **signed off at 1.0 GHz at both levels**,
-with ID 0x4C44_0102. It adds STATUS [17] ALIGN_LOST, which is 1 while
-ALIGN_LOSSES is non-zero (specification, section Alignment lost), as a
-**metal-only ECO on release 2.1's routed top**: the base layers of both
-levels and every layer of the tiles are release 2.1's, and only **M1, M2,
-M3 and M4 and the vias V1, V2 and V3** of the top changed, so those seven
-masks are the ones to make again.
+The top's class figures are its own run's; the tiles enter its `power_mw`
+and macro figure at their own run's power. The power notes
+(`doc/power.rst`) break both releases down by unit, and
+`runs/36_power_trials.rst` measures each change alone on a routed tile
+before it was combined:
 
-* The RTL change is a patch in `eco/` that make applies to a copy; `rtl/`
-  stays release 2.1's. The gate-level change is the pin table
-  `eco/release_2_2_spares.txt`, derived by hand from release 2.1's final
-  netlist: 22 pins moved, 5 nets made, 5 cells of spare group `g04` used
-  (the scan flop that holds ALIGN_LOST, with its scan multiplexer as the
-  hold and load select, an inverter, `AO22`, `AO32`, `OA332`), no cell
-  added, moved, resized or removed.
-* `make top-eco-metal` (flow/ldec_top/eco_metal.tcl) runs on release 2.1's
-  final top, which make rebuilds from 790d402 and holds to its digests. It
-  refuses a spent spare, a missing net or a floating pin before any edit,
-  wires again only the 14 nets whose pins changed, on M2 to M4, and keeps
-  the fill. The integration notes (section Spare cells and metal-only
-  ECOs) give the steps as run.
-* Every function flop still lies within 30 um of a complete spare group
-  (24.76 um, against 24.41 um in 2.1); `g04` was chosen for that.
-* Sign-off's `frozen` check holds the top to release 2.1's final DEF:
-  ports, placement, base layers, clock tree (the new sink excepted), pins,
-  pin order, outline, and the layers V0 and V4 to Pad.
+* The SRAM wrappers gate the macro clock with `ce`, because the SRAMs'
+  Liberty charges every clock edge (43.14 to 38.23 mW alone).
+* Register groups that load in few cycles take gated clocks behind the
+  `clock_gate` wrapper, test enable on `scan_en` (35.40 mW alone, 30.79 mW
+  with the SRAM gates).
+* A lane writes a word back only if seeding, a join or growth changed it
+  (26.86 mW with both gates).
 
-One `make -j2 signoff SIGNOFF_FLAGS=--record` on a clean clone at d1be17d
-with an empty `build/` (run 32, `runs/32_release.rst`) took 89 min 13 s
+One `make -j2 signoff SIGNOFF_FLAGS=--record` on a clean clone at 7c19abb
+with an empty `build/` (run 37, `runs/37_release.rst`) took 105 min 29 s
 and gave:
 
 * **Tile (`ldec_tile`): SIGNOFF PASS**, 28 checks passed, 6 not applicable.
-  Its final DEF, netlist and GDS equal release 2.1's digests.
-* **Top (`ldec_top`): SIGNOFF PASS**, 30 checks passed, 4 not applicable,
-  with **frozen passing** (21 of 21 items: base layers, placement, ports,
-  pins, outline, clock tree but the new sink, layers V0 and V4 to Pad;
-  0 cells added, removed, resized or moved; 14 nets rerouted).
-* **Own checks: all passed** in the same run, among them the base's
-  digests, the changed layers, the spare check and flat timing.
+* **Top (`ldec_top`): SIGNOFF PASS**, 29 checks passed, 5 not applicable.
+* **Own checks: all passed** in the same run, among them the write-back check
+  (every skipped write-back equal to the bank's word in all 12 tile bench
+  runs), flat timing, scan through every chain and the spare cells.
 
 A second sign-off of each level on that build without `--record`, each
-with its own `--out` (run 33, `runs/33_record.rst`), gave SIGNOFF PASS at
-both levels (tile 29, top 31 checks passed) with record 17 of 17 at each,
-frozen 21 of 21 again on the top.
+with its own `--out` (run 38, `runs/38_record.rst`), gave «REC».
 
-Commits after d1be17d change only documents, run records, runs/signoff.csv,
-the layout digests, make's help text and the hand-off's bad cases
-(`flow/handoff.mk`, which `make signoff` does not run).
+Commits after 7c19abb change documents, run records, `runs/signoff.csv`,
+make's help text, a bad case of the hand-off's clock-share check (whose
+shares the budgets now derive from run 37), and add `check-carry-path`
+(`make signoff` runs it from 60b2dca on; run 37 ran it apart, on the same
+RTL, and it passed).
 
-The patched RTL's synthesis and the ECO netlist pass sign-off's
-equivalence, and CI's proof of the ECO netlist against the patched RTL
-(`make eco-equiv`) passes while the base's netlist is refused. A review of
-the change by a fresh reviewer found no serious fault (rows M1 to M5 of
-the design review). `tb/` equals the lock where the lock holds it, and
-`tb/pending` holds no row.
+Each change was first measured alone on a routed tile (run 36), and the
+locked benches pass on the RTL, on both netlists (sign-off's bench and
+gatesim) and at seven periods in both simulators (`make bench-periods`,
+252 and 168 runs). Equivalence passes at both levels. A fresh review of the
+changes against the specification found three minor faults, all in the
+documents, which are fixed (design review, rows P1 to P5 and Q1 to Q3).
+`tb/` equals the lock, `tb/pending` holds no row and `signoff lock`
+passes.
 
 ## Targets and results
 
-Figures are from run 32 (release 2.2, d1be17d), at SS (0.63 V, 100 C) for
+Figures are from run 37 (release 3.0, 7c19abb), at SS (0.63 V, 100 C) for
 setup and FF for hold, with the 35 ps and 8 ps uncertainties and 5%
-derates. Paths that touch the SRAMs rest on their typical-only timing
-views, and the power and IR figures on the SRAM and PHY estimates.
-`runs/32_release.rst` sets the figures that the change can move against
-release 2.1's (run 28).
+derates, and power at TT on the sign-off workload. Paths that touch the
+SRAMs rest on their typical-only timing views, and the power and IR
+figures on the SRAM and PHY estimates. `runs/37_release.rst` sets every
+figure against release 2.2's (run 32) with the cause of each margin lost.
 
-| target | limit | measured | source in run 32 |
+| target | limit | measured | source in run 37 |
 |---|---|---|---|
-| core clock 1.0 GHz, setup (tile / top / flat) | slack >= 0 | +43.3 / +105.3 / +49.7 ps | tile and top sign-off, `check-flat-timing` |
-| hold (tile / top / flat) | slack >= 0 | +10.4 / +19.1 / +10.4 ps | tile and top sign-off, `check-flat-timing` |
-| AXI4-Lite 500 MHz (2:1), scan shift 100 MHz | slack >= 0 | met in both modes at SS, TT and FF; flat shift setup +257.0 ps | top sign-off, slack; `check-flat-timing` |
+| tile power, sign-off workload | <= 38.8 mW (10% below 2.2) | 26.91 mW (43.14 in 2.2) | tile sign-off power |
+| top power, eight tiles, PHY and own logic | <= 382 mW | 286.57 mW (416.3 in 2.2) | top sign-off power |
+| core clock 1.0 GHz, setup (tile / top / flat) | slack >= 0 | +38.3 / +148.9 / +53.3 ps | tile and top sign-off, `check-flat-timing` |
+| hold (tile / top / flat) | slack >= 0 | +13.0 / +19.2 / +13.0 ps | tile and top sign-off, `check-flat-timing` |
+| AXI4-Lite 500 MHz (2:1), scan shift 100 MHz | slack >= 0 | met in both modes at SS, TT and FF; flat shift setup +261.9 ps | top sign-off, slack; `check-flat-timing` |
 | uncertainty, OCV | 35 / 8 ps, 5% | in the SDC of both levels | sign-off sdc check |
 | result port / AXI4-Lite budgets | 455 / 1,030 ps | met | top sign-off, slack and sdc |
-| insertion to every flop and macro clock pin, PHY's 110 ps included | <= 595 ps | 388.4 to 433.8 ps over 46,777 flop, 40 SRAM and the PHY's pins | `check-flat-timing`, SS |
-| skew | <= 100 ps | 45.4 ps (69.1 ps at FF); `axi_clk` 8.6 ps | `check-flat-timing` |
-| new clock sink (ALIGN_LOST flop) | on a leaf of `clk` | 407.8 ps at SS; its leaf's other sinks 405.9 to 407.4 ps (405.2 to 406.1 in 2.1) | `make top-eco-clock` (run 31's build) |
-| metal-only change | base layers of both levels kept | 0 cells added, removed, resized or moved; 14 nets rerouted; M1 to M4, V1 to V3 changed | sign-off frozen, `top-eco-changes` |
-| SLVT share (tile / top / chip), spares counted | <= 28% | 5.4 / 6.1 / 5.5% | `check-slvt` |
-| tile utilization | 54% | 55.1% of the core placed, 54.8% without spares | `tile-check` |
+| insertion to every flop and macro clock pin, PHY's 110 ps and clock gates included | <= 595 ps | 436.6 to 492.3 ps over 46,905 flop, 40 SRAM and the PHY's pins | `check-flat-timing`, SS |
+| skew, clock gates included | <= 100 ps | 55.7 ps (77.8 ps at FF); `axi_clk` 6.1 ps | `check-flat-timing` |
+| SLVT share (tile / top / chip), spares counted | <= 28% | 5.8 / 6.5 / 5.8% | `check-slvt` |
+| tile utilization | 54% | 52.5% of the core placed, 52.2% without spares, in release 2.2's outline | `tile-check` |
 | channels (tile macros / top) | <= 12 um | 10.71 / 11.66 um | `tile-check`, `top-check` |
 | outline | about 4:3 | 542.16 x 410.40 um, 1.321:1 | `top-check` |
 | die area (tile / top) | <= 20,800 / 225,000 um2 | 20,641 / 222,502 um2 | sign-off goals |
 | routing layers | tile M1-M6, top M1-M7, M8/M9 power | held | sign-off routing |
-| static IR (tile / top / PHY pins) | 1.0 / 2.0 / 2.0% | 0.45% / 1.59% / 0.76% VDD, 1.59% VSS | tile and top sign-off, `check-phy-ir` |
+| static IR (tile / top / PHY pins) | 1.0 / 2.0 / 2.0% | 0.21% / 1.56% / 0.75% VDD, 1.56% VSS | tile and top sign-off, `check-phy-ir` |
 | readout cycles, worst pattern | <= 6,000 | 4,653 tile, 4,664 top | sign-off bench |
 | PHY to ingest | 7 cycles | 7 | `check-latency` |
-| scan chains (tile / top) | shift through every chain | 4 of 1,408 to 1,409 / 16 of 2,934 to 2,936 flops; 80 / 36 spare flops excluded, one of the top's used by the ECO | `check-scan-tile`, `check-scan-top` |
-| spare cells, 1% to 2% of cells (tile / top) | the rule wins | 520, 1.57% / 234, 1.97%; 5 used | `check-spares` |
-| function flop to a complete spare group (tile / top) | <= 30 um | 24.33 / 24.76 um (24.41 before the change) | `check-spares` |
-| mutants caught, all / control (tile / top) | >= 85 / 70% | 96.7 / 95% / 93.3 / 90% | sign-off mutants |
-| coverage, lines / branches (tile / top) | >= 90 / 90% | 99.7 / 98.9% / 98.5 / 95.6% | sign-off coverage |
-| power (tile / top) | estimate | 43.1 / 416.3 mW | sign-off power |
+| scan chains (tile / top) | shift through every function flop | 4 of 1,412 to 1,413 / 16 of 2,942 to 2,944 flops; only the 80 / 36 spare flops excluded | `check-scan-tile`, `check-scan-top` |
+| spare cells, 1% to 2% of cells (tile / top) | within 30 um of every function flop | 520, 1.72% / 234, 1.91% | `check-spares` |
+| function flop to a complete spare group (tile / top) | <= 30 um | 23.92 / 26.14 um | `check-spares` |
+| mutants caught, all / control (tile / top) | >= 85 / 70% | 90 / 95% / 90 / 95% | sign-off mutants |
+| coverage, lines / branches (tile / top) | >= 90 / 90% | 99.7 / 98.8% / 98.5 / 95.5% | sign-off coverage |
 
 ## Open items
 
@@ -129,35 +126,33 @@ release 2.1's (run 28).
 or rests on estimates:
 
 * DRC, in each sign-off run, checks a fifth of the windows, and seeded
-  draws add others (run 34). All 22 top windows that hold wires of the
-  rerouted nets were drawn and passed. Of the windows that hold standard
-  cells or routing, **908 of the top's 2,236 and 77 of the tile's 230 were
-  not drawn and are not checked** (runs 34 and 30).
-* The spare rule holds after this fix: every function flop lies within
-  24.76 um of a complete group. A second fix near the read logic would
-  find the nearest complete group up to 100 um away, as release 2.1's
-  review found (row S2).
-* The ALIGN_LOST flop is a spare scan flop on no chain, and its scan
-  inputs carry function nets, so scan neither loads nor observes it (review
-  row M5). Sign-off searches the shift mode for crossings because of it,
-  and the resets' entry for that mode is listed with its reason, not
-  verified.
-* The detour to group `g04` makes STATUS [17]'s read path the top's worst
-  (setup +105.3 ps, 44.6 ps below release 2.1's +149.9 ps); the nearest
-  group would have cost about 11 ps but broken the spare rule (run 31).
-* The project's own equivalence proof of a metal ECO runs without hints,
-  since neither synthesis names both sides; it passes in about two
-  minutes.
+  draws add others (run 39). «DRC_OPEN»
+* The tile's mutation run leaves `carry_q[747]` stuck at 0 alive, and it
+  can change a result in a shot that the locked tile bench does not build.
+  `check-carry-path` runs that shot and mirrored ones, and catches 27 of
+  the 40 path bits of the carry buffer when each is held at 0; words 0 and
+  7 and slot 4 of words 2, 4, 5 and 6 are not covered. The top's run
+  leaves a term update of one root-table entry alive that the tile bench
+  catches. Every survivor has its reason in the design review.
+* Four terms of the new enables and changed flags are redundant: taking
+  one out changes nothing the benches or `check-writeback` can see
+  (`make power-probes`, review rows P3 and P5).
+* The SRAMs' Liberty charges every clock edge, not every access, so most
+  of the tile's gain (SRAM clocks gated with `ce`) rests on that model, as
+  the SRAM and PHY power do on their estimates. The fixed adders (4.05 and
+  0.62 mW per SRAM, 8.6 mW on the PHY) were kept as they were.
+* The clock gates take 58.5 ps of the insertion margin, and the
+  clock-insertion shares between the levels were derived again (top
+  250 ps, tile 275 ps, 70 ps of margin; Tile budgets).
+* The spare rule holds: every function flop lies within 26.14 um of a
+  complete group. With one group spent, the next complete group can be
+  up to 104 um away in the top (release 2.1's review row S2).
 * The SRAMs have typical-only timing views, and the SRAM and PHY power
-  figures are estimates (6.86, 3.43 and 68.6 mW), so the slack of SRAM
-  paths, the power and the IR figures are estimates too. The PHY's timing
-  views are the 875 MHz grade's, which the PHY is taken to hold at
-  16 Gb/s. The fakeram GDS cells have no drawn contents. The kit has no
-  LVS deck: sign-off traced the GDS's metal to the cells' pins and
-  extracted no devices.
-* Mutants left alive: two in the tile and four in the top, each with its
-  reason in the review's table; none changes what the specification
-  defines, so no test can catch it.
+  figures are estimates, so the slack of SRAM paths, the power and the IR
+  figures are estimates too. The PHY's timing views are the 875 MHz
+  grade's, which the PHY is taken to hold at 16 Gb/s. The fakeram GDS
+  cells have no drawn contents. The kit has no LVS deck: sign-off traced
+  the GDS's metal to the cells' pins and extracted no devices.
 * The top's own logic is about 6,500 cells, half the early estimate of
   13,000; nothing was added to reach a size.
 
@@ -165,6 +160,7 @@ or rests on estimates:
 
 | release | commit | grade | ID | signed off in |
 |---|---|---|---|---|
+| 3.0 | 7c19abb | 1.0 GHz, power recovery: tile 26.9 mW, top 286.6 mW | 0x4C44_0102 | run 37 |
 | 2.2 | d1be17d | 1.0 GHz, STATUS [17] ALIGN_LOST, metal-only ECO on 2.1 (M1 to M4, V1 to V3) | 0x4C44_0102 | run 32 |
 | 2.1 | 790d402 | 1.0 GHz, spare cells | 0x4C44_0101 | run 28 |
 | 2.0 | f77c37d | 1.0 GHz, no spare cells | 0x4C44_0101 | run 23 |
@@ -173,10 +169,10 @@ or rests on estimates:
 
 To build one, check out its commit into a clone that has the repository's
 history and run that commit's own `make signoff` with an empty `build/`.
-Releases 1.1 and 2.2 rebuild their base from its commit first (1.0 and
-2.1), since each is an ECO on its base's routed top; releases 2.0 and 2.1
-are laid out by the plain flow. In this tree `ECO_BASE` names the base
-(790d402 by default) and `ECO_KIND` the kind of change (`metal`, or
+Releases 3.0, 2.0 and 2.1 are laid out by the plain flow. Releases 1.1 and
+2.2 rebuild their base from its commit first (1.0 and 2.1), since each is
+an ECO on its base's routed top. In this tree `ECO_BASE` is empty; an ECO
+names its base there and `ECO_KIND` the kind of change (`metal`, or
 `netlist` for a functional ECO as in release 1.1; integration notes,
 section Functional ECO).
 
@@ -184,15 +180,14 @@ section Functional ECO).
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (`spec.rst`), port tables (`interface.rst`), tile budgets, integration notes, design review, tile and top floorplan notes |
+| `doc/` | specification (`spec.rst`), port tables (`interface.rst`), tile budgets, power notes, integration notes, design review, tile and top floorplan notes |
 | `rtl/` | SystemVerilog RTL: `tile/`, `top/`, and the wrappers in `common/` |
-| `eco/` | an ECO's RTL patch, which make applies to a copy, and a metal-only ECO's pin table (release 2.2's) |
 | `tb/` | reference model, stimulus package, tile and top benches, PHY and SRAM simulation models, and the pending list |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Tcl flow library and make includes, by level |
 | `views/` | the PHY's LEF and Liberty, written by `scripts/gen_phy_views.py` |
 | `signoff/` | sign-off configurations and locked limits |
-| `scripts/` | the project's own checks, path classes and the DRC window count |
+| `scripts/` | the project's own checks and their benches, the power breakdown, path classes and the DRC window count |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `tests/` | inputs of the project's own checks (`cases/`) |
@@ -202,42 +197,37 @@ section Functional ECO).
 The test command is `make ci`. It runs sign-off's function checks on both
 levels, the tile flow through placement with its spare groups and its own
 checks (placement, floorplan rules, spare cells), the equivalence proof of
-that netlist with the spares in, sign-off's early checks on both levels,
-the floorplan rules of both levels, release 2.1 rebuilt as the base with
-its digests checked on a bad record, the metal-only ECO with a bad patch
-table that must be refused, the equivalence proof of the ECO's final top
-against the patched RTL and of the base's against it (which must fail),
-the scan, reset, latency, SLVT, PHY IR, spare and tile bench checks with
-their bad inputs, and ends with a line `N passed, N failed`. A sign-off
-run in CI passes when it ends partial, or open on listed items only, and
-prints every open item; with `tb/pending` empty, any bench run that fails
-in sign-off's simulator fails CI. On a clean checkout at d1be17d with an
-empty `build/` and an empty HOME, `.ci/run` took 13 min 17 s (29 passed,
-0 failed), beside the release run 32.
+that netlist, sign-off's early checks on both levels, the floorplan rules
+of both levels, and the scan, reset, latency, SLVT, PHY IR, spare, tile
+bench, write-back and carry-path checks with their bad inputs, and ends
+with a line `N passed, N failed`. A sign-off run in CI passes when it ends
+partial, or open on listed items only, and prints every open item; with
+`tb/pending` empty, any bench run that fails in sign-off's simulator fails
+CI. «CI_LINE»
 
-`make signoff` builds the release from a clean checkout: release 2.1 from
-its commit as the base (`ECO_BASE`), the tile to GDS and views, the
-patched RTL's synthesis, the metal-only ECO on the base's final top, fill
-and GDS, then the whole sign-off of each level and the project's own
-scripts (floorplan rules, scan shift through every chain, four-state
-reset, SLVT share, flat timing with insertion and skew, PHY latency, IR at
-the PHY's pins, the tile bench in the project's simulator, the spare
-cells, the base's digests and the changed layers). `make -j2 signoff`
-lets the tile's sign-off run beside the top's layout; the release run
-(run 32) took 89 min 13 s, most of it in the two sign-off runs. `make help`
-lists the stages. Every stage writes under `build/`, which on a
-development machine is a link made by hand to a folder under `/var/cache`,
-so that a clean checkout starts empty.
+`make signoff` builds the release from a clean checkout: the tile to GDS
+and views, the top to GDS, then the whole sign-off of each level and the
+project's own scripts (floorplan rules, scan shift through every chain,
+four-state reset, SLVT share, flat timing with insertion and skew, PHY
+latency, IR at the PHY's pins, the tile bench in the project's simulator,
+the write-back check, the carry-path shots and the spare cells).
+`make -j2 signoff` lets the tile's sign-off run beside the top's layout;
+the release run (run 37) took 105 min 29 s, most of it in the two sign-off
+runs. `make help` lists the stages. Every stage writes under `build/`,
+which on a development machine is a link made by hand to a folder under
+`/var/cache`, so that a clean checkout starts empty.
 
 `make handoff` collects the chip's views of both levels from their final
 layouts into `build/handoff`, each level's spare list among them, and reads
-each one back (run 28's build: 179 passed, 0 failed). The integration
+each one back (run 37's layouts: 179 passed, 0 failed). The integration
 notes describe them.
 
 `make bench-periods` runs every bench run of both designs at seven periods
 from 0.8 to 1.5 ns in the project's simulator and in sign-off's, and
-compares the tile's inputs with an older bench's (run 22); it is not part
-of `make signoff`.
+compares the tile's inputs with an older bench's (run 22); at the RTL of
+release 3.0 all 252 and 168 runs passed. `make power-probes` runs the tile
+bench on 13 copies of the RTL, each with one clock-gate or write-back term
+taken out. Neither is part of `make signoff`.
 
 The project needs the installed `signoff` command (the project's sign-off; only
 its SIGNOFF PASS counts as signed off), OpenROAD, Yosys, Verilator, KLayout and
