@@ -272,6 +272,14 @@ there. The core bumps on the cut's north, south and east sides are pairs of
 VDD and VSS, so the PHY is fed from three sides. Tile budgets (section
 Static drop) shares the static drop between the levels.
 
+The block draws 286.6 mW on the sign-off workload in release 3.0 (run 37),
+416.3 mW in release 2.2: eight tiles at 26.9 mW each (43.1 mW), the PHY at
+its 68.6 mW estimate and the top's own logic at 2.7 mW. The static drop at
+that power is 1.56% in the top and 0.21% in a tile (1.59% and 0.45% in
+release 2.2), and 0.75% on VDD and 1.56% on VSS at the PHY's pins (0.76%
+and 1.59%). A chip budget that takes the tiles at their release 2.2 power
+keeps its margin; the power notes break the figures down by unit.
+
 Resets
 ------
 

@@ -381,3 +381,13 @@ estimates.
      - 0 router violations
      - not run
      - 32,422, 29,552, 29,012, 29,904 final cells
+   * - :doc:`37_release`
+     - both
+     - 7c19abb
+     - release run of 3.0 from a clean clone with --record: SIGNOFF PASS at both levels, own checks passed; tile 26.91 mW, top 286.57 mW; 105 min 29 s
+     - +38.3 tile, +148.9 top, +53.3 flat
+     - 0
+     - +13.0 tile, +19.2 top, +13.0 flat
+     - 0 router violations
+     - 0
+     - tile 4,478 um2, top 1,604 um2 of own cells
