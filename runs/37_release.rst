@@ -143,6 +143,11 @@ All ran inside the release run (``signoff-checks``) and passed:
 ``check-carry-path`` came after this commit (60b2dca). Run on the same
 RTL, it passes with its 11 shots equal to the model.
 
+``make bench-periods`` ran on the same RTL before the run, beside the
+trials of run 36: every run of both benches at the seven periods from 0.8
+to 1.5 ns passed in the project's simulator (252 of 252) and in sign-off's
+(168 of 168).
+
 Not checked in this run
 -----------------------
 

@@ -203,7 +203,9 @@ bench, write-back and carry-path checks with their bad inputs, and ends
 with a line `N passed, N failed`. A sign-off run in CI passes when it ends
 partial, or open on listed items only, and prints every open item; with
 `tb/pending` empty, any bench run that fails in sign-off's simulator fails
-CI. «CI_LINE»
+CI. On a clean checkout at 3be795d with an empty `build/` and an empty
+HOME, `.ci/run` took 14 min 21 s (29 passed, 0 failed), beside runs 38 and
+39.
 
 `make signoff` builds the release from a clean checkout: the tile to GDS
 and views, the top to GDS, then the whole sign-off of each level and the
