@@ -391,3 +391,23 @@ estimates.
      - 0 router violations
      - 0
      - tile 4,478 um2, top 1,604 um2 of own cells
+   * - :doc:`38_record`
+     - both
+     - 7c19abb (run 37's build)
+     - second sign-off of each level without --record: SIGNOFF PASS at both levels, record 17 of 17 at each
+     - as 37
+     - 0
+     - as 37
+     - as 37
+     - 0
+     - as 37
+   * - :doc:`39_drc_draws`
+     - both
+     - 7c19abb (a build equal to run 37's)
+     - seeded DRC draws, every one passed: tile seeds 1 to 10, top seeds 1 and 2, with runs 37 and 38's own
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 0
+     - tile 126 of 234 windows (content 125 of 225), top 988 of 2,310 (content 961 of 2,215)

@@ -68,7 +68,8 @@ and gave:
   runs), flat timing, scan through every chain and the spare cells.
 
 A second sign-off of each level on that build without `--record`, each
-with its own `--out` (run 38, `runs/38_record.rst`), gave «REC».
+with its own `--out` (run 38, `runs/38_record.rst`), gave SIGNOFF PASS at
+both levels (tile 29, top 30 checks passed) with record 17 of 17 at each.
 
 Commits after 7c19abb change documents, run records, `runs/signoff.csv`,
 make's help text, a bad case of the hand-off's clock-share check (whose
@@ -126,7 +127,11 @@ figure against release 2.2's (run 32) with the cause of each margin lost.
 or rests on estimates:
 
 * DRC, in each sign-off run, checks a fifth of the windows, and seeded
-  draws add others (run 39). «DRC_OPEN»
+  draws add others (run 39): every draw passed. Of the windows that hold
+  standard cells or routing, **1,254 of the top's 2,215 and 100 of the
+  tile's 225 were not drawn and are not checked**. The tile's draws stopped
+  adding windows after ten seeds; each further top draw takes about 80
+  minutes.
 * The tile's mutation run leaves `carry_q[747]` stuck at 0 alive, and it
   can change a result in a shot that the locked tile bench does not build.
   `check-carry-path` runs that shot and mirrored ones, and catches 27 of
