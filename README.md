@@ -43,8 +43,10 @@ and floorplan.
 | top clock / sequential / combinational | 1.05 / 1.26 / 0.29 mW | 1.10 / 1.26 / 0.29 mW | |
 | top macro (tiles, PHY with its 8.6 mW adder) | 413.7 mW | 283.9 mW | adder unchanged |
 
-The top's class figures are its own run's; the tiles enter its `power_mw`
-and macro figure at their own run's power. The power notes
+The top's class figures are its own cells'; the tiles enter its
+`power_mw` and macro figure at their own run's power. Release 2.2's top
+classes are run 35's, which measured its layouts again, and its energy is
+its power over the workload. The power notes
 (`doc/power.rst`) break both releases down by unit, and
 `runs/36_power_trials.rst` measures each change alone on a routed tile
 before it was combined:
@@ -74,8 +76,8 @@ both levels (tile 29, top 30 checks passed) with record 17 of 17 at each.
 Commits after 7c19abb change documents, run records, `runs/signoff.csv`,
 make's help text, a bad case of the hand-off's clock-share check (whose
 shares the budgets now derive from run 37), and add `check-carry-path`
-(`make signoff` runs it from 60b2dca on; run 37 ran it apart, on the same
-RTL, and it passed).
+(`make signoff` runs it from 60b2dca on; it passed on the same RTL, run
+apart from run 37).
 
 Each change was first measured alone on a routed tile (run 36), and the
 locked benches pass on the RTL, on both netlists (sign-off's bench and
