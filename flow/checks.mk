@@ -24,7 +24,8 @@ expect_fail = if ( $(1) ) > $(2) 2>&1; then echo "check passed a bad input, see 
 .PHONY: check-slvt check-slvt-bad check-flat-timing check-flat-timing-bad check-reset check-reset-bad \
         check-latency check-latency-bad check-scan-tile check-scan-top check-scan-bad check-slvt-tile \
         check-phy-ir check-phy-ir-bad check-bench-tile check-bench-tile-bad bench-periods bench-periods-bad \
-        power-probes check-writeback check-writeback-bad check-carry-path check-carry-path-bad
+        power-probes check-writeback check-writeback-bad check-carry-path check-carry-path-bad \
+        check-sram-power check-sram-power-bad
 
 # BENCHES
 # A bench run passes on exit 0 with its PASS line. Arguments: run folder, file list command, bench
@@ -204,6 +205,7 @@ check-slvt-bad:
 # The tile enters as sign-off extracted it, where that run exists, else as the flow's views.
 INSERTION_LIMIT_PS ?= 595
 SKEW_LIMIT_PS      ?= 100
+FLAT_SRAM_DERATE   ?= 1
 TILE_SIGNOFF ?= build/signoff/ldec_tile
 ifneq ($(wildcard $(TILE_SIGNOFF)/layout/final.v),)
 TILE_FLAT_NETLIST ?= $(TILE_SIGNOFF)/layout/final.v
@@ -214,7 +216,7 @@ tile_flat_spef = $(TILE_VIEWS)/ldec_tile_$(1).spef
 endif
 flat_env = PLATFORM_DIR=$(ASAP7_DIR) TOP_SDC=constraints/ldec_top.sdc \
     TILE_NETLIST=$(TILE_FLAT_NETLIST) TOP_NETLIST=$(TOP_FLAT_NETLIST) TOP_SPEF=$(TOP_FLAT_SPEF) \
-    INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS)
+    INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) FLAT_SRAM_DERATE=$(FLAT_SRAM_DERATE)
 flat_run = mkdir -p $(CHECKS)/flat; \
     $(flat_env) FLAT_CORNER=$(1) SIGNOFF_MODE=$(2) TILE_SPEF=$(or $(FLAT_TILE_SPEF),$(call tile_flat_spef,$(1))) \
         PHY_LIB=views/rx_phy/rx_phy_$(shell echo $(1) | tr A-Z a-z).lib \
@@ -234,10 +236,11 @@ check-flat-timing:
 .PHONY: flat-timing-run
 flat-timing-run:
 	@$(call flat_run,$(FLAT_CORNER),$(FLAT_MODE)); status=$$?; \
-	    grep -E '^(flat:|parasitics:|setup:|hold:|insertion|skew|spread|top parasitics|PASS|FAIL|Error)' $(CHECKS)/flat/$(FLAT_MODE)_$(FLAT_CORNER).log; \
+	    grep -E '^(flat:|parasitics:|SRAM derate|setup:|hold:|insertion|skew|spread|top parasitics|PASS|FAIL|Error)' $(CHECKS)/flat/$(FLAT_MODE)_$(FLAT_CORNER).log; \
 	    exit $$status
 
-# A limit below the measured insertion must fail the run, and so must a tile SPEF cut after three nets.
+# A limit below the measured insertion must fail the run, and so must a tile SPEF cut after three nets
+# and a run without the SRAM derates.
 check-flat-timing-bad:
 	@test -n "$(TOP_FLAT_NETLIST)" || { echo "no top netlist under $(TOP_BUILD)"; exit 1; }
 	@$(call expect_fail,$(MAKE) --no-print-directory flat-timing-run FLAT_MODE=func FLAT_CORNER=SS \
@@ -246,6 +249,8 @@ check-flat-timing-bad:
 	@awk '/^\*D_NET/ { nets++ } nets > 3 { exit } { print }' $(call tile_flat_spef,FF) > $(CHECKS)/bad/tile_three_nets.spef
 	@$(call expect_fail,$(MAKE) --no-print-directory flat-timing-run FLAT_MODE=func FLAT_CORNER=FF \
 	    FLAT_TILE_SPEF=$(CHECKS)/bad/tile_three_nets.spef CHECKS=$(CHECKS)/bad,$(CHECKS)/flat_bad_spef.log,'parasitics missing on')
+	@$(call expect_fail,$(MAKE) --no-print-directory flat-timing-run FLAT_MODE=func FLAT_CORNER=SS \
+	    FLAT_SRAM_DERATE=0 CHECKS=$(CHECKS)/bad,$(CHECKS)/flat_bad_derate.log,'FAIL SRAM derate -late')
 
 # PHY TO INGEST LATENCY
 check-latency: $(TOP_SOURCE_DONE)
@@ -316,6 +321,24 @@ check-phy-ir-bad:
 	@$(call expect_fail,scripts/phy_ir.py --ir tests/cases/phy_ir_bad --limit-pct $(PHY_IR_LIMIT_PCT),$(CHECKS)/phy_ir_bad.log,'^FAIL VDD')
 
 CI_TARGETS += check-phy-ir-bad check-bench-tile-bad
+
+# SRAM POWER
+# Each SRAM of the tile's sign-off run at no less than its estimate at 1.0 GHz (Tile budgets,
+# section Power estimates), Liberty part and fixed part together.
+sram_power = scripts/check_sram_power.py $(1) $(2) --estimate fakeram_256x128=6.86 \
+    --estimate fakeram_256x64=3.43 --count fakeram_256x128=4 --count fakeram_256x64=1
+
+check-sram-power:
+	$(call sram_power,$(SIGNOFF_OUT)/ldec_tile/power/instances.tsv,signoff/ldec_tile.toml)
+
+# The configuration's fixed parts must pass on a recorded instance table, and release 3.0's, sized
+# for an SRAM clock on every edge, must fail.
+check-sram-power-bad:
+	@mkdir -p $(CHECKS)
+	$(call sram_power,tests/cases/sram_power_instances.tsv,signoff/ldec_tile.toml)
+	@$(call expect_fail,$(call sram_power,tests/cases/sram_power_instances.tsv,tests/cases/sram_power_bad.toml),$(CHECKS)/sram_power_bad.log,'^FAIL SRAM power')
+
+CI_TARGETS += check-sram-power-bad
 
 # SPARE CELLS
 # Every function flop within 30 um of a complete spare group, and every spare where the spare stage

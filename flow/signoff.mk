@@ -19,6 +19,6 @@ signoff-top: signoff-tile top-final top-gds $(TB)/synth/ldec_top.v $(TOP_SOURCE_
 
 signoff-checks: signoff-top
 	$(MAKE) tile-check top-check check-scan-tile check-scan-top check-reset check-slvt check-flat-timing check-latency \
-	    check-phy-ir check-bench-tile check-writeback check-carry-path check-spares \
+	    check-phy-ir check-sram-power check-bench-tile check-writeback check-carry-path check-spares \
 	    $(if $(strip $(ECO_BASE)),base-digests) \
 	    $(if $(and $(strip $(ECO_BASE)),$(filter metal,$(ECO_KIND))),top-eco-changes)

@@ -64,6 +64,50 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 puts "flat: mode $mode, corner $corner, [llength [get_cells -hierarchical *]] cells"
 
+# SRAM DERATES
+# The SRAM views exist only at the typical corner, so their arcs get 10% either way, as in the tile's
+# own constraints. The top's SDC holds no SRAM, so the flat run sets them here. FLAT_SRAM_DERATE=0
+# leaves them out, for the bad-input run only.
+set sram_masters [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set srams [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+if {[llength $srams] != 40} { error "found [llength $srams] SRAMs, expected 40" }
+set sram_derate [expr {[info exists ::env(FLAT_SRAM_DERATE)] ? $::env(FLAT_SRAM_DERATE) : 1}]
+if {$sram_derate} {
+    set_timing_derate -early 0.90 -cell_delay $sram_masters
+    set_timing_derate -late 1.10 -cell_delay $sram_masters
+}
+
+# One bank's read arc is timed with the derates in force and with a unit SRAM derate, and the ratio
+# must be the tile's, or the run fails.
+proc arc_delay {pin check} {
+    sta::redirect_string_begin
+    report_checks -path_delay $check -through $pin -format full -digits 4
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+        if {[regexp {^\s*([-0-9.]+)\s+[-0-9.]+\s+[\^v]\s+(\S+)} $line -> delay where]
+            && $where eq [get_full_name $pin]} {
+            return $delay
+        }
+    }
+    error "no arc delay at [get_full_name $pin]"
+}
+
+set bank [lindex [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] 0]
+set read_pin [get_pins [get_full_name $bank]/rd_out\[0\]]
+foreach {check side expected} {max -late 1.10 min -early 0.90} {
+    set derated [arc_delay $read_pin $check]
+    set_timing_derate $side 1.0 -cell_delay $sram_masters
+    set plain [arc_delay $read_pin $check]
+    set_timing_derate $side $expected -cell_delay $sram_masters
+    set ratio [expr {$derated / $plain}]
+    puts [format "SRAM derate %s: read arc %.1f ps, %.1f ps without, ratio %.3f (expected %.2f)" \
+        $side $derated $plain $ratio $expected]
+    if {abs($ratio - $expected) > 0.002} {
+        puts "FAIL SRAM derate $side not in force"
+        exit 1
+    }
+}
+
 # SLACK
 set failed 0
 foreach {kind check} {setup max hold min} {

@@ -58,9 +58,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after a first global placement"
 
-# At 1.0 GHz the SRAMs' Liberty gives each about 2.83 mW on the workload. These add up to the
-# specification's estimates of 6.86 mW for a 256x128 and 3.43 mW for a 256x64, which the static
-# drop limit is judged at.
+# Each SRAM enters power and IR at no less than the specification's estimate at 1.0 GHz, 6.86 mW
+# for a 256x128 and 3.43 mW for a 256x64. The SRAM clocks are gated, so the Liberty part follows the
+# accesses (1.39 to 1.46 mW a bank and 0.36 mW for the log on the workload), and these fixed parts
+# cover the rest (check-sram-power).
 [power]
-macro_mw.fakeram_256x128 = 4.05
-macro_mw.fakeram_256x64 = 0.62
+macro_mw.fakeram_256x128 = 5.55
+macro_mw.fakeram_256x64 = 3.10
