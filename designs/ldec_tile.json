@@ -55,7 +55,8 @@
       "+test=random",
       "+test=random +seed=3",
       "+test=dense",
-      "+test=resets"
+      "+test=resets",
+      "+test=budget"
     ]
   },
   "spec": "doc/spec.rst",

@@ -273,6 +273,93 @@ package ldec_bench_pkg;
     return sh;
   endfunction
 
+  // Data qubits whose check values equal the target, found by elimination
+  // over GF(2). With the last round's outcome as the target, the derived
+  // layer holds no event.
+  function automatic data_t data_for(outcome_t target);
+    logic [80:0] rows [40];
+    logic        rhs [40];
+    int          pivot [40];
+    int          rank = 0;
+    data_t       x = '0;
+    for (int ch = 0; ch < 40; ch++) begin
+      for (int q = 0; q < 81; q++) rows[ch][q] = check_has_qubit(ch, q);
+      rhs[ch] = target[ch];
+    end
+    for (int col = 0; col < 81 && rank < 40; col++) begin
+      int found = -1;
+      for (int i = rank; i < 40; i++)
+        if (rows[i][col]) begin
+          found = i;
+          break;
+        end
+      if (found < 0) continue;
+      begin
+        logic [80:0] row = rows[found];
+        logic        bit_rhs = rhs[found];
+        rows[found] = rows[rank];
+        rhs[found] = rhs[rank];
+        rows[rank] = row;
+        rhs[rank] = bit_rhs;
+      end
+      for (int i = 0; i < 40; i++)
+        if (i != rank && rows[i][col]) begin
+          rows[i] ^= rows[rank];
+          rhs[i] ^= rhs[rank];
+        end
+      pivot[rank] = col;
+      rank++;
+    end
+    for (int i = 0; i < rank; i++) x[pivot[i]] = rhs[i];
+    if (check_values(x) != target) $error("data_for: no data for check values %010h", target);
+    return x;
+  endfunction
+
+  // Events given as round * 64 + check, each one flipping that check's
+  // outcome from its round on. The readout data repeats the last round.
+  function automatic shot event_shot(int n, int flips [$], string label);
+    shot sh = new(n, label);
+    foreach (flips[i]) sh.add_event_step((flips[i] % 64) / 5, (flips[i] % 64) % 5, flips[i] / 64);
+    sh.build();
+    sh.data = data_for(sh.rounds[n - 1]);
+    return sh;
+  endfunction
+
+  // The merge-heavy window of the cycle budget: 64 events on checks of
+  // columns 3 and 4 in alternate layers of a 189-round shot, outcomes zero
+  // up to round 69 and a derived layer equal to round 188.
+  function automatic shot budget_window();
+    int events [] = '{70, 15, 70, 17, 72, 19, 74, 17, 78, 15, 78, 19, 80, 17, 86, 17, 90, 15, 90, 19,
+                      92, 17, 94, 18, 96, 15, 96, 19, 98, 17, 100, 18, 102, 15, 102, 19, 104, 17,
+                      106, 18, 107, 23, 108, 15, 108, 19, 110, 18, 114, 19, 116, 17, 118, 15, 120, 19,
+                      122, 17, 126, 15, 126, 19, 128, 17, 130, 18, 131, 20, 132, 19, 134, 17, 138, 15,
+                      138, 19, 140, 17, 142, 18, 144, 15, 144, 19, 146, 17, 148, 18, 149, 25, 150, 19,
+                      152, 17, 154, 15, 156, 19, 158, 17, 160, 15, 162, 19, 164, 17, 166, 15, 168, 19,
+                      170, 17, 174, 19, 176, 17, 178, 15, 180, 19, 182, 17, 186, 15, 186, 19, 188, 17};
+    int flips [$];
+    shot sh;
+    for (int i = 0; i < events.size(); i += 2) flips.push_back(64 * events[i] + events[i + 1]);
+    sh = event_shot(189, flips, "merge-heavy window, 64 events");
+    sh.data = '0;
+    sh.data[0 +: 27] = 27'h20201D0;
+    sh.data[27 +: 27] = 27'h0404040;
+    sh.data[54 +: 27] = 27'h0002000;
+    return sh;
+  endfunction
+
+  // Random windows of the same kind: up to `events` events on the checks of
+  // columns 3 and 4, in every other layer from `first` on.
+  function automatic shot column_pair_window(int n, int first, int events, string label);
+    int flips [$];
+    int checks [] = '{15, 17, 19, 15, 17, 19, 16, 18, 20, 21, 22, 23, 24};
+    for (int t = first; t < n && flips.size() < events; t += 2) begin
+      int count = $urandom_range(0, 2);
+      for (int i = 0; i < count && flips.size() < events; i++)
+        flips.push_back(64 * t + checks[$urandom_range(0, checks.size() - 1)]);
+    end
+    return event_shot(n, flips, label);
+  endfunction
+
   // Events that only move the seeds of what follows: pairs from measurement
   // errors, eight pairs to a slab of two layers, slabs three layers apart,
   // and one boundary event at (0,4) for an odd count, kept away from the

@@ -869,6 +869,7 @@ module ldec_tile_tb;
       list.push_back(sh);
     end
     for (int i = 0; i < 4; i++) list.push_back(local_shot(20, 4, i % 2, "packed"));
+    list.push_back(budget_window());
     foreach (list[i]) begin
       int events = count_events(list[i]);
       $display("workload shot %0d: %s, %0d rounds, %0d events", i, list[i].name, list[i].n, events);
@@ -878,6 +879,39 @@ module ldec_tile_tb;
     end
     $display("FIGURE readout_cycles %0d", worst_readout);
     if (worst_readout > 6000) fail($sformatf("readout to result %0d cycles, over 6000", worst_readout));
+  endtask
+
+  // Windows of 64 events whose requests are mostly between seeds that
+  // already share a root. Each result must come within 6,000 cycles of the
+  // last readout beat, and LAST_CYCLES must say the same.
+  task automatic budget_shot(shot sh, inout longint worst);
+    logic [31:0] rdata;
+    int events = count_events(sh);
+    send_shot(sh, 0);
+    drain(8000);
+    reg_read(4'd5, rdata);
+    $display("budget shot: %s, %0d rounds, %0d events, %0d merges, readout to result %0d cycles, LAST_CYCLES %0d",
+             sh.name, sh.n, events, model.last_decode.merges, last_latency, rdata);
+    if (last_latency > worst) worst = last_latency;
+    if (last_latency > 6000 || rdata > 6000)
+      fail($sformatf("%s: readout to result %0d cycles, LAST_CYCLES %0d, over 6000", sh.name, last_latency, rdata));
+  endtask
+
+  task automatic test_budget(int count);
+    longint worst = 0;
+    item("budget_windows");
+    begin
+      shot sh = budget_window();
+      if (count_events(sh) != 64) fail($sformatf("budget window holds %0d events", count_events(sh)));
+      budget_shot(sh, worst);
+    end
+    for (int i = 0; i < count; i++) begin
+      shot sh;
+      if (i % 3 == 2) sh = column_pair_window(127, 0, 64, "columns 3 and 4, no time boundary");
+      else sh = column_pair_window(189, 64 + $urandom_range(0, 6), 64, "columns 3 and 4");
+      budget_shot(sh, worst);
+    end
+    $display("budget windows: worst readout to result %0d cycles", worst);
   endtask
 
   int empty_rounds [] = '{0, 1, 2, 3, 4, 6, 9, 12, 13, 20, 126, 127, 128, 200};
@@ -1206,6 +1240,7 @@ module ldec_tile_tb;
         test_patterns();
       end
       "resets":    test_resets();
+      "budget":    test_budget(24);
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     drain();

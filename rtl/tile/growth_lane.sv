@@ -45,8 +45,12 @@ module growth_lane
   output logic                          req_more,
   output logic                          req_most,
   output req_t                          req,
-  input  logic                          req_take
+  input  logic                          req_take,
+  input  req_t [TAKEN-1:0]              taken,
+  input  logic [TAKEN-1:0]              taken_valid
 );
+
+  localparam int INDEX_W = $clog2(ROOT_ENTRIES);
 
   // WINDOW
   col_t                       own_q;
@@ -320,6 +324,8 @@ module growth_lane
   logic [REQS-1:0] pending_q;
   logic [2:0]      req_column_q;
   logic            req_bound_q;
+  logic [REQS-1:0] req_cand;
+  logic [REQS-1:0] req_known;
   logic [REQS-1:0] req_hit;
   logic [REQS-1:0] req_first;
   logic [REQS-1:0] req_rest;
@@ -355,7 +361,9 @@ module growth_lane
     end else if (advance) begin
       pending_q <= full_q;
     end else if (req_take) begin
-      pending_q <= pending_q & ~(req_first | (req_first - 1'b1));
+      pending_q <= pending_q & ~(req_first | (req_first - 1'b1)) & ~req_known;
+    end else begin
+      pending_q <= pending_q & ~req_known;
     end
   end
 
@@ -396,12 +404,36 @@ module growth_lane
         req_all[EDGES*s+e].a       = x.seed;
         req_all[EDGES*s+e].b       = y.seed;
         req_all[EDGES*s+e].flip    = bound ? x.path : (x.path ^ crossing ^ y.path);
-        req_hit[EDGES*s+e]         = pending_q[EDGES*s+e]
-                                     & (bound | (x.member & y.member & (x.seed != y.seed)));
+        req_cand[EDGES*s+e]        = bound | (x.member & y.member & (x.seed != y.seed));
       end
     end
   end
 
+  // REQUESTS ALREADY PICKED
+  // Seeds lie below ROOT_ENTRIES, so the compares leave out the upper bits.
+  always_comb begin
+    logic a_a;
+    logic a_b;
+    logic b_a;
+    logic b_b;
+    for (int i = 0; i < REQS; i++) begin
+      req_known[i] = 1'b0;
+      for (int k = 0; k < TAKEN; k++) begin
+        a_a = taken[k].a[INDEX_W-1:0] == req_all[i].a[INDEX_W-1:0];
+        a_b = taken[k].a[INDEX_W-1:0] == req_all[i].b[INDEX_W-1:0];
+        b_a = taken[k].b[INDEX_W-1:0] == req_all[i].a[INDEX_W-1:0];
+        b_b = taken[k].b[INDEX_W-1:0] == req_all[i].b[INDEX_W-1:0];
+        if (req_all[i].contact) begin
+          req_known[i] = req_known[i] | (taken_valid[k] & taken[k].contact & a_a);
+        end else begin
+          req_known[i] = req_known[i] | (taken_valid[k] & !taken[k].contact & ((a_a & b_b) | (a_b & b_a)));
+        end
+      end
+    end
+  end
+
+  // A request that matches a picked one is neither offered nor kept.
+  assign req_hit    = pending_q & req_cand & ~req_known;
   assign req_first  = req_hit & (~req_hit + 1'b1);
   assign req_valid  = |req_hit;
   assign req_rest   = req_hit & ~req_first;

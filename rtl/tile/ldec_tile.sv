@@ -231,6 +231,8 @@ module ldec_tile
   logic [LANES-1:0]        req_most;
   req_t [LANES-1:0]        req;
   logic [LANES-1:0]        req_take;
+  req_t [TAKEN-1:0]        taken;
+  logic [TAKEN-1:0]        taken_valid;
   logic                    log_valid;
   log_t                    log_rec;
 
@@ -250,6 +252,8 @@ module ldec_tile
     .lane_take    (req_take),
     .queue_few    (queue_few),
     .queue_empty  (queue_empty),
+    .taken        (taken),
+    .taken_valid  (taken_valid),
     .log_valid    (log_valid),
     .log_rec      (log_rec),
     .alloc_count  (alloc_count),
@@ -430,7 +434,9 @@ module ldec_tile
       .req_more   (req_more[j]),
       .req_most   (req_most[j]),
       .req        (req[j]),
-      .req_take   (req_take[j])
+      .req_take   (req_take[j]),
+      .taken      (taken),
+      .taken_valid (taken_valid)
     );
   end
 

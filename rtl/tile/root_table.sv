@@ -19,6 +19,8 @@ module root_table
   output logic [LANES-1:0]          lane_take,
   output logic                      queue_few,
   output logic                      queue_empty,
+  output req_t [TAKEN-1:0]          taken,
+  output logic [TAKEN-1:0]          taken_valid,
 
   output logic                      log_valid,
   output log_t                      log_rec,
@@ -119,6 +121,31 @@ module root_table
   end
 
   assign queue_empty = !req_valid_q && !pick_valid_q && !(|lane_valid);
+
+  // LAST PICKED REQUESTS
+  // Requests are applied in the order picked, so a later request with the
+  // seed pair of a picked merge, or the seed of a picked contact, cannot
+  // change the table. The lanes clear such requests without a pick.
+  logic taken_clk;
+
+  clock_gate u_gate_taken (
+    .clk         (clk),
+    .enable      (!rst_n || init || (|lane_valid)),
+    .test_enable (test_enable),
+    .gclk        (taken_clk)
+  );
+
+  always_ff @(posedge taken_clk) begin
+    if (!rst_n || init) begin
+      taken_valid <= '0;
+    end else begin
+      taken_valid <= {taken_valid[TAKEN-2:0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge taken_clk) begin
+    taken <= {taken[TAKEN-2:0], lane_pick};
+  end
 
   // LOOKUP
   logic [INDEX_W-1:0]  root_a;
