@@ -188,6 +188,9 @@ module ldec_tile_tb;
   logic [31:0] last_rdata = '0;
   int          req_low_edges = 0;
   bit          random_ready = 0;
+  logic        power_up_valid;          // res_valid just before the first edge
+
+  initial #(period_ns / 2.0 - 0.01) power_up_valid = res_valid;
 
   always @(posedge clk) begin
     bit in_reset;
@@ -1151,6 +1154,9 @@ module ldec_tile_tb;
   task automatic test_resets();
     shot sh;
 
+    item("res_valid_at_power_up");
+    if (power_up_valid !== 1'b0) fail($sformatf("res_valid %b before the first clock edge", power_up_valid));
+
     item("reset_mid_ingest");
     for (int cut = 1; cut < 14; cut += 4) begin
       sh = dense_shot(10, 20, 40, "cut in ingest");
@@ -1199,6 +1205,22 @@ module ldec_tile_tb;
     for (int i = 1; i < sh.beats(); i++) send_beat(sh.beat(i));
     drain();
     expect_reg(4'd3, '1, 32'd1, "SHOTS after the first shot");
+
+    // The reset pin falls in the low phase of clk, so the port checks at the
+    // rising edges never see it high with a result waiting.
+    item("res_valid_falls_with_reset");
+    reg_write_word(4'd0, 32'h0000_0001);
+    res_ready = 0;
+    send_beat(readout_beat(3'd1, 0, '0));
+    send_beat(readout_beat(3'd2, 0, '0));
+    idle(20);
+    @(negedge clk);
+    if (res_valid !== 1'b1) fail("no error result waiting before the reset");
+    rst_n = 0;
+    res_ready = 1;
+    #(drive_ns + 0.01);
+    if (res_valid !== 1'b0) fail($sformatf("res_valid %b after rst_n fell, before the next clock edge", res_valid));
+    apply_reset();
   endtask
 
   // ---------------------------------------------------------------------------

@@ -204,6 +204,9 @@ module ldec_top_tb;
   int axi_low_edges = 0;
   bit core_reset_acted = 0;
   bit axi_reset_acted = 0;
+  logic [2:0] power_up_valids;          // res_valid, BVALID, RVALID just before the first edge
+
+  initial #(period_ns / 2.0 - 0.01) power_up_valids = {res_valid, s_axi_bvalid, s_axi_rvalid};
 
   always @(posedge clk) begin
     core_low_edges = rst_n_pin === 1'b0 ? core_low_edges + 1 : 0;
@@ -1355,11 +1358,46 @@ module ldec_top_tb;
     wait (rst_n && axi_rst_n);
   endtask
 
+  // Issue a CTRL access with its response ready low, and assert the AXI reset
+  // in the low phase of axi_clk while the response waits.
+  task automatic axi_reset_on_response(bit write);
+    int waited = 0;
+    logic held;
+    s_axi_awaddr <= 12'h004;
+    s_axi_wdata <= 32'hFF;
+    s_axi_araddr <= 12'h004;
+    s_axi_awvalid <= write;
+    s_axi_wvalid <= write;
+    s_axi_arvalid <= !write;
+    do begin
+      @(posedge axi_clk);
+      waited++;
+      if (s_axi_awready) s_axi_awvalid <= 0;
+      if (s_axi_wready) s_axi_wvalid <= 0;
+      if (s_axi_arready) s_axi_arvalid <= 0;
+    end while (!(write ? s_axi_bvalid : s_axi_rvalid) && waited < 200);
+    @(negedge axi_clk);
+    held = write ? s_axi_bvalid : s_axi_rvalid;
+    axi_rst_n <= 0;
+    #(drive_ns + 0.01);
+    if (held !== 1'b1) fail($sformatf("no %s response waiting before the AXI reset", write ? "write" : "read"));
+    else if ((write ? s_axi_bvalid : s_axi_rvalid) !== 1'b0)
+      fail($sformatf("%s still %b after axi_rst_n fell, before the next axi_clk edge",
+                     write ? "BVALID" : "RVALID", write ? s_axi_bvalid : s_axi_rvalid));
+    drop_axi_requests();
+    repeat (4) @(posedge axi_clk);
+    axi_rst_n <= 1;
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     logic [1:0] resp;
     shot list [8];
     bit active [8];
+
+    item("valids_at_power_up");
+    if (power_up_valids !== 3'b000)
+      fail($sformatf("res_valid, BVALID, RVALID %b before the first clock edge", power_up_valids));
 
     item("core_reset_alone");
     write_reg(12'h004, 32'hEF);
@@ -1430,6 +1468,26 @@ module ldec_top_tb;
     end
     link_up();
     check_after_link("after both resets");
+
+    // Each reset pin falls between the edges of its clock, so the monitors
+    // at the rising edges find the reset already low.
+    item("res_valid_falls_with_core_reset");
+    res_ready <= 0;
+    queue_error(3);
+    wait_on_port(3);
+    @(negedge clk);
+    rst_n <= 0;
+    #(drive_ns + 0.01);
+    if (res_valid !== 1'b0) fail($sformatf("res_valid %b after rst_n fell, before the next clk edge", res_valid));
+    core_reset_pulse();
+
+    item("bvalid_falls_with_axi_reset");
+    axi_reset_on_response(1);
+
+    item("rvalid_falls_with_axi_reset");
+    axi_reset_on_response(0);
+    link_up();
+    check_after_link("after resets with responses waiting");
   endtask
 
   // ---------------------------------------------------------------------------

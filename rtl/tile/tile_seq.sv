@@ -316,7 +316,8 @@ module tile_seq
   logic [1:0]       back_count_q;
   logic             queue_full;
 
-  assign res_valid  = head_valid_q;
+  // The valid output falls as soon as the reset is asserted, not at the next edge.
+  assign res_valid  = head_valid_q & rst_n;
   assign res_data   = head_q;
   assign queue_full = head_valid_q && back_count_q == 2'd3;
   assign lost_shot  = pending_lost || (result_push && queue_full && !res_ready);

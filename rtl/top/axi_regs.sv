@@ -115,6 +115,14 @@ module axi_regs (
     endcase
   end
 
+  // RESPONSE VALIDS
+  // Both fall as soon as the reset is asserted, since AXI4 wants them low during reset.
+  logic bvalid_q;
+  logic rvalid_q;
+
+  assign s_axi_bvalid = bvalid_q & rst_n;
+  assign s_axi_rvalid = rvalid_q & rst_n;
+
   // TRANSACTIONS
   // One access at a time, and a write waiting beside a read goes first.
   always_ff @(posedge axi_clk) begin
@@ -128,9 +136,9 @@ module axi_regs (
       s_axi_awready <= 1'b0;
       s_axi_wready  <= 1'b0;
       s_axi_arready <= 1'b0;
-      s_axi_bvalid  <= 1'b0;
+      bvalid_q      <= 1'b0;
       s_axi_bresp   <= OKAY;
-      s_axi_rvalid  <= 1'b0;
+      rvalid_q      <= 1'b0;
       s_axi_rresp   <= OKAY;
       s_axi_rdata   <= '0;
       tile_enable   <= 8'hFF;
@@ -165,8 +173,8 @@ module axi_regs (
               s_axi_bresp  <= SLVERR;
               s_axi_rresp  <= SLVERR;
               s_axi_rdata  <= '0;
-              s_axi_bvalid <= is_write;
-              s_axi_rvalid <= !is_write;
+              bvalid_q <= is_write;
+              rvalid_q <= !is_write;
               state        <= is_write ? WRITE_RESP : READ_RESP;
             end else begin
               state <= TILE;
@@ -185,13 +193,13 @@ module axi_regs (
               state <= FLAGS_CLEAR;
             end else begin
               s_axi_bresp  <= OKAY;
-              s_axi_bvalid <= 1'b1;
+              bvalid_q <= 1'b1;
               state        <= WRITE_RESP;
             end
           end else begin
             s_axi_rresp  <= OKAY;
             s_axi_rdata  <= read_value;
-            s_axi_rvalid <= 1'b1;
+            rvalid_q <= 1'b1;
             state        <= READ_RESP;
           end
         end
@@ -201,8 +209,8 @@ module axi_regs (
             s_axi_bresp  <= tile_error ? SLVERR : OKAY;
             s_axi_rresp  <= tile_error ? SLVERR : OKAY;
             s_axi_rdata  <= tile_error ? '0 : tile_rdata;
-            s_axi_bvalid <= is_write;
-            s_axi_rvalid <= !is_write;
+            bvalid_q <= is_write;
+            rvalid_q <= !is_write;
             state        <= is_write ? WRITE_RESP : READ_RESP;
           end
         end
@@ -214,7 +222,7 @@ module axi_regs (
           if (core_in_reset || (clear_req && clear_ack)) begin
             clear_req    <= 1'b0;
             s_axi_bresp  <= OKAY;
-            s_axi_bvalid <= 1'b1;
+            bvalid_q <= 1'b1;
             state        <= WRITE_RESP;
           end else if (!clear_ack) begin
             clear_req <= 1'b1;
@@ -227,7 +235,7 @@ module axi_regs (
           if (core_in_reset || (flags_clear_req && flags_clear_ack)) begin
             flags_clear_req <= 1'b0;
             s_axi_bresp     <= OKAY;
-            s_axi_bvalid    <= 1'b1;
+            bvalid_q        <= 1'b1;
             state           <= WRITE_RESP;
           end else if (!flags_clear_ack) begin
             flags_clear_req <= 1'b1;
@@ -236,15 +244,15 @@ module axi_regs (
 
         WRITE_RESP: begin
           if (s_axi_bready) begin
-            s_axi_bvalid <= 1'b0;
-            state        <= IDLE;
+            bvalid_q <= 1'b0;
+            state    <= IDLE;
           end
         end
 
         READ_RESP: begin
           if (s_axi_rready) begin
-            s_axi_rvalid <= 1'b0;
-            state        <= IDLE;
+            rvalid_q <= 1'b0;
+            state    <= IDLE;
           end
         end
 

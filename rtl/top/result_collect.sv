@@ -34,7 +34,7 @@ module result_collect (
   assign request = valid;
   assign masked  = request & after_last;
   assign pick    = masked != '0 ? masked : request;
-  assign grant   = request != '0 && !res_valid && !fetch;
+  assign grant   = request != '0 && !valid_q && !fetch;
 
   always_comb begin
     grant_tile = '0;
@@ -65,16 +65,21 @@ module result_collect (
   end
 
   // RESULT PORT
+  // The valid output falls as soon as the reset is asserted, not at the next edge.
+  logic valid_q;
+
+  assign res_valid = valid_q & rst_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      res_valid <= 1'b0;
+      valid_q <= 1'b0;
       taken     <= 1'b0;
     end else begin
-      taken <= res_valid && res_ready;
+      taken <= valid_q && res_ready;
       if (fetch && tile_valid[fetch_tile])
-        res_valid <= 1'b1;
+        valid_q <= 1'b1;
       else if (res_ready)
-        res_valid <= 1'b0;
+        valid_q <= 1'b0;
     end
   end
 
