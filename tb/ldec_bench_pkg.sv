@@ -347,6 +347,23 @@ package ldec_bench_pkg;
     return sh;
   endfunction
 
+  // The slowest window that a search of some 61,000 such windows found for
+  // the lanes' pair check alone: check 15 in odd layers 71 to 111, checks
+  // 22 and 24 or 21 and 23 in the even ones, so that almost every request
+  // of a step is between another pair of seeds of one odd cluster.
+  function automatic shot alternate_window();
+    int events [] = '{71, 15, 71, 19, 72, 22, 73, 15, 74, 21, 74, 23, 75, 15, 76, 22, 76, 24, 77, 15,
+                      78, 21, 78, 23, 79, 15, 80, 22, 80, 24, 81, 15, 82, 21, 82, 23, 83, 15, 84, 22,
+                      84, 24, 85, 15, 86, 21, 86, 23, 87, 15, 88, 22, 88, 24, 89, 15, 90, 21, 90, 23,
+                      91, 15, 92, 22, 92, 24, 93, 15, 94, 21, 94, 23, 95, 15, 96, 22, 96, 24, 97, 15,
+                      98, 21, 98, 23, 99, 15, 100, 22, 100, 24, 101, 15, 102, 21, 102, 23, 103, 15,
+                      104, 22, 104, 24, 105, 15, 106, 21, 106, 23, 107, 15, 108, 22, 108, 24, 109, 15,
+                      110, 21, 110, 23, 111, 15, 112, 22, 113, 19, 188, 21};
+    int flips [$];
+    for (int i = 0; i < events.size(); i += 2) flips.push_back(64 * events[i] + events[i + 1]);
+    return event_shot(189, flips, "alternating pairs, 64 events");
+  endfunction
+
   // Random windows of the same kind: up to `events` events on the checks of
   // columns 3 and 4, in every other layer from `first` on.
   function automatic shot column_pair_window(int n, int first, int events, string label);

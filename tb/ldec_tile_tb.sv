@@ -873,6 +873,7 @@ module ldec_tile_tb;
     end
     for (int i = 0; i < 4; i++) list.push_back(local_shot(20, 4, i % 2, "packed"));
     list.push_back(budget_window());
+    list.push_back(alternate_window());
     foreach (list[i]) begin
       int events = count_events(list[i]);
       $display("workload shot %0d: %s, %0d rounds, %0d events", i, list[i].name, list[i].n, events);
@@ -906,6 +907,11 @@ module ldec_tile_tb;
     begin
       shot sh = budget_window();
       if (count_events(sh) != 64) fail($sformatf("budget window holds %0d events", count_events(sh)));
+      budget_shot(sh, worst);
+    end
+    begin
+      shot sh = alternate_window();
+      if (count_events(sh) != 64) fail($sformatf("alternating window holds %0d events", count_events(sh)));
       budget_shot(sh, worst);
     end
     for (int i = 0; i < count; i++) begin

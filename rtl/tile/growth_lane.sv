@@ -47,7 +47,9 @@ module growth_lane
   output req_t                          req,
   input  logic                          req_take,
   input  req_t [TAKEN-1:0]              taken,
-  input  logic [TAKEN-1:0]              taken_valid
+  input  logic [TAKEN-1:0]              taken_valid,
+  input  logic [ROOT_ENTRIES/BLOCK-1:0] cluster_blocks,
+  input  logic                          cluster_contact
 );
 
   localparam int INDEX_W = $clog2(ROOT_ENTRIES);
@@ -409,8 +411,10 @@ module growth_lane
     end
   end
 
-  // REQUESTS ALREADY PICKED
-  // Seeds lie below ROOT_ENTRIES, so the compares leave out the upper bits.
+  // REQUESTS THAT CANNOT CHANGE THE TABLE
+  // A request like the last one picked, or with its seeds in whole blocks of
+  // the last cluster, would leave the table as it is. Seeds lie below
+  // ROOT_ENTRIES, so the compares leave out the upper bits.
   always_comb begin
     logic a_a;
     logic a_b;
@@ -429,10 +433,16 @@ module growth_lane
           req_known[i] = req_known[i] | (taken_valid[k] & !taken[k].contact & ((a_a & b_b) | (a_b & b_a)));
         end
       end
+      if (req_all[i].contact) begin
+        req_known[i] = req_known[i] | (cluster_contact & cluster_blocks[req_all[i].a[INDEX_W-1:$clog2(BLOCK)]]);
+      end else begin
+        req_known[i] = req_known[i] | (cluster_blocks[req_all[i].a[INDEX_W-1:$clog2(BLOCK)]]
+                                       & cluster_blocks[req_all[i].b[INDEX_W-1:$clog2(BLOCK)]]);
+      end
     end
   end
 
-  // A request that matches a picked one is neither offered nor kept.
+  // A request known to change nothing is neither offered nor kept.
   assign req_hit    = pending_q & req_cand & ~req_known;
   assign req_first  = req_hit & (~req_hit + 1'b1);
   assign req_valid  = |req_hit;

@@ -233,6 +233,8 @@ module ldec_tile
   logic [LANES-1:0]        req_take;
   req_t [TAKEN-1:0]        taken;
   logic [TAKEN-1:0]        taken_valid;
+  logic [ROOT_ENTRIES/BLOCK-1:0] cluster_blocks;
+  logic                          cluster_contact;
   logic                    log_valid;
   log_t                    log_rec;
 
@@ -252,8 +254,10 @@ module ldec_tile
     .lane_take    (req_take),
     .queue_few    (queue_few),
     .queue_empty  (queue_empty),
-    .taken        (taken),
-    .taken_valid  (taken_valid),
+    .taken           (taken),
+    .taken_valid     (taken_valid),
+    .cluster_blocks  (cluster_blocks),
+    .cluster_contact (cluster_contact),
     .log_valid    (log_valid),
     .log_rec      (log_rec),
     .alloc_count  (alloc_count),
@@ -436,7 +440,9 @@ module ldec_tile
       .req        (req[j]),
       .req_take   (req_take[j]),
       .taken      (taken),
-      .taken_valid (taken_valid)
+      .taken_valid     (taken_valid),
+      .cluster_blocks  (cluster_blocks),
+      .cluster_contact (cluster_contact)
     );
   end
 

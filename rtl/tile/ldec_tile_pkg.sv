@@ -9,7 +9,8 @@ package ldec_tile_pkg;
   localparam int REQS    = SLOTS * EDGES;   // request slots of one lane
   localparam int ROUNDS  = 8;
   localparam int WINDOW  = 128;     // layer slots in the node store
-  localparam int TAKEN   = 2;       // last picked requests that the lanes compare
+  localparam int TAKEN   = 1;       // picked requests that the lanes compare
+  localparam int BLOCK   = 4;       // root-table entries in a block of the last cluster
 
   // PARENT CODES
   localparam logic [2:0] PARENT_NONE = 3'd0;

@@ -21,6 +21,8 @@ module root_table
   output logic                      queue_empty,
   output req_t [TAKEN-1:0]          taken,
   output logic [TAKEN-1:0]          taken_valid,
+  output logic [ROOT_ENTRIES/BLOCK-1:0] cluster_blocks,
+  output logic                      cluster_contact,
 
   output logic                      log_valid,
   output log_t                      log_rec,
@@ -139,12 +141,15 @@ module root_table
     if (!rst_n || init) begin
       taken_valid <= '0;
     end else begin
-      taken_valid <= {taken_valid[TAKEN-2:0], 1'b1};
+      taken_valid <= TAKEN'({taken_valid, 1'b1});
     end
   end
 
   always_ff @(posedge taken_clk) begin
-    taken <= {taken[TAKEN-2:0], lane_pick};
+    for (int k = TAKEN - 1; k > 0; k--) begin
+      taken[k] <= taken[k-1];
+    end
+    taken[0] <= lane_pick;
   end
 
   // LOOKUP
@@ -259,6 +264,26 @@ module root_table
         contact_q[e] <= 1'b1;
         term_q[e]    <= rp_a ^ req_flip_q;
       end
+    end
+  end
+
+  // CLUSTER OF THE LAST REQUEST
+  // Blocks of entries that lie whole in the cluster of the request in the union
+  // cycle. Roots only merge, so two seeds in such blocks share a root from then
+  // on, and a contact seed there finds the contact that the cluster had.
+  logic [ROOT_ENTRIES-1:0] cluster;
+
+  assign cluster = in_a | (in_b & {ROOT_ENTRIES{!req_contact_q}});
+
+  always_ff @(posedge entry_clk) begin
+    if (init) begin
+      cluster_blocks  <= '0;
+      cluster_contact <= 1'b0;
+    end else begin
+      for (int k = 0; k < ROOT_ENTRIES / BLOCK; k++) begin
+        cluster_blocks[k] <= &cluster[BLOCK*k +: BLOCK];
+      end
+      cluster_contact <= req_contact_q ? 1'b1 : merged_contact;
     end
   end
 
