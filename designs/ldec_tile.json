@@ -55,8 +55,7 @@
       "+test=random",
       "+test=random +seed=3",
       "+test=dense",
-      "+test=resets",
-      "+test=budget"
+      "+test=resets"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1266,6 +1266,7 @@ module ldec_tile_tb;
       "dense":     begin
         test_dense(60);
         test_patterns();
+        test_budget(24);
       end
       "resets":    test_resets();
       "budget":    test_budget(24);
