@@ -347,10 +347,10 @@ package ldec_bench_pkg;
     return sh;
   endfunction
 
-  // The slowest window that a search of some 61,000 such windows found for
-  // the lanes' pair check alone: check 15 in odd layers 71 to 111, checks
-  // 22 and 24 or 21 and 23 in the even ones, so that almost every request
-  // of a step is between another pair of seeds of one odd cluster.
+  // The slowest window that a search of some 61,000 found for the lanes'
+  // pair check alone: check 15 in odd layers 71 to 111, checks 22 and 24 or
+  // 21 and 23 in the even ones, so that almost every request of a step is
+  // between another pair of seeds of one odd cluster.
   function automatic shot alternate_window();
     int events [] = '{71, 15, 71, 19, 72, 22, 73, 15, 74, 21, 74, 23, 75, 15, 76, 22, 76, 24, 77, 15,
                       78, 21, 78, 23, 79, 15, 80, 22, 80, 24, 81, 15, 82, 21, 82, 23, 83, 15, 84, 22,
@@ -362,6 +362,23 @@ package ldec_bench_pkg;
     int flips [$];
     for (int i = 0; i < events.size(); i += 2) flips.push_back(64 * events[i] + events[i + 1]);
     return event_shot(189, flips, "alternating pairs, 64 events");
+  endfunction
+
+  // The slowest window that a search of some 59,700 found with the blocks of
+  // the last cluster: the alternating window with single events on column 0,
+  // and a few on columns 1, 5 and 6, whose seeds come first in each group and
+  // leave the big cluster few whole blocks.
+  function automatic shot breaker_window();
+    int events [] = '{63, 31, 65, 15, 65, 18, 66, 21, 67, 5, 67, 6, 67, 28, 68, 22, 69, 2, 69, 15,
+                      69, 29, 70, 3, 70, 21, 70, 22, 71, 15, 72, 22, 72, 24, 73, 4, 73, 15, 74, 21,
+                      74, 23, 75, 4, 76, 20, 76, 22, 76, 24, 77, 4, 77, 15, 78, 2, 78, 21, 78, 23,
+                      79, 4, 79, 15, 80, 22, 80, 24, 81, 15, 82, 21, 82, 23, 83, 15, 84, 2, 84, 22,
+                      84, 24, 85, 0, 85, 26, 86, 3, 86, 21, 86, 22, 87, 2, 87, 15, 87, 29, 88, 22,
+                      89, 15, 90, 21, 90, 23, 91, 15, 92, 22, 92, 24, 93, 2, 93, 3, 93, 15, 94, 21,
+                      94, 23, 95, 15, 97, 28, 106, 22};
+    int flips [$];
+    for (int i = 0; i < events.size(); i += 2) flips.push_back(64 * events[i] + events[i + 1]);
+    return event_shot(189, flips, "alternating pairs with column-0 singles, 64 events");
   endfunction
 
   // Random windows of the same kind: up to `events` events on the checks of

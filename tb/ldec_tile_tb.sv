@@ -874,6 +874,7 @@ module ldec_tile_tb;
     for (int i = 0; i < 4; i++) list.push_back(local_shot(20, 4, i % 2, "packed"));
     list.push_back(budget_window());
     list.push_back(alternate_window());
+    list.push_back(breaker_window());
     foreach (list[i]) begin
       int events = count_events(list[i]);
       $display("workload shot %0d: %s, %0d rounds, %0d events", i, list[i].name, list[i].n, events);
@@ -912,6 +913,11 @@ module ldec_tile_tb;
     begin
       shot sh = alternate_window();
       if (count_events(sh) != 64) fail($sformatf("alternating window holds %0d events", count_events(sh)));
+      budget_shot(sh, worst);
+    end
+    begin
+      shot sh = breaker_window();
+      if (count_events(sh) != 64) fail($sformatf("window with column-0 singles holds %0d events", count_events(sh)));
       budget_shot(sh, worst);
     end
     for (int i = 0; i < count; i++) begin
