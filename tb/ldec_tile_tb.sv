@@ -1219,7 +1219,8 @@ module ldec_tile_tb;
     expect_reg(4'd3, '1, 32'd1, "SHOTS after the first shot");
 
     // The reset pin falls in the low phase of clk, so the port checks at the
-    // rising edges never see it high with a result waiting.
+    // rising edges never see it high with a result waiting. The output is
+    // read 50 ps before the next rising edge.
     item("res_valid_falls_with_reset");
     reg_write_word(4'd0, 32'h0000_0001);
     res_ready = 0;
@@ -1230,7 +1231,7 @@ module ldec_tile_tb;
     if (res_valid !== 1'b1) fail("no error result waiting before the reset");
     rst_n = 0;
     res_ready = 1;
-    #(drive_ns + 0.01);
+    #(period_ns / 2.0 - 0.05);
     if (res_valid !== 1'b0) fail($sformatf("res_valid %b after rst_n fell, before the next clock edge", res_valid));
     apply_reset();
   endtask

@@ -1379,7 +1379,7 @@ module ldec_top_tb;
     @(negedge axi_clk);
     held = write ? s_axi_bvalid : s_axi_rvalid;
     axi_rst_n <= 0;
-    #(drive_ns + 0.01);
+    #(period_ns - 0.05);
     if (held !== 1'b1) fail($sformatf("no %s response waiting before the AXI reset", write ? "write" : "read"));
     else if ((write ? s_axi_bvalid : s_axi_rvalid) !== 1'b0)
       fail($sformatf("%s still %b after axi_rst_n fell, before the next axi_clk edge",
@@ -1470,14 +1470,15 @@ module ldec_top_tb;
     check_after_link("after both resets");
 
     // Each reset pin falls between the edges of its clock, so the monitors
-    // at the rising edges find the reset already low.
+    // at the rising edges find the reset already low. Each output is read
+    // 50 ps before the next rising edge of its clock.
     item("res_valid_falls_with_core_reset");
     res_ready <= 0;
     queue_error(3);
     wait_on_port(3);
     @(negedge clk);
     rst_n <= 0;
-    #(drive_ns + 0.01);
+    #(period_ns / 2.0 - 0.05);
     if (res_valid !== 1'b0) fail($sformatf("res_valid %b after rst_n fell, before the next clk edge", res_valid));
     core_reset_pulse();
 
