@@ -135,7 +135,9 @@ run with ``+test=clusters``.
        result, so the next shot's wrong result looked clean.
      - serious
      - Beats carry shot and round tags. A missing round, discarded or lost
-       to CRC, sets the error flag of the shot that lost it.
+       to CRC, sets the error flag of the shot that lost it, but for the
+       shot's last round: a readout beat carries no round count, so the shot
+       decodes the rounds before it and its result is not flagged.
      - tile protocol/lost_round, lost_rounds_right_shot; top crc/round_beat_crc
    * - S3
      - A shot whose readout beats were all lost never returned a result, and
@@ -421,6 +423,49 @@ run with ``+test=clusters``.
        in which a register behind it must load. Nothing reads the selects
        outside the cycle after a pick.
      - documents only
+   * - R1
+     - Release 3.0 repairs. A window of 64 events on the centre checks of
+       columns 3 and 4 in alternate layers took 6,056 cycles from the last
+       readout beat. The table took 2,135 requests, of which 2,070 changed
+       nothing (shared root, or a root with a contact), and the Cycle budget
+       did not count them.
+     - serious
+     - The lanes drop a request whose seed pair, or contact seed, is that of
+       the last request taken, and one whose seeds lie in whole blocks of
+       four entries of the last cluster: 176 requests and 4,737 cycles in
+       that window. Two searches of some 61,000 and 59,700 windows found at
+       most 5,142 cycles. The Cycle budget counts every request taken. No
+       bound under 6,000 cycles is derived for every syndrome (README, open
+       items).
+     - tile workload (the three named windows, the readout cycles figure)
+       and dense (those and 24 random windows of the same kind)
+   * - R2
+     - Release 3.0 repairs. ``res_valid`` of the tile and the top, and
+       ``s_axi_bvalid`` and ``s_axi_rvalid``, stayed high after their reset
+       was asserted until the next clock edge, which could then complete a
+       transfer in reset, and showed their flops' power-up value until the
+       first edge.
+     - moderate
+     - Each is ANDed with its domain's synchronized reset, whose assertion
+       is asynchronous (Resets).
+     - tile resets; top resets
+   * - R3
+     - Release 3.0 repairs. The fixed SRAM powers were sized for a clock on
+       every edge. With gated SRAM clocks a 256x128 entered power and the
+       static drop at about 5.4 mW and the 256x64 at 1.0 mW, below the
+       required estimates.
+     - moderate
+     - Fixed parts of 5.55 and 3.10 mW bring every SRAM to at least 6.86
+       and 3.43 mW (Tile budgets, section Power estimates).
+     - ``check-sram-power`` and its bad twin
+   * - R4
+     - Release 3.0 repairs. The flat check read only the top's constraints,
+       so the typical-only SRAM views had 5% derates instead of the tile's
+       10%.
+     - moderate
+     - The flat check sets the tile's SRAM derates and times one read arc
+       with and without them.
+     - ``check-flat-timing`` and its bad twin
 
 Mutants left alive
 ------------------
@@ -546,6 +591,30 @@ a copy of the RTL and passed every run of the bench that left it alive.
        active, so growth sets the changed flag in that step anyway. The
        write enables, and with them every result and the power, stay the
        same (review row P5). The tile bench does not catch it either.
+
+Release 3.1 changes the text of the lanes' request list and the root
+table, so its tile run (run 42) draws a new mutant there. It leaves the
+``tile_seq`` and ``edge_log`` mutants of the first table, the ``carry_q``
+and ``growth_q`` mutants above and the one below alive. It was made by
+hand in a copy of the RTL, for every slot of every lane, and passed every
+run of the tile bench. The top run draws release 3.0's top mutants and
+leaves the same four alive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - run
+     - mutant
+     - reason
+   * - tile
+     - ``growth_lane``: lane 1's ``done_word[19]`` (slot 0's member bit)
+       stuck at 1 in the member terms of a merge request
+     - A request slot is pending only for an edge that became new-full in
+       the step, which needs a grower at one end. The other end joins in
+       the same step's join resolution, so both ends of every pending merge
+       slot are members in ``done_word`` and the term is always 1 where it
+       is read. No request, result, register or port changes.
 
 Some faults of single root-table entries cannot change a result either:
 entries 62 and 63 can never be the root of an odd cluster with term 1, and

@@ -41,7 +41,8 @@ All tile ports are in the ``clk`` domain.
    * - ``res_valid``
      - out
      - 1
-     - result valid, held until taken
+     - result valid, held until taken; low from the moment ``rst_n`` is
+       asserted
    * - ``res_ready``
      - in
      - 1
@@ -153,7 +154,8 @@ Top ports
      - out, in
      - 1
      - axi_clk
-     - write response handshake
+     - write response handshake; ``s_axi_bvalid`` low from the moment
+       ``axi_rst_n`` is asserted
    * - ``s_axi_araddr``
      - in
      - 12
@@ -178,12 +180,14 @@ Top ports
      - out, in
      - 1
      - axi_clk
-     - read data handshake
+     - read data handshake; ``s_axi_rvalid`` low from the moment
+       ``axi_rst_n`` is asserted
    * - ``res_valid``, ``res_ready``
      - out, in
      - 1
      - clk
-     - result handshake to the feed-forward controller
+     - result handshake to the feed-forward controller; ``res_valid`` low
+       from the moment ``rst_n`` is asserted
    * - ``res_data``
      - out
      - 19
@@ -274,8 +278,8 @@ section Result flags. D is ``s_axi_wdata`` [15:0], S is
 ID and STATUS [17] (release 2.2)
 --------------------------------
 
-ID (0x000) reads 0x4C44_0102 in release 2.2. Earlier releases read
-0x4C44_0100 (1.0) and 0x4C44_0101 (1.1, 2.0 and 2.1).
+ID (0x000) reads 0x4C44_0102 in releases 2.2, 3.0 and 3.1. Earlier releases
+read 0x4C44_0100 (1.0) and 0x4C44_0101 (1.1, 2.0 and 2.1).
 
 STATUS [17] ALIGN_LOST, from the specification, section Alignment lost. L
 is ALIGN_LOSSES (0x018). The bit lives in the ``clk`` domain beside the link

@@ -275,12 +275,26 @@ the edge, path = path(parent) XOR crossing(edge).
 
 Merge requests. After join resolution, every edge that became new-full in the
 step and whose two ends are members with different seeds makes a merge
-request (seed of x, seed of y, c = path(x) XOR crossing(e) XOR path(y)). A
-lane drops a request whose two seeds are equal. A request whose seeds already
-share a root goes to the queue and is dropped by the table in one cycle. A
-root lookup in each lane would need a 64-way read of the table for every
-request slot of four lanes, and the dropped requests cost only queue cycles,
-which the cycle budget covers.
+request (seed of x, seed of y, c = path(x) XOR crossing(e) XOR path(y)). The
+lane drops, without offering it to the table:
+
+* a merge request whose two seeds are equal,
+* a merge request whose seed pair, in either order, is that of the last
+  request that the table took, or a contact request whose seed is that of
+  the last request taken, a contact,
+* a merge request whose two seeds lie in whole blocks of the last cluster,
+  or a contact request whose seed lies in one while that cluster has a
+  contact.
+
+The entries form blocks of four (4k to 4k + 3). When the table applies a
+request, it records which blocks lie whole in that request's cluster after
+it, and whether that cluster has a contact. Roots only merge and contacts
+are never cleared, so none of these requests can change the table, and
+dropping one, even ahead of a request of an earlier lane, leaves every
+result as it was. Both records are cleared when decoding starts. A request
+that the lanes cannot tell from one that changes the table is taken, and
+the table drops it in its union cycle if its roots are equal, or if it is a
+contact for a root that has one.
 
 Request order. The requests of a step are emitted lane 0..3, then slot 0..4,
 then edge slot in the order down, EU, ED, west boundary, with the contact
@@ -359,23 +373,64 @@ register:
      - 271
    * - growth: 8 rounds x (32 groups x 16 bank cycles + 10 pipeline + 8 flush)
      - 4,240
-   * - merge-request stalls
-     - under 1,000 (below)
+   * - requests taken by the table (below)
+     - at most P
    * - peeling: at most ROOT_ENTRIES - 1 records + 10
      - 105
    * - result
      - 5
    * - total
-     - under 5,621, against 6,000
+     - at most 4,621 + P, against 6,000
 
-Merge-request bound. Each accepted merge removes one root, so a tile makes at
-most ROOT_ENTRIES - 1 = 63 merges and at most ROOT_ENTRIES contacts. Requests
-that the lanes drop never reach the queue. A request whose roots became equal
-while it waited is taken and dropped by the table in one cycle. The worst
-pattern is a chain of events on the centre column, where one new-full edge can
-meet a cluster that is already joined through a parallel path, before the
-lane's root check sees the merge. The queue traffic is bounded by 8 requests per
-step and lane while any lane stalls, and the sustained workload measures it.
+Requests. A step takes two cycles and ends once no more than two requests
+wait, and the table takes one request a cycle, so each request that the
+table takes holds the lanes for at most one cycle. P is the number of
+requests taken in the shot. It counts:
+
+* merges that change the table, at most ROOT_ENTRIES - 1 = 63, since each
+  removes one root,
+* contacts that change the table, at most ROOT_ENTRIES = 64,
+* requests that change nothing but escape the lanes' checks (Merge
+  requests): their seeds share a root, or their root has a contact, but
+  they are not those of the last request taken, and their seeds do not lie
+  in whole blocks of the last cluster.
+
+The first two terms give at most 127 cycles. The third is bounded only by
+the number of edges that become new-full between members of different seeds,
+which for a window of 64 events can run to a few thousand, so no bound under
+6,000 cycles is derived for every syndrome. Such requests come from odd
+clusters of three or more seeds that keep growing for all eight rounds, in
+steps where requests of different seed pairs alternate, or of several
+clusters whose seeds are not in whole blocks. The slowest windows known are
+chains of events on the centre checks of columns 3 and 4, away from the time
+boundary, where each new event joins a cluster that is already joined
+through a parallel path, and single events on column 0 whose seeds break up
+the cluster's blocks. The testbench runs three of them in
+``+test=workload`` and ``+test=budget``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - requests taken
+     - LAST_CYCLES
+     - with the equal-seed check alone
+   * - merge-heavy (``budget_window``), alternate layers from round 70
+     - 176
+     - 4,737
+     - 2,135 requests, 6,056 cycles
+   * - alternating pairs (``alternate_window``), every layer from round 71
+     - 265
+     - 4,818
+     - 1,706 requests, 6,019 cycles
+   * - alternating pairs with column-0 singles (``breaker_window``)
+     - 664
+     - 5,142
+     - 897 requests, 5,323 cycles
+
+The table changes with 63 merges and 2 contacts in the first, 62 and 2 in
+the second, and 57 and 11 in the third. A search of some 59,700 windows of
+these kinds found none slower than the third.
 
 Tile
 ----
@@ -429,9 +484,9 @@ Clock gating
 
 Registers that load in few cycles take a gated clock from the ``clock_gate``
 wrapper (the kit's ICG), and load whenever that clock rises. A gate opens in
-every cycle in which a register behind it must load. Registers that release
-2.2 loaded in every cycle but read only after a given event (the table's
-decoded selects) now load only in the cycle before that read. Every gate's test
+every cycle in which a register behind it must load. Registers that are read
+only after a given event (the table's decoded selects) load only in the cycle
+before that read. Every gate's test
 enable is ``scan_en``, so every flop shifts in shift mode whatever the
 enables. The gates and their enables:
 
@@ -461,13 +516,16 @@ enables. The gates and their enables:
      - word w of the carry buffer
    * - ``u_table.u_gate_entries``
      - init, or a registered request
-     - the root table's entries
+     - the root table's entries and the record of the last cluster
    * - ``u_table.u_gate_select``
      - a request was picked in the cycle before
      - the decoded seed selects of the request
    * - ``u_table.u_gate_act``
      - init or sample
      - the active bits
+   * - ``u_table.u_gate_taken``
+     - the tile's reset, init, or a request offered by a lane
+     - the last request taken
    * - ``u_ingest.u_gate_beat``
      - ``in_valid``
      - the beat register
@@ -513,7 +571,7 @@ A beat is 48 bits on ``in_data``:
 Kinds 2 and 3 are malformed: the beat is discarded and counted, and sets the
 error flag of an open shot. A readout beat with index 3 is taken but its data
 is ignored. A round beat that follows readout beats of the same shot is taken
-as the shot's next round.
+as the shot's next round, and the readout beats already taken still count.
 
 Shots
 ~~~~~
@@ -524,28 +582,34 @@ one shot open at a time.
 
 * Idle, or open with the same tag: a round beat is taken as round t = rounds
   so far. Its round tag must equal t mod 8, else the shot's error flag is set
-  (a round was lost). The first round beat with a new tag starts a shot,
-  clears the previous-round register, and sets the error flag when its round
-  tag is not 0.
+  (a round was lost). A lost last round is not seen: the shot decodes the
+  rounds before it, and its result is not flagged. The first round beat with
+  a new tag starts a shot, clears the previous-round register, and sets the
+  error flag when its round tag is not 0.
 * A beat of a different tag while a shot is open closes that shot with an
   error result (error = 1, no decoding), then starts the new shot.
-* An idle tile opens a shot with any beat, so a readout beat alone opens a
-  shot of zero rounds.
-* A lost round, a malformed beat or a shot opened from the pending tag sets
-  the error flag, and the shot is still decoded. Only a new tag, a missing
-  readout index or a time-out closes a shot without decoding.
+* An idle tile opens a shot with any round or readout beat, and a malformed
+  beat opens none. A readout beat alone opens a shot of zero rounds.
+* A lost round other than the last, a malformed beat or a shot opened from
+  the pending tag sets the error flag, and the shot is still decoded. Only a
+  new tag, a missing readout index or a time-out closes a shot without
+  decoding.
 * Readout beats: index 2 ends the readout. If index 0 or 1 is missing then, the
-  shot is closed with an error result and no decoding.
-* Time-out: while a shot is open, a counter restarts at every accepted beat.
-  When it reaches the CTRL time-out value the shot is closed with an error
-  result. The value is in units of 64 cycles; 0 disables it.
+  shot is closed with an error result and no decoding. A readout index that
+  comes again replaces the earlier data.
+* Time-out: while a shot is open, a counter restarts at every accepted beat
+  and when a pending shot opens. The CTRL time-out value T is in units of 64
+  cycles; 0 disables it. With a value of T, a beat in the ingest register up
+  to 64 T + 1 cycles after the last restart is still taken, and the shot
+  closes with an error result in the first cycle from then on without a
+  beat.
 * While the tile decodes, ``in_ready`` stays high and beats are discarded and
   counted. A discarded beat of the decoding shot's tag sets the discard flag
   of its result. A discarded beat of another tag is a lost beat of the next
   shot: the tag is kept as pending, and when decoding ends the tile opens that
   shot with its error flag set, so later beats of it are accepted, and a beat
   of any other tag or a time-out closes it with an error result. One pending
-  tag is kept; a second one replaces it and counts a lost shot. Malformed
+  tag is kept; a second one replaces it and sets the lost-shot flag. Malformed
   beats that arrive while the tile decodes are only counted.
 * A beat in the cycle in which decoding ends is still discarded. Of the
   decoding shot's tag, it sets the discard flag of the result written in that
@@ -571,8 +635,8 @@ Result
    * - [2]
      - overflow
    * - [3]
-     - error: lost round, malformed beat, incomplete readout, time-out,
-       closed by a new tag, or an unresolved cluster
+     - error: lost round other than the last, malformed beat, incomplete
+       readout, time-out, closed by a new tag, or an unresolved cluster
    * - [6:4]
      - shot tag
    * - [7]
@@ -592,8 +656,11 @@ The ``reg_`` port is a four-phase handshake in the ``clk`` domain. The
 requester sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and then raises
 ``reg_req``, holding all of them until ``reg_ack`` rises. The tile does the
 access once per rising ``reg_req``, then raises ``reg_ack`` with ``reg_rdata``
-valid and holds both until ``reg_req`` falls, then drops ``reg_ack``. Reads of
-an unused address return 0 and writes there are ignored.
+valid and holds both until ``reg_req`` falls, then drops ``reg_ack``. A
+``reg_req`` that is high when the reset ends counts as rising in the first
+cycle after it. Reads of an unused address return 0 and writes there are
+ignored. Bits that a row does not name read 0, and writes to them are
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -610,8 +677,9 @@ an unused address return 0 and writes there are ignored.
    * - 1
      - STATUS
      - ro
-     - [0] decoding, [1] shot open, [2] pending tag held, [6:4] open shot
-       tag, [15:8] rounds of the open shot (saturating at 255)
+     - [0] decoding, [1] shot open (0 while a shot decodes), [2] pending
+       tag held, [6:4] open shot tag, [15:8] rounds of the open shot
+       (saturating at 255)
    * - 2
      - FLAGS
      - rw1c
@@ -620,7 +688,7 @@ an unused address return 0 and writes there are ignored.
    * - 3
      - SHOTS
      - ro
-     - results returned
+     - results taken on ``res_``
    * - 4
      - DISCARDS
      - ro
@@ -643,14 +711,13 @@ an unused address return 0 and writes there are ignored.
      - [7:0] ROOT_ENTRIES, [15:8] window layers (128)
 
 Counters are 32 bits and wrap. A register write while the tile decodes takes
-effect at once; a new time-out value applies from the next accepted beat. A
-write returns zero on ``reg_rdata``. FLAGS are set as each result is made,
-and LAST_RESULT is the last result made, taken or not. LAST_CYCLES counts from
-the cycle in which readout beat 2 is in the ingest register to the cycle in
-which ``res_valid`` rises, and only decoded shots (overflow included) update
-it and MAX_CYCLES. The time-out counts whole units of 64 cycles from a
-counter that restarts at each accepted beat and when a pending shot opens,
-and does not fire in a cycle that has a beat.
+effect at once; a new time-out value applies from the next restart of the
+time-out counter (Shots). A write returns zero on ``reg_rdata``. FLAGS are
+set as each result is made, and LAST_RESULT is the last result made, taken
+or not. LAST_CYCLES counts from the cycle in which readout beat 2 is in the
+ingest register to the cycle in which ``res_valid`` rises, or would rise if
+the queue were empty, and only decoded shots (overflow included) update it
+and MAX_CYCLES.
 
 Top
 ---
@@ -678,7 +745,7 @@ loss.
 Deskew: with both lanes locked, a start symbol on one lane must be matched by
 a start on the other within three symbols. The later lane sets the skew, and
 the earlier lane is delayed by it. A start seen on one lane alone counts a
-frame error and restarts deskew.
+frame error in CRC_ERRORS and restarts deskew.
 
 A frame with a bad CRC, or with W1[31:19] not zero, is dropped and counted.
 A good frame's beat goes to tile W1[18:16].
@@ -703,8 +770,9 @@ Registers (AXI4-Lite)
 ~~~~~~~~~~~~~~~~~~~~~
 
 32-bit registers, word addresses, on ``axi_clk``. Unused addresses read 0 and
-answer OKAY; writes there are ignored. A write and a read may arrive in the
-same cycle; the write is done first.
+answer OKAY; writes there are ignored. Bits that a row does not name read 0,
+and writes to them are ignored. A write and a read may arrive in the same
+cycle; the write is done first.
 
 .. list-table::
    :header-rows: 1
@@ -716,8 +784,8 @@ same cycle; the write is done first.
    * - 0x000
      - ID
      - ro
-     - 0x4C44_0102 in release 2.2; 0x4C44_0101 in releases 1.1, 2.0 and
-       2.1; 0x4C44_0100 in release 1.0
+     - 0x4C44_0102 in releases 2.2, 3.0 and 3.1; 0x4C44_0101 in releases
+       1.1, 2.0 and 2.1; 0x4C44_0100 in release 1.0
    * - 0x004
      - CTRL
      - rw
@@ -742,7 +810,7 @@ same cycle; the write is done first.
    * - 0x014
      - CRC_ERRORS
      - ro
-     - frames dropped for CRC or header
+     - frames dropped for CRC or header, and lone starts
    * - 0x018
      - ALIGN_LOSSES
      - ro
@@ -754,7 +822,10 @@ same cycle; the write is done first.
    * - 0x020
      - COUNT_CLEAR
      - wo
-     - writing bit 0 clears the four link counters
+     - writing bit 0 clears the four link counters. A write that clears is
+       answered after the counters are 0, as a clearing RESULT_FLAGS write
+       is, and any other write, or any write while the ``clk`` domain is in
+       reset, at once.
    * - 0x024
      - RESULT_FLAGS
      - rw1c
@@ -873,7 +944,10 @@ Resets
   keeps decoding, and RESULT_FLAGS keeps its bits (Result flags gives a
   clearing write in flight). Minimum length: 4 ``axi_clk`` cycles.
 * Both together: both minimums.
-* No port accepts a transfer while the logic behind it is in reset. Flops that
+* No port accepts a transfer while the logic behind it is in reset. The
+  valid outputs ``res_valid`` (tile and top), ``s_axi_bvalid`` and
+  ``s_axi_rvalid`` are low from the moment their domain's reset is asserted,
+  before any clock edge, as is the tile's ``in_ready``. Flops that
   launch into the other domain, or into the PHY's control pins, take a
   synchronous reset from their own domain's synchronizer, or none, so a reset
   of one domain alone changes them only on a clock edge. The PHY's controls
@@ -999,5 +1073,17 @@ Change history
        Both levels are synthesized and laid out again in release 2.2's
        outline. Nothing changes at the ports or in the cycle counts.
      - the tile drew 43.14 mW on the sign-off workload, and the power
-       breakdown (Power, section Activity the function does not need) showed most of it in clock edges that load
-       nothing: SRAM clocks without an access and flops that hold.
+       breakdown (Power, section Activity the function does not need)
+       showed most of it in clock edges that load nothing: SRAM clocks
+       without an access and flops that hold.
+   * - 3.1
+     - release 3.0's function with its ID. The lanes drop requests that
+       cannot change the root table (Decoding, section Round structure),
+       and the Cycle budget counts every request taken. ``res_valid``,
+       ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the assertion of
+       their reset (Resets). Both levels are synthesized and laid out again
+       in release 3.0's outline.
+     - a window of 64 events took 6,056 cycles, over the 6,000 of the
+       requirements, because the table took every request between seeds of
+       one cluster. The valid outputs stayed high until the next clock edge
+       after an asynchronous reset.
