@@ -161,7 +161,7 @@ check-carry-path-bad: $(TOP_SOURCE_DONE)
 
 # POWER PROBES
 # Each patch in tests/cases/power_probes takes one term out of a clock-gate enable or a write-back
-# flag of release 3.0, and the tile bench runs on the changed RTL. The caught ones must fail it. The
+# flag of the tile, and the tile bench runs on the changed RTL. The caught ones must fail it. The
 # others change nothing the bench can see, for the reasons in the design review (rows P3 and P5),
 # and must still pass, so that a change to the design or the bench shows here. Outside make signoff.
 POWER_PROBES_CAUGHT = bank_gate derive_gate entry_gate_init act_gate_init select_gate \

@@ -2,7 +2,7 @@
 # An ECO changes a released top on its routed database. ECO_BASE names the
 # commit of that release, and stays empty for a plain build. The change to the
 # RTL and the benches stands in eco/ as patches, which make applies to a copy.
-# Release 3.0 is a full implementation, so ECO_BASE is empty. Release 2.2, a metal-only ECO on
+# Releases 3.0 and 3.1 are full implementations, so ECO_BASE is empty. Release 2.2, a metal-only ECO on
 # release 2.1's routed top, builds from its own commit with the base it names.
 ECO_BASE    ?=
 # A netlist ECO (release 1.1) takes a new synthesis into the routed top; a metal ECO reconnects spare
