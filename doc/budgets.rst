@@ -104,19 +104,11 @@ the ``clk`` port to each tile's clock pin, and the tile's own tree takes it
 on to the tile's registers and SRAMs.
 
 The plan (Top floorplan, clock and power plan, section Clock) gave the top's
-tree 330 ps, the tile's tree 200 ps and kept 65 ps of margin. The layouts
-of release 1.0 did not fit that split, so its shares were derived from its
-own figures (run 12) as 255 ps for the top, 235 ps for the tile and 105 ps
-of margin, and release 1.1 kept them. Release 2.0 synthesized and laid out
-both levels again (run 18). Its top reaches the latest tile pin at
-236.5 ps, which is within 255 ps but less than 10% under it, so the shares
-below were derived again from run 18, and releases 2.1 and 2.2 kept them.
-Release 3.0 puts clock gates two deep in the tile's tree, which takes the
-tile's model to 249.1 ps, over its 235 ps share, while the top reaches its
-latest tile pin at 223.7 ps. The shares below are therefore derived again
-from release 3.0's layouts (run 37). Each is the level's worst figure plus
-at least 10%, rounded up to 5 ps, and what is left of the 595 ps is
-margin.
+tree 330 ps, the tile's tree 200 ps and kept 65 ps of margin, which the
+layouts do not fit. The shares below are derived from the layouts of
+release 3.1 (run 42), where clock gates stand two deep in the tile's tree.
+Each is the level's worst figure plus at least 10%, rounded up to 5 ps, and
+what is left of the 595 ps is margin.
 
 .. _clock-shares:
 
@@ -125,36 +117,34 @@ margin.
 
    * - share
      - limit
-     - run 37
+     - run 42
      - kept
    * - ``ldec_top``, from the ``clk`` port to each tile's clock pin (late)
-     - 250 ps
-     - 205.7 to 223.7 ps
-     - 26.3 ps
+     - 255 ps
+     - 218.9 to 230.2 ps
+     - 24.8 ps
    * - ``ldec_tile``, from its clock pin to its registers and SRAMs, at
        40 ps input slew
-     - 275 ps
-     - 208.3 to 249.1 ps
-     - 25.9 ps
+     - 305 ps
+     - 239.6 to 275.1 ps
+     - 29.9 ps
    * - margin
-     - 70 ps
+     - 35 ps
      -
      -
    * - every clock pin of the die, flat
      - 595 ps
-     - 436.6 to 492.3 ps (397.3 to 452.7 ps in run 18)
-     - 102.7 ps
+     - 459.5 to 514.9 ps
+     - 80.1 ps
 
-The top's worst figure is the pin of ``u_tile_0``, 223.7 ps, and with 10%
-added it is 246.1 ps, which rounds up to 250 ps. The tile's is 249.1 ps,
-and with 10% added it is 274.0 ps, which rounds up to 275 ps. In run 18
-the same rule gave 265 and 235 ps, with 95 ps of margin, which releases 2.0
-to 2.2 kept. The tile's figure is its Liberty
-model's clock tree path at 40 ps of input slew, the larger of the two slews
-at which the hand-off reads the model (201.0 to 241.9 ps at 0 ps in run
-37). In the
-top's sign-off timing report of run 12 the tile clock pins on the worst
-paths saw 22 to 24 ps of slew, so the 40 ps figure covers them.
+The top's worst figure is the pin of ``u_tile_0``, 230.2 ps, and with 10%
+added it is 253.2 ps, which rounds up to 255 ps. The tile's is 275.1 ps,
+and with 10% added it is 302.6 ps, which rounds up to 305 ps. The tile's
+figure is its Liberty model's clock tree path at 40 ps of input slew, the
+larger of the two slews at which the hand-off reads the model (231.1 to
+266.7 ps at 0 ps in run 42). In the top's sign-off timing report of run 12
+the tile clock pins on the worst paths saw 22 to 24 ps of slew, so the
+40 ps figure covers them.
 
 ``make handoff`` compares the figures of the final layouts with the limit
 column of this table. For the top it takes the late latency at each tile's
@@ -163,9 +153,10 @@ path of its model at each slew. It fails when a figure is over its limit or
 missing.
 
 The shares bound only the way into the tiles. The top's own flops and the
-PHY's pin are held by the flat limit alone. In run 18 the PHY's pin is
-reached at 293.5 ps, so its internal register sees the edge at 403.5 ps
-with its own 110 ps. The flat skew is 55.4 ps at SS and 48.9 ps at FF.
+PHY's pin are held by the flat limit alone. In run 42 the PHY's pin is
+reached at 357.2 ps, so its internal register sees the edge at
+467.2 ps with its own 110 ps. The flat skew is 55.4 ps at SS and
+45.8 ps at FF.
 
 Static drop
 -----------
@@ -179,20 +170,17 @@ top keeps 2.0% from the bumps to the tile pins and its own cells.
 
    * - share
      - limit
-     - release 1.1 at 875 MHz (run 15)
+     - release 3.1 (run 42), SRAMs at their estimates
    * - tile, from its M6 pins
      - 1.0%
-     - 0.51% (VDD) in the tile's sign-off
+     - 0.31% (VDD), 0.18% (VSS) in the tile's sign-off
    * - top, from the bumps
      - 2.0%
-     - 1.39% (VSS) in the top's sign-off, and 0.66% (VDD) and 1.39%
-       (VSS) at the PHY's supply pins (``check-phy-ir``)
+     - 1.58% (VSS), 1.19% (VDD) in the top's sign-off, and 0.75% VDD, 1.58% VSS at the PHY's supply
+       pins (``check-phy-ir``)
    * - total for each rail
      - 3.0%
-     - 1.90% at most, adding the two levels' worst figures
-
-Release 2.0's drop is judged by the sign-off runs of its release build at
-the power estimates below, and no figure of it is recorded here yet.
+     - 1.89% at most, adding the two levels' worst figures
 
 Power estimates
 ---------------
@@ -214,29 +202,29 @@ release 2.0 scales each by 1,000 / 875 = 8/7.
    * - ``fakeram_256x128``, four a tile
      - 6 mW
      - 6.86 mW
-     - about 2.83 mW
-     - 4.05 mW
+     - 1.39 to 1.46 mW
+     - 5.55 mW
    * - ``fakeram_256x64``, one a tile
      - 3 mW
      - 3.43 mW
-     - about 2.83 mW
-     - 0.62 mW
+     - 0.36 mW
+     - 3.10 mW
    * - ``rx_phy``
      - 60 mW
      - 68.6 mW
      - 60 mW, as leakage
      - 8.6 mW
 
-Release 1.1's sign-off power report (run 15) gives each SRAM 2.365 mW of
-internal power and 0.129 mW of leakage on the workload at 875 MHz. The
-internal power scales by 8/7 to 2.70 mW, so the Liberty gives about
-2.83 mW at 1.0 GHz. Sign-off adds the rest of each estimate to the macro
-(the ``[power]`` tables of the two sign-off configurations). With the
-adders rounded up, a 256x128 counts as about 6.88 mW and the 256x64 as
-about 3.45 mW. A tile's SRAMs then draw about 31 mW against 27 mW at
-875 MHz. The PHY's views were written from its 875 MHz figures and carry
-60 mW as leakage, which does not follow the clock, so the top's sign-off
-adds the other 8.6 mW.
+The SRAM clocks are gated with their chip enables, so the Liberty part
+follows the accesses. The figures above are the tile's instance table on
+the workload (run 40). Sign-off adds a fixed part to each macro (the
+``[power]`` tables of the two sign-off configurations), sized so that every
+SRAM counts at least its 1.0 GHz estimate in both the power figure and the
+static drop: 6.94 to 7.01 mW for a 256x128 and 3.46 mW for the 256x64, about
+31.4 mW for a tile's five SRAMs. ``check-sram-power`` holds each instance of
+the tile's sign-off run to its estimate. The PHY's views were written from
+its 875 MHz figures and carry 60 mW as leakage, which does not follow the
+clock, so the top's sign-off adds the other 8.6 mW.
 
 The top's run counts each tile at the tile's own sign-off power, with the
 SRAMs at these estimates, and the PHY at 68.6 mW.

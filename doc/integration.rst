@@ -17,6 +17,22 @@ so.
 Releases
 --------
 
+Release 3.1 is release 3.0's function, ID, ports and registers, laid out
+again at both levels in release 3.0's outline, with the same pins, macros,
+constraints, clocks and supply. Its changes at the ports:
+
+* A tile decodes a window of 64 events within 6,000 cycles of its last
+  readout beat in every window measured, at most 5,142 cycles; release
+  3.0 took up to 6,056 (specification, section Cycle budget). Results and
+  their order do not change, and a shot's cycle count can only fall.
+* ``res_valid``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the
+  assertion of their domain's reset, before any clock edge.
+
+Every SRAM counts at its estimate in power and static drop, so the block
+draws 360.87 mW on the sign-off workload (section Supply). The tile's clock
+tree is 26 ps longer, and the insertion shares between the levels are
+255 ps for the top and 305 ps for the tile (section Clocks).
+
 Release 3.0 is release 2.2's function and ID (0x4C44_0102) in the RTL, laid
 out again at both levels in release 2.2's outline, with the same pins,
 macros, constraints, clocks and supply. It recovers power in the tile: the
@@ -71,9 +87,9 @@ The PHY's views and timing figures (specification, section PHY) stay as
 they were, and this grade takes the PHY to hold them at 16 Gb/s. Its power
 estimate follows the clock to 68.6 mW.
 
-Release 3.0 is built by ``make signoff`` on a clean clone, which lays out
-both levels by the plain flow and runs the sign-off command on each level
-and then the project's own checks. Release 2.2 (commit d1be17d) is built by
+Releases 3.1 and 3.0 are built by ``make signoff`` on a clean clone,
+which lays out both levels by the plain flow and runs the sign-off command
+on each level and then the project's own checks. Release 2.2 (commit d1be17d) is built by
 its own commit's ``make signoff`` on a clone with the repository's history:
 it rebuilds release 2.1 from commit 790d402 as the base, checks the tile
 against release 2.1's digests, synthesizes the patched RTL and makes the
@@ -203,49 +219,47 @@ between the top and the tiles.
 
    * - figure at SS
      - limit
-     - run 18 (release 2.0)
      - run 28 (release 2.1)
      - run 37 (release 3.0)
+     - run 42 (release 3.1)
    * - ``clk`` insertion, every clock pin of the die
      - 595 ps
-     - 397.3 to 452.7 ps over 46,776 flop, 40 SRAM and the PHY's clock
+     - 388.4 to 433.8 ps over 46,776 flop, 40 SRAM and the PHY's clock
        pins, the PHY's 110 ps included
-     - 388.4 to 433.8 ps over the same pins
      - 436.6 to 492.3 ps over 46,905 flop, 40 SRAM and the PHY's pins
+     - 459.5 to 514.9 ps over 47,153 flop, 40 SRAM and the PHY's pins
    * - ``clk`` skew
      - 100 ps
-     - 55.4 ps (48.9 ps at FF)
      - 45.4 ps (69.1 ps at FF, the PHY's pin the latest)
      - 55.7 ps (77.8 ps at FF)
+     - 55.4 ps (45.8 ps at FF)
    * - ``axi_clk`` insertion
      - 595 ps
-     - not recorded (release 1.1: 410.9 to 419.0 ps over 184 flops)
      - 403.4 to 412.0 ps over 184 flops
      - 461.5 to 467.6 ps over 184 flops
+     - 487.6 to 498.0 ps over 184 flops
    * - ``axi_clk`` skew
      - 100 ps
-     - not recorded (release 1.1: 8.1 ps)
      - 8.6 ps
      - 6.1 ps
+     - 10.3 ps
    * - ``clk`` at the tiles' pins
      -
-     - 213.7 to 236.5 ps (late), ``u_tile_4`` the latest
      - 189.6 to 215.1 ps (late), ``u_tile_7`` the latest
      - 205.7 to 223.7 ps (late), ``u_tile_0`` the latest
+     - 218.9 to 230.2 ps (late), ``u_tile_0`` the latest
    * - ``clk`` at the PHY's pin
      -
-     - 293.5 ps (late), 403.5 ps with its own 110 ps
      - 323.8 ps (late), 433.8 ps with its own 110 ps
      - 368.0 ps (late), 478.0 ps with its own 110 ps
+     - 357.2 ps (late), 467.2 ps with its own 110 ps
 
-The spare flops' clock pins are held low and count in no column. In
-release 3.0 the tile's clock gates stand two deep, and its tree reaches its
-registers at up to 249.1 ps at 40 ps of input slew (209.1 ps before), so
-the top's tree balances its own flops later too. The shares between the
-levels were derived again (Tile budgets, section Clock insertion).
-Release 2.2 (run 32) gives every figure of run 28's column, with one more
-flop pin (46,777): the ALIGN_LOST flop, on ``clknet_leaf_52_clk`` at
-407.8 ps, whose other sinks moved by at most 1.3 ps.
+The spare flops' clock pins are held low and count in no column. The
+tile's clock gates stand two deep, and its tree reaches its registers at
+up to 275.1 ps at 40 ps of input slew, so the top's tree balances its own
+flops later too (Tile budgets, section Clock insertion, gives the shares
+between the levels). Release 2.2 (run 32) gives every figure of run 28's
+column, with one more flop pin: the ALIGN_LOST flop.
 
 The insertion and skew come from the flat check over both levels' netlists
 and parasitics (``make check-flat-timing``), and the latencies at the tile
@@ -272,13 +286,11 @@ there. The core bumps on the cut's north, south and east sides are pairs of
 VDD and VSS, so the PHY is fed from three sides. Tile budgets (section
 Static drop) shares the static drop between the levels.
 
-The block draws 286.6 mW on the sign-off workload in release 3.0 (run 37),
-416.3 mW in release 2.2: eight tiles at 26.9 mW each (43.1 mW), the PHY at
-its 68.6 mW estimate and the top's own logic at 2.7 mW. The static drop at
-that power is 1.56% in the top and 0.21% in a tile (1.59% and 0.45% in
-release 2.2), and 0.75% on VDD and 1.56% on VSS at the PHY's pins (0.76%
-and 1.59%). A chip budget that takes the tiles at their release 2.2 power
-keeps its margin; the power notes break the figures down by unit.
+The block draws 360.87 mW on the sign-off workload in release 3.1 (run 42):
+eight tiles at 36.2 mW each, with every SRAM at its estimate, the PHY at its
+68.6 mW estimate and the top's own logic at 2.6 mW. The static drop at that
+power is 1.58% in the top and 0.31% in a tile, and 0.75% on VDD and 1.58% on VSS at the
+PHY's pins. The power notes break the figures down by class.
 
 Resets
 ------
@@ -363,9 +375,9 @@ tile chain lengths come from the tile's scan stage log, and the totals from
 tracing the final netlist (``make check-scan-top``), which then shifts 256
 bits through each chain. The hand-off figures quote the tile's scan log
 (``tile scan``) and that trace (``top scan``), and those of a release build
-are the ones to use. In release 3.0 the tile's chains hold 1,412 and
-1,413 flops and the top's 2,942 to 2,944 (run 37); the ALIGN_LOST flop is
-on a chain again.
+are the ones to use. In release 3.1 the tile's chains hold 1,420 flops
+each and the top's 2,958 to 2,959 (run 42); the ALIGN_LOST flop is on a
+chain.
 
 Four of the top's flops have an asynchronous reset (the two reset
 synchronizers) and sit behind a scan mux, an AO22 selected by
@@ -386,7 +398,8 @@ gives every field.
    * - address
      - register
    * - 0x000
-     - ID, reads 0x4C44_0101 (0x4C44_0100 in release 1.0)
+     - ID, reads 0x4C44_0102 in releases 2.2, 3.0 and 3.1 (0x4C44_0101 in
+       releases 1.1, 2.0 and 2.1, 0x4C44_0100 in release 1.0)
    * - 0x004
      - CTRL, tile enable mask
    * - 0x008
@@ -491,8 +504,8 @@ Liberty file, the FF library under the SS name, a truncated GDS, the tile's
 GDS in place of the top's, a SPEF cut after three nets and a spare list
 with one cell moved, and fails unless each one is refused. ``make handoff-shares-bad`` gives the share check run
 12's figures with one tile pin raised to 271.0 ps and the tile's model to
-281.3 ps, over release 3.0's shares of 250 and 275 ps, and fails unless
-both are refused. It needs no build.
+311.3 ps, over the shares of 255 and 305 ps, and fails unless both are
+refused. It needs no build.
 
 Functional ECO
 --------------
@@ -562,14 +575,12 @@ RVT. Every output is open.
      - where
    * - ``ldec_tile``, in each of the eight copies
      - 40
-     - 520, 1.7% of the tile's 30,224 cells in release 3.0 (1.6% in
-       release 2.1)
+     - 520, 1.62% of the tile's 32,170 cells in release 3.1
      - over the whole standard-cell area, the pin channels between the
        SRAMs included
    * - ``ldec_top``
      - 18
-     - 234, 1.9% of the top's own 12,240 cells in release 3.0 (2.0% in
-       release 2.1)
+     - 234, 1.95% of the top's own 11,986 cells in release 3.1
      - along the spine: receive path, spine stages, tile router, result
        collection and AXI4-Lite registers
 
@@ -661,16 +672,15 @@ What rests on estimates
   either way, so every path through an SRAM in the SS and FF models rests
   on that derate.
 * SRAM power is the SRAMs' Liberty power on the workload plus fixed
-  adders of 4.05 mW for each 256x128 and 0.62 mW for the 256x64, and the
-  PHY's is 68.6 mW. With a clock edge in every cycle the SRAM figures are
-  6.86 and 3.43 mW at 1.0 GHz, the 875 MHz estimates of 6 and 3 mW scaled
-  with the clock (Tile budgets, section Power estimates). Since release
-  3.0 the SRAM clocks stop in cycles without an access, so the Liberty
-  part follows the accesses: 22.4 mW for a tile's five SRAMs in run 37,
-  against 31.0 mW in release 2.2. The Liberty of these macros charges each
-  clock edge, not each access, which a real SRAM may not do. The top's
-  power and drop count each tile at its own figure and the PHY at 68.6 mW,
-  so both levels' drop figures rest on these estimates.
+  parts of 5.55 mW for each 256x128 and 3.10 mW for the 256x64, and the
+  PHY's is 68.6 mW. The SRAM clocks stop in cycles without an access, so
+  the Liberty part follows the accesses, and the fixed parts bring every
+  SRAM to at least 6.86 and 3.43 mW, the 875 MHz estimates of 6 and 3 mW
+  scaled with the clock (Tile budgets, section Power estimates). The
+  Liberty of these macros charges each clock edge, not each access, which
+  a real SRAM may not do. The top's power and drop count each tile at its
+  own figure and the PHY at 68.6 mW, so both levels' drop figures rest on
+  these estimates.
 * The PHY's views are written from the SerDes figures in the specification
   (section PHY), which are those of the 875 MHz grade. Release 2.0 takes
   them to hold at 16 Gb/s. Should the 16 Gb/s PHY have other figures, its

@@ -256,3 +256,51 @@ the tiles' later clock pins.
 Release 2.2's class figures are run 35's for the top's own cells, which a full run (run 32)
 counts alike, and its energy is its power over the 13,772.5 ns workload.
 
+Release 3.1
+-----------
+
+Release 3.1 counts every SRAM at no less than its estimate (Tile budgets, section Power
+estimates), with fixed parts of 5.55 mW for each bank and 3.10 mW for the log, 25.30 mW a tile
+against 16.82 mW. Its tile workload ends with the three slow windows of the Cycle budget and runs
+37,165.5 ns. The release run (run 42) measured the tile at 36.20 mW, of which 25.30 mW are fixed,
+so with release 3.0's fixed parts the same run gives 27.72 mW. The workloads differ, so the
+class figures below do not isolate the cost of the lanes' new checks.
+
+.. table:: Tile power by class, runs 37 and 41 (mW)
+
+   ==========================  =======  =======
+   class                       3.0      3.1
+   ==========================  =======  =======
+   internal                     8.076    8.777
+   switching                    1.333    1.440
+   leakage                      0.685    0.687
+   clock                        1.450    1.460
+   sequential                   2.453    2.504
+   combinational                0.575    0.722
+   macro                       22.436   31.518
+   fixed parts, inside macro   16.820   25.300
+   total                       26.914   36.204
+   energy of the workload, nJ  589.6    1,345.5
+   ==========================  =======  =======
+
+The top draws 360.87 mW in run 42 against 286.57 mW in run 37, and the difference is its eight
+tiles (289.63 mW against 215.31 mW), since each counts at its own run's power. Its own logic
+draws 2.64 mW against 2.66 mW, on the same top workload of 13,772.5 ns.
+
+.. table:: Top power by class with the tiles at their own run, runs 37 and 42 (mW)
+
+   ==========================  =======  =======
+   class                       3.0      3.1
+   ==========================  =======  =======
+   internal                     1.846    1.825
+   switching                    0.801    0.793
+   leakage                     60.016   60.016
+   clock                        1.100    1.075
+   sequential                   1.262    1.263
+   combinational                0.295    0.289
+   macro (tiles and PHY)      283.918  358.241
+   fixed PHY adder              8.600    8.600
+   total                      286.574  360.868
+   energy of the workload, nJ 3,946.8  4,970.1
+   ==========================  =======  =======
+

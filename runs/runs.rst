@@ -411,3 +411,33 @@ estimates.
      - not routed again
      - 0
      - tile 126 of 234 windows (content 125 of 225), top 988 of 2,310 (content 961 of 2,215)
+   * - :doc:`40_repair_trials`
+     - tile, both for flat timing
+     - d83e4ce to cec0e9a (development build)
+     - cycle-budget trials and two searches of windows, SRAM power on the routed tile, flat timing with the SRAM derates; merge-heavy window 6,056 to 4,737 cycles
+     - +27.3 tile at route
+     - 0
+     - +13.4 tile at route
+     - 0 router violations
+     - 0
+     - 26,448 synthesis cells, 53.6% utilization at placement
+   * - :doc:`41_release_attempt`
+     - both
+     - cec0e9a
+     - release run: SIGNOFF PASS at both levels; own check check-bench-tile failed on the netlists (a read 10 ps after the reset pin); 5,654 s
+     - +32.8 tile, +122.1 top
+     - 0
+     - +12.9 tile, +19.4 top
+     - 0 router violations
+     - 0
+     - tile 4,709 um2, top 1,569 um2 of own cells
+   * - :doc:`42_release`
+     - both
+     - 1fbab27
+     - release run of 3.1 from a clean clone with --record: SIGNOFF PASS at both levels, own checks passed; tile 36.20 mW, top 360.87 mW with SRAMs at their estimates; 101 min 16 s
+     - +32.8 tile, +122.1 top, +40.1 flat
+     - 0
+     - +12.9 tile, +19.4 top, +13.0 flat
+     - 0 router violations
+     - 0
+     - tile 4,709 um2, top 1,569 um2 of own cells

@@ -8,158 +8,158 @@ controller. It is one hardened block in ASAP7 holding eight copies of the
 hardened tile `ldec_tile` (one per patch: four 256x128 node banks, a
 256x64 merge log, four growth lanes and a one-cycle root table), the top's
 own receive path, spine, result collection and AXI4-Lite registers, and a
-black-box receive PHY. Release 3.0 is the power-recovery release of the
-1.0 GHz grade: release 2.2's function, laid out again with clock gates on
-the tile's SRAMs and register groups and a write-back of changed words
-only. Releases 2.0 to 2.2 are the earlier 1.0 GHz releases, and 1.0 and
-1.1 the 875 MHz deliverables.
+black-box receive PHY. Release 3.1 repairs release 3.0 of the 1.0 GHz
+grade: the tile's lanes drop merge and contact requests that cannot change
+the root table, so every window of 64 events measured so far decodes within
+6,000 cycles, the result and AXI response valids fall as soon as their reset
+is asserted, every SRAM enters the power and static-drop analysis at its
+estimate, and flat timing derates the typical-only SRAM views as the tile
+does. Releases 2.0 to 3.0 are the earlier 1.0 GHz releases, and 1.0 and 1.1
+the 875 MHz deliverables.
 
 ![ldec_top layout](doc/images/ldec_top.png)
 
 The top, 542.16 x 410.40 um (1.32:1): eight tiles (green) in two rows facing
 the spine of top logic (yellow), the north row mirrored, the PHY (red) at
 the spine's west end, and the top's 18 spare groups (magenta markers).
-Written by `make top-images` from the final layout of run 37, and the
+Written by `make top-images` from the final layout of run 42, and the
 tile's picture `doc/images/ldec_tile.png`, with its 40 spare groups in
 magenta, by `make tile-images` from the same run.
 
-## Release 3.0
+## Release 3.1
 
-Release 3.0 is commit 7c19abb, **signed off at 1.0 GHz at both levels**, with ID
-0x4C44_0102 and release 2.2's registers, ports and cycle counts. Both
-levels are synthesized and laid out again in release 2.2's outline, pins
-and floorplan.
+Release 3.1 is commit 1fbab27, **signed off at 1.0 GHz at both levels**,
+with ID 0x4C44_0102 and release 3.0's registers and ports. Both levels are
+synthesized and laid out again in release 3.0's outline, pins and
+floorplan. The repairs:
 
-| figure (TT, sign-off workload, 1.000 ns) | release 2.2 (run 32) | release 3.0 (run 37) | target |
+* **Cycle budget.** A window of 64 events on the centre checks took 6,056
+  cycles from its last readout beat on release 3.0, because the root table
+  took, one a cycle, every request between seeds that already shared a root
+  (2,135 requests, 65 of which changed the table). The lanes now drop a
+  request with the seed pair of the last request taken, and one whose seeds
+  lie in whole blocks of four entries of the last request's cluster; none
+  of these can change the table, so results stay as they were. That window
+  takes 4,737 cycles, and the slowest that a search of some 59,700
+  windows found on this RTL takes 5,142 (specification, section Cycle
+  budget; run 40).
+* **Valid outputs in reset.** `res_valid` of the tile and the top,
+  `s_axi_bvalid` and `s_axi_rvalid` fall as soon as their domain's reset is
+  asserted, before any clock edge.
+* **SRAM power.** Each SRAM counts at least its 1.0 GHz estimate (6.86 and
+  3.43 mW) in power and static drop at both levels, with fixed parts of
+  5.55 and 3.10 mW over its Liberty power (`check-sram-power`).
+* **Flat timing** sets the tile's 10% SRAM derates and fails if one read
+  arc does not show them.
+* **Documents.** The specification, interface notes and integration notes
+  state twelve points of the port behaviour that a reader had to guess
+  (the time-out edge, COUNT_CLEAR's answer, bits that no row names, a
+  lone start symbol and others) and correct two statements: a lost last
+  round is not flagged, and the ID of releases 2.2 to 3.1 is 0x4C44_0102.
+
+Each repair has a test that failed before it: the bench's merge-heavy
+window in the workload and dense runs, the `resets` runs of both benches,
+and the bad twins of `check-sram-power` and `check-flat-timing`.
+
+| figure (sign-off, 1.000 ns) | release 3.0 (run 37) | release 3.1 (run 42) | target |
 |---|---|---|---|
-| tile `power_mw` | 43.14 mW | **26.91 mW** (-37.6%) | <= 38.8 mW |
-| top `power_mw` (eight tiles, PHY, own logic) | 416.3 mW | **286.57 mW** (-31.2%) | <= 382 mW |
-| tile `workload_energy_nj` / `workload_ns` | 945.1 nJ / 21,908.5 ns | 589.6 nJ / 21,908.5 ns | workload unchanged |
-| top `workload_energy_nj` / `workload_ns` | 5,733.7 nJ / 13,772.5 ns | 3,946.8 nJ / 13,772.5 ns | workload unchanged |
-| tile internal / switching / leakage | 21.88 / 3.76 / 0.68 mW | 8.08 / 1.33 / 0.68 mW | |
-| tile clock / sequential / combinational | 3.44 / 6.71 / 2.01 mW | 1.45 / 2.45 / 0.58 mW | |
-| tile macro (fixed adders 16.82 mW inside) | 30.97 mW | 22.44 mW | adders unchanged |
-| top internal / switching / leakage | 1.80 / 0.79 / 60.01 mW | 1.85 / 0.80 / 60.02 mW | |
-| top clock / sequential / combinational | 1.05 / 1.26 / 0.29 mW | 1.10 / 1.26 / 0.29 mW | |
-| top macro (tiles, PHY with its 8.6 mW adder) | 413.7 mW | 283.9 mW | adder unchanged |
+| readout cycles, slowest window in the bench | 4,653 (no merge-heavy window) | **5,143** (bench count; LAST_CYCLES 5,142) | <= 6,000 |
+| merge-heavy window, LAST_CYCLES | 6,056 (run 40) | 4,737 | <= 6,000 |
+| tile `power_mw`, TT | 26.91 mW, SRAM fixed parts 16.82 mW | **36.20 mW**, fixed parts 25.30 mW (27.72 with 3.0's) | <= 38.8 mW |
+| top `power_mw`, TT | 286.57 mW | **360.87 mW** | <= 382 mW |
+| tile workload | 21,908.5 ns | 37,165.5 ns (three slow windows added) | |
+| static IR, tile / top / PHY pins | 0.21% / 1.56% / 0.75% VDD, 1.56% VSS | **0.31% / 1.58% / 0.75% VDD, 1.58% VSS** | 1.0 / 2.0 / 2.0% |
+| setup, tile / top / flat (SS) | +38.3 / +148.9 / +53.3 ps | +32.8 / +122.1 / +40.1 ps | >= 0 |
+| hold, tile / top / flat (FF) | +13.0 / +19.2 / +13.0 ps | +12.9 / +19.4 / +13.0 ps | >= 0 |
+| tile synthesis cells / utilization | 24,619 / 52.5% | 26,443 / 53.6% | 54% |
 
-The top's class figures are its own cells'; the tiles enter its
-`power_mw` and macro figure at their own run's power. Release 2.2's top
-classes are run 35's, which measured its layouts again, and its energy is
-its power over the workload. The power notes
-(`doc/power.rst`) break both releases down by unit, and
-`runs/36_power_trials.rst` measures each change alone on a routed tile
-before it was combined:
+The flat figures of release 3.0 rest on 5% SRAM derates and its IR figures
+on SRAMs below their estimates, so they are not comparable with 3.1's.
 
-* The SRAM wrappers gate the macro clock with `ce`, because the SRAMs'
-  Liberty charges every clock edge (43.14 to 38.23 mW alone).
-* Register groups that load in few cycles take gated clocks behind the
-  `clock_gate` wrapper, test enable on `scan_en` (35.40 mW alone, 30.79 mW
-  with the SRAM gates).
-* A lane writes a word back only if seeding, a join or growth changed it
-  (26.86 mW with both gates).
-
-One `make -j2 signoff SIGNOFF_FLAGS=--record` on a clean clone at 7c19abb
-with an empty `build/` (run 37, `runs/37_release.rst`) took 105 min 29 s
-and gave:
+One `make -j2 signoff SIGNOFF_FLAGS=--record` on a clean clone at 1fbab27
+with an empty `build/` (run 42, `runs/42_release.rst`) took 101 min 16 s and
+gave:
 
 * **Tile (`ldec_tile`): SIGNOFF PASS**, 28 checks passed, 6 not applicable.
 * **Top (`ldec_top`): SIGNOFF PASS**, 29 checks passed, 5 not applicable.
-* **Own checks: all passed** in the same run, among them the write-back check
-  (every skipped write-back equal to the bank's word in all 12 tile bench
-  runs), flat timing, scan through every chain and the spare cells.
+* **Own checks: all passed** in the same run, among them the SRAM power,
+  flat timing with the SRAM derates, write-back and carry-path checks.
 
-A second sign-off of each level on that build without `--record`, each
-with its own `--out` (run 38, `runs/38_record.rst`), gave SIGNOFF PASS at
-both levels (tile 29, top 30 checks passed) with record 17 of 17 at each.
-
-Commits after 7c19abb change documents, run records, `runs/signoff.csv`,
-make's help text, a bad case of the hand-off's clock-share check (whose
-shares the budgets now derive from run 37), and add `check-carry-path`
-(`make signoff` runs it from 60b2dca on; it passed on the same RTL, run
-apart from run 37).
-
-Each change was first measured alone on a routed tile (run 36), and the
-locked benches pass on the RTL, on both netlists (sign-off's bench and
-gatesim) and at seven periods in both simulators (`make bench-periods`,
-252 and 168 runs). Equivalence passes at both levels. A fresh review of the
-changes against the specification found three minor faults, all in the
-documents, which are fixed (design review, rows P1 to P5 and Q1 to Q3).
-`tb/` equals the lock, `tb/pending` holds no row and `signoff lock`
-passes.
+Commits after 1fbab27 change documents, run records, `runs/signoff.csv`, `runs/release_3_1.sha256`, the layout pictures, make's help text and comments, and the clock-share check's bad case (whose shares the budgets now derive from run 42). The hand-off (`make handoff`) ran on a development build whose final DEF, netlist and GDS of both levels equal run 42's (`runs/release_3_1.sha256`). Run 41, the same release run at cec0e9a, passed sign-off at both levels and failed one own check on a bench item's timing (`runs/41_release_attempt.rst`). CI on a clean clone at 1fbab27 with an empty HOME: 30 passed, 0 failed, 13 min 37 s.
 
 ## Targets and results
 
-Figures are from run 37 (release 3.0, 7c19abb), at SS (0.63 V, 100 C) for
+Figures are from run 42 (release 3.1, 1fbab27), at SS (0.63 V, 100 C) for
 setup and FF for hold, with the 35 ps and 8 ps uncertainties and 5%
-derates, and power at TT on the sign-off workload. Paths that touch the
-SRAMs rest on their typical-only timing views, and the power and IR
-figures on the SRAM and PHY estimates. `runs/37_release.rst` sets every
-figure against release 2.2's (run 32) with the cause of each margin lost.
+derates (10% on the SRAMs), and power at TT on the sign-off workload. Paths
+that touch the SRAMs rest on their typical-only timing views, and the power
+and IR figures on the SRAM and PHY estimates. `runs/42_release.rst` sets
+every figure against release 3.0's (run 37) with the cause of each margin
+lost.
 
-| target | limit | measured | source in run 37 |
+| target | limit | measured | source in run 42 |
 |---|---|---|---|
-| tile power, sign-off workload | <= 38.8 mW (10% below 2.2) | 26.91 mW (43.14 in 2.2) | tile sign-off power |
-| top power, eight tiles, PHY and own logic | <= 382 mW | 286.57 mW (416.3 in 2.2) | top sign-off power |
-| core clock 1.0 GHz, setup (tile / top / flat) | slack >= 0 | +38.3 / +148.9 / +53.3 ps | tile and top sign-off, `check-flat-timing` |
-| hold (tile / top / flat) | slack >= 0 | +13.0 / +19.2 / +13.0 ps | tile and top sign-off, `check-flat-timing` |
-| AXI4-Lite 500 MHz (2:1), scan shift 100 MHz | slack >= 0 | met in both modes at SS, TT and FF; flat shift setup +261.9 ps | top sign-off, slack; `check-flat-timing` |
-| uncertainty, OCV | 35 / 8 ps, 5% | in the SDC of both levels | sign-off sdc check |
+| readout cycles, 64 events | <= 6,000 | 5,143 tile, 4,664 top (its own workload, which has none of the slow windows) top; no bound derived for every window (open items) | sign-off bench |
+| tile power, sign-off workload | <= 38.8 mW (3.0's target) | 36.20 mW, SRAMs at their estimates | tile sign-off power |
+| top power, eight tiles, PHY and own logic | <= 382 mW | 360.87 mW | top sign-off power |
+| core clock 1.0 GHz, setup (tile / top / flat) | slack >= 0 | +32.8 / +122.1 / +40.1 ps | tile and top sign-off, `check-flat-timing` |
+| hold (tile / top / flat) | slack >= 0 | +12.9 / +19.4 / +13.0 ps | tile and top sign-off, `check-flat-timing` |
+| AXI4-Lite 500 MHz (2:1), scan shift 100 MHz | slack >= 0 | met in both modes at SS, TT and FF; flat shift setup +259.6 ps | top sign-off, slack; `check-flat-timing` |
+| uncertainty, OCV | 35 / 8 ps, 5% | in the SDC of both levels; 10% on the SRAMs, flat too | sign-off sdc check, `check-flat-timing` |
 | result port / AXI4-Lite budgets | 455 / 1,030 ps | met | top sign-off, slack and sdc |
-| insertion to every flop and macro clock pin, PHY's 110 ps and clock gates included | <= 595 ps | 436.6 to 492.3 ps over 46,905 flop, 40 SRAM and the PHY's pins | `check-flat-timing`, SS |
-| skew, clock gates included | <= 100 ps | 55.7 ps (77.8 ps at FF); `axi_clk` 6.1 ps | `check-flat-timing` |
-| SLVT share (tile / top / chip), spares counted | <= 28% | 5.8 / 6.5 / 5.8% | `check-slvt` |
-| tile utilization | 54% | 52.5% of the core placed, 52.2% without spares, in release 2.2's outline | `tile-check` |
+| insertion to every flop and macro clock pin, PHY's 110 ps and clock gates included | <= 595 ps | 459.5 to 514.9 ps over 47,153 flop, 40 SRAM and the PHY's pins | `check-flat-timing`, SS |
+| skew, clock gates included | <= 100 ps | 55.4 ps (45.8 ps at FF); `axi_clk` 10.3 ps | `check-flat-timing` |
+| SLVT share (tile / top / chip), spares counted | <= 28% | 6.0 / 7.3 / 6.0% | `check-slvt` |
+| tile utilization | 54% | 53.6% of the core placed, 53.3% without spares, in release 3.0's outline | `tile-check` |
 | channels (tile macros / top) | <= 12 um | 10.71 / 11.66 um | `tile-check`, `top-check` |
 | outline | about 4:3 | 542.16 x 410.40 um, 1.321:1 | `top-check` |
 | die area (tile / top) | <= 20,800 / 225,000 um2 | 20,641 / 222,502 um2 | sign-off goals |
 | routing layers | tile M1-M6, top M1-M7, M8/M9 power | held | sign-off routing |
-| static IR (tile / top / PHY pins) | 1.0 / 2.0 / 2.0% | 0.21% / 1.56% / 0.75% VDD, 1.56% VSS | tile and top sign-off, `check-phy-ir` |
-| readout cycles, worst pattern | <= 6,000 | 4,653 tile, 4,664 top | sign-off bench |
+| static IR (tile / top / PHY pins), SRAMs at their estimates | 1.0 / 2.0 / 2.0% | 0.31% / 1.58% / 0.75% VDD, 1.58% VSS | tile and top sign-off, `check-phy-ir` |
+| SRAM power in power and IR | >= 6.86 / 3.43 mW each | 6.99 to 7.05 mW a bank, 3.46 mW the log | `check-sram-power` |
 | PHY to ingest | 7 cycles | 7 | `check-latency` |
-| scan chains (tile / top) | shift through every function flop | 4 of 1,412 to 1,413 / 16 of 2,942 to 2,944 flops; only the 80 / 36 spare flops excluded | `check-scan-tile`, `check-scan-top` |
-| spare cells, 1% to 2% of cells (tile / top) | within 30 um of every function flop | 520, 1.72% / 234, 1.91% | `check-spares` |
-| function flop to a complete spare group (tile / top) | <= 30 um | 23.92 / 26.14 um | `check-spares` |
-| mutants caught, all / control (tile / top) | >= 85 / 70% | 90 / 95% / 90 / 95% | sign-off mutants |
-| coverage, lines / branches (tile / top) | >= 90 / 90% | 99.7 / 98.8% / 98.5 / 95.5% | sign-off coverage |
+| scan chains (tile / top) | shift through every function flop | 4 of 1,420 / 16 of 2,958 to 2,959 flops; only the 80 / 36 spare flops excluded | `check-scan-tile`, `check-scan-top` |
+| spare cells, 1% to 2% of cells (tile / top) | within 30 um of every function flop | 520, 1.62% / 234, 1.95%; function flop to a complete group 23.49 / 25.87 um | `check-spares` |
+| mutants caught, all / control (tile / top) | >= 85 / 70% | 86.7 / 95% / 90 / 95% | sign-off mutants |
+| coverage, lines / branches (tile / top) | >= 90 / 90% | 99.7 / 98.9% / 98.5 / 95.6% | sign-off coverage |
 
 ## Open items
 
-`tb/pending` holds no row: nothing is open in sign-off. What remains weak
-or rests on estimates:
+`tb/pending` holds no row: nothing is open in sign-off. What remains open,
+weak or rests on estimates:
 
-* DRC, in each sign-off run, checks a fifth of the windows, and seeded
-  draws add others (run 39): every draw passed. Of the windows that hold
-  standard cells or routing, **1,254 of the top's 2,215 and 100 of the
-  tile's 225 were not drawn and are not checked**. The tile's draws stopped
-  adding windows after ten seeds; each further top draw takes about 80
-  minutes.
+* **No bound under 6,000 cycles is derived for every window of 64
+  events.** The Cycle budget counts the requests that the table takes, and
+  those that change nothing but escape the lanes' checks are bounded only
+  by the edges that become full, a few thousand. Every window run so far
+  decodes within 6,000 cycles: the bench's, and some 59,700 of a search on
+  this RTL (run 40), the slowest at 5,142.
+* DRC, in each sign-off run, checks a fifth of the windows. In run 42 the tile's draw took 47 of its 234 windows and the top's 462 of 2,310. Eight seeded draws of the tile on the same layout (runs 41 and 42) bring it to 128 windows, 127 of its 226 that hold standard cells or routing, and every draw passed. **99 of the tile's content windows and about four fifths of the top's windows were not drawn and are not checked**; release 3.0's seeded draws (run 39) were on the old layouts. A seeded draw of the top had not ended at this commit.
 * The tile's mutation run leaves `carry_q[747]` stuck at 0 alive, and it
-  can change a result in a shot that the locked tile bench does not build.
+  can change a result in a shot that the tile bench does not build.
   `check-carry-path` runs that shot and mirrored ones, and catches 27 of
   the 40 path bits of the carry buffer when each is held at 0; words 0 and
-  7 and slot 4 of words 2, 4, 5 and 6 are not covered. The top's run
-  leaves a term update of one root-table entry alive that the tile bench
-  catches. Every survivor has its reason in the design review.
-* Four terms of the new enables and changed flags are redundant: taking
-  one out changes nothing the benches or `check-writeback` can see
-  (`make power-probes`, review rows P3 and P5).
-* The SRAMs' Liberty charges every clock edge, not every access, so most
-  of the tile's gain (SRAM clocks gated with `ce`) rests on that model, as
-  the SRAM and PHY power do on their estimates. The fixed adders (4.05 and
-  0.62 mW per SRAM, 8.6 mW on the PHY) were kept as they were.
-* The clock gates take 58.5 ps of the insertion margin, and the
-  clock-insertion shares between the levels were derived again (top
-  250 ps, tile 275 ps, 70 ps of margin; Tile budgets).
-* The spare rule holds: every function flop lies within 26.14 um of a
-  complete group. With one group spent, the next complete group can be
-  up to 104 um away in the top (release 2.1's review row S2).
-* The SRAMs have typical-only timing views, and the SRAM and PHY power
-  figures are estimates, so the slack of SRAM paths, the power and the IR
-  figures are estimates too. The PHY's timing views are the 875 MHz
-  grade's, which the PHY is taken to hold at 16 Gb/s. The fakeram GDS
-  cells have no drawn contents. The kit has no LVS deck: sign-off traced
-  the GDS's metal to the cells' pins and extracted no devices.
+  7 and slot 4 of words 2, 4, 5 and 6 are not covered. The top's run leaves release 3.0's four top mutants alive, among them a term update of one root-table entry that the tile bench catches.
+  Every survivor has its reason in the design review.
+* Four terms of the clock-gate enables and changed flags are redundant:
+  taking one out changes nothing the benches or `check-writeback` can see
+  (`make power-probes`, review rows P3 and P5). At cec0e9a, whose RTL is
+  the release's, 9 of the 13 probes failed the bench and these 4 passed,
+  as in release 3.0.
+* The tile's clock tree reaches 275.1 ps at 40 ps of input slew, 26 ps more
+  than release 3.0's, because the tree builder put one more buffer level
+  above and one below the lanes' gate. The shares between the levels were
+  derived again (top 255 ps, tile 305 ps, 35 ps of margin; Tile budgets).
+* The SRAMs' Liberty charges every clock edge, not every access, so the
+  tile's power rests on that model and on the fixed parts, which bring each
+  SRAM to its estimate. SRAM and PHY power are estimates, and so are the
+  slack of SRAM paths and the IR figures. The PHY's timing views are the
+  875 MHz grade's, which the PHY is taken to hold at 16 Gb/s. The fakeram
+  GDS cells have no drawn contents. The kit has no LVS deck: sign-off
+  traced the GDS's metal to the cells' pins and extracted no devices.
+* The spare rule holds (every function flop lies within 23.49 um of a complete group in the tile and 25.87 um in the top). With one group spent, the next
+  complete group can be up to 104 um away in the top (release 2.1's review
+  row S2).
 * The top's own logic is about 6,500 cells, half the early estimate of
   13,000; nothing was added to reach a size.
 
@@ -167,6 +167,7 @@ or rests on estimates:
 
 | release | commit | grade | ID | signed off in |
 |---|---|---|---|---|
+| 3.1 | 1fbab27 | 1.0 GHz, repairs: cycle budget, valids in reset, SRAM power at estimates, flat SRAM derates | 0x4C44_0102 | run 42 |
 | 3.0 | 7c19abb | 1.0 GHz, power recovery: tile 26.9 mW, top 286.6 mW | 0x4C44_0102 | run 37 |
 | 2.2 | d1be17d | 1.0 GHz, STATUS [17] ALIGN_LOST, metal-only ECO on 2.1 (M1 to M4, V1 to V3) | 0x4C44_0102 | run 32 |
 | 2.1 | 790d402 | 1.0 GHz, spare cells | 0x4C44_0101 | run 28 |
@@ -176,12 +177,16 @@ or rests on estimates:
 
 To build one, check out its commit into a clone that has the repository's
 history and run that commit's own `make signoff` with an empty `build/`.
-Releases 3.0, 2.0 and 2.1 are laid out by the plain flow. Releases 1.1 and
-2.2 rebuild their base from its commit first (1.0 and 2.1), since each is
-an ECO on its base's routed top. In this tree `ECO_BASE` is empty; an ECO
-names its base there and `ECO_KIND` the kind of change (`metal`, or
-`netlist` for a functional ECO as in release 1.1; integration notes,
-section Functional ECO).
+Releases 3.1, 3.0, 2.0 and 2.1 are laid out by the plain flow. Releases
+1.1 and 2.2 rebuild their base from its commit first (1.0 and 2.1), since
+each is an ECO on its base's routed top. The ECO scripts stay in the tree
+outside the build and CI (`flow/eco.mk`, `flow/ldec_top/eco*.tcl`,
+`flow/ldec_top/eco_netlist.py`): the netlist ECO runs at 2377494 (release
+1.1) and the metal-only ECO at d1be17d (release 2.2), each with the patches
+and pin table that its commit holds in `eco/`. In this tree `ECO_BASE` is
+empty; an ECO names its base there and `ECO_KIND` the kind of change
+(`metal`, or `netlist` for a functional ECO; integration notes, section
+Functional ECO).
 
 ## Layout of the repository
 
@@ -205,38 +210,40 @@ The test command is `make ci`. It runs sign-off's function checks on both
 levels, the tile flow through placement with its spare groups and its own
 checks (placement, floorplan rules, spare cells), the equivalence proof of
 that netlist, sign-off's early checks on both levels, the floorplan rules
-of both levels, and the scan, reset, latency, SLVT, PHY IR, spare, tile
-bench, write-back and carry-path checks with their bad inputs, and ends
+of both levels, and the scan, reset, latency, SLVT, PHY IR, SRAM power,
+spare, tile bench, write-back and carry-path checks with their bad inputs,
+and ends
 with a line `N passed, N failed`. A sign-off run in CI passes when it ends
 partial, or open on listed items only, and prints every open item; with
 `tb/pending` empty, any bench run that fails in sign-off's simulator fails
-CI. On a clean checkout at 3be795d with an empty `build/` and an empty
-HOME, `.ci/run` took 14 min 21 s (29 passed, 0 failed), beside runs 38 and
-39.
+CI. On a clean checkout at 1fbab27 with an empty `build/` and an empty
+HOME, `.ci/run` took 13 min 37 s (30 passed, 0 failed), beside run 42.
 
 `make signoff` builds the release from a clean checkout: the tile to GDS
 and views, the top to GDS, then the whole sign-off of each level and the
 project's own scripts (floorplan rules, scan shift through every chain,
 four-state reset, SLVT share, flat timing with insertion and skew, PHY
-latency, IR at the PHY's pins, the tile bench in the project's simulator,
-the write-back check, the carry-path shots and the spare cells).
+latency, IR at the PHY's pins, the SRAMs' power against their estimates,
+the tile bench in the project's simulator, the write-back check, the
+carry-path shots and the spare cells).
 `make -j2 signoff` lets the tile's sign-off run beside the top's layout;
-the release run (run 37) took 105 min 29 s, most of it in the two sign-off
+the release run (run 42) took 101 min 16 s, most of it in the two sign-off
 runs. `make help` lists the stages. Every stage writes under `build/`,
 which on a development machine is a link made by hand to a folder under
 `/var/cache`, so that a clean checkout starts empty.
 
 `make handoff` collects the chip's views of both levels from their final
 layouts into `build/handoff`, each level's spare list among them, and reads
-each one back (run 37's layouts: 179 passed, 0 failed). The integration
+each one back (run 42's layouts: 179 passed, 0 failed). The integration
 notes describe them.
 
 `make bench-periods` runs every bench run of both designs at seven periods
 from 0.8 to 1.5 ns in the project's simulator and in sign-off's, and
 compares the tile's inputs with an older bench's (run 22); at the RTL of
-release 3.0 all 252 and 168 runs passed. `make power-probes` runs the tile
-bench on 13 copies of the RTL, each with one clock-gate or write-back term
-taken out. Neither is part of `make signoff`.
+release 3.0 all 252 and 168 runs passed, and it was not run for release
+3.1. `make power-probes` runs the tile bench on 13 copies of the RTL, each
+with one clock-gate or write-back term taken out. Neither is part of `make
+signoff`.
 
 The project needs the installed `signoff` command (the project's sign-off; only
 its SIGNOFF PASS counts as signed off), OpenROAD, Yosys, Verilator, KLayout and
