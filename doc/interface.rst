@@ -1,5 +1,5 @@
 Interface of the logical-readout decoder
-=======================================
+========================================
 
 This note gives what is seen at the ports of ``ldec_tile`` and ``ldec_top``.
 Beat, frame, result and register formats are in the specification, sections

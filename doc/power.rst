@@ -238,20 +238,20 @@ the tiles' later clock pins.
 
 .. table:: Top power by class with the tiles at their own run, runs 32 and 37 (mW)
 
-   ==========================  =======  =======
-   class                       2.2      3.0
-   ==========================  =======  =======
-   internal                     1.800    1.846
-   switching                    0.794    0.801
-   leakage                     60.014   60.016
-   clock                        1.045    1.100
-   sequential                   1.261    1.262
-   combinational                0.293    0.295
-   macro (tiles and PHY)      413.715  283.918
-   fixed PHY adder              8.600    8.600
-   total                      416.315  286.574
-   energy of the workload, nJ 5,733.7  3,946.8
-   ==========================  =======  =======
+   =====================  =======  =======
+   class                      2.2      3.0
+   =====================  =======  =======
+   internal                 1.800    1.846
+   switching                0.794    0.801
+   leakage                 60.014   60.016
+   clock                    1.045    1.100
+   sequential               1.261    1.262
+   combinational            0.293    0.295
+   macro (tiles and PHY)  413.715  283.918
+   fixed PHY adder          8.600    8.600
+   total                  416.315  286.574
+   workload energy, nJ    5,733.7  3,946.8
+   =====================  =======  =======
 
 Release 2.2's class figures are run 35's for the top's own cells, which a full run (run 32)
 counts alike, and its energy is its power over the 13,772.5 ns workload.
@@ -289,18 +289,18 @@ draws 2.64 mW against 2.66 mW, on the same top workload of 13,772.5 ns.
 
 .. table:: Top power by class with the tiles at their own run, runs 37 and 42 (mW)
 
-   ==========================  =======  =======
-   class                       3.0      3.1
-   ==========================  =======  =======
-   internal                     1.846    1.825
-   switching                    0.801    0.793
-   leakage                     60.016   60.016
-   clock                        1.100    1.075
-   sequential                   1.262    1.263
-   combinational                0.295    0.289
-   macro (tiles and PHY)      283.918  358.241
-   fixed PHY adder              8.600    8.600
-   total                      286.574  360.868
-   energy of the workload, nJ 3,946.8  4,970.1
-   ==========================  =======  =======
+   =====================  =======  =======
+   class                      3.0      3.1
+   =====================  =======  =======
+   internal                 1.846    1.825
+   switching                0.801    0.793
+   leakage                 60.016   60.016
+   clock                    1.100    1.075
+   sequential               1.262    1.263
+   combinational            0.295    0.289
+   macro (tiles and PHY)  283.918  358.241
+   fixed PHY adder          8.600    8.600
+   total                  286.574  360.868
+   workload energy, nJ    3,946.8  4,970.1
+   =====================  =======  =======
 

@@ -1,5 +1,5 @@
 Run 41: release run at cec0e9a, both levels signed off, one own check failed
-===========================================================================
+============================================================================
 
 The first release run of 3.1 rebuilt both levels from a clean clone at
 commit cec0e9a, with an empty ``build/`` (a new folder under ``/var/cache``),

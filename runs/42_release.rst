@@ -1,5 +1,5 @@
 Run 42: release run of 3.1, SIGNOFF PASS at both levels
-========================================================
+=======================================================
 
 The release run of 3.1 rebuilt both levels from a clean clone of the
 repository at commit 1fbab27, with an empty ``build/`` (a new folder under
