@@ -134,13 +134,23 @@ weak or rests on estimates:
   by the edges that become full, a few thousand. Every window run so far
   decodes within 6,000 cycles: the bench's, and some 59,700 of a search on
   this RTL (run 40), the slowest at 5,142.
-* DRC, in each sign-off run, checks a fifth of the windows. In run 42 the tile's draw took 47 of its 234 windows and the top's 462 of 2,310. Eight seeded draws of the tile on the same layout (runs 41 and 42) bring it to 128 windows, 127 of its 226 that hold standard cells or routing, and every draw passed. **99 of the tile's content windows and about four fifths of the top's windows were not drawn and are not checked**; release 3.0's seeded draws (run 39) were on the old layouts. A seeded draw of the top had not ended at this commit.
+* DRC, in each sign-off run, checks a fifth of the windows. In run 42 the
+  tile's draw took 47 of its 234 windows and the top's 462 of 2,310. Eight
+  seeded draws of the tile on the same layout (runs 41 and 42) bring it to
+  128 windows, 127 of its 226 that hold standard cells or routing, and
+  every draw passed. **99 of the tile's content windows and about four
+  fifths of the top's windows were not drawn and are not checked**;
+  release 3.0's seeded draws (run 39) were on the old layouts. A seeded
+  draw of the top had not ended at this commit.
 * The tile's mutation run leaves `carry_q[747]` stuck at 0 alive, and it
   can change a result in a shot that the tile bench does not build.
   `check-carry-path` runs that shot and mirrored ones, and catches 27 of
   the 40 path bits of the carry buffer when each is held at 0; words 0 and
-  7 and slot 4 of words 2, 4, 5 and 6 are not covered. The top's run leaves release 3.0's four top mutants alive, among them a term update of one root-table entry that the tile bench catches.
-  Every survivor has its reason in the design review.
+  7 and slot 4 of words 2, 4, 5 and 6 are not covered. The tile's run
+  also leaves a member term of the lanes' request list alive, which is 1
+  wherever it is read. The top's run leaves release 3.0's four top mutants
+  alive, among them a term update of one root-table entry that the tile
+  bench catches. Every survivor has its reason in the design review.
 * Four terms of the clock-gate enables and changed flags are redundant:
   taking one out changes nothing the benches or `check-writeback` can see
   (`make power-probes`, review rows P3 and P5). At cec0e9a, whose RTL is
