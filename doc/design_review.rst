@@ -436,7 +436,9 @@ run with ``+test=clusters``.
        that window. Two searches of some 61,000 and 59,700 windows found at
        most 5,142 cycles. The Cycle budget counts every request taken. No
        bound under 6,000 cycles is derived for every syndrome (README, open
-       items).
+       items). Lanes that carry each seed's root would bound it at 5,065
+       cycles but placed the tile at 61.8% utilization (run 43), so they
+       were not taken.
      - tile workload (the three named windows, the readout cycles figure)
        and dense (those and 24 random windows of the same kind)
    * - R2

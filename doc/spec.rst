@@ -432,6 +432,12 @@ The table changes with 63 merges and 2 contacts in the first, 62 and 2 in
 the second, and 57 and 11 in the third. A search of some 59,700 windows of
 these kinds found none slower than the third.
 
+A bound needs lanes that know each seed's root. Lanes that replace every
+seed they read by its root and follow each merge would take at most
+4 x 63 + 3 x 64 = 444 requests, so 5,065 cycles, but their lookups and
+labels add about 15% to the tile's synthesized area, beyond its utilization
+target and die-area goal (run 43).
+
 Tile
 ----
 

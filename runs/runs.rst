@@ -441,3 +441,13 @@ estimates.
      - 0 router violations
      - 0
      - tile 4,709 um2, top 1,569 um2 of own cells
+   * - :doc:`43_exact_labels`
+     - tile
+     - 8018303 with ``runs/43_exact_labels.patch`` (scratch build)
+     - trial of lanes that carry each seed's root: bench passed, budget windows 4,707 to 4,727 cycles; placement only, utilization check failed
+     - +33.7 tile at placement
+     - 0
+     - not repaired
+     - not routed
+     - not routed
+     - 38,553 synthesis cells, 61.8% utilization at placement

@@ -133,7 +133,10 @@ weak or rests on estimates:
   those that change nothing but escape the lanes' checks are bounded only
   by the edges that become full, a few thousand. Every window run so far
   decodes within 6,000 cycles: the bench's, and some 59,700 of a search on
-  this RTL (run 40), the slowest at 5,142.
+  this RTL (run 40), the slowest at 5,142. Lanes that carry each seed's
+  root would give a bound of 5,065 cycles, but in a trial (run 43) they
+  placed the tile at 61.8% utilization, against its 54% target and the die
+  goal, so they were not taken.
 * DRC, in each sign-off run, checks a fifth of the windows. In run 42 the
   tile's draw took 47 of its 234 windows and the top's 462 of 2,310. Eight
   seeded draws of the tile on the same layout (runs 41 and 42) bring it to
