@@ -469,6 +469,29 @@ package ldec_bench_pkg;
     return list;
   endfunction
 
+  // Four X errors from one side of a data row and one at its far end a round
+  // later pair up through a node of a word that lane 3 leaves in the carry
+  // buffer, so the result shows that word's path bit. From the west edge the
+  // row's slot must lie in words 4 to 6 (row 7 is slot 3 of word 6), from the
+  // east edge in words 1 to 3.
+  function automatic shot carry_shot(int row, bit east, int group);
+    shot sh = new(8 + 4 * group, $sformatf("row %0d %s, group %0d", row, east ? "east" : "west", group));
+    for (int step = 0; step < 4; step++) sh.add_x(row, east ? 8 - step : step, 3 + 4 * group);
+    sh.add_x(row, east ? 0 : 8, 4 + 4 * group);
+    sh.build();
+    return sh;
+  endfunction
+
+  function automatic shot_list_t carry_shots();
+    int west_rows [3] = '{0, 3, 5};
+    int east_rows [5] = '{1, 3, 5, 7, 8};
+    shot_list_t list;
+    for (int group = 0; group < 3; group++) list.push_back(carry_shot(7, 0, group));
+    foreach (west_rows[i]) list.push_back(carry_shot(west_rows[i], 0, 0));
+    foreach (east_rows[i]) list.push_back(carry_shot(east_rows[i], 1, 0));
+    return list;
+  endfunction
+
   // A shot from the fault list that shot.describe() prints, such as
   // "X(r3,c0,t1) M(k0,s3,t2) event(k4,s1,t11)".
   function automatic shot pattern_shot(int n, bit flip, string faults, string label);

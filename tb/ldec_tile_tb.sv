@@ -390,6 +390,7 @@ module ldec_tile_tb;
   task automatic test_clusters();
     shot sh;
     shot_list_t roles;
+    shot_list_t carry;
 
     item("group_cross_pair");
     for (int t = 2; t <= 5; t++) begin
@@ -462,6 +463,10 @@ module ldec_tile_tb;
     sh.add_x(6, 7, 1);
     sh.build();
     known_shot(sh);
+
+    item("carry_path");
+    carry = carry_shots();
+    foreach (carry[i]) send_shot(carry[i]);
 
     item("seeding_word_edges");
     // first and last words, every lane of a group, round 1

@@ -1595,6 +1595,16 @@ module ldec_top_tb;
     shot           list [8];
     shot_list_t    roles;
     pattern_list_t late = late_merge_patterns();
+    string         dense_faults = {
+      "X(r0,c8,t2) M(k0,s1,t0) X(r2,c0,t1) X(r7,c6,t0) X(r5,c7,t1) M(k5,s3,t1) ",
+      "M(k2,s0,t1) M(k4,s3,t1) M(k6,s1,t1) M(k5,s1,t1) X(r3,c3,t0) M(k6,s3,t0) ",
+      "X(r2,c8,t0) M(k4,s0,t1) X(r1,c5,t2) X(r1,c3,t0) X(r3,c0,t1) X(r8,c2,t0) ",
+      "X(r3,c4,t0) X(r3,c3,t0) X(r4,c7,t2) X(r6,c1,t1) X(r2,c3,t1) X(r5,c2,t0) ",
+      "X(r3,c0,t2) X(r2,c3,t0) X(r3,c6,t0) X(r1,c8,t0) M(k3,s4,t0) X(r8,c0,t0) ",
+      "M(k5,s1,t1) M(k3,s3,t1) M(k7,s0,t1) X(r2,c5,t1) X(r5,c2,t0) X(r7,c3,t2) ",
+      "X(r3,c0,t0) M(k2,s3,t0) M(k1,s4,t1) M(k2,s1,t0) X(r3,c4,t0) X(r0,c4,t1) ",
+      "X(r1,c4,t1) X(r3,c1,t0) X(r4,c5,t1) X(r4,c1,t0) X(r7,c0,t0) M(k2,s4,t1) ",
+      "M(k5,s0,t0) X(r8,c7,t0) M(k7,s1,t0)"};
 
     expect_no_shots();
     pattern_rounds = '{3, 5, 6, 2, 11, 5, 11, 4, 3, 8, 13, 10, 11, 9, 6, 5, 10, 10, 7, 9, 5, 9, 5,
@@ -1730,6 +1740,13 @@ module ldec_top_tb;
       for (int t = 0; t < 8; t++) list[t] = roles[(w + t) % roles.size()];
       tile_wave(list);
     end
+
+    // A two-round window of 53 seeds from a dense run of the tile bench. Its
+    // clusters take contacts and dropped requests after they have one, and
+    // every tile decodes it.
+    item("dense_window_all_tiles");
+    for (int t = 0; t < 8; t++) list[t] = pattern_shot(2, 0, dense_faults, "dense window");
+    tile_wave(list);
     check_max_cycles();
   endtask
 

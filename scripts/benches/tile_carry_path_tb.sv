@@ -7,8 +7,6 @@ module tile_carry_path_tb;
   localparam real CLK_PERIOD   = 1.0;
   localparam int  RESULT_WAIT  = 20000;
   localparam int  WATCH_CYCLES = 200000;
-  localparam int  WEST_ROWS [3] = '{0, 3, 5};
-  localparam int  EAST_ROWS [5] = '{1, 3, 5, 7, 8};
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -54,18 +52,6 @@ module tile_carry_path_tb;
     $finish;
   end
 
-  // SHOTS
-  // Four X errors from one side of a row and one X at its far end a round later decode wrongly when
-  // a path bit of the carry buffer is lost. From the west edge the shot needs its row's slot in
-  // words 4 to 6 (row 7 is slot 3 of word 6), from the east edge in words 1 to 3.
-  function automatic shot carry_shot(int row, bit east, int group);
-    shot sh = new(8 + 4 * group, $sformatf("row %0d %s, group %0d", row, east ? "east" : "west", group));
-    for (int step = 0; step < 4; step++) sh.add_x(row, east ? 8 - step : step, 3 + 4 * group);
-    sh.add_x(row, east ? 0 : 8, 4 + 4 * group);
-    sh.build();
-    return sh;
-  endfunction
-
   task automatic send_beat(logic [47:0] beat);
     @(negedge clk);
     in_valid = 1'b1;
@@ -109,14 +95,14 @@ module tile_carry_path_tb;
 
   // MAIN
   initial begin
+    shot_list_t shots = carry_shots();
+
     repeat (10) @(posedge clk);
     @(negedge clk) rst_n = 1'b1;
     repeat (4) @(posedge clk);
     model.reset();
 
-    for (int group = 0; group < 3; group++) check_shot(carry_shot(7, 0, group));
-    foreach (WEST_ROWS[i]) check_shot(carry_shot(WEST_ROWS[i], 0, 0));
-    foreach (EAST_ROWS[i]) check_shot(carry_shot(EAST_ROWS[i], 1, 0));
+    foreach (shots[i]) check_shot(shots[i]);
 
     if (errors) $error("%0d carry path shots differ from the model", errors);
     else $display("PASS carry path: results%s as the model", results);
