@@ -535,9 +535,9 @@ specification defines, for the reason given, so no test can catch it.
 
 Release 3.0 changes the text of the lanes, the carry buffer, the root
 table and the ingest registers, so its runs draw new mutants there. The
-tile run leaves the two tile mutants above alive and the first two below.
+tile run leaves the two tile mutants above alive and the first one below.
 The top run leaves the ``tile_ingest`` and ``axi_regs`` mutants above and
-the last two below; the two lane mutants above are no longer drawn, since
+the last one below; the two lane mutants above are no longer drawn, since
 their enables became clock gates (run 37). Each new one was made by hand in
 a copy of the RTL and passed every run of the bench that left it alive.
 
@@ -548,21 +548,6 @@ a copy of the RTL and passed every run of the bench that left it alive.
    * - run
      - mutant
      - reason
-   * - tile
-     - ``ldec_tile``: ``carry_q[747]`` stuck at 0, the path bit of slot 3
-       in word 6 of the carry buffer
-     - This one can change a result, and the tile bench, which is locked
-       in this release, builds no shot that shows it. The held copy gives
-       lane 0's down edges their path parity and is the word written back,
-       and the bit can be 1 only once a cluster seeded west of the logical
-       column reaches column 6, in round 7 or 8. A shot with four errors on
-       data row 7 from the west edge before round 3 and one at its east
-       end before round 4 makes that node's edge the first merge of two odd
-       clusters, and decodes 0200 for the model's 0201.
-       ``check-carry-path`` runs that shot and ten mirrored ones against
-       the model and fails on this mutant. It also catches 27 of the 40
-       path bits of the buffer when each is held at 0, but not those of
-       words 0 and 7 or slot 4 of words 2, 4, 5 and 6.
    * - tile
      - ``growth_lane``: lane 1's ``growth_q[37]`` stuck at 0, the high
        growth bit of slot 4's ED edge
@@ -575,17 +560,6 @@ a copy of the RTL and passed every run of the bench that left it alive.
        shots), and the specification bounds the cycle count, not its exact
        value.
    * - top
-     - ``root_table``: in tile 5, the term update of entry 34 forced on
-       in every cycle with a registered request that is not a merge
-     - This one can change a result. Entry 34's copy of its root's term
-       is rewritten by every contact request, dropped ones included, and
-       every dropped merge request. It matters only in a window of 35
-       events or more, where that entry's cluster already has contact and
-       its copy is read later, as an odd contacted root at the end of
-       growth or through a later merge. The top bench builds no such shot
-       for tile 5. The tile bench catches the same mutant in its ``dense``
-       run, where two shots decode wrongly.
-   * - top
      - ``growth_lane``: in tile 6, lane 1's ``east_dirty_q`` stuck at 0
      - The flag records that seeding changed the word as it was loaded,
        which happens only in round 1. The seeded node then grows one of its
@@ -596,11 +570,11 @@ a copy of the RTL and passed every run of the bench that left it alive.
 
 Release 3.1 changes the text of the lanes' request list and the root
 table, so its tile run (run 42) draws a new mutant there. It leaves the
-``tile_seq`` and ``edge_log`` mutants of the first table, the ``carry_q``
-and ``growth_q`` mutants above and the one below alive. It was made by
+``tile_seq`` and ``edge_log`` mutants of the first table, the ``growth_q``
+mutant above and the one below alive. It was made by
 hand in a copy of the RTL, for every slot of every lane, and passed every
 run of the tile bench. The top run draws release 3.0's top mutants and
-leaves the same four alive.
+leaves three of them alive.
 
 .. list-table::
    :header-rows: 1
@@ -617,6 +591,21 @@ leaves the same four alive.
        the same step's join resolution, so both ends of every pending merge
        slot are members in ``done_word`` and the term is always 1 where it
        is read. No request, result, register or port changes.
+
+Two mutants of these runs can change a result, and the benches catch both
+(run 44). Held at 0, ``carry_q[747]``, the path bit of slot 3 in word 6 of
+the carry buffer, makes three of the carry-path shots decode wrongly. The
+bit can be 1 only once a cluster seeded west of the logical column reaches
+column 6, in round 7 or 8. Four errors on one data row from one edge and
+one at its far end a round later make such a node's edge the first merge
+of two odd clusters (tile clusters/carry_path). ``check-carry-path`` runs
+the same shots and catches 27 of the 40 path bits of the buffer when each
+is held at 0, but not those of words 0 and 7 or slot 4 of words 2, 4, 5
+and 6. In the top's tile 5, the term update of entry 34 forced on for
+every registered request that is not a merge rewrites that entry's copy of
+its root's term on every contact and dropped merge. A two-round window of
+53 seeds from a dense run of the tile bench, which every tile decodes,
+then decodes wrongly in tile 5 (top patterns/dense_window_all_tiles).
 
 Some faults of single root-table entries cannot change a result either:
 entries 62 and 63 can never be the root of an odd cluster with term 1, and

@@ -451,3 +451,13 @@ estimates.
      - not routed
      - not routed
      - 38,553 synthesis cells, 61.8% utilization at placement
+   * - :doc:`44_bench_mutants`
+     - both
+     - b79ee79
+     - release run again with benches that catch two more mutants: SIGNOFF PASS at both levels, own checks passed, layouts equal to release 3.1's; 108 min 39 s
+     - as 42
+     - as 42
+     - as 42
+     - as 42
+     - 0
+     - as 42

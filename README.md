@@ -85,7 +85,7 @@ gave:
 * **Own checks: all passed** in the same run, among them the SRAM power,
   flat timing with the SRAM derates, write-back and carry-path checks.
 
-Commits after 1fbab27 change documents, run records, `runs/signoff.csv`, `runs/release_3_1.sha256`, the layout pictures, make's help text and comments, and the clock-share check's bad case (whose shares the budgets now derive from run 42). The hand-off (`make handoff`) ran on a development build whose final DEF, netlist and GDS of both levels equal run 42's (`runs/release_3_1.sha256`). Run 41, the same release run at cec0e9a, passed sign-off at both levels and failed one own check on a bench item's timing (`runs/41_release_attempt.rst`). CI on a clean clone at 1fbab27 with an empty HOME: 30 passed, 0 failed, 13 min 37 s.
+Run 44 repeated that run at b79ee79, whose benches also catch two mutants that run 42 left alive, and gave SIGNOFF PASS at both levels, every own check passed, and final layouts and netlists equal to run 42's (`runs/44_bench_mutants.rst`, 108 min 39 s). Other commits after 1fbab27 change documents, run records, `runs/signoff.csv`, `runs/release_3_1.sha256`, the layout pictures, make's help text and comments, and the clock-share check's bad case (whose shares the budgets now derive from run 42). The hand-off (`make handoff`) ran on a development build whose final DEF, netlist and GDS of both levels equal run 42's (`runs/release_3_1.sha256`). Run 41, the same release run at cec0e9a, passed sign-off at both levels and failed one own check on a bench item's timing (`runs/41_release_attempt.rst`). CI on a clean clone at 1fbab27 with an empty HOME: 30 passed, 0 failed, 13 min 37 s.
 
 ## Targets and results
 
@@ -120,7 +120,7 @@ lost.
 | PHY to ingest | 7 cycles | 7 | `check-latency` |
 | scan chains (tile / top) | shift through every function flop | 4 of 1,420 / 16 of 2,958 to 2,959 flops; only the 80 / 36 spare flops excluded | `check-scan-tile`, `check-scan-top` |
 | spare cells, 1% to 2% of cells (tile / top) | within 30 um of every function flop | 520, 1.62% / 234, 1.95%; function flop to a complete group 23.49 / 25.87 um | `check-spares` |
-| mutants caught, all / control (tile / top) | >= 85 / 70% | 86.7 / 95% / 90 / 95% | sign-off mutants |
+| mutants caught, all / control (tile / top) | >= 85 / 70% | 90 / 95% / 90 / 100% | sign-off mutants, run 44 |
 | coverage, lines / branches (tile / top) | >= 90 / 90% | 99.7 / 98.9% / 98.5 / 95.6% | sign-off coverage |
 
 ## Open items
@@ -145,15 +145,12 @@ weak or rests on estimates:
   fifths of the top's windows were not drawn and are not checked**;
   release 3.0's seeded draws (run 39) were on the old layouts. A seeded
   draw of the top had not ended at this commit.
-* The tile's mutation run leaves `carry_q[747]` stuck at 0 alive, and it
-  can change a result in a shot that the tile bench does not build.
-  `check-carry-path` runs that shot and mirrored ones, and catches 27 of
-  the 40 path bits of the carry buffer when each is held at 0; words 0 and
-  7 and slot 4 of words 2, 4, 5 and 6 are not covered. The tile's run
-  also leaves a member term of the lanes' request list alive, which is 1
-  wherever it is read. The top's run leaves release 3.0's four top mutants
-  alive, among them a term update of one root-table entry that the tile
-  bench catches. Every survivor has its reason in the design review.
+* The mutation runs of run 44 leave four tile mutants and three top
+  mutants alive, none of which can change a result; each has its reason in
+  the design review. The carry-path shots, which the tile bench and
+  `check-carry-path` decode, catch 27 of the 40 path bits of the carry
+  buffer when each is held at 0; words 0 and 7 and slot 4 of words 2, 4, 5
+  and 6 are not covered.
 * Four terms of the clock-gate enables and changed flags are redundant:
   taking one out changes nothing the benches or `check-writeback` can see
   (`make power-probes`, review rows P3 and P5). At cec0e9a, whose RTL is
