@@ -85,7 +85,7 @@ gave:
 * **Own checks: all passed** in the same run, among them the SRAM power,
   flat timing with the SRAM derates, write-back and carry-path checks.
 
-Run 44 repeated that run at b79ee79, whose benches also catch two mutants that run 42 left alive, and gave SIGNOFF PASS at both levels, every own check passed, and final layouts and netlists equal to run 42's (`runs/44_bench_mutants.rst`, 108 min 39 s). Other commits after 1fbab27 change documents, run records, `runs/signoff.csv`, `runs/release_3_1.sha256`, the layout pictures, make's help text and comments, and the clock-share check's bad case (whose shares the budgets now derive from run 42). The hand-off (`make handoff`) ran on a development build whose final DEF, netlist and GDS of both levels equal run 42's (`runs/release_3_1.sha256`). Run 41, the same release run at cec0e9a, passed sign-off at both levels and failed one own check on a bench item's timing (`runs/41_release_attempt.rst`). CI on a clean clone at 1fbab27 with an empty HOME: 30 passed, 0 failed, 13 min 37 s.
+Run 44 repeated that run at b79ee79, whose benches also catch two mutants that run 42 left alive, and gave SIGNOFF PASS at both levels, every own check passed, and final layouts and netlists equal to run 42's (`runs/44_bench_mutants.rst`, 108 min 39 s). Other commits after 1fbab27 change documents, run records, `runs/signoff.csv`, `runs/release_3_1.sha256`, the layout pictures, make's help text and comments, and the clock-share check's bad case (whose shares the budgets now derive from run 42). The hand-off (`make handoff`) ran on a development build whose final DEF, netlist and GDS of both levels equal run 42's (`runs/release_3_1.sha256`). Run 41, the same release run at cec0e9a, passed sign-off at both levels and failed one own check on a bench item's timing (`runs/41_release_attempt.rst`). CI on a clean clone with an empty HOME: 30 passed, 0 failed, at 1fbab27 (13 min 37 s) and at 11a3370 (14 min 36 s).
 
 ## Targets and results
 
@@ -140,11 +140,10 @@ weak or rests on estimates:
 * DRC, in each sign-off run, checks a fifth of the windows. In run 42 the
   tile's draw took 47 of its 234 windows and the top's 462 of 2,310. Eight
   seeded draws of the tile on the same layout (runs 41 and 42) bring it to
-  128 windows, 127 of its 226 that hold standard cells or routing, and
-  every draw passed. **99 of the tile's content windows and about four
-  fifths of the top's windows were not drawn and are not checked**;
-  release 3.0's seeded draws (run 39) were on the old layouts. A seeded
-  draw of the top had not ended at this commit.
+  128 windows, 127 of its 226 that hold standard cells or routing, and four
+  seeded draws of the top bring it to 1,364 windows, 1,320 of its 2,209
+  content windows (run 45). Every draw passed. **99 of the tile's content
+  windows and 889 of the top's were not drawn and are not checked.**
 * The mutation runs of run 44 leave four tile mutants and three top
   mutants alive, none of which can change a result; each has its reason in
   the design review. The carry-path shots, which the tile bench and
