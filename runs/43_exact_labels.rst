@@ -88,17 +88,18 @@ rest. The carry buffer's labels add about 230 um2 to the tile.
 Decision
 --------
 
-Not taken. Timing closed at placement, but the tile fails its utilization
-target. At 54% the core would need about 22,900 um2, a die of about
-23,500 um2 against the goal of 20,800 um2, and eight such tiles would take
-the top to about 245,000 um2 against its goal of 225,000 um2 (estimates
-from the placed area). The read lookups alone, 828 um2 of synthesis area
-for the four lanes, take more than the roughly 880 um2 of placed area that
-the utilization target leaves. Smaller forms were weighed
-and not built: lookups spread over both cycles of a step save at most two
-fifths of them and put a 64-way select behind the SRAM read, and lookups
-only for stale seeds, with a stall, leave the stall unbounded, because a
-seed that lost a merge can stand in every word of its cluster.
+Not taken. Setup was met after the placement stage's repair (ideal
+clocks), but the tile fails its utilization target. At 54% the core would
+need about 22,900 um2, a die of about 23,500 um2 against the goal of
+20,800 um2, and eight such tiles would take the top to about 245,000 um2
+against its goal of 225,000 um2 (estimates from the placed area). The read
+lookups alone, 828 um2 of synthesis area for the four lanes, take more than
+the roughly 880 um2 of placed area that the utilization target leaves.
+Smaller forms were weighed and not built: lookups spread over both cycles
+of a step save at most two fifths of them and put a 64-way select behind
+the SRAM read, and lookups only for stale seeds, with a stall, leave the
+stall unbounded, because a seed that lost a merge can stand in every word
+of its cluster.
 
 The Cycle budget and the released RTL stay as they are, and the bound
 stays an open item.
