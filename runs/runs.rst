@@ -464,10 +464,10 @@ estimates.
    * - :doc:`45_drc_draws`
      - top
      - 1fbab27 (the release clone of run 42)
-     - seeded DRC draws, every one passed: top seeds 1 to 4, with run 42's own
+     - seeded DRC draws, every one passed: top seeds 1 to 8, with run 42's own
      - not timed
      - not timed
      - not timed
      - not routed again
      - 0
-     - top 1,364 of 2,310 windows (content 1,320 of 2,209)
+     - top 1,827 of 2,310 windows (content 1,761 of 2,209)

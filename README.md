@@ -140,10 +140,11 @@ weak or rests on estimates:
 * DRC, in each sign-off run, checks a fifth of the windows. In run 42 the
   tile's draw took 47 of its 234 windows and the top's 462 of 2,310. Eight
   seeded draws of the tile on the same layout (runs 41 and 42) bring it to
-  128 windows, 127 of its 226 that hold standard cells or routing, and four
-  seeded draws of the top bring it to 1,364 windows, 1,320 of its 2,209
-  content windows (run 45). Every draw passed. **99 of the tile's content
-  windows and 889 of the top's were not drawn and are not checked.**
+  128 windows, 127 of its 226 that hold standard cells or routing, and
+  eight seeded draws of the top bring it to 1,827 windows, 1,761 of its
+  2,209 content windows (run 45). Every draw passed. **99 of the tile's
+  content windows and 448 of the top's were not drawn and are not
+  checked.**
 * The mutation runs of run 44 leave four tile mutants and three top
   mutants alive, none of which can change a result; each has its reason in
   the design review. The carry-path shots, which the tile bench and
